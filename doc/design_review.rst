@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and read only the requirements and the plan. A second review of the plan
+followed. Each finding below was worked as a concrete case, and no
+requirement was eased to remove one. The "covered by" column names the bench
+run (``+test=NAME`` of ``harar_rot_tb``) or the check that shows the case.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one or two active slots the prefetch read a slot's words before its
+       write-back, so the replica and carrier phase stepped back every block.
+     - high
+     - Every block ends with a tail that writes back its last slot and begins
+       with a head that prefetches its first. Within a slot time the write-back
+       precedes the prefetch. A slot's words are therefore written before they
+       are read again at any slot count, and no forwarding path exists. The lag
+       memory is updated by read-modify-write jobs in arrival order, so it has
+       no such hazard either.
+     - ``slots`` (one and two active slots per partition, lag sums and record
+       phases against the reference)
+   * - R2
+     - A history block could wait longer than one epoch and go out mixing two
+       epochs' prompts.
+     - high
+     - A block must start within one epoch of completing. One that has not
+       started when its oldest entry would be overwritten is dropped whole and
+       counted. Per-epoch records now have priority over blocks (second
+       review, case 1), and a started block is sent whole.
+     - ``stall`` (``obs_ready`` low for more than one epoch, drop counters
+       against what was lost)
+   * - R3
+     - An active slot could never return to IDLE without a core reset.
+     - medium
+     - Slot commands (start, hand over, stop) in a field owned by the register
+       port. Stop takes any mode to IDLE at the next epoch close, after a record
+       marked final.
+     - ``stop``
+   * - R4
+     - Four partitions' records of one slot time collided at a single-write
+       framer FIFO.
+     - medium
+     - A one-record buffer per partition at the top, drained round robin into a
+       16-word FIFO.
+     - ``workload`` (every record of 96 slots counted, no drops)
+   * - R5
+     - A reset of one side of a sample FIFO left the other side live, so stale
+       entries were read as samples.
+     - high
+     - Either reset clears both sides. The four streams share one FIFO with one
+       pointer pair. The read side sees a synchronized writer-in-reset flag
+       before any cleared pointer and then sends ``smp_gap``.
+     - ``resets``
+   * - R6
+     - A ring write pending across a short core reset was performed after the
+       reset.
+     - medium
+     - After its reset each side of the bridge takes the other side's
+       synchronized level as already served.
+     - ``resets`` (core and ring reset in each cycle of the handshake)
+   * - R7
+     - The band could not hold the coefficient memory beside the history
+       memories.
+     - high
+     - Port groups moved to the partitions' outer ends with corridors at both
+       band ends. North row hist0, coefficient memory, hist2. South row hist1,
+       hist3. Memories at least 150 um apart, pins facing the middle row.
+     - floorplan check (``tests/check_floorplan.py``), top global route
+   * - R8
+     - The partition port window was twice the corridor width.
+     - medium
+     - Ports within 260 um of the partition's outer end.
+     - floorplan check, top global route
+   * - R9
+     - An epoch start inside a block needed a second dump set.
+     - medium
+     - An epoch dump set beside the end-of-block set. The lag update takes the
+       sets in arrival order.
+     - ``epochs`` (marks at samples 0, 1, 15, 16, 63 and in consecutive blocks)
+   * - R10
+     - The partition area estimate left 8.6 um2 for each logic cell.
+     - medium
+     - 25 um2 per cell, and the outline derived again from the first synthesis
+       with scan.
+     - first synthesis record in ``runs/``
+   * - R11
+     - An idle partition's root gate stopped sample capture and epoch counting.
+     - high
+     - The fill side and the epoch counter have a clock gate of their own ahead
+       of the root gate.
+     - ``wake``
+   * - R12
+     - An MBIST start with active slots broke the SRAM's BIST rule and the slot
+       state.
+     - medium
+     - A start is refused unless every slot of the level is IDLE with no start
+       pending and no access pending. The functional enable is held low around
+       every ``A_BIST_EN`` change.
+     - ``mbist``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With 96 slots, history priority left per-epoch records waiting until
+       most were dropped every 20th epoch.
+     - high
+     - Per-epoch records have priority over history blocks, switching only
+       between whole blocks. The 2,016 history words of one epoch are sent in
+       about 3,000 cycles.
+     - ``workload`` (no drop at 96 slots over more than 20 epochs)
+   * - 2
+     - Forwarding from the lane hid new loop and model rates from a single
+       active slot.
+     - high
+     - No forwarding path exists (R1). The applied rates and code settings are
+       read from the state memory at every prefetch.
+     - ``slots`` (one CLOSED slot whose rates change), ``handover``
+   * - 3
+     - An asynchronous sample reset of the read side could give partitions
+       different samples, and four release synchronizers could misalign the
+       streams.
+     - high
+     - The read side is never reset by ``rst_samp_n``. It stops reading on a
+       two-stage flag while the pointer crosses in four stages. One FIFO with
+       one pointer pair carries all four streams.
+     - ``resets``, crossings check
+   * - 4
+     - A start waiting for its epoch mark was invisible to the root gate and to
+       the MBIST rule.
+     - medium
+     - A start-pending flop per slot keeps the root gate on and makes an MBIST
+       start refused. Slot starts are refused during MBIST.
+     - ``mbist``
+   * - 5
+     - Dropping a bank after a sample reset lost its epoch mark.
+     - medium
+     - A dropped bank's mark moves to the first sample of the next bank, and the
+       epoch is counted once. ``smp_gap`` tells the partitions to drop.
+     - ``resets``
