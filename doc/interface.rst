@@ -133,9 +133,10 @@ frames from upstream are forwarded unchanged.
 Frames are forwarded store-and-forward: a frame leaves the node after its
 eighth byte has arrived, at least 9 ring cycles after its first byte. A
 forwarded frame has priority over the node's own response, which is sent in
-the first frame slot that is free. The node holds one access at a time. A
-request for this node that arrives while an access is outstanding is answered
-at once with status ``BUSY`` and is not performed.
+the first frame slot that is free. The node holds one access at a time, from the
+request until its response frame starts to leave. A request for this node that
+arrives while an access is outstanding is answered at once with status
+``BUSY`` and is not performed. A ``BUSY`` answer to a read carries data 0.
 
 An access to the core domain passes through a request and acknowledge bridge
 with held data. A request made while the core domain is in reset, or pending
@@ -180,7 +181,8 @@ Address        Access   Contents
 0x840-0x857    R        ``SLOT_STATUS`` of slot 0 to 23 (below)
 =============  =======  ===================================================================
 
-Gains reset to 0. Every other partition address is ``REFUSED``.
+Gains reset to 0 and read back in bits 15:0 with bits 31:16 at 0. Every other
+partition address is ``REFUSED``.
 
 ``SLOT_STATUS``: bits 1:0 mode (0 IDLE, 1 CLOSED, 2 BLEND, 3 OPEN), bit 2 start
 pending, bits 4:3 command pending (0 none, 2 hand over, 3 stop), bits 8:5 lock
@@ -199,7 +201,8 @@ Code     Command          Accepted when, and effect
 
 A command that is not accepted is ``REFUSED`` and has no effect. A later
 accepted command replaces a pending hand over. A stop replaces any pending
-command.
+command. A hand over while a stop is pending is accepted and leaves the stop
+in place.
 
 State memory words. Slot s owns words 8s to 8s+7. Each word has one owner.
 
@@ -220,7 +223,9 @@ Word        Owner      Contents
 ==========  =========  ===============================================================================
 
 A register write to words 8s to 8s+7 is ``REFUSED`` unless slot s is IDLE with
-no start pending. Words 192 to 239 may be written at any time. A write to a
+no start pending. It is also refused while the final close of a stopped slot
+still writes words 8s+4 to 8s+6, which ends before the final record is sent.
+Words 192 to 239 may be written at any time. A write to a
 lane word takes effect at the slot's next block, a write to a handover word at
 the slot's next epoch close. Register reads of any word are always accepted
 and return the value in memory at the time of the read. A read of a slot
@@ -248,13 +253,21 @@ Address  Access   Contents
 =======  =======  ===================================================================
 
 Counters saturate at their maximum, except ``WORDS_SENT``. Every other top
-address is ``REFUSED``.
+address is ``REFUSED``, and so is a write to any register but ``MBIST``. A
+write to ``MBIST`` with bit 0 at 0 has no effect.
 
 An MBIST start (partition or top) is ``REFUSED`` unless every slot of that
 level is IDLE with no start pending (the top: every slot of the chip) and no
-other register or model access to that level is pending. While a run is
-busy, accesses to that level's memories are ``REFUSED`` and slot starts are
-``REFUSED``. After a run every tested memory holds zeros (the last March
+other register or model access to that level is pending. The top also refuses
+a start while a history block is waiting or being sent, or while the model
+engine has a pass, a queued access or model rates not yet taken. A partition
+also refuses a start while its lane or loop engine is still busy, which after
+the last slot stops lasts at most until the end of the current block. The
+partition's done bit is set when both of its memories have been tested, and a
+start clears done and both failed bits. While a run
+is busy, accesses to that level's memories are ``REFUSED`` and slot starts are
+``REFUSED``. During a top run this holds for ``SLOT_CMD`` starts (codes 0 and
+1) to every partition. After a run every tested memory holds zeros (the last March
 element reads 0), so slots must be loaded again.
 
 Coefficient memory
@@ -272,6 +285,10 @@ Word  Contents
 5g+3  code rate
 5g+4  code rate step
 ====  ======================================
+
+Ring addresses 0x5000 to 0x53FF reach the memory, so words 480 to 511 can be
+read and written although no slot uses them. Addresses 0x5400 to 0x5FFF are
+``REFUSED``.
 
 The model engine is the only writer of this memory. A ring write is queued
 and performed by the model engine between slot updates, and the ring access
@@ -320,7 +337,9 @@ Port                      Dir    Function
 
 ``mdl_``: a transfer takes place in each cycle with ``mdl_valid`` and
 ``mdl_ready`` both 1. The top holds ``mdl_*`` until then. The rates are
-written to word 8s+7 of the state memory.
+written to word 8s+7 of the state memory. The partition holds one transfer:
+``mdl_ready`` is 0 in the cycle after a transfer and until its write is
+granted. A transfer with ``mdl_slot`` above 23 is taken and dropped.
 
 ``trk_``: a record is four words in four consecutive cycles with ``trk_valid``
 high, in the order header, carrier phase, code phase, prompt. A partition sends

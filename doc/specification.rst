@@ -73,11 +73,12 @@ this block serves), the lane runs one block:
    During the slot time the next active slot's state is read.
 3. Tail: a last swap of 4 cycles that writes back the last slot.
 
-In the swap the outgoing slot's lane state is moved to the write-back buffer,
-its accumulators move to the end-of-block dump set and clear, and the incoming
-slot's prefetched state is loaded. The write-back buffer is written to the
-state memory in the first cycles after the swap, before the prefetch of the
-next slot is issued. Every block ends with the write-back of its last slot
+In the swap the outgoing slot's words 8s+0 to 8s+3 are written to the state
+memory straight from the NCO and replica registers, one word in each of the
+four swap cycles, and its accumulators move to the end-of-block dump set and
+clear. The incoming slot's prefetched state is loaded at the end of the last
+swap cycle, and the prefetch of the next slot is issued in the six cycles
+after the swap, so no write-back buffer is needed. Every block ends with the write-back of its last slot
 and begins with the prefetch of its first, so a slot's words are always
 written back before they are read again, with any number of active slots. No
 forwarding path is needed.
@@ -145,8 +146,10 @@ period count and half.
 Correlator and dumps
 ~~~~~~~~~~~~~~~~~~~~
 
-Each of the LAGS lags has a complex accumulator (13 bits each for I and Q,
-since the sum of 64 products lies within -2,048 to 2,048). At the end of the
+Each of the LAGS lags has a complex accumulator of 12 bits for I and 12 for
+Q. Because ``|cos| + |sin|`` is 3 and the sample values lie within -8 to 7, a
+product lies within -24 to 24 and the sum of 64 products within -1,536 to
+1,536. At the end of the
 slot's block the sums move to the end-of-block dump set in the swap and the
 accumulators clear.
 
@@ -155,7 +158,9 @@ to the epoch dump set in the cycle in which sample e would be accumulated, and
 the accumulators clear. The carrier and code phase before sample e (the
 phase at the mark, where the new epoch begins) is taken at the same time, for
 the record. The epoch number of the close is the partition epoch number
-counted at that mark. For e = 0 the epoch dump set is zero.
+counted at that mark. For e = 0 the epoch dump set is zero. The epoch dump
+set holds only the noise, early, prompt and late lags, because the closing
+sums of the other lags are never used.
 
 Lag-sum update
 ~~~~~~~~~~~~~~
@@ -163,19 +168,21 @@ Lag-sum update
 The lag memory holds each slot's running sums (32-bit I and Q) at word
 ``slot * LAGS + lag``. The lag update takes dump sets in arrival order:
 
-- An epoch dump of slot s: for each lag, read the running sum and add the
-  epoch dump. The closing sums of the early (lag LAGS/2 - 1), prompt
-  (LAGS/2), late (LAGS/2 + 1) and noise (lag 0) lags go to the loop engine
-  with the phases taken at the mark. A slot that starts in this block has no
-  closing: its epoch dump is discarded.
+- An epoch dump of slot s: the running sums of the early (lag LAGS/2 - 1),
+  prompt (LAGS/2), late (LAGS/2 + 1) and noise (lag 0) lags are read and the
+  epoch dump is added. These closing sums go to the loop engine with the
+  phases taken at the mark. A slot that starts in this block has no closing:
+  its epoch dump is discarded and no lag word is read.
 - An end-of-block dump of slot s: for each lag, write the running sum plus the
   dump, or, in a block with a mark, write the dump alone (the new epoch's
   opening sums).
 
 A slot's epoch dump job always comes before its end-of-block job, so the
-closing reads see the sums of the previous blocks. Each job takes at most 34
-cycles and at most two jobs arrive in one slot time, so no dump set is
-overwritten before it is used.
+closing reads see the sums of the previous blocks. An epoch job takes 7
+cycles and an end-of-block job at most 2 x LAGS + 2 (34 at LAGS = 16, 44 at
+LAGS = 21). At most two jobs arrive in one slot time, so no dump set is
+overwritten before it is used, and a register read of the lag memory waits at
+most for the jobs of one slot time.
 
 Loop engine
 ~~~~~~~~~~~
@@ -184,7 +191,11 @@ The loop engine runs once per active slot and epoch, when the lag update hands
 it the closing sums. It reads the slot's words 8s+5, 8s+6, 8s+7 and 216+s,
 computes, writes words 8s+4, 8s+5 and 8s+6, updates the slot's status flops
 and sends the record. One job takes at most 60 cycles, so jobs never queue
-beyond one slot time. Its new applied rates take effect from the slot's next
+beyond one slot time. The engine takes the ``job_`` outputs into a register
+in the cycle of ``job_valid`` and needs them there for 9 cycles, so two
+``job_valid`` pulses must be at least 9 cycles apart. The lag update meets
+this because an end-of-block job lies between two epoch jobs. A job that
+arrives while another runs waits in that register. Its new applied rates take effect from the slot's next
 block (the first block after the block in which the epoch closed).
 
 With IP, QP the prompt sums, E and L the early and late sums, N the noise
@@ -228,7 +239,9 @@ OPEN     model rate (word 8s+7); the loop words are not updated
 =======  ==========================================================================
 
 A slot that moves to BLEND at this close applies the loop rate (a = 0). A slot
-that reaches OPEN applies the model rate. The phase accumulators are never
+that reaches OPEN applies the model rate. A slot that stops applies the rule
+of the mode that it leaves, and its words are written as at any other close.
+The phase accumulators are never
 reloaded, so a mode change causes no phase step.
 
 Slot commands
@@ -240,7 +253,10 @@ its first epoch opening at the mark, its mode becomes CLOSED or OPEN, its lock
 count, locked flag and history index clear, and its first record (flag first)
 follows at the next epoch close. While a start is pending the partition's
 root gate stays on and an MBIST start is refused. Hand over and stop are held
-as the slot's pending command and acted on at its next epoch close.
+as the slot's pending command and acted on at its next epoch close. A stop
+that reaches the slot in the cycle in which the lane serves its start does
+not withdraw the start: the slot runs from that mark and stops at its first
+epoch close.
 
 Register and model ports
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -261,7 +277,10 @@ down(r1,w0), up(r0), with all-zero and all-one data. The memories of a level
 are tested in parallel. The engine holds the functional ``A_MEN`` low in the
 cycle before and the cycle after each change of ``A_BIST_EN``, as the SRAM
 datasheet requires, and keeps ``A_BIST_MEN`` low in those cycles too. A run of
-a 512-word memory takes 10 x 512 = 5,120 cycles plus 4.
+a 512-word memory takes 10 x 512 = 5,120 cycles plus 4. The BIST pins are
+driven from registers and the SRAM output is registered once, so each read
+is compared two cycles after it is on the pins. In a partition the state and
+lag memories are tested by one engine each, started together.
 
 Top
 ---
@@ -301,6 +320,12 @@ partition is delivered within 32(s+1) + 8 cycles of the tick, before that
 slot's epoch can close (at least 100 + 68s cycles after the tick). An idle
 slot's coefficients are never read.
 
+Each position of the pass costs one cycle when its slot is idle. A queued
+ring access takes the memory at the next slot boundary, ahead of the next
+slot, for 4 cycles. A slot is not started while its partition's ``mdl_``
+register still holds rates that the partition has not taken. A tick that comes
+during a pass starts another pass after it.
+
 History and framer
 ~~~~~~~~~~~~~~~~~~
 
@@ -316,6 +341,16 @@ starts the oldest pending history block, reading it from the history memory.
 A started block is sent whole. History writes have priority over block reads
 in the history memory.
 
+The blocks of one partition go oldest first, and the partitions take turns. A
+block is granted only while the framer FIFO and every record buffer are empty,
+which gives it the whole four-word read buffer at its start. Its header and
+first prompt are therefore read in its first two cycles, ahead of any prompt
+of the same slot. A record for a slot whose block is pending and has not
+started drops the block. The check is made when the record's header reaches
+the top, three cycles before its prompt is written, and a block that starts
+in that cycle is kept. A block that has started but is held by ``obs_ready``
+for longer than one epoch can carry prompts of the slot's later epochs.
+
 With 96 active slots one slot time brings 12 record words, and a history block
 of 21 words can start between them: 33 words in 68 cycles. All 96 history
 blocks (2,016 words) complete within one block time and are sent within the
@@ -324,12 +359,19 @@ next 3,000 cycles, far inside one epoch.
 Register ring and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring node runs in ``clk_ring``. A request for the core domain toggles a
+The ring node runs in ``clk_ring``. A request for the core domain raises a
 request level that crosses to ``clk_core`` through a two-stage synchronizer,
 with address, data and direction held stable until the acknowledge. The core
 side performs the access (partition ``cfg_`` port, top register, or the model
-engine's coefficient queue) and toggles the acknowledge level back with the
-read data and status held.
+engine's coefficient queue) and raises the acknowledge level with the read
+data and status held. The ring side then lowers the request and the core side
+lowers the acknowledge, so both levels are low between accesses. The levels
+return to zero rather than toggle because a reset forces a level low: a
+toggled request would then look like a new one to the other side.
+
+A request that falls before the core side has answered it was dropped by a
+ring reset. The core side completes that access but raises no acknowledge, so
+its answer can never be taken for a later request.
 
 After its reset each side waits until its synchronizer is full and then takes
 the other side's synchronized level as already served. A request raised before
@@ -397,7 +439,7 @@ Module              Contents
 ``correlator``      replica shift register, LAGS accumulators, two dump sets
 ``lag_update``      lag memory client, dump jobs, closing sums
 ``loop_engine``     discriminators, loops, lock monitor, blend, record output
-``loop_multiplier`` pipelined 32 x 18 signed multiplier
+``loop_multiplier`` pipelined 18 x 18 signed multiplier
 ``slot_control``    commands, start-pending flops, slot status, active mask
 ``register_port``   ``cfg_`` decode, state and lag memory access, registers
 ``model_port``      ``mdl_`` buffer and state memory writes
@@ -444,3 +486,8 @@ inputs in the request cycle, the SRAM is clocked at the next edge, and its
 output is registered at the edge after. The lag memory has the same latency.
 The lane has the highest priority at the state memory, so its requests are
 never delayed. The lane issues at most 6 reads and 4 writes per slot time.
+
+``lag_read_req`` is held with its address until ``lag_read_done``, and no new
+read starts in the cycle of ``lag_read_done``. The ``job_`` outputs are valid
+in the cycle of ``job_valid`` only, so the loop engine takes them in that
+cycle.

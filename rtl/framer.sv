@@ -1,0 +1,324 @@
+// Observation framer: record buffers, framer FIFO, history blocks and the obs_ output register.
+module framer (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic         test_mode,
+
+  // RECORD WORDS
+  input  logic [3:0]   record_valid,
+  input  logic [7:0]   record_index,       // partition p in 2p+1:2p
+  input  logic [255:0] record_data,        // partition p in 64p+63:64p
+
+  // HISTORY UNITS
+  input  logic [3:0]   block_waiting,
+  output logic [3:0]   block_grant,
+  input  logic [3:0]   block_accept,
+  input  logic [3:0]   read_issue,
+  output logic         read_credit,
+  input  logic [3:0]   word_valid,
+  input  logic [255:0] word_data,
+
+  // OBSERVATION PORT
+  output logic         obs_valid,
+  output logic [63:0]  obs_data,
+  input  logic         obs_ready,
+
+  // COUNTERS
+  output logic [3:0]   record_drop,
+  output logic         word_sent
+);
+
+  localparam logic [3:0] KIND_EPOCH = 4'd1;
+  localparam int BLOCK_WORDS = 21;
+
+  // RECORD BUFFERS
+  logic [3:0]             buffer_full;
+  logic [3:0]             buffer_filling;
+  logic [11:0][63:0]      buffer_word;     // word k of partition p at 3p + k
+  logic [3:0]             buffer_release;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_full <= '0;
+      buffer_filling <= '0;
+      record_drop <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        record_drop[p] <= 1'b0;
+        if (buffer_release[p]) begin
+          buffer_full[p] <= 1'b0;
+        end
+        if (record_valid[p]) begin
+          case (record_index[2*p +: 2])
+            2'd0: begin
+              if (buffer_full[p]) begin
+                buffer_filling[p] <= 1'b0;
+                record_drop[p] <= 1'b1;
+              end else begin
+                buffer_filling[p] <= 1'b1;
+              end
+            end
+            2'd2: begin
+              if (buffer_filling[p]) begin
+                buffer_filling[p] <= 1'b0;
+                buffer_full[p] <= 1'b1;
+              end
+            end
+            default: begin
+            end
+          endcase
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < 3; k++) begin
+        if (record_valid[p] && record_index[2*p +: 2] == 2'(k) && (k == 0 ? !buffer_full[p] : buffer_filling[p])) begin
+          buffer_word[3*p + k] <= record_data[64*p +: 64];
+        end
+      end
+    end
+  end
+
+  // DRAIN
+  // Buffers are drained round robin, one whole record at a time, and only
+  // when the FIFO has room for all three words.
+  logic [15:0][63:0] fifo_entry;
+  logic [3:0]        fifo_write;
+  logic [3:0]        fifo_read;
+  logic [4:0]        fifo_count;
+  logic              push;
+  logic              pop_fifo;
+  logic [63:0]       push_data;
+
+  logic        drain_busy;
+  logic [1:0]  drain_partition;
+  logic [1:0]  drain_word;
+  logic [1:0]  drain_last;
+  logic        drain_start;
+  logic [1:0]  drain_choice;
+  logic        drain_found;
+  logic [63:0] drain_source;
+
+  always_comb begin
+    drain_found = 1'b0;
+    drain_choice = '0;
+    for (int i = 4; i >= 1; i--) begin
+      if (buffer_full[2'(drain_last + 2'(i))]) begin
+        drain_found = 1'b1;
+        drain_choice = 2'(drain_last + 2'(i));
+      end
+    end
+  end
+
+  assign drain_start = !drain_busy && drain_found && fifo_count <= 5'd13;
+  assign push = drain_busy;
+  assign drain_source = buffer_word[4'(drain_partition) * 4'd3 + 4'(drain_word)];
+  assign push_data = drain_word == 2'd0 ? {KIND_EPOCH, drain_partition, drain_source[57:0]} : drain_source;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      drain_busy <= 1'b0;
+      drain_partition <= '0;
+      drain_word <= '0;
+      drain_last <= 2'd3;
+    end else if (drain_start) begin
+      drain_busy <= 1'b1;
+      drain_partition <= drain_choice;
+      drain_word <= '0;
+    end else if (drain_busy) begin
+      drain_word <= drain_word + 2'd1;
+      if (drain_word == 2'd2) begin
+        drain_busy <= 1'b0;
+        drain_last <= drain_partition;
+      end
+    end
+  end
+
+  always_comb begin
+    buffer_release = '0;
+    buffer_release[drain_partition] = drain_busy && drain_word == 2'd2;
+  end
+
+  // FRAMER FIFO
+  logic fifo_clk;
+
+  clock_gate u_fifo_clock_gate (
+    .clk        (clk_core),
+    .enable     (push),
+    .test_enable(test_mode),
+    .gated_clk  (fifo_clk)
+  );
+
+  always_ff @(posedge fifo_clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (push && fifo_write == 4'(i)) begin
+        fifo_entry[i] <= push_data;
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (push) begin
+        fifo_write <= fifo_write + 4'd1;
+      end
+      if (pop_fifo) begin
+        fifo_read <= fifo_read + 4'd1;
+      end
+      fifo_count <= fifo_count + 5'(push) - 5'(pop_fifo);
+    end
+  end
+
+  // HISTORY BLOCKS
+  // A block is granted only when no record is waiting anywhere and its
+  // buffer is empty, so the block gets all four read credits at its start.
+  typedef enum logic [1:0] {
+    BLOCK_IDLE,
+    BLOCK_GRANT,
+    BLOCK_ACTIVE
+  } block_state_t;
+
+  block_state_t      block_state;
+  logic [1:0]        block_partition;
+  logic [1:0]        block_last;
+  logic [4:0]        block_left;
+  logic              grant_start;
+  logic [1:0]        grant_choice;
+  logic              grant_found;
+  logic [3:0][63:0]  block_entry;
+  logic [1:0]        block_head;
+  logic [1:0]        block_tail;
+  logic [2:0]        block_count;
+  logic [2:0]        outstanding;          // words in the block buffer or in flight
+  logic              block_word_in;
+  logic [63:0]       block_word_data;
+  logic              pop_block;
+
+  always_comb begin
+    grant_found = 1'b0;
+    grant_choice = '0;
+    for (int i = 4; i >= 1; i--) begin
+      if (block_waiting[2'(block_last + 2'(i))]) begin
+        grant_found = 1'b1;
+        grant_choice = 2'(block_last + 2'(i));
+      end
+    end
+  end
+
+  assign grant_start = block_state == BLOCK_IDLE && grant_found && fifo_count == 5'd0 && !drain_busy
+                    && buffer_full == 4'd0;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      block_state <= BLOCK_IDLE;
+      block_partition <= '0;
+      block_last <= 2'd3;
+      block_left <= '0;
+      block_grant <= '0;
+    end else begin
+      block_grant <= '0;
+      case (block_state)
+        BLOCK_IDLE: begin
+          if (grant_start) begin
+            block_state <= BLOCK_GRANT;
+            block_partition <= grant_choice;
+            block_grant[grant_choice] <= 1'b1;
+          end
+        end
+        BLOCK_GRANT: begin
+          block_last <= block_partition;
+          block_left <= 5'(BLOCK_WORDS);
+          if (block_accept[block_partition]) begin
+            block_state <= BLOCK_ACTIVE;
+          end else begin
+            block_state <= BLOCK_IDLE;
+          end
+        end
+        BLOCK_ACTIVE: begin
+          if (pop_block) begin
+            block_left <= block_left - 5'd1;
+            if (block_left == 5'd1) begin
+              block_state <= BLOCK_IDLE;
+            end
+          end
+        end
+        default: begin
+          block_state <= BLOCK_IDLE;
+        end
+      endcase
+    end
+  end
+
+  assign block_word_in = word_valid[block_partition];
+  assign block_word_data = word_data[64*block_partition +: 64];
+  assign read_credit = outstanding < 3'd4;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      block_head <= '0;
+      block_tail <= '0;
+      block_count <= '0;
+      outstanding <= '0;
+    end else begin
+      if (block_word_in) begin
+        block_tail <= block_tail + 2'd1;
+      end
+      if (pop_block) begin
+        block_head <= block_head + 2'd1;
+      end
+      block_count <= block_count + 3'(block_word_in) - 3'(pop_block);
+      outstanding <= outstanding + 3'(read_issue != 4'd0) - 3'(pop_block);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int i = 0; i < 4; i++) begin
+      if (block_word_in && block_tail == 2'(i)) begin
+        block_entry[i] <= block_word_data;
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  logic load;
+  logic block_mode;
+
+  assign load = !obs_valid || obs_ready;
+  assign block_mode = block_state == BLOCK_ACTIVE;
+  assign pop_block = load && block_mode && block_count != 3'd0;
+  assign pop_fifo = load && !block_mode && fifo_count != 5'd0;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      obs_valid <= 1'b0;
+    end else if (load) begin
+      obs_valid <= pop_block || pop_fifo;
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      obs_data <= '0;
+    end else if (pop_block) begin
+      obs_data <= block_entry[block_head];
+    end else if (pop_fifo) begin
+      obs_data <= fifo_entry[fifo_read];
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      word_sent <= 1'b0;
+    end else begin
+      word_sent <= obs_valid && obs_ready;
+    end
+  end
+
+endmodule

@@ -1,0 +1,275 @@
+// Doppler model engine: advances the rate polynomials of every active slot at each epoch tick.
+module model_engine (
+  input  logic         clk_core,
+  input  logic         rst_n,
+  input  logic         test_mode,
+  input  logic         epoch_tick,         // registered at the port
+  input  logic [95:0]  slot_active,        // trk_active of partition p in 24p+23:24p
+
+  // COEFFICIENT QUEUE
+  input  logic         access_request,
+  input  logic         access_write,       // held by the register bus until access_done
+  input  logic [9:0]   access_address,
+  input  logic [31:0]  access_wdata,
+  output logic         access_done,
+  output logic [31:0]  access_rdata,
+  output logic         idle,
+
+  // MODEL PORTS
+  output logic [3:0]   mdl_valid,
+  output logic [19:0]  mdl_slot,           // partition p in 5p+4:5p
+  output logic [127:0] mdl_carrier_rate,   // partition p in 32p+31:32p
+  output logic [127:0] mdl_code_rate,
+  input  logic [3:0]   mdl_ready,
+
+  // COEFFICIENT MEMORY
+  output logic         sram_men,
+  output logic         sram_wen,
+  output logic         sram_ren,
+  output logic [8:0]   sram_addr,
+  output logic [63:0]  sram_din,
+  output logic [63:0]  sram_mask,
+  input  logic [63:0]  sram_dout
+);
+
+  // UNIT CLOCK
+  logic engine_enable;
+  logic engine_clk;
+
+  clock_gate u_clock_gate (
+    .clk        (clk_core),
+    .enable     (engine_enable),
+    .test_enable(test_mode),
+    .gated_clk  (engine_clk)
+  );
+
+  // PASS ORDER
+  // The pass visits slot 0 of partitions 0 to 3, then slot 1, and so on. An
+  // idle position costs one cycle and no memory access.
+  logic        tick_pending;
+  logic        pass_active;
+  logic        start_pass;
+  logic [95:0] order;                      // bit 4s+p: slot s of partition p
+  logic [95:0] order_snapshot;
+  logic [1:0]  position_partition;
+  logic [4:0]  position_slot;
+  logic [8:0]  position_base;              // 5 x (24p + s)
+  logic        position_last;
+  logic        position_ready;
+  logic        boundary;
+  logic        advance;
+  logic        start_slot;
+  logic        start_access;
+
+  // SLOT AND ACCESS SEQUENCE
+  logic        slot_busy;
+  logic [2:0]  phase;
+  logic [1:0]  work_partition;
+  logic [4:0]  work_slot;
+  logic [8:0]  work_base;
+  logic        access_pending;
+  logic        access_busy;
+  logic [1:0]  access_phase;
+
+  // DATAPATH
+  logic [63:0] read_word;
+  logic [63:0] carrier_rate;
+  logic [63:0] carrier_step;
+  logic [63:0] code_rate;
+  logic [63:0] new_carrier_rate;
+  logic [63:0] new_carrier_step;
+  logic [63:0] new_code_rate;
+  logic        load_model;
+
+  for (genvar s = 0; s < 24; s++) begin : g_order_slot
+    for (genvar p = 0; p < 4; p++) begin : g_order_partition
+      assign order_snapshot[4*s + p] = slot_active[24*p + s];
+    end
+  end
+
+  assign start_pass = !pass_active && tick_pending;
+  assign boundary = !slot_busy && !access_busy;
+  assign start_access = boundary && access_pending;
+  assign position_ready = !order[0] || !mdl_valid[position_partition];
+  assign advance = boundary && !access_pending && pass_active && position_ready;
+  assign start_slot = advance && order[0];
+  assign position_last = position_slot == 5'd23 && position_partition == 2'd3;
+
+  assign engine_enable = epoch_tick || tick_pending || pass_active || slot_busy || access_request
+                      || access_pending || access_busy || access_done || sram_men;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_pending <= 1'b0;
+      pass_active <= 1'b0;
+      order <= '0;
+      position_partition <= '0;
+      position_slot <= '0;
+      position_base <= '0;
+    end else begin
+      tick_pending <= epoch_tick || (tick_pending && !start_pass);
+      if (start_pass) begin
+        pass_active <= 1'b1;
+        order <= order_snapshot;
+        position_partition <= '0;
+        position_slot <= '0;
+        position_base <= '0;
+      end else if (advance) begin
+        pass_active <= !position_last;
+        order <= order >> 1;
+        position_partition <= position_partition + 2'd1;
+        if (position_partition == 2'd3) begin
+          position_slot <= position_slot + 5'd1;
+          position_base <= position_base - 9'd355;
+        end else begin
+          position_base <= position_base + 9'd120;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy <= 1'b0;
+      phase <= '0;
+      work_partition <= '0;
+      work_slot <= '0;
+      work_base <= '0;
+    end else if (start_slot) begin
+      slot_busy <= 1'b1;
+      phase <= 3'd1;
+      work_partition <= position_partition;
+      work_slot <= position_slot;
+      work_base <= position_base;
+    end else if (slot_busy) begin
+      phase <= phase + 3'd1;
+      slot_busy <= phase != 3'd7;
+    end
+  end
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_pending <= 1'b0;
+      access_busy <= 1'b0;
+      access_phase <= '0;
+      access_done <= 1'b0;
+      access_rdata <= '0;
+    end else begin
+      access_pending <= access_request || (access_pending && !start_access);
+      access_done <= 1'b0;
+      if (start_access) begin
+        access_busy <= 1'b1;
+        access_phase <= 2'd1;
+      end else if (access_busy) begin
+        access_phase <= access_phase + 2'd1;
+        if (access_phase == 2'd3) begin
+          access_busy <= 1'b0;
+          access_done <= 1'b1;
+          if (access_write) begin
+            access_rdata <= '0;
+          end else begin
+            access_rdata <= access_address[0] ? read_word[63:32] : read_word[31:0];
+          end
+        end
+      end
+    end
+  end
+
+  // MEMORY PORT
+  // Reads of words 0 to 4 go out in phases 0 to 4 and return three cycles
+  // later. Writes of words 0, 1 and 3 follow in phases 5 to 7.
+  always_ff @(posedge engine_clk) begin
+    read_word <= sram_dout;
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (slot_busy && phase == 3'd3) begin
+      carrier_rate <= read_word;
+    end
+    if (slot_busy && phase == 3'd4) begin
+      carrier_step <= read_word;
+      new_carrier_rate <= carrier_rate + read_word;
+    end
+    if (slot_busy && phase == 3'd5) begin
+      new_carrier_step <= carrier_step + read_word;
+    end
+    if (slot_busy && phase == 3'd6) begin
+      code_rate <= read_word;
+    end
+  end
+
+  assign new_code_rate = code_rate + read_word;
+  assign load_model = slot_busy && phase == 3'd7;
+
+  always_ff @(posedge engine_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_men <= 1'b0;
+      sram_wen <= 1'b0;
+      sram_ren <= 1'b0;
+    end else begin
+      sram_men <= start_slot || slot_busy || start_access;
+      sram_wen <= (slot_busy && phase >= 3'd5) || (start_access && access_write);
+      sram_ren <= start_slot || (slot_busy && phase <= 3'd4) || (start_access && !access_write);
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (start_slot) begin
+      sram_addr <= position_base;
+      sram_mask <= '1;
+    end else if (slot_busy) begin
+      case (phase)
+        3'd5:    sram_addr <= work_base;
+        3'd6:    sram_addr <= work_base + 9'd1;
+        3'd7:    sram_addr <= work_base + 9'd3;
+        default: sram_addr <= work_base + 9'(phase);
+      endcase
+    end else if (start_access) begin
+      sram_addr <= access_address[9:1];
+      sram_mask <= access_address[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    end
+  end
+
+  always_ff @(posedge engine_clk) begin
+    if (slot_busy && phase == 3'd5) begin
+      sram_din <= new_carrier_rate;
+    end else if (slot_busy && phase == 3'd6) begin
+      sram_din <= new_carrier_step;
+    end else if (slot_busy && phase == 3'd7) begin
+      sram_din <= new_code_rate;
+    end else if (start_access && access_write) begin
+      sram_din <= {access_wdata, access_wdata};
+    end
+  end
+
+  // MODEL PORTS
+  // These stay on the free-running clock, since a partition may take its
+  // rates after the engine has stopped.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      mdl_valid <= '0;
+    end else begin
+      for (int p = 0; p < 4; p++) begin
+        if (load_model && work_partition == 2'(p)) begin
+          mdl_valid[p] <= 1'b1;
+        end else if (mdl_ready[p]) begin
+          mdl_valid[p] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int p = 0; p < 4; p++) begin
+      if (load_model && work_partition == 2'(p)) begin
+        mdl_slot[5*p +: 5] <= work_slot;
+        mdl_carrier_rate[32*p +: 32] <= new_carrier_rate[63:32];
+        mdl_code_rate[32*p +: 32] <= new_code_rate[63:32];
+      end
+    end
+  end
+
+  assign idle = !tick_pending && !pass_active && !slot_busy && !access_pending && !access_busy
+             && mdl_valid == 4'd0;
+
+endmodule
