@@ -63,8 +63,10 @@ idle partition still counts epochs and always holds a complete bank.
 Slot schedule
 ~~~~~~~~~~~~~
 
-When a bank completes and at least one slot is active (or has a start that
-this block serves), the lane runs one block:
+The lane takes a complete bank, with its mark, into registers in the cycle
+after the bank completes (or after the lane's previous block ends). The next
+cycle is the start cycle. If at least one slot is active in it (or has a
+start that this block serves), the lane runs one block:
 
 1. Head: the state of the first active slot is read from the state memory
    (8 cycles).
@@ -179,8 +181,9 @@ The lag memory holds each slot's running sums (32-bit I and Q) at word
 
 A slot's epoch dump job always comes before its end-of-block job, so the
 closing reads see the sums of the previous blocks. An epoch job takes 7
-cycles and an end-of-block job at most 2 x LAGS + 2 (34 at LAGS = 16, 44 at
-LAGS = 21). At most two jobs arrive in one slot time, so no dump set is
+cycles and an end-of-block job 2 x LAGS + 2 (34 at LAGS = 16, 44 at
+LAGS = 21), with or without a mark, because a job with a mark skips the reads
+but keeps the write steps. At most two jobs arrive in one slot time, so no dump set is
 overwritten before it is used, and a register read of the lag memory waits at
 most for the jobs of one slot time.
 
@@ -310,21 +313,26 @@ Doppler model engine
 ~~~~~~~~~~~~~~~~~~~~
 
 At each ``epoch_tick`` the model engine updates every slot whose
-``trk_active`` bit is set, in the order slot 0 of partitions 0 to 3, then slot
-1, and so on. For global slot g it reads words 5g to 5g+4 and writes:
-``carrier_rate += carrier_step``, ``carrier_step += carrier_step_change``,
-``code_rate += code_step`` (signed 64-bit, wrapping), using the old values on
-the right. It then sends bits 63:32 of the new carrier and code rates over the
-partition's ``mdl_`` port. One slot takes 8 cycles, so slot s of every
-partition is delivered within 32(s+1) + 8 cycles of the tick, before that
-slot's epoch can close (at least 100 + 68s cycles after the tick). An idle
-slot's coefficients are never read.
+``trk_active`` bit is set. It serves the partitions in turn, taking the next
+active slot of partition 0, then of partition 1, 2 and 3, and again, so the
+k-th active slot of every partition is served in round k. This is the order in
+which the lanes process the slots. For global slot g it reads words 5g to
+5g+4 and writes ``carrier_rate += carrier_step``,
+``carrier_step += carrier_step_change`` and ``code_rate += code_step``
+(signed 64-bit, wrapping), using the old values on the right. It then sends
+bits 63:32 of the new carrier and code rates over the partition's ``mdl_``
+port. One slot takes 8 cycles, so the k-th active slot of every partition is
+delivered within 32(k+1) + 8 cycles of the tick. The k-th active slot of a
+block is processed in slot time k, so its epoch can close no earlier than
+about 100 + 68k cycles after the tick, and the new model rates are always in
+the state memory before the loop engine reads them. An idle slot's
+coefficients are never read.
 
-Each position of the pass costs one cycle when its slot is idle. A queued
-ring access takes the memory at the next slot boundary, ahead of the next
-slot, for 4 cycles. A slot is not started while its partition's ``mdl_``
-register still holds rates that the partition has not taken. A tick that comes
-during a pass starts another pass after it.
+A partition with no slot left in the pass costs one cycle. A queued ring
+access takes the memory at the next slot boundary, ahead of the next slot, for
+4 cycles. A slot is not started while its partition's ``mdl_`` register still
+holds rates that the partition has not taken. A tick that comes during a pass
+starts another pass after it.
 
 History and framer
 ~~~~~~~~~~~~~~~~~~
@@ -458,7 +466,7 @@ Signal                    Dir    Function
 ``smp_*``                 in     the sample port, registered inside ``sample_buffer``
 ``slot_active[23:0]``     in     slot mode is not IDLE
 ``start_pending[23:0]``   in     slot has a start pending
-``serve_starts``          out    one-cycle pulse at the head of a block with a mark; the slots with a start pending in this cycle start in this block
+``serve_starts``          out    one-cycle pulse from a flop in the start cycle of a bank with a mark; the slots with a start pending in this cycle start in the block that follows
 ``bank_dropped``          out    one-cycle pulse when a bank is dropped after ``smp_gap``
 ``epoch_number[23:0]``    out    current partition epoch number
 ``block_count[31:0]``     out    blocks completed

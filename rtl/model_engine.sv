@@ -44,17 +44,20 @@ module model_engine (
   );
 
   // PASS ORDER
-  // The pass visits slot 0 of partitions 0 to 3, then slot 1, and so on. An
-  // idle position costs one cycle and no memory access.
+  // The pass takes the next active slot of partitions 0 to 3 in turn, so the
+  // k-th active slot of every partition is served in round k, in the order in
+  // which the partitions' lanes process them. A partition with no slot left
+  // costs one cycle and no memory access.
   logic        tick_pending;
   logic        pass_active;
   logic        start_pass;
-  logic [95:0] order;                      // bit 4s+p: slot s of partition p
-  logic [95:0] order_snapshot;
+  logic [23:0] remaining [4];
+  logic [23:0] remaining_here;
+  logic        slot_here;
   logic [1:0]  position_partition;
   logic [4:0]  position_slot;
   logic [8:0]  position_base;              // 5 x (24p + s)
-  logic        position_last;
+  logic        remaining_after;
   logic        position_ready;
   logic        boundary;
   logic        advance;
@@ -81,19 +84,38 @@ module model_engine (
   logic [63:0] new_code_rate;
   logic        load_model;
 
-  for (genvar s = 0; s < 24; s++) begin : g_order_slot
-    for (genvar p = 0; p < 4; p++) begin : g_order_partition
-      assign order_snapshot[4*s + p] = slot_active[24*p + s];
+  // NEXT SLOT OF THIS PARTITION
+  assign remaining_here = remaining[position_partition];
+  assign slot_here = remaining_here != 24'd0;
+
+  always_comb begin
+    position_slot = 5'd0;
+    for (int slot = 23; slot >= 0; slot--) begin
+      if (remaining_here[slot]) begin
+        position_slot = 5'(slot);
+      end
+    end
+  end
+
+  assign position_base = 9'(120 * position_partition) + 9'(5 * position_slot);
+
+  always_comb begin
+    remaining_after = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      if (2'(p) == position_partition) begin
+        remaining_after = remaining_after || ((remaining[p] & ~(24'd1 << position_slot)) != 24'd0);
+      end else begin
+        remaining_after = remaining_after || (remaining[p] != 24'd0);
+      end
     end
   end
 
   assign start_pass = !pass_active && tick_pending;
   assign boundary = !slot_busy && !access_busy;
   assign start_access = boundary && access_pending;
-  assign position_ready = !order[0] || !mdl_valid[position_partition];
+  assign position_ready = !slot_here || !mdl_valid[position_partition];
   assign advance = boundary && !access_pending && pass_active && position_ready;
-  assign start_slot = advance && order[0];
-  assign position_last = position_slot == 5'd23 && position_partition == 2'd3;
+  assign start_slot = advance && slot_here;
 
   assign engine_enable = epoch_tick || tick_pending || pass_active || slot_busy || access_request
                       || access_pending || access_busy || access_done || sram_men;
@@ -102,27 +124,23 @@ module model_engine (
     if (!rst_n) begin
       tick_pending <= 1'b0;
       pass_active <= 1'b0;
-      order <= '0;
       position_partition <= '0;
-      position_slot <= '0;
-      position_base <= '0;
+      for (int p = 0; p < 4; p++) begin
+        remaining[p] <= '0;
+      end
     end else begin
       tick_pending <= epoch_tick || (tick_pending && !start_pass);
       if (start_pass) begin
         pass_active <= 1'b1;
-        order <= order_snapshot;
         position_partition <= '0;
-        position_slot <= '0;
-        position_base <= '0;
+        for (int p = 0; p < 4; p++) begin
+          remaining[p] <= slot_active[24*p +: 24];
+        end
       end else if (advance) begin
-        pass_active <= !position_last;
-        order <= order >> 1;
+        pass_active <= remaining_after;
         position_partition <= position_partition + 2'd1;
-        if (position_partition == 2'd3) begin
-          position_slot <= position_slot + 5'd1;
-          position_base <= position_base - 9'd355;
-        end else begin
-          position_base <= position_base + 9'd120;
+        if (slot_here) begin
+          remaining[position_partition] <= remaining_here & ~(24'd1 << position_slot);
         end
       end
     end

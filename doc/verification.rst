@@ -1,0 +1,336 @@
+Verification
+============
+
+The top-level testbench ``harar_rot_tb`` checks the chip through its ports
+against a reference written from the specification and the interface note.
+It instantiates ``harar_rot`` once as ``dut`` and never looks inside it, so
+partition 0 (``dut.u_part0``) is tested where it stands, by the same runs.
+The bench is two files:
+
+- ``tb/harar_ref_pkg.sv`` holds the arithmetic of a partition: the C/A and
+  L2C generators, the carrier table, saturation and the loop engine with its
+  lock monitor, mode changes and blend.
+- ``tb/harar_rot_tb.sv`` holds the clocks, the sample generator, the epoch
+  ticks, the ring host, the observation monitor, the reference state of every
+  memory and slot, and the runs.
+
+The bench's tasks are methods of a class declared inside the module. Verilator
+expands a module task at every call, which made a 58 MB C++ file, while a
+class method is compiled once. A class method that writes a module variable
+does not wake the continuous assignments that read it, so the methods write
+copies of the driven ports and a module process copies them to the ports.
+
+``tb/run.sh`` builds the bench in ``build/tb`` and runs every run, or the runs
+named on its command line, and ends with a line ``N passed, N failed``.
+
+Stimulus
+--------
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at ``+period_ns`` (8.51 ns), ``clk_samp`` at 244.37 ns and
+``clk_ring`` at 40 ns, with first edges at 0.1, 37.31 and 13.93 ns so that no
+edges of two clocks coincide.
+
+Every run starts with the resets released for three ``clk_samp`` periods and
+then asserts all three together (1.2 us, or the minimum of 1 us in
+``resets``). The flops behind a reset synchronizer are reset by the falling
+edge of the synchronizer's output. A reset held from time zero never makes
+that edge in a two-state simulation, so those flops would keep their start
+values. No output is judged before the first reset is released.
+
+Samples
+~~~~~~~
+
+Each stream carries one code at a known carrier and code rate, so the bench
+knows every sample. The generator advances on every ``clk_samp`` edge from
+time zero, so resets never move it.
+
+=======  ======================================  ===================================  ===================
+Stream   Code                                    Carrier rate (2^-32 cycle/sample)    Code rate
+=======  ======================================  ===================================  ===================
+0        C/A, G1 all ones, G2 0x2E6              1,180,000                            0x4000_0000
+1        L2C, CM 0x51EACF3, CL 0x2B40C51         1,443,001                            0x4000_0000 + 1,200
+2        C/A, G1 all ones, G2 0x1A3              1,706,002                            0x4000_0000 + 2,400
+3        L2C, CM 0x7F13A09, CL 0x0C377E4         1,969,003                            0x4000_0000 + 3,600
+=======  ======================================  ===================================  ===================
+
+I and Q are the chip sign times a 16-entry table of amplitude 4, plus noise of
+-2 to 2 from a 16-bit LFSR per stream.
+
+The FIFO takes its first sample at the fourth ``clk_samp`` edge after the later
+release of ``rst_samp_n`` and ``rst_core_n``: two synchronizer stages and the
+writer-reset flag. The bench counts samples from that edge, so it knows the
+index of every sample in its bank. The specification does not state this
+count. The bench takes it from the FIFO as built, and a change of it shows as
+a mismatch of every record.
+
+Epoch ticks
+~~~~~~~~~~~
+
+A tick is placed 140 ns after the ``clk_samp`` edge that wrote the sample
+before the wanted mark. That sample has been read by then and the next one has
+not been written, so the marked sample is known. Ticks are at least 260
+samples (7,420 cycles) apart. A run asks for an epoch length in samples or for
+the bank index of each coming mark.
+
+Ring host
+~~~~~~~~~
+
+The bench is the rest of the ring. It sends one 8-byte request with hop count
+0, waits for the response (40 us at most) and checks its hop count, operation,
+address, tag and status, and the written data of a write.
+
+Reference
+---------
+
+The reference follows the samples in ``clk_samp`` time. It fills 64-sample
+banks with their marks, drops the filling bank on a sample gap and moves a
+dropped mark to sample 0 of the next complete bank. At each complete bank it
+serves pending starts (when the bank holds a mark) and runs every active slot
+in slot order: carrier NCO and table, code NCO, replica register, LAGS
+correlators with the epoch split, lag update, and at a mark the loop engine,
+the record and the prompt history. At each tick it advances the coefficient
+polynomials of every slot that is active or has a start pending and writes the
+model rates. It keeps a copy of every state, lag and coefficient word with a
+flag for words whose content is known. LAGS is a constant of the reference
+package (16, the default of ``harar_part``). The bench cannot read the
+parameter through the ports, so a change of the default must be made in both
+places.
+
+Where the specification leaves a choice, the bench takes the readings listed
+in the reference model note: phases at the mark that closes the epoch, the
+epoch number after the mark's increment, loop words left alone in OPEN, the
+mode's own rate at a stop, the lock monitor in every mode, a stop kept over a
+later hand over, code rates unsigned and carrier rates signed in the blend,
+and the gap flag kept over a start.
+
+Windows where the order is free
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reads of lag words and of the lane's state words return the value before or
+after the current block's update, and a command that meets the head of a block
+with a mark may be served in that block or the next. The bench keeps out of
+those cases instead of accepting either answer:
+
+- A quiet window starts once the lane, lag update and loop engine are done
+  with the last block (8 + 68n + 4 + 160 cycles after it completes, n the most
+  slots of one partition) and ends 2.5 us before the next block completes.
+  Lag and lane words are read only there, and a read that a block completion
+  overtakes is repeated.
+- A command window starts when the last marked block is done and ends 5 us
+  before the next tick. Slot commands, register writes while slots run, and
+  reads of loop words and coefficients are made only there. A command that a
+  marked block overtakes fails the run.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Check
+   * - Epoch records (kind 1)
+     - every word equal to the reference, in order per partition
+   * - History blocks (kind 2)
+     - every word equal to the reference, in order per partition
+   * - ``obs_`` protocol
+     - no word while ``rst_core_n`` is low; data and valid held while stalled; every record starts with a known kind and is whole
+   * - Lag memory
+     - ring reads in a quiet window equal the reference running sums
+   * - State memory
+     - lane words in a quiet window, loop and model words in a command window, the words of a stopped slot
+   * - Coefficient memory
+     - reads in a command window equal the reference polynomials
+   * - ``SLOT_STATUS``
+     - mode, start pending, command pending, lock count, locked, history index and gap
+   * - ``ACTIVE``, ``EPOCH``, ``BLOCK``, ``TICKS``
+     - equal to the reference
+   * - Gains and settings
+     - every register reads back what was written, and its reset value after a core reset
+   * - Drop counters
+     - ``RECORD_DROPS`` and ``HISTORY_DROPS`` equal what was lost, at the end of every run
+   * - ``WORDS_SENT``
+     - equal to the words taken since the last core reset
+   * - ``SLOT_CYCLES``
+     - 68 (``workload``)
+   * - ``BLOCK_CYCLES``
+     - 8 + 68 x 24 + 4 = 1,644 (``workload``)
+   * - Ring responses
+     - status, operation, address, tag and data of every response
+
+The ``workload`` run prints the largest ``SLOT_CYCLES`` and ``BLOCK_CYCLES``
+of the four partitions as ``FIGURE slot_cycles`` and ``FIGURE block_cycles``.
+Every run has a watchdog of 20 ms of simulated time.
+
+Runs
+----
+
+Each run is named by its plusargs (``+test=NAME``). Times are for the RTL on
+one core.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 30 30 13 9 9
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+     - Sim
+     - Wall
+   * - workload
+     - MBIST clears the memories, then all 96 slots start OPEN at one mark and run 21 closes, epochs of 280 samples
+     - every record and all 96 history blocks at the twentieth close, no drop, ``SLOT_CYCLES``, ``BLOCK_CYCLES``
+     - R4, second review 1
+     - 2.8 ms
+     - 3.4 s
+   * - partial
+     - 8 CLOSED slots per partition with loop gains, 6 closes
+     - every record, a lag word, ``SLOT_STATUS``
+     -
+     - 1.2 ms
+     - 1.4 s
+   * - idle
+     - no slot, samples flowing, 6 epochs; ring frames that are refused, forwarded, broken or sent back to back
+     - ``EPOCH``, ``BLOCK``, ``TICKS``, ``ACTIVE``, nothing on ``obs_``, the forwarded frames, a BUSY or a performed second request
+     -
+     - 0.5 ms
+     - 0.4 s
+   * - handover
+     - one slot per partition that follows its stream; lock over 15 closes, then lock loss and a scheduled handover at one close; hand over now; a second scheduled handover; an OPEN start
+     - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
+     - R3, second review 2
+     - 2.3 ms
+     - 3.0 s
+   * - slots
+     - one, then two active slots per partition (C/A and L2C, spacing 1 to 4, CM and CL reloads and the C/A period wrap), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
+     - every record; lag sums, lane, loop and model words, coefficients; the lane words and lag sums of each slot after its stop
+     - R1, second review 2
+     - 1.1 ms
+     - 1.4 s
+   * - stall
+     - 24 OPEN slots in partition 0 and 2 in each other, ``obs_ready`` low from before the twentieth close to after the twenty-second
+     - no mixed or partial block, the records received are expected ones in order, drop counters equal what was lost, exact records after
+     - R2
+     - 2.2 ms
+     - 3.1 s
+   * - stop
+     - stops from CLOSED, BLEND and OPEN, a start withdrawn at once, a hand over and a stop in both orders, refused commands and writes
+     - final records, ``ACTIVE`` and ``SLOT_STATUS``, no record after the final one, the lane, loop and blend words after the stop, a restart from new words
+     - R3
+     - 1.1 ms
+     - 1.3 s
+   * - resets
+     - each reset alone and all together at 1 us, in the cycles listed below, with slots running
+     - records after every reset (gap flag, first samples), the ring write's outcome, register reset values
+     - R5, R6, second review 3 and 5
+     - 2.2 ms
+     - 2.3 s
+   * - epochs
+     - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three adjacent active slots in partition 0, ``obs_ready`` low in 20% of cycles at random
+     - every record, lag sums after the split blocks
+     - R9
+     - 1.3 ms
+     - 1.7 s
+   * - wake
+     - 4 idle epochs, then a slot that follows its stream starts with a handover scheduled three epochs on
+     - ``EPOCH`` and ``BLOCK`` while idle, the opening lag sums of the first block, the handover at its epoch
+     - R11
+     - 1.0 ms
+     - 1.1 s
+   * - mbist
+     - MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; MBIST on all 13 memories
+     - refusals, busy status, results, zeros after the run, records of slots loaded again
+     - R12, second review 4
+     - 0.7 ms
+     - 0.9 s
+
+The eleven runs take about 23 s together at RTL.
+
+Resets in detail
+~~~~~~~~~~~~~~~~
+
+- All three resets together at 1 us from the start state.
+- ``rst_samp_n`` alone at 1 us, asserted 1.3 ns plus 0 to 9 core cycles after
+  a ``clk_samp`` edge, which covers the write, the four-stage pointer
+  crossing and the read. The sample at that edge never completes a bank, so
+  the bank being filled is dropped whichever way the sample went. The next
+  record of every active slot must carry the gap flag and match the reference
+  exactly, so a stale or lost sample shows.
+- ``rst_samp_n`` alone while the filling bank holds a mark. The epoch must be
+  counted once (``EPOCH``) and the slot must close it once, at sample 0 of the
+  next bank.
+- ``rst_ring_n`` alone at each of 30 ring cycles of a write to a register-owned
+  state word: either a whole OK response came before the reset and the word
+  holds the new value, or no response came and the word holds the old or the
+  new value. The next access must get its own answer.
+- A request started 0 to 4 ring cycles after the ring reset's release is
+  answered whole or ignored whole, and answered from 3 cycles on.
+- ``rst_core_n`` alone in mid-traffic, with slots running and a ring write
+  pending: the write is answered OK or ``CORE_RESET``, accesses during the
+  reset are answered ``CORE_RESET``, and after it every slot is IDLE and every
+  register and counter reads its reset value.
+- ``rst_core_n`` alone at each of 48 core cycles after the last byte of a ring
+  write. A write to gain ``K2``, which the reset clears, must read 0 after, so
+  a write performed after the reset is caught. A write to a state word, which
+  the reset keeps, must hold the new value whenever it was answered OK.
+- A write whose request meets the release of ``rst_core_n``, in 16 steps of
+  20 ns: answered OK and performed, or answered ``CORE_RESET`` and not
+  performed.
+- ``rst_core_n`` alone at 1 us, asserted 0 to 7 core cycles after a
+  ``clk_samp`` edge, each followed by a slot started right after the release.
+  Its first record must match the reference, which places the first sample at
+  the fourth edge after the release.
+
+Known miss
+----------
+
+``handover`` fails, and is listed in ``tb/pending``. Partition 3 slot 23 is
+OPEN and the only active slot of its partition. At epoch 27 its mark falls on
+sample 63, so its close reads the model rate about 108 cycles after the tick,
+while the model port writes the new rate 133 cycles after it. The slot applies
+the previous epoch's model rate, and every later record of it has a different
+carrier and code phase. The specification bounds the close at 100 + 68s cycles
+after the tick, which holds only when slots 0 to s-1 are active. The coverage
+and mutant checks need every run to pass with no mutant on, so they wait for
+this fix.
+
+Mutants
+-------
+
+We drew 47 single-operator mutants (comparison, logic operator, constant
+bit, sum or difference) over all RTL modules. Three did not build. Of the
+other 44, 38 were caught. Four of the six survivors change a reset value that
+no port shows (``job_valid`` of the lag update, a correlator clear stage, the
+lag and state memory read enables), one is the coefficient memory's read
+enable while idle, and one starts the ``SLOT_CYCLES`` timer a cycle later,
+which measures the same 68-cycle spacing.
+
+Not checked
+-----------
+
+- Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 and
+  ``scan_out`` is not read. The scan shift simulation is a separate script.
+- MBIST fault detection: no port can inject a memory fault, so only the
+  passing result and the zeros after a run are checked. The ``A_MEN`` rule
+  around ``A_BIST_EN`` is inside the design.
+- An MBIST start refused because a model access is pending: model accesses
+  exist only for active slots, which already refuse the start.
+- The merged order of the four partitions' records on ``obs_``; only the
+  order within a partition is fixed.
+- Ticks closer than 7,400 cycles and marks in two consecutive sample blocks,
+  which the interface note rules out. "Consecutive blocks" in the ``epochs``
+  run are consecutive slot blocks of one sample block, all split by the mark.
+- A ``clk_samp`` reset whose in-flight sample would complete a bank, where
+  either outcome is allowed.
+- A full sample FIFO, which cannot happen at the specified clock rates.
+- Code rates of 2^31 or more in a blend, where the signed and unsigned
+  readings differ.
+- LAGS other than 16.
+- Whether two back-to-back requests give BUSY: the bench accepts BUSY
+  without effect or OK with effect.
+- Clock gating and SRAM enables, which the power checks judge.
