@@ -148,11 +148,16 @@ period count and half.
 Correlator and dumps
 ~~~~~~~~~~~~~~~~~~~~
 
+The number of lags is the parameter LAGS of ``harar_part``, which is 12. The
+lag memory allows 12 to 21. We set it after the first synthesis, which gave
+25,360 cells at LAGS = 16 against the plan's 18,000. Each lag costs about 220
+cells, so 12, the smallest value, comes nearest (24,747 cells). The prompt is
+lag 6, early lag 5, late lag 7 and noise lag 0.
+
 Each of the LAGS lags has a complex accumulator of 12 bits for I and 12 for
 Q. Because ``|cos| + |sin|`` is 3 and the sample values lie within -8 to 7, a
 product lies within -24 to 24 and the sum of 64 products within -1,536 to
-1,536. At the end of the
-slot's block the sums move to the end-of-block dump set in the swap and the
+1,536. At the end of the slot's block the sums move to the end-of-block dump set in the swap and the
 accumulators clear.
 
 If the block holds an epoch mark at sample e, the sums of samples 0 to e-1 move
@@ -181,7 +186,7 @@ The lag memory holds each slot's running sums (32-bit I and Q) at word
 
 A slot's epoch dump job always comes before its end-of-block job, so the
 closing reads see the sums of the previous blocks. An epoch job takes 7
-cycles and an end-of-block job 2 x LAGS + 2 (34 at LAGS = 16, 44 at
+cycles and an end-of-block job 2 x LAGS + 2 (26 at LAGS = 12, 44 at
 LAGS = 21), with or without a mark, because a job with a mark skips the reads
 but keeps the write steps. At most two jobs arrive in one slot time, so no dump set is
 overwritten before it is used, and a register read of the lag memory waits at

@@ -1,6 +1,6 @@
 // One antenna-band partition: sample buffer, correlator lane and loop engine for 24 slots.
 module harar_part #(
-  parameter int LAGS = 16
+  parameter int LAGS = 12
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
@@ -34,8 +34,10 @@ module harar_part #(
 
   // TEST
   input  logic        test_mode,
+  // verilator lint_off UNUSEDSIGNAL
   input  logic        scan_en,
   input  logic [3:0]  scan_in,
+  // verilator lint_on UNUSEDSIGNAL
   output logic [3:0]  scan_out
 );
 
@@ -355,9 +357,9 @@ module harar_part #(
   logic [1:0]  command_code;
   logic        command_accept;
   logic        status_claim;
+  logic        status_claim_next;
   logic        loop_closing;
   logic [4:0]  loop_slot;
-  logic [4:0]  status_slot;
   logic [15:0] status_word;
   logic        status_first;
   logic        status_write;
@@ -368,9 +370,7 @@ module harar_part #(
   logic [4:0]  read_slot;
 
   // The loop engine and SLOT_STATUS reads share one view of the slot flops.
-  // The register port waits out the single cycle in which the engine has it.
-  assign status_slot = status_claim ? loop_slot : read_slot;
-
+  // The register port waits out the three cycles in which the engine has it.
   slot_control u_slots (
     .clk              (clk_root),
     .rst_n            (rst_core_n),
@@ -383,7 +383,9 @@ module harar_part #(
     .bank_dropped     (bank_dropped),
     .slot_active      (slot_active),
     .start_pending    (start_pending),
-    .status_slot      (status_slot),
+    .claim_next       (status_claim_next),
+    .loop_slot        (loop_slot),
+    .read_slot        (read_slot),
     .status_word      (status_word),
     .status_first     (status_first),
     .status_write     (status_write),
@@ -529,6 +531,7 @@ module harar_part #(
     .disc_shift       (disc_shift),
     .lock_min         (lock_min),
     .status_claim     (status_claim),
+    .status_claim_next(status_claim_next),
     .status_slot      (loop_slot),
     .closing          (loop_closing),
     .status_word      (status_word),

@@ -2,7 +2,7 @@
 package harar_ref_pkg;
 
   // SIZES
-  localparam int LAGS = 16;                  // harar_part default
+  localparam int LAGS = 12;                  // harar_part default
   localparam int SLOTS = 24;
   localparam int PARTS = 4;
   localparam int HISTORY = 20;

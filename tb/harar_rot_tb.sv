@@ -1826,7 +1826,7 @@ module harar_rot_tb;
     function automatic slot_setup_t tracking_setup(int part, int slot, int spacing, longint start_edge);
       slot_setup_t setup = free_setup(part, slot, 9, spacing, part[0]);
       setup.settings = settings_word(part[0], spacing, signal_settings[part].cm_init, signal_settings[part].cl_init);
-      setup.code = signal_code_at(part, start_edge + 8 * spacing);
+      setup.code = signal_code_at(part, start_edge + PROMPT * spacing);
       setup.carrier_phase = {32'd77 + 32'(slot), signal_phase_at(part, start_edge)};
       setup.carrier_rate = signal_rate[part];
       setup.code_rate = signal_code_rate[part];
