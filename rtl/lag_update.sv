@@ -153,15 +153,14 @@ module lag_update #(
         access = step < 6'd4;
         done   = step == 6'd6;
       end
+      // A job with a mark writes the dump alone and skips the reads, but
+      // keeps the same write steps.
       JOB_END: begin
-        if (mark) begin
-          access = 1'b1;
-          write  = 1'b1;
-        end else if (step[0]) begin
+        if (step[0]) begin
           access = step >= 6'd3;
           write  = 1'b1;
         end else begin
-          access = read_index < 5'(LAGS);
+          access = !mark && read_index < 5'(LAGS);
         end
         done = access && write && write_index == 5'(LAGS - 1);
       end
@@ -214,34 +213,73 @@ module lag_update #(
   end
 
   // DATAPATH
-  logic [63:0] lag_q;
-  logic [1:0]  epoch_index;
-  logic [11:0] addend_i;
-  logic [11:0] addend_q;
-  logic [31:0] start_i;
-  logic [31:0] start_q;
-  logic [31:0] sum_i;
-  logic [31:0] sum_q;
-  logic [4:0]  lag_index;
-  logic [8:0]  address;
+  // The dump word of each add is selected one step ahead into a register,
+  // by one-hot pointers, so the add starts at flops (this word and the
+  // running sum at the memory output).
+  logic [63:0]     lag_q;
+  logic [LAGS-1:0] end_pointer;          // dump word of the next write
+  logic [3:0]      epoch_pointer;        // epoch dump word of the next add
+  logic [11:0]     addend_i_next;
+  logic [11:0]     addend_q_next;
+  logic [11:0]     addend_i;
+  logic [11:0]     addend_q;
+  logic            start_zero;           // the sum is the dump alone
+  logic [3:0]      capture;              // closing sum of epoch lag n in this step
+  logic [31:0]     sum_i;
+  logic [31:0]     sum_q;
+  logic [4:0]      lag_index;
+  logic [8:0]      address;
 
-  assign epoch_index = 2'(step - 6'd3);
-
-  always_comb begin
-    if (job == JOB_EPOCH) begin
-      addend_i = epoch_dump_i[epoch_index];
-      addend_q = epoch_dump_q[epoch_index];
+  always_ff @(posedge clk_lag or negedge rst_n) begin
+    if (!rst_n) begin
+      end_pointer   <= '0;
+      epoch_pointer <= '0;
+      start_zero    <= 1'b0;
+      capture       <= '0;
     end else begin
-      addend_i = end_dump_i[write_index];
-      addend_q = end_dump_q[write_index];
+      if (job == JOB_NONE) begin
+        end_pointer <= LAGS'(1);
+      end else if (access && write) begin
+        end_pointer <= end_pointer << 1;
+      end
+      if (job == JOB_NONE) begin
+        epoch_pointer <= 4'd1;
+      end else if (step >= 6'd2) begin
+        epoch_pointer <= epoch_pointer << 1;
+      end
+      start_zero <= (job == JOB_NONE) ? take_end && end_with_mark : job == JOB_END && mark;
+      for (int n = 0; n < 4; n++) begin
+        capture[n] <= job == JOB_EPOCH && step == 6'(n + 2);
+      end
     end
   end
 
-  assign start_i = (job == JOB_END && mark) ? 32'd0 : lag_q[31:0];
-  assign start_q = (job == JOB_END && mark) ? 32'd0 : lag_q[63:32];
+  always_comb begin
+    addend_i_next = '0;
+    addend_q_next = '0;
+    if (job == JOB_EPOCH) begin
+      for (int n = 0; n < 4; n++) begin
+        addend_i_next = addend_i_next | (epoch_dump_i[n] & {12{epoch_pointer[n]}});
+        addend_q_next = addend_q_next | (epoch_dump_q[n] & {12{epoch_pointer[n]}});
+      end
+    end else begin
+      for (int k = 0; k < LAGS; k++) begin
+        addend_i_next = addend_i_next | (end_dump_i[k] & {12{end_pointer[k]}});
+        addend_q_next = addend_q_next | (end_dump_q[k] & {12{end_pointer[k]}});
+      end
+    end
+  end
 
-  assign sum_i = start_i + {{20{addend_i[11]}}, addend_i};
-  assign sum_q = start_q + {{20{addend_q[11]}}, addend_q};
+  always_ff @(posedge clk_lag) begin
+    addend_i <= addend_i_next;
+    addend_q <= addend_q_next;
+  end
+
+  // The add takes the running sum as it leaves the memory register, and a
+  // job with a mark takes the dump alone after the add, so the wide select
+  // of start_zero does not sit in front of the carry chain.
+  assign sum_i = start_zero ? 32'(signed'(addend_i)) : lag_q[31:0] + 32'(signed'(addend_i));
+  assign sum_q = start_zero ? 32'(signed'(addend_q)) : lag_q[63:32] + 32'(signed'(addend_q));
 
   always_comb begin
     if (job == JOB_EPOCH) begin
@@ -312,25 +350,23 @@ module lag_update #(
       job_prompt_q <= '0;
       job_late_i   <= '0;
       job_late_q   <= '0;
-    end else if (job == JOB_EPOCH && step >= 6'd3) begin
-      case (epoch_index)
-        2'd0: begin
-          job_noise_i <= sum_i;
-          job_noise_q <= sum_q;
-        end
-        2'd1: begin
-          job_early_i <= sum_i;
-          job_early_q <= sum_q;
-        end
-        2'd2: begin
-          job_prompt_i <= sum_i;
-          job_prompt_q <= sum_q;
-        end
-        default: begin
-          job_late_i <= sum_i;
-          job_late_q <= sum_q;
-        end
-      endcase
+    end else begin
+      if (capture[0]) begin
+        job_noise_i <= sum_i;
+        job_noise_q <= sum_q;
+      end
+      if (capture[1]) begin
+        job_early_i <= sum_i;
+        job_early_q <= sum_q;
+      end
+      if (capture[2]) begin
+        job_prompt_i <= sum_i;
+        job_prompt_q <= sum_q;
+      end
+      if (capture[3]) begin
+        job_late_i <= sum_i;
+        job_late_q <= sum_q;
+      end
     end
   end
 

@@ -60,8 +60,9 @@ module lane #(
   output logic [63:0] job_code_phase
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     PHASE_IDLE,
+    PHASE_START,
     PHASE_HEAD,
     PHASE_SLOT,
     PHASE_TAIL
@@ -77,8 +78,9 @@ module lane #(
   endfunction
 
   // SAMPLE BUFFER
-  logic       read_bank;
   logic [5:0] sample_index;
+  logic [3:0]      read_bank_copy;     // one copy for each two bits of the sample
+  logic [3:0][5:0] read_index_copy;
   logic [7:0] read_sample;
   logic       bank_complete;
   logic       ready_bank;
@@ -93,8 +95,8 @@ module lane #(
     .smp_data        (smp_data),
     .smp_epoch       (smp_epoch),
     .smp_gap         (smp_gap),
-    .read_bank       (read_bank),
-    .read_index      (sample_index),
+    .read_bank       (read_bank_copy),
+    .read_index      (read_index_copy),
     .read_sample     (read_sample),
     .bank_complete   (bank_complete),
     .ready_bank      (ready_bank),
@@ -118,12 +120,25 @@ module lane #(
   );
 
   // BLOCK START
+  // A complete bank is taken in one cycle (the ready bank and its mark go
+  // into registers) and the block starts in the next, from flops. The slots
+  // of the block are those active, or with a start pending at a mark, in
+  // the start cycle, which is also the cycle of serve_starts.
   logic [23:0] slot_set;
+  logic        take_bank;
   logic        start_block;
 
-  assign slot_set     = slot_active | (start_pending & {24{ready_mark_valid}});
-  assign start_block  = phase == PHASE_IDLE && block_pending && slot_set != 24'd0;
-  assign serve_starts = start_block && ready_mark_valid;
+  assign take_bank   = phase == PHASE_IDLE && block_pending;
+  assign slot_set    = slot_active | (start_pending & {24{block_mark}});
+  assign start_block = phase == PHASE_START && slot_set != 24'd0;
+
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      serve_starts <= 1'b0;
+    end else begin
+      serve_starts <= take_bank && ready_mark_valid;
+    end
+  end
 
   // SCHEDULE
   logic [6:0]  step;
@@ -141,8 +156,6 @@ module lane #(
   logic        issue;
   logic        prefetch_launch;
 
-  assign swap_load       = phase == PHASE_SLOT && step == 7'd3;
-  assign issue           = phase == PHASE_SLOT && step >= 7'd4;
   assign prefetch_launch = swap_load && remaining != 24'd0;
 
   always_ff @(posedge clk_lane or negedge rst_n) begin
@@ -166,28 +179,33 @@ module lane #(
       out_slot     <= '0;
       has_out      <= 1'b0;
       has_next     <= 1'b0;
-      read_bank    <= 1'b0;
       block_mark   <= 1'b0;
       mark_index   <= '0;
       block_epoch  <= '0;
     end else begin
       case (phase)
         PHASE_IDLE: begin
-          if (start_block) begin
-            phase       <= PHASE_HEAD;
-            step        <= '0;
-            next_slot   <= lowest_slot(slot_set);
-            remaining   <= slot_set & (slot_set - 24'd1);
-            starting    <= start_pending & {24{ready_mark_valid}};
-            has_out     <= 1'b0;
-            read_bank   <= ready_bank;
+          if (take_bank) begin
+            phase       <= PHASE_START;
             block_mark  <= ready_mark_valid;
             mark_index  <= ready_mark_index;
             block_epoch <= epoch_number;
           end
         end
+        PHASE_START: begin
+          phase     <= start_block ? PHASE_HEAD : PHASE_IDLE;
+          step      <= '0;
+          next_slot <= lowest_slot(slot_set);
+          remaining <= slot_set;
+          starting  <= start_pending & {24{block_mark}};
+          has_out   <= 1'b0;
+        end
         PHASE_HEAD: begin
           step <= step + 7'd1;
+          // The first slot of the set is the one being read
+          if (step == 7'd0) begin
+            remaining <= remaining & (remaining - 24'd1);
+          end
           if (step == 7'd7) begin
             phase        <= PHASE_SLOT;
             step         <= '0;
@@ -227,18 +245,39 @@ module lane #(
   // STATE MEMORY ACCESS
   // The outgoing slot is written back from the NCO registers during the swap,
   // before the next slot's words are read, so no forwarding is needed.
-  logic       head_read;
-  logic       slot_read;
   logic       write_back;
   logic [2:0] read_word;
 
-  assign head_read  = phase == PHASE_HEAD && step < 7'd6;
-  assign slot_read  = phase == PHASE_SLOT && has_next && step >= 7'd4 && step < 7'd10;
-  assign write_back = (phase == PHASE_SLOT && has_out && step < 7'd4) || phase == PHASE_TAIL;
-  assign read_word  = phase == PHASE_HEAD ? step[2:0] : {~step[2], step[1:0]};
+  assign read_word = phase == PHASE_HEAD ? step[2:0] : {~step[2], step[1:0]};
+  assign sm_write  = write_back;
 
-  assign sm_req   = head_read || slot_read || write_back;
-  assign sm_write = write_back;
+  // STEP DECODE
+  // The swap, sample issue and memory request of each step are decoded in
+  // the step before into flops, because they fan out to the NCOs, the
+  // correlator, the unit clock gates and the state memory inputs.
+  logic write_back_next;
+  logic read_next;
+
+  assign write_back_next = (phase == PHASE_SLOT && (step == 7'd67 || (has_out && step < 7'd3)))
+                        || (phase == PHASE_TAIL && step != 7'd3);
+  assign read_next       = start_block
+                        || (phase == PHASE_HEAD && step < 7'd5)
+                        || (phase == PHASE_SLOT && step == 7'd3 && remaining != 24'd0)
+                        || (phase == PHASE_SLOT && has_next && step >= 7'd4 && step < 7'd9);
+
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      swap_load  <= 1'b0;
+      issue      <= 1'b0;
+      write_back <= 1'b0;
+      sm_req     <= 1'b0;
+    end else begin
+      swap_load  <= phase == PHASE_SLOT && step == 7'd2;
+      issue      <= phase == PHASE_SLOT && step >= 7'd3 && step != 7'd67;
+      write_back <= write_back_next;
+      sm_req     <= write_back_next || read_next;
+    end
+  end
 
   always_comb begin
     if (write_back) begin
@@ -262,7 +301,7 @@ module lane #(
   always_ff @(posedge clk_lane or negedge rst_n) begin
     if (!rst_n) begin
       prefetch_count <= '0;
-    end else if (start_block || prefetch_launch) begin
+    end else if (phase == PHASE_START || prefetch_launch) begin
       prefetch_count <= '0;
     end else if (sm_rvalid) begin
       prefetch_count <= prefetch_count + 3'd1;
@@ -376,6 +415,28 @@ module lane #(
       sample_index <= '0;
     end else if (issue) begin
       sample_index <= sample_index + 6'd1;
+    end
+  end
+
+  // The bank read mux is addressed by copies of the bank and index, each
+  // for two bits of the sample, because one index would fan out to every
+  // bank flop. The keep attribute stops synthesis from merging them.
+  for (genvar c = 0; c < 4; c++) begin : g_read_copy
+    (* keep *)
+    always_ff @(posedge clk_lane or negedge rst_n) begin
+      if (!rst_n) begin
+        read_bank_copy[c]  <= 1'b0;
+        read_index_copy[c] <= '0;
+      end else begin
+        if (take_bank) begin
+          read_bank_copy[c] <= ready_bank;
+        end
+        if (swap_load) begin
+          read_index_copy[c] <= '0;
+        end else if (issue) begin
+          read_index_copy[c] <= read_index_copy[c] + 6'd1;
+        end
+      end
     end
   end
 
@@ -521,7 +582,7 @@ module lane #(
     if (!rst_n) begin
       block_timer  <= '0;
       block_cycles <= '0;
-    end else if (start_block) begin
+    end else if (phase == PHASE_START) begin
       block_timer <= 16'd1;
     end else begin
       block_timer <= block_timer + 16'd1;

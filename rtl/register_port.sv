@@ -79,7 +79,9 @@ module register_port (
     MEMORY,
     MEMORY_READ,
     LAG,
-    STATUS
+    STATUS,
+    COMMAND,
+    MBIST
   } state_t;
 
   state_t      state;
@@ -94,8 +96,12 @@ module register_port (
   logic        at_register;
   logic        at_status;
   logic        at_gain;
+  logic        at_command;
+  logic        command_wait;
   logic        state_refused;
   logic        mbist_allowed;
+  logic        mbist_allowed_q;         // mbist_allowed in the request cycle
+  logic        at_mbist_start;
   logic        answer_now;
   logic        answer_err;
   logic [31:0] answer_data;
@@ -116,8 +122,13 @@ module register_port (
   assign at_status = addr[11:5] == 7'b1000_010 && addr[4:0] < 5'd24;
   assign state_refused = mbist_busy || (write && (word >= 8'd240 || !slot_word_free));
   assign mbist_allowed = !mbist_busy && slot_busy == '0 && !model_pending && !lane_busy && !loop_busy;
+  assign at_mbist_start = at_register && addr[3:0] == 4'h4 && write && wdata[0];
 
-  assign command_valid = req && state == IDLE && write && addr == 12'h800;
+  // A slot command waits while the loop engine holds the status view,
+  // because the engine writes the slot's command field back at its close.
+  assign at_command = write && addr == 12'h800;
+  assign command_wait = at_command && status_claim;
+  assign command_valid = at_command && !status_claim && ((state == IDLE && req) || state == COMMAND);
   assign command_slot = wdata[4:0];
   assign command_code = wdata[6:5];
   assign status_slot = addr[4:0];
@@ -148,7 +159,7 @@ module register_port (
           answer_data = block_count;
         end
         4'h4: begin
-          answer_err = write && wdata[0] && !mbist_allowed;
+          answer_err = 1'b0;
           answer_data = {28'd0, lag_mbist_fail, state_mbist_fail, state_mbist_done && lag_mbist_done, mbist_busy};
         end
         4'h5: begin
@@ -178,7 +189,8 @@ module register_port (
     end else if (at_status) begin
       answer_now = write;
     end
-    if (write || answer_err) begin
+    // A refused read already has zero data, so only writes clear it here.
+    if (write) begin
       answer_data = 32'd0;
     end
   end
@@ -196,10 +208,13 @@ module register_port (
       case (state)
         IDLE: begin
           if (req) begin
-            if (answer_now) begin
+            if (command_wait) begin
+              state <= COMMAND;
+            end else if (at_mbist_start) begin
+              state <= MBIST;
+            end else if (answer_now) begin
               ack <= 1'b1;
               err <= answer_err;
-              mbist_start <= at_register && addr[3:0] == 4'h4 && write && wdata[0] && !answer_err;
             end else if (at_lag) begin
               state <= LAG;
             end else if (at_status) begin
@@ -234,6 +249,21 @@ module register_port (
             err <= 1'b0;
           end
         end
+        COMMAND: begin
+          if (!status_claim) begin
+            state <= IDLE;
+            ack <= 1'b1;
+            err <= !command_accept;
+          end
+        end
+        // The start condition was taken into a register in the request
+        // cycle, and the start and its answer follow one cycle later.
+        MBIST: begin
+          state <= IDLE;
+          ack <= 1'b1;
+          err <= !mbist_allowed_q;
+          mbist_start <= mbist_allowed_q;
+        end
         default: begin
           if (!status_claim) begin
             state <= IDLE;
@@ -246,16 +276,24 @@ module register_port (
   end
 
   always_ff @(posedge clk) begin
-    if (state == IDLE && req && answer_now) begin
-      rdata <= answer_data;
-    end else if (state == MEMORY && mem_grant) begin
-      rdata <= 32'd0;
+    // An access that waits starts from zero data, which is its answer if it
+    // is a write.
+    if (state == IDLE && req) begin
+      rdata <= answer_now ? answer_data : 32'd0;
     end else if (state == MEMORY_READ && mem_rvalid) begin
       rdata <= half ? mem_rdata[63:32] : mem_rdata[31:0];
     end else if (state == LAG && lag_read_done) begin
       rdata <= half ? lag_read_data[63:32] : lag_read_data[31:0];
     end else if (state == STATUS && !status_claim) begin
       rdata <= {16'd0, status_word};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_allowed_q <= 1'b0;
+    end else begin
+      mbist_allowed_q <= mbist_allowed;
     end
   end
 

@@ -11,8 +11,8 @@ module sample_buffer (
   input  logic        smp_gap,
 
   // READ SIDE
-  input  logic        read_bank,
-  input  logic [5:0]  read_index,
+  input  logic [3:0]      read_bank,      // copy n reads sample bits 2n+1:2n
+  input  logic [3:0][5:0] read_index,
   output logic [7:0]  read_sample,
   output logic        bank_complete,
   output logic        ready_bank,
@@ -105,7 +105,9 @@ module sample_buffer (
     end
   end
 
-  assign read_sample = bank[read_bank][read_index];
+  for (genvar n = 0; n < 4; n++) begin : g_read
+    assign read_sample[2 * n +: 2] = bank[read_bank[n]][read_index[n]][2 * n +: 2];
+  end
 
   // READY BANK
   assign bank_complete    = valid_q && fill_index == 6'd63;

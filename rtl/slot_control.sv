@@ -17,7 +17,9 @@ module slot_control (
   output logic [23:0] start_pending,
 
   // STATUS OF ONE SLOT, FOR THE LOOP ENGINE AND SLOT_STATUS
-  input  logic [4:0]  status_slot,
+  input  logic        claim_next,        // the loop engine takes the view next cycle
+  input  logic [4:0]  loop_slot,
+  input  logic [4:0]  read_slot,
   output logic [15:0] status_word,
   output logic        status_first,
   input  logic        status_write,
@@ -48,6 +50,20 @@ module slot_control (
   logic [1:0] selected_mode;
   logic       selected_pending;
 
+  // STATUS SELECT
+  // The view is selected one cycle ahead into a one-hot register, so the
+  // status mux and the status write decode start at a flop. A slot number
+  // of 24 or more selects nothing.
+  logic [23:0] status_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_select <= '0;
+    end else begin
+      status_select <= 24'd1 << (claim_next ? loop_slot : read_slot);
+    end
+  end
+
   // COMMAND ACCEPTANCE
   assign slot_valid = command_slot < 5'd24;
   assign selected_mode = slot_valid ? mode[command_slot] : IDLE;
@@ -72,7 +88,7 @@ module slot_control (
     logic serve_here;
 
     assign command_here = command_accept && command_slot == 5'(s);
-    assign status_here = status_write && status_slot == 5'(s);
+    assign status_here = status_write && status_select[s];
     assign serve_here = serve_starts && start_pending[s];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -149,9 +165,11 @@ module slot_control (
   always_comb begin
     status_word = 16'd0;
     status_first = 1'b0;
-    if (status_slot < 5'd24) begin
-      status_word = {gap[status_slot], history[status_slot], locked[status_slot], lock_count[status_slot], command[status_slot], start_pending[status_slot], mode[status_slot]};
-      status_first = first[status_slot];
+    for (int s = 0; s < 24; s++) begin
+      if (status_select[s]) begin
+        status_word = status_word | {gap[s], history[s], locked[s], lock_count[s], command[s], start_pending[s], mode[s]};
+        status_first = status_first | first[s];
+      end
     end
   end
 
