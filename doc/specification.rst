@@ -288,10 +288,31 @@ datasheet requires, and keeps ``A_BIST_MEN`` low in those cycles too. A run of
 a 512-word memory takes 10 x 512 = 5,120 cycles plus 4. The BIST pins are
 driven from registers and the SRAM output is registered once, so each read
 is compared two cycles after it is on the pins. In a partition the state and
-lag memories are tested by one engine each, started together.
+lag memories are tested by one engine each, started together. At the top the
+only register on each memory output belongs to the memory's client (history
+unit or model engine), and the MBIST engine compares from it, so that the
+register can sit at the memory pins.
 
 Top
 ---
+
+Core reset
+~~~~~~~~~~
+
+``rst_core_n`` is released by a two-stage synchronizer in ``clk_core``. Its
+output is registered once more for each partition and for each of three
+regions of the band, and each of these seven flops drives only its own loads:
+
+- west: the sample FIFO's read side, and the record ports and history units
+  of partitions 0 and 1
+- middle: the model engine, the bridge's core side, the register bus, the top
+  registers and the top MBIST
+- east: the record ports and history units of partitions 2 and 3, and the
+  framer
+
+No reset net therefore spans the die, and every core-domain flop leaves reset
+in the same cycle, at the third ``clk_core`` edge after ``rst_core_n`` rises.
+In test mode the port drives all seven reset nets directly.
 
 Sample FIFO
 ~~~~~~~~~~~
@@ -354,9 +375,28 @@ starts the oldest pending history block, reading it from the history memory.
 A started block is sent whole. History writes have priority over block reads
 in the history memory.
 
+The drain is pipelined because partitions 0 and 1 sit at the west end of the
+band and the FIFO at the east end:
+
+- A drain takes one record's three words in three consecutive cycles.
+- Each word is registered on its partition's side of the band (partitions 0
+  and 1 west, 2 and 3 east), then in a push register next to the FIFO, and is
+  written into the FIFO in the following cycle.
+- Words in this pipeline count against the 16 entries, so a drain starts
+  only while the pipeline and the FIFO together hold at most 13 words.
+
+The output reads the next word ahead into a head register, from the FIFO or
+from the history block buffer. The head feeds a two-entry skid buffer made of
+the ``obs_`` output register and one skid register. The head moves on only
+while the skid register is empty, so ``obs_ready`` does no more than enable the
+output register and set the skid flag. A word reaches ``obs_data`` at least
+two cycles after it leaves the FIFO, and up to three words (head, skid and
+output) wait while ``obs_ready`` is low.
+
 The blocks of one partition go oldest first, and the partitions take turns. A
-block is granted only while the framer FIFO and every record buffer are empty,
-which gives it the whole four-word read buffer at its start. Its header and
+block is granted only while the framer FIFO, the drain pipeline and every
+record buffer are empty, which gives it the whole four-word read buffer at its
+start. Its header and
 first prompt are therefore read in its first two cycles, ahead of any prompt
 of the same slot. A record for a slot whose block is pending and has not
 started drops the block. The check is made when the record's header reaches

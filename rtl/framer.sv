@@ -1,4 +1,4 @@
-// Observation framer: record buffers, framer FIFO, history blocks and the obs_ output register.
+// Observation framer: record buffers, framer FIFO, history blocks and the obs_ output stage.
 module framer (
   input  logic         clk_core,
   input  logic         rst_n,
@@ -84,23 +84,17 @@ module framer (
 
   // DRAIN
   // Buffers are drained round robin, one whole record at a time, and only
-  // when the FIFO has room for all three words.
-  logic [15:0][63:0] fifo_entry;
-  logic [3:0]        fifo_write;
-  logic [3:0]        fifo_read;
-  logic [4:0]        fifo_count;
-  logic              push;
-  logic              pop_fifo;
-  logic [63:0]       push_data;
-
+  // when the FIFO has room for all three words. Words still in the drain
+  // pipeline count against the FIFO.
+  logic [4:0]  fifo_used;                  // words in the drain pipeline or the FIFO
   logic        drain_busy;
   logic [1:0]  drain_partition;
   logic [1:0]  drain_word;
+  logic [11:0] drain_select;               // one-hot buffer word, 3p + k
   logic [1:0]  drain_last;
   logic        drain_start;
   logic [1:0]  drain_choice;
   logic        drain_found;
-  logic [63:0] drain_source;
 
   always_comb begin
     drain_found = 1'b0;
@@ -113,25 +107,26 @@ module framer (
     end
   end
 
-  assign drain_start = !drain_busy && drain_found && fifo_count <= 5'd13;
-  assign push = drain_busy;
-  assign drain_source = buffer_word[4'(drain_partition) * 4'd3 + 4'(drain_word)];
-  assign push_data = drain_word == 2'd0 ? {KIND_EPOCH, drain_partition, drain_source[57:0]} : drain_source;
+  assign drain_start = !drain_busy && drain_found && fifo_used <= 5'd13;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       drain_busy <= 1'b0;
       drain_partition <= '0;
       drain_word <= '0;
+      drain_select <= '0;
       drain_last <= 2'd3;
     end else if (drain_start) begin
       drain_busy <= 1'b1;
       drain_partition <= drain_choice;
       drain_word <= '0;
+      drain_select <= 12'b1 << (4'd3 * 4'(drain_choice));
     end else if (drain_busy) begin
       drain_word <= drain_word + 2'd1;
+      drain_select <= drain_select << 1;
       if (drain_word == 2'd2) begin
         drain_busy <= 1'b0;
+        drain_select <= '0;
         drain_last <= drain_partition;
       end
     end
@@ -142,37 +137,115 @@ module framer (
     buffer_release[drain_partition] = drain_busy && drain_word == 2'd2;
   end
 
+  // SIDE REGISTERS
+  // Partitions 0 and 1 sit at the west end of the band and 2 and 3 at the
+  // east end. Each pair's word is registered on its own side, so the wire
+  // across the band to the FIFO gets a whole cycle. The one-hot select
+  // keeps the wide mux free of a shared decoder in the middle of the band.
+  logic [1:0]       side_load;
+  logic [1:0][63:0] side_source;
+  logic [1:0][63:0] side_word;
+  logic             side_valid;
+  logic             side_east;
+  logic             side_header;
+  logic [1:0]       side_partition;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      side_load[side] = drain_select[6*side +: 6] != 6'd0;
+      side_source[side] = '0;
+      for (int k = 0; k < 6; k++) begin
+        side_source[side] = side_source[side] | (drain_select[6*side + k] ? buffer_word[6*side + k] : 64'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int side = 0; side < 2; side++) begin
+      if (side_load[side]) begin
+        side_word[side] <= side_source[side];
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (drain_busy) begin
+      side_east <= drain_partition[1];
+      side_header <= drain_word == 2'd0;
+      side_partition <= drain_partition;
+    end
+  end
+
+  // PUSH REGISTER
+  logic        push_valid;
+  logic [63:0] push_word;
+  logic [63:0] side_selected;
+
+  assign side_selected = side_word[side_east];
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      side_valid <= 1'b0;
+      push_valid <= 1'b0;
+    end else begin
+      side_valid <= drain_busy;
+      push_valid <= side_valid;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (side_valid) begin
+      push_word <= side_header ? {KIND_EPOCH, side_partition, side_selected[57:0]} : side_selected;
+    end
+  end
+
   // FRAMER FIFO
-  logic fifo_clk;
+  // One-hot pointers keep the entry enables and the head read one gate deep.
+  logic [15:0][63:0] fifo_entry;
+  logic [15:0]       write_slot;
+  logic [15:0]       read_slot;
+  logic [4:0]        fifo_count;           // words written and not yet read
+  logic              pop_fifo;
+  logic [63:0]       fifo_head;
+  logic              fifo_clk;
 
   clock_gate u_fifo_clock_gate (
     .clk        (clk_core),
-    .enable     (push),
+    .enable     (push_valid),
     .test_enable(test_mode),
     .gated_clk  (fifo_clk)
   );
 
   always_ff @(posedge fifo_clk) begin
     for (int i = 0; i < 16; i++) begin
-      if (push && fifo_write == 4'(i)) begin
-        fifo_entry[i] <= push_data;
+      if (push_valid && write_slot[i]) begin
+        fifo_entry[i] <= push_word;
       end
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      fifo_write <= '0;
-      fifo_read <= '0;
+      write_slot <= 16'd1;
+      read_slot <= 16'd1;
       fifo_count <= '0;
+      fifo_used <= '0;
     end else begin
-      if (push) begin
-        fifo_write <= fifo_write + 4'd1;
+      if (push_valid) begin
+        write_slot <= {write_slot[14:0], write_slot[15]};
       end
       if (pop_fifo) begin
-        fifo_read <= fifo_read + 4'd1;
+        read_slot <= {read_slot[14:0], read_slot[15]};
       end
-      fifo_count <= fifo_count + 5'(push) - 5'(pop_fifo);
+      fifo_count <= fifo_count + 5'(push_valid) - 5'(pop_fifo);
+      fifo_used <= fifo_used + 5'(drain_busy) - 5'(pop_fifo);
+    end
+  end
+
+  always_comb begin
+    fifo_head = '0;
+    for (int i = 0; i < 16; i++) begin
+      fifo_head = fifo_head | (read_slot[i] ? fifo_entry[i] : 64'd0);
     end
   end
 
@@ -212,7 +285,7 @@ module framer (
     end
   end
 
-  assign grant_start = block_state == BLOCK_IDLE && grant_found && fifo_count == 5'd0 && !drain_busy
+  assign grant_start = block_state == BLOCK_IDLE && grant_found && fifo_used == 5'd0 && !drain_busy
                     && buffer_full == 4'd0;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
@@ -286,30 +359,69 @@ module framer (
     end
   end
 
-  // OUTPUT REGISTER
-  logic load;
-  logic block_mode;
+  // HEAD REGISTER
+  // The next word is read ahead from the FIFO or the block buffer, so both
+  // read muxes end at this register.
+  logic        head_valid;
+  logic [63:0] head_data;
+  logic        head_load;
+  logic        block_mode;
+  logic        skid_valid;
 
-  assign load = !obs_valid || obs_ready;
   assign block_mode = block_state == BLOCK_ACTIVE;
-  assign pop_block = load && block_mode && block_count != 3'd0;
-  assign pop_fifo = load && !block_mode && fifo_count != 5'd0;
+  assign head_load = !head_valid || !skid_valid;
+  assign pop_block = head_load && block_mode && block_count != 3'd0;
+  assign pop_fifo = head_load && !block_mode && fifo_count != 5'd0;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+    end else if (head_load) begin
+      head_valid <= pop_block || pop_fifo;
+    end
+  end
+
+  // Reset, because the output register follows it while obs_valid is low
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      head_data <= '0;
+    end else if (pop_block) begin
+      head_data <= block_entry[block_head];
+    end else if (pop_fifo) begin
+      head_data <= fifo_head;
+    end
+  end
+
+  // OUTPUT SKID BUFFER
+  // obs_ready only enables the output register and sets the skid flag. The
+  // head moves on whenever the skid register is empty, and a word that it
+  // offers while the receiver stalls waits in the skid register.
+  logic [63:0] skid_data;
+  logic        obs_load;
+
+  assign obs_load = !obs_valid || obs_ready;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       obs_valid <= 1'b0;
-    end else if (load) begin
-      obs_valid <= pop_block || pop_fifo;
+      skid_valid <= 1'b0;
+    end else begin
+      obs_valid <= !obs_load || skid_valid || head_valid;
+      skid_valid <= !obs_load && (skid_valid || head_valid);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!skid_valid) begin
+      skid_data <= head_data;
     end
   end
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       obs_data <= '0;
-    end else if (pop_block) begin
-      obs_data <= block_entry[block_head];
-    end else if (pop_fifo) begin
-      obs_data <= fifo_entry[fifo_read];
+    end else if (obs_load) begin
+      obs_data <= skid_valid ? skid_data : head_data;
     end
   end
 

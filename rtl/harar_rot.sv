@@ -69,11 +69,49 @@ module harar_rot (
     .rst_n_out(core_ready_ring)
   );
 
+  // CORE RESET DISTRIBUTION
+  // The synchronized reset is registered once more for each partition and
+  // for each of three regions of the band (west, middle, east), and every
+  // copy is placed near its own loads, so no reset net spans the die. All
+  // seven copies leave reset in the same cycle.
+  logic [3:0] partition_reset_copy;
+  logic [2:0] region_reset_copy;           // west, middle, east
+  logic [3:0] partition_reset_n;
+  logic [2:0] region_reset_n;
+
+  // The copies are identical, so synthesis would merge them into one flop
+  // without the keep attribute.
+  for (genvar p = 0; p < 4; p++) begin : g_partition_reset
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        partition_reset_copy[p] <= 1'b0;
+      end else begin
+        partition_reset_copy[p] <= rst_core_sync_n;
+      end
+    end
+  end
+
+  for (genvar region = 0; region < 3; region++) begin : g_region_reset
+    (* keep *)
+    always_ff @(posedge clk_core or negedge rst_core_n) begin
+      if (!rst_core_n) begin
+        region_reset_copy[region] <= 1'b0;
+      end else begin
+        region_reset_copy[region] <= rst_core_sync_n;
+      end
+    end
+  end
+
+  // Scan bypass, as in the synchronizer
+  assign partition_reset_n = test_mode ? {4{rst_core_n}} : partition_reset_copy;
+  assign region_reset_n = test_mode ? {3{rst_core_n}} : region_reset_copy;
+
   // EPOCH TICK
   logic epoch_tick_q;
 
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
+  always_ff @(posedge clk_core or negedge region_reset_n[1]) begin
+    if (!region_reset_n[1]) begin
       epoch_tick_q <= 1'b0;
     end else begin
       epoch_tick_q <= epoch_tick;
@@ -107,7 +145,7 @@ module harar_rot (
     .rst_write_n(rst_samp_sync_n),
     .samp_data  (samp_data),
     .clk_core   (clk_core),
-    .rst_core_n (rst_core_sync_n),
+    .rst_core_n (region_reset_n[0]),
     .epoch_tick (epoch_tick_q),
     .smp_valid  (smp_valid),
     .smp_data   (smp_data),
@@ -118,7 +156,7 @@ module harar_rot (
   // PARTITIONS
   harar_part u_part0 (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_sync_n),
+    .rst_core_n      (partition_reset_n[0]),
     .smp_valid       (smp_valid[0]),
     .smp_data        (smp_data[7:0]),
     .smp_epoch       (smp_epoch[0]),
@@ -146,7 +184,7 @@ module harar_rot (
 
   harar_part u_part1 (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_sync_n),
+    .rst_core_n      (partition_reset_n[1]),
     .smp_valid       (smp_valid[1]),
     .smp_data        (smp_data[15:8]),
     .smp_epoch       (smp_epoch[1]),
@@ -174,7 +212,7 @@ module harar_rot (
 
   harar_part u_part2 (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_sync_n),
+    .rst_core_n      (partition_reset_n[2]),
     .smp_valid       (smp_valid[2]),
     .smp_data        (smp_data[23:16]),
     .smp_epoch       (smp_epoch[2]),
@@ -202,7 +240,7 @@ module harar_rot (
 
   harar_part u_part3 (
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_sync_n),
+    .rst_core_n      (partition_reset_n[3]),
     .smp_valid       (smp_valid[3]),
     .smp_data        (smp_data[31:24]),
     .smp_epoch       (smp_epoch[3]),
@@ -241,6 +279,7 @@ module harar_rot (
   logic [7:0]   record_index;
   logic [255:0] record_data;
   logic [95:0]  slot_active;
+  logic [3:0]   partition_idle;
   logic [3:0]   block_waiting;
   logic [3:0]   block_grant;
   logic [3:0]   block_accept;
@@ -256,26 +295,30 @@ module harar_rot (
   logic [35:0]  history_addr;
   logic [255:0] history_din;
   logic [255:0] history_dout;
+  logic [255:0] history_read_word;
+  logic         mbist_busy;
 
   for (genvar p = 0; p < 4; p++) begin : g_history
     top_record_port u_record_port (
       .clk_core    (clk_core),
-      .rst_n       (rst_core_sync_n),
+      .rst_n       (region_reset_n[p < 2 ? 0 : 2]),
       .trk_valid   (trk_valid[p]),
       .trk_data    (trk_data[64*p +: 64]),
       .trk_active  (trk_active[24*p +: 24]),
       .record_valid(record_valid[p]),
       .record_index(record_index[2*p +: 2]),
       .record_data (record_data[64*p +: 64]),
-      .slot_active (slot_active[24*p +: 24])
+      .slot_active (slot_active[24*p +: 24]),
+      .partition_idle(partition_idle[p])
     );
 
     history_unit #(
       .PARTITION(2'(p))
     ) u_history_unit (
       .clk_core     (clk_core),
-      .rst_n        (rst_core_sync_n),
+      .rst_n        (region_reset_n[p < 2 ? 0 : 2]),
       .test_mode    (test_mode),
+      .memory_test  (mbist_busy),
       .record_valid (record_valid[p]),
       .record_index (record_index[2*p +: 2]),
       .record_data  (record_data[64*p +: 64]),
@@ -293,7 +336,8 @@ module harar_rot (
       .sram_ren     (history_ren[p]),
       .sram_addr    (history_addr[9*p +: 9]),
       .sram_din     (history_din[64*p +: 64]),
-      .sram_dout    (history_dout[64*p +: 64])
+      .sram_dout    (history_dout[64*p +: 64]),
+      .read_word    (history_read_word[64*p +: 64])
     );
   end
 
@@ -303,7 +347,7 @@ module harar_rot (
 
   framer u_framer (
     .clk_core     (clk_core),
-    .rst_n        (rst_core_sync_n),
+    .rst_n        (region_reset_n[2]),
     .test_mode    (test_mode),
     .record_valid (record_valid),
     .record_index (record_index),
@@ -337,11 +381,13 @@ module harar_rot (
   logic [63:0] coef_din;
   logic [63:0] coef_mask;
   logic [63:0] coef_dout;
+  logic [63:0] coef_read_word;
 
   model_engine u_model_engine (
     .clk_core        (clk_core),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (region_reset_n[1]),
     .test_mode       (test_mode),
+    .memory_test     (mbist_busy),
     .epoch_tick      (epoch_tick_q),
     .slot_active     (slot_active),
     .access_request  (coefficient_request),
@@ -362,14 +408,14 @@ module harar_rot (
     .sram_addr       (coef_addr),
     .sram_din        (coef_din),
     .sram_mask       (coef_mask),
-    .sram_dout       (coef_dout)
+    .sram_dout       (coef_dout),
+    .read_word       (coef_read_word)
   );
 
   // TOP MEMORIES
   // The functional memory enable is forced low around every change of the
   // BIST enable, as the SRAM datasheet requires.
   logic         mbist_start;
-  logic         mbist_busy;
   logic         mbist_done;
   logic [4:0]   mbist_fail;
   logic [4:0]   func_block;
@@ -467,7 +513,7 @@ module harar_rot (
 
   top_mbist u_top_mbist (
     .clk_core  (clk_core),
-    .rst_n     (rst_core_sync_n),
+    .rst_n     (region_reset_n[1]),
     .start     (mbist_start),
     .busy      (mbist_busy),
     .done      (mbist_done),
@@ -479,7 +525,7 @@ module harar_rot (
     .bist_ren  (bist_ren),
     .bist_addr (bist_addr),
     .bist_din  (bist_din),
-    .bist_dout ({history_dout, coef_dout})
+    .bist_dout ({history_read_word, coef_read_word})
   );
 
   // REGISTER RING
@@ -552,7 +598,7 @@ module harar_rot (
 
   bridge_core_side u_bridge_core_side (
     .clk_core       (clk_core),
-    .rst_n          (rst_core_sync_n),
+    .rst_n          (region_reset_n[1]),
     .request        (request),
     .request_write  (request_write),
     .request_address(request_address),
@@ -571,7 +617,7 @@ module harar_rot (
 
   register_bus u_register_bus (
     .clk_core           (clk_core),
-    .rst_n              (rst_core_sync_n),
+    .rst_n              (region_reset_n[1]),
     .bus_request        (bus_request),
     .bus_write          (bus_write),
     .bus_address        (bus_address),
@@ -604,7 +650,7 @@ module harar_rot (
 
   top_registers u_top_registers (
     .clk_core    (clk_core),
-    .rst_n       (rst_core_sync_n),
+    .rst_n       (region_reset_n[1]),
     .request     (register_request),
     .write       (register_write),
     .address     (register_address),
@@ -616,7 +662,7 @@ module harar_rot (
     .record_drop (record_drop),
     .history_drop(history_drop),
     .word_sent   (word_sent),
-    .slot_active (slot_active),
+    .partition_idle(partition_idle),
     .model_idle  (model_idle),
     .history_idle(history_idle),
     .mbist_start (mbist_start),

@@ -5,6 +5,7 @@ module history_unit #(
   input  logic        clk_core,
   input  logic        rst_n,
   input  logic        test_mode,
+  input  logic        memory_test,         // top MBIST run in progress
 
   // RECORD WORDS
   input  logic        record_valid,
@@ -28,7 +29,8 @@ module history_unit #(
   output logic        sram_ren,
   output logic [8:0]  sram_addr,
   output logic [63:0] sram_din,
-  input  logic [63:0] sram_dout
+  input  logic [63:0] sram_dout,
+  output logic [63:0] read_word            // sram_dout registered once, also for the MBIST compare
 );
 
   localparam logic [3:0] KIND_HISTORY = 4'd2;
@@ -214,8 +216,6 @@ module history_unit #(
   end
 
   // MEMORY PORT
-  logic [63:0] read_word;
-
   always_ff @(posedge unit_clk or negedge rst_n) begin
     if (!rst_n) begin
       sram_men <= 1'b0;
@@ -242,8 +242,12 @@ module history_unit #(
     end
   end
 
-  always_ff @(posedge unit_clk) begin
-    read_word <= sram_dout;
+  // This flop is the only load on the memory output, so it can sit at the
+  // pins. The top MBIST compares from it as well.
+  always_ff @(posedge clk_core) begin
+    if (read_pipe[1] || memory_test) begin
+      read_word <= sram_dout;
+    end
   end
 
   assign word_valid = read_pipe[2];

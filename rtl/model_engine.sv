@@ -3,6 +3,7 @@ module model_engine (
   input  logic         clk_core,
   input  logic         rst_n,
   input  logic         test_mode,
+  input  logic         memory_test,        // top MBIST run in progress
   input  logic         epoch_tick,         // registered at the port
   input  logic [95:0]  slot_active,        // trk_active of partition p in 24p+23:24p
 
@@ -29,7 +30,8 @@ module model_engine (
   output logic [8:0]   sram_addr,
   output logic [63:0]  sram_din,
   output logic [63:0]  sram_mask,
-  input  logic [63:0]  sram_dout
+  input  logic [63:0]  sram_dout,
+  output logic [63:0]  read_word           // sram_dout registered once, also for the MBIST compare
 );
 
   // UNIT CLOCK
@@ -75,7 +77,6 @@ module model_engine (
   logic [1:0]  access_phase;
 
   // DATAPATH
-  logic [63:0] read_word;
   logic [63:0] carrier_rate;
   logic [63:0] carrier_step;
   logic [63:0] code_rate;
@@ -196,8 +197,12 @@ module model_engine (
   // MEMORY PORT
   // Reads of words 0 to 4 go out in phases 0 to 4 and return three cycles
   // later. Writes of words 0, 1 and 3 follow in phases 5 to 7.
-  always_ff @(posedge engine_clk) begin
-    read_word <= sram_dout;
+  // This flop is the only load on the memory output, so it can sit at the
+  // pins. The top MBIST compares from it as well.
+  always_ff @(posedge clk_core) begin
+    if (engine_enable || memory_test) begin
+      read_word <= sram_dout;
+    end
   end
 
   always_ff @(posedge engine_clk) begin
@@ -287,7 +292,17 @@ module model_engine (
     end
   end
 
-  assign idle = !tick_pending && !pass_active && !slot_busy && !access_pending && !access_busy
-             && mdl_valid == 4'd0;
+  // IDLE FLAG
+  // Registered for the MBIST start check, which sits far from the model
+  // ports. A tick or an access request counts as busy in its own cycle, so
+  // the flag is never later than the engine in showing work.
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+    end else begin
+      idle <= !epoch_tick && !access_request && !tick_pending && !pass_active && !slot_busy
+           && !access_pending && !access_busy && mdl_valid == 4'd0;
+    end
+  end
 
 endmodule

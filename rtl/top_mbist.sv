@@ -15,21 +15,11 @@ module top_mbist (
   output logic [4:0]   bist_ren,
   output logic [44:0]  bist_addr,          // memory m in 9m+8:9m
   output logic [319:0] bist_din,           // memory m in 64m+63:64m
-  input  logic [319:0] bist_dout
+  input  logic [319:0] bist_dout           // registered once at each memory by its own client
 );
 
   logic [4:0]   engine_busy;
   logic [4:0]   engine_done;
-  logic [319:0] dout_capture;
-
-  // READ CAPTURE
-  // Each SRAM output goes straight into a flop, as in the partition, because
-  // the read delay leaves no time for the engine's compare in the same cycle.
-  always_ff @(posedge clk_core) begin
-    if (busy) begin
-      dout_capture <= bist_dout;
-    end
-  end
 
   for (genvar m = 0; m < 5; m++) begin : g_engine
     mbist_engine #(
@@ -49,7 +39,7 @@ module top_mbist (
       .bist_ren  (bist_ren[m]),
       .bist_addr (bist_addr[9*m +: 9]),
       .bist_din  (bist_din[64*m +: 64]),
-      .bist_dout (dout_capture[64*m +: 64])
+      .bist_dout (bist_dout[64*m +: 64])
     );
   end
 

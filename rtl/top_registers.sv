@@ -19,7 +19,7 @@ module top_registers (
   input  logic        word_sent,
 
   // MBIST
-  input  logic [95:0] slot_active,         // trk_active of partitions 0 to 3
+  input  logic [3:0]  partition_idle,      // every slot of partition p IDLE
   input  logic        model_idle,
   input  logic [3:0]  history_idle,
   output logic        mbist_start,
@@ -93,7 +93,7 @@ module top_registers (
   logic [31:0] read_value;
   logic        read_error;
 
-  assign chip_idle = slot_active == '0 && model_idle && history_idle == 4'hF;
+  assign chip_idle = partition_idle == 4'hF && model_idle && history_idle == 4'hF;
   assign start_request = write && address == ADDRESS_MBIST && wdata_start;
   assign start_allowed = chip_idle && !mbist_busy;
 
