@@ -24,11 +24,34 @@ sdc = ["constraints/harar_part.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/harar_part.mbist.sdc"]
 
+# PORT BUDGETS
+# Every partition port is registered on both sides of the boundary, so each
+# crossing gets the period less the top's clock-to-output and wire.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.macro_pin]]
+name = ["u_state_mem.u_macro/A_DOUT*", "u_lag_mem.u_macro/A_DOUT*"]
+reason = "the memory Liberty limits read data to 6.4e-14 pF, which is 64 fF written in farads; the SDC holds these pins to 0.064 pF"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in before the power grid and the chains are stitched after global placement"
+stage = "synthesis"
+reason = "synthesis swaps every flop for its scan twin and the flow stitches the chains after global placement"
 
 [power]
 workload = "test=workload"

@@ -31,11 +31,15 @@ sdc = ["constraints/harar_rot.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/harar_rot.mbist.sdc"]
 
+[[timing.macro_pin]]
+name = ["u_hist*.u_macro/A_DOUT*", "u_coef.u_macro/A_DOUT*"]
+reason = "the memory Liberty limits read data to 6.4e-14 pF, which is 64 fF written in farads; the SDC holds these pins to 0.064 pF"
+
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in before the power grid and the chains are stitched after global placement"
+stage = "synthesis"
+reason = "synthesis swaps every flop for its scan twin and the flow stitches the chains after global placement"
 
 [power]
 workload = "test=workload"

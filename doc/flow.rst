@@ -1,0 +1,302 @@
+Physical flow
+=============
+
+Each level is built by OpenROAD-flow-scripts (ORFS) as the engine, driven by
+make, with our own settings and hook scripts under ``flow/``. The partition
+(``harar_part``) is built first. Its abstract LEF and Liberty views then stand
+for the four copies at the top (``harar_rot``). Every stage saves its database
+in ``build/LEVEL/results``, and our reports go to ``build/LEVEL/reports``.
+
+The flow currently ends after detailed placement at both levels. Clock tree,
+routing and the hand-off views of the routed layout are not in it yet.
+
+Usage
+-----
+
+==========================  ===================================================
+Target                      Result
+==========================  ===================================================
+``make part-synth``         partition netlist with clock gates and scan flops
+``make part-floorplan``     outline, ports, memories, rows and power grid
+``make part-place``         placed partition with stitched chains
+``make part-views``         ``harar_part.lef`` and one Liberty view per corner
+``make part-check``         floorplan check on the placed partition
+``make floorplan-check``    the check on the partition and on its bad inputs
+``make top-synth``          top netlist, partitions read as their views
+``make top-floorplan``      die, partitions, memories, keep-out, ports and grid
+``make top-place``          placed top with stitched chains
+``make top-check``          floorplan check on the placed top
+``make part-clean``         removes ``build/harar_part``
+``make top-clean``          removes ``build/harar_rot``
+==========================  ===================================================
+
+Each run uses eight threads (``NUM_CORES``). The top targets build the
+partition views first if they are missing. ``make part-views`` uses the placed
+partition that exists and does not place it again.
+
+The files that sign-off and the floorplan check read are:
+
+==============================  ==============================================
+File                            Content
+==============================  ==============================================
+``results/1_2_yosys.v``         synthesized netlist, scan flops unstitched
+``results/3_place.odb``         placed database with stitched chains
+``results/scan_chains.tcl``     flops of each chain in shift order
+``reports/outline.json``        areas behind the outline
+``reports/cells_STAGE.txt``     cell counts at synthesis, floorplan, placement
+``reports/timing_STAGE.txt``    setup and hold summary and the worst paths at
+                                global placement, repair, legalization and
+                                after the final repair
+``reports/long_paths.txt``      setup paths over the target, by register bus
+==============================  ==============================================
+
+The floorplan check runs on a placed database::
+
+    openroad -python -no_init tests/check_floorplan.py --plan flow/harar_part/plan.json \
+        --outline build/harar_part/reports/outline.json build/harar_part/results/3_place.odb
+
+``tests/run_floorplan_cases.sh`` runs it on the placed partition and on the
+inputs in ``tests/cases/floorplan`` that it must reject.
+
+Stages
+------
+
+=============  ============================  ===========================================
+Stage          Scripts                       Work
+=============  ============================  ===========================================
+synthesis      ``synth.tcl``                 clock gates, scan flops, ABC area script
+floorplan      ``LEVEL/outline.tcl``         scan netlist measured, outline set
+pins           ``LEVEL/pins.tcl``            ports placed by query
+macros         ``LEVEL/macros.tcl``          memories (and partitions), blockages
+rows           ``harar_rot/tapcell.tcl``     rows trimmed to the band
+power grid     ``LEVEL/pdn.tcl``             straps, rings and memory grids
+               ``harar_rot/taps.tcl``        supply taps on the die edge
+placement      ``global_place.tcl``          chains stitched, design checks
+               ``resize.tcl``                timing after repair
+               ``detail_place.tcl``          setup repair, grid check, reports
+views          ORFS ``generate_abstract``    one corner per session
+=============  ============================  ===========================================
+
+Synthesis reads the RTL with ``read_slang`` and flattens it. Yosys
+``clockgate`` puts an ``sg13g2_slgcp_1`` on every register group that shares a
+clock and an enable, and its test enable (``SCE``) goes to ``test_mode``, as in
+the RTL's own ``clock_gate``. Every flop is then replaced by its scan twin
+(``sg13g2_sdfrbpq_1`` family) with ``SCE`` on ``scan_en``. We do the
+replacement in synthesis because replacing cells later in OpenROAD deletes
+the pins that the crossing exceptions name, and the SDC written after that
+step holds them empty. The kit's ``scan_replace`` also stops once the power
+grid exists. Flop names follow their RTL registers (``splitnets`` and
+``rename -wire``, suffix ``_reg``), and ABC runs the area script, which also maps
+for delay and on this kit gives faster logic than the speed script.
+ABC's buffers are removed at the floorplan.
+
+The chains are stitched after global placement (``scan_stitch.tcl``). Each
+flop's clock is traced back through gates and buffers to its port, and only
+flops of one clock share a chain. A flop whose output feeds only the data
+input of one other flop stays right in front of it, so synchronizer stages
+shift in their own order and no chain ends on a first stage. The rest are
+ordered along horizontal strips 50 um tall, west to east and back, and each
+clock's order is cut into chains of equal length. The partition has four
+chains on ``clk_core``. The top has two on ``clk_core`` (``scan_in[16]`` and
+``[17]``), one on ``clk_samp`` (``[18]``) and one on ``clk_ring`` (``[19]``);
+partition p's chains are ``scan_in[4p]`` to ``[4p+3]`` through the RTL's own
+port connections.
+
+Global placement is timing-driven. On one copy of the partition's RTL it
+took the placed worst slack from -2.74 ns to +0.31 ns, because the plain
+placer left long unbuffered wires on the critical paths. After detailed
+placement the flow repairs setup once (``repair_timing``) and legalizes
+again, which is the step that ORFS otherwise leaves to an optional stage;
+hold waits for the clock tree.
+
+At global placement the flow stops on an unconstrained endpoint, a
+constraint that matched nothing when the SDC was read, a memory or partition
+that is not fixed, off grid, outside the die or overlapping another, and an
+unconnected supply pin (``check_design.tcl``). After detailed placement it
+checks both supply grids with ``check_power_grid``.
+
+Constraints
+-----------
+
+``constraints/LEVEL.MODE.sdc`` holds one file per mode, each standing alone:
+
+======  ==============================================  ==========================
+Mode    Clocks                                          Case analysis
+======  ==============================================  ==========================
+func    ``clk_core`` 8.51 ns, ``clk_samp`` 244.37 ns,   ``test_mode`` 0, ``scan_en`` 0
+        ``clk_ring`` 40 ns
+shift   every clock port 40 ns                          ``test_mode`` 1, ``scan_en`` 1
+mbist   as func                                         as func, SRAM ``A_BIST_EN`` 1
+======  ==============================================  ==========================
+
+Every mode has 255 ps setup and 50 ps hold uncertainty and 5% early and late
+derates on cells and nets. Port delays count from the mean clock arrival
+(``at_mean_arrival``), every input is driven by ``sg13g2_buf_4`` and every
+output carries 10 fF (30 fF on ``obs_``).
+
+The flow reads ``flow/LEVEL/flow.sdc``, which is the functional file with
+``scan_en`` left free, so that placement and the later hold repair also see
+the shift paths. The enable's own paths get four core cycles there, and its
+paths into the sample and ring domains are bounded like an asynchronous input.
+
+The kit's memory Liberty gives read data a capacitance limit of 6.4e-14 pF.
+That is 64 fF written in farads, since the tables end at 0.064 pF, and the
+resizer stops on it (RSZ-0169). The flow reads copies of the views with 0.064
+pF (``build/memory_views``), and the SDC sets 0.064 pF on the memory outputs
+so that sign-off can hold them to that limit instead.
+
+Partition ports
+~~~~~~~~~~~~~~~
+
+Every partition data port is registered on the partition side, and every top
+output to a partition comes from a top register. A boundary path therefore
+runs from one register to another in the same clock, with 8.51 - 0.255 =
+8.255 ns between them. We give the top 5.0 ns and the partition 3.255 ns:
+
+- Partition side: port to flop. In the placed partition the data inputs
+  reach their flops within 0.8 ns and the outputs leave 1.2 ns after the
+  clock. The exception is ``rst_core_n``, which is not registered inside and
+  fans out to every flop: its tree takes 2.4 ns and is the partition's worst
+  path at placement, with 0.53 ns to spare.
+- Top side: clock to output of a top register (about 0.5 ns at the slow
+  corner) and up to 1.9 mm of buffered wire from the band to a partition port
+  at the end of its corridor.
+
+The partition's SDC sets input and output delays of 5.0 ns (``-min`` 0) in
+func and mbist, and 16 ns in shift, as at the chip's scan ports. These are
+the partition's own budgets, since its locked limits give none.
+
+Crossings
+~~~~~~~~~
+
+All crossings are at the top. Each keeps a bound by ``set_max_delay
+-ignore_clock_latency`` with ``set_false_path -hold``, on leaf pins found by
+query:
+
+- first synchronizer stages (``*.stage[0]_reg/D``): Gray FIFO pointers, the
+  FIFO's writer-reset flag, the bridge's request and acknowledge levels, one
+  core period
+- FIFO entries (``u_sample_fifo.entry*_reg``): held data read after the
+  synchronized pointer, one core period
+- bridge request words and answer words: held while their level is high, one
+  core period and one ring period
+- ``rst_core_n`` into the sample and ring registers: asynchronous assertion,
+  one core period
+
+In shift mode every bound is 40 ns.
+
+Partition outline
+-----------------
+
+The core holds the scan netlist, an allowance for the clock tree and repair,
+and the two memories at 52% utilization::
+
+    core area = (cell area x 1.15 + memory area) / 0.52
+
+The outline is a 2:1 rectangle around that core, with a margin of 10.08 um (21
+sites) at the ends and 7.56 um (two rows) at the long edges. Its width plus
+one channel (40 um) is then rounded to a whole number of strap pitches, and
+its height to whole rows, which moves the utilization by about 0.1 point.
+``outline.tcl`` does this from the netlist at every run; the figures of the
+latest run are:
+
+=======================================  ==================
+Quantity                                 Value
+=======================================  ==================
+scan cell area, ABC buffers removed      545,536 um2
+allowance for tree and repair (15%)      81,830 um2
+memory area (256x64 and 512x64)          243,283 um2
+core area at 52%                         1,671,248 um2
+outline                                  1,855.00 x 926.10 um
+strap pitch                              75.80 um
+planned utilization                      52.1%
+utilization after detailed placement     50.6%
+=======================================  ==================
+
+The outline is wider than 1,630 um, so both memories sit along the outer
+(north) edge, pins facing south, 20 um apart and pushed to the end away from
+the ports. A narrower outline would move the state memory to the inner edge
+at that end, in MX. A 2 um halo keeps cells off the memories, a soft blockage
+20 um deep in front of their pins leaves the mouth to buffers, and the gap
+between them takes no cells.
+
+The 263 ports sit on the inner (south) edge within 260 um of the outer (west)
+end, 0.96 um apart on alternate layers (Metal2 and Metal4), grouped by
+interface with ``clk_core`` in the middle.
+
+Power grid
+----------
+
+The partition's grid has Metal1 rails, TopMetal1 straps 4 um wide and Metal5
+straps over the memories. The TopMetal1 straps are the supply pins. The
+memories' supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) run upright on
+Metal4, so 2 um Metal5 straps at a 15 um pitch cross them and join the
+TopMetal1 straps above.
+
+The strap pitch is the platform's 75.6 um, adjusted so that the partition
+width plus the 40 um channel is a whole number of pitches (25 at present,
+75.80 um).
+The first strap is centred at (pitch - channel) / 2 from the partition's
+edge. The pattern then maps onto itself under mirroring, so the straps of
+all four copies fall on one grid across the die, and the top's TopMetal2
+straps lie on them at the same pitch.
+
+Inside the partition the drop is small whatever the pitch. The supply enters
+along the whole TopMetal1 straps, and a Metal1 rail carries at most 0.1 uA
+per um at an assumed 25 mA/mm2. Fed from both ends over half a pitch, it
+drops 0.1 uA/um x 0.31 ohm/um x (38 um)^2 / 2, about 0.02 mV, against the
+partition's 7.2 mV (0.6%). The pitch is therefore set at the top.
+
+The top's TopMetal2 straps are 10 um wide and run north to south over the
+whole die, against the layer's preferred direction, and a TopMetal1 ring 10 um
+wide runs in the die margin. Supply enters at five TopMetal2 straps per rail on each of the
+north and south edges, spread evenly, where ``taps.tcl`` puts the supply
+pins. Rails in the band reach TopMetal2 through stacked vias; the band has no
+TopMetal1 straps of its own, because a TopMetal1 strap along the rails cuts
+the vias of the rails under it. With 200 mA per rail and 50 straps, a strap
+fed from both ends drops about 1.8 mV and the ring between taps about 4 mV,
+together about 0.5% against the top's 1.0%. These are estimates, to be
+replaced by the sign-off figure.
+
+Top floorplan
+-------------
+
+The die is built from the partition outline::
+
+    width  = 2 x partition width + 40 um channel + 2 x 40.32 um margin
+    height = 2 x partition height + 661.5 um band + 2 x 41.58 um margin
+
+The margins are whole sites and rows and hold the ring. The band is 175 rows:
+a north and a south row of 191.34 um memories with 2 um halos, and a middle
+row of 274.8 um that holds the 150 um keep-out with a bus channel of about
+62 um on each side of it, including the memories' 20 um mouths.
+
+- P0 (``u_part0``) is in the north-west in R0, P2 north-east in MY, P1
+  south-west in MX and P3 south-east in R180. Each has its memories on the die
+  edge and its ports at its end of the band.
+- The north row holds hist0, the coefficient memory and hist2 in R0, pins
+  facing south; the south row holds hist1 and hist3 in MX, pins facing north.
+  hist0 and hist1 start 280 um in from the west end of the band, hist2 and
+  hist3 end 280 um short of the east end, and the coefficient memory sits in
+  the middle, which leaves at least 150 um between memories.
+- The keep-out is 150 um square, 400 um east of centre in the middle row. It
+  has a placement blockage (with a 4 um halo, since the rails along its edges
+  are cut) and routing blockages on Metal1 to Metal5.
+- ``samp_`` ports, ``clk_samp`` and ``rst_samp_n`` sit on the west edge and
+  ``obs_`` ports on the east edge, both centred on the band. The ring ports,
+  ``clk_ring`` and ``rst_ring_n`` enter through the channel between P0 and P2,
+  and the epoch tick, core clock, reset and test ports through the channel
+  between P1 and P3.
+- Rows exist only in the band, 4 um clear of every macro. The channels carry
+  wires only.
+
+Open items
+----------
+
+- The memories' hold time at the slow corner is about 0.93 ns, so every memory
+  input will need hold buffers once the clock tree exists.
+- The partition views come from the placed partition with ideal clocks. Views
+  for the top's sign-off must come from the routed partition, each corner in
+  a session of its own and from an SDC without a driver on ``clk_core``.
+- The clock tree, routing, the antenna cells at partition inputs and the
+  hand-off views are not part of the flow yet.

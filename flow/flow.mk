@@ -1,0 +1,82 @@
+# LEVELS
+NUM_CORES ?= 8
+BUILD_DIR ?= $(CURDIR)/build
+ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES)
+
+level_make = $(ORFS_MAKE) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD_DIR)/$(1) \
+  RESULTS_DIR=$(BUILD_DIR)/$(1)/results \
+  LOG_DIR=$(BUILD_DIR)/$(1)/logs \
+  REPORTS_DIR=$(BUILD_DIR)/$(1)/reports \
+  OBJECTS_DIR=$(BUILD_DIR)/$(1)/objects
+
+PART_MAKE = $(call level_make,harar_part) MEMORY_VIEWS=$(MEMORY_VIEWS)
+TOP_MAKE = $(call level_make,harar_rot) MEMORY_VIEWS=$(MEMORY_VIEWS)
+PART_RESULTS = $(BUILD_DIR)/harar_part/results
+TOP_RESULTS = $(BUILD_DIR)/harar_rot/results
+
+# MEMORY VIEWS
+# The kit's memory Liberty limits read data to 6.4e-14 pF, which is 64 fF written in
+# farads (its tables end at 0.064 pF), and the resizer stops on it. The flow reads
+# copies with the limit the tables imply.
+MEMORY_VIEWS = $(BUILD_DIR)/memory_views
+memory_names = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
+memory_corners = slow_1p08V_125C fast_1p32V_m55C typ_1p20V_25C
+memory_libs = $(foreach memory,$(memory_names),$(foreach corner,$(memory_corners),$(MEMORY_VIEWS)/$(memory)_$(corner).lib))
+
+$(MEMORY_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
+	mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : 0.064/' $< > $@.tmp
+	grep -q "max_capacitance : 0.064" $@.tmp
+	mv $@.tmp $@
+
+# PARTITION
+.PHONY: part-synth part-floorplan part-place part-views part-clean
+part-synth: $(memory_libs)
+	$(PART_MAKE) synth
+
+part-floorplan: $(memory_libs)
+	$(PART_MAKE) floorplan
+
+part-place: $(memory_libs)
+	$(PART_MAKE) place
+
+# One session for each corner, because a session with several corners writes the
+# slow clock-to-output into every view.
+part-views: $(PART_RESULTS)/harar_part.lef
+
+$(PART_RESULTS)/3_place.odb: | $(memory_libs)
+	$(PART_MAKE) place
+
+$(PART_RESULTS)/harar_part.lef: $(PART_RESULTS)/3_place.odb
+	$(PART_MAKE) do-generate_abstract CORNERS=slow
+	$(PART_MAKE) do-generate_abstract CORNERS=fast
+	$(PART_MAKE) do-generate_abstract CORNERS=typ
+
+part-clean:
+	rm -rf $(BUILD_DIR)/harar_part
+
+# TOP
+.PHONY: top-synth top-floorplan top-place top-clean
+top-synth: $(memory_libs) part-views
+	$(TOP_MAKE) synth
+
+top-floorplan: $(memory_libs) part-views
+	$(TOP_MAKE) floorplan
+
+top-place: $(memory_libs) part-views
+	$(TOP_MAKE) place
+
+top-clean:
+	rm -rf $(BUILD_DIR)/harar_rot
+
+# CHECKS
+.PHONY: part-check top-check
+check_floorplan = openroad -python -no_init tests/check_floorplan.py --plan flow/$(1)/plan.json \
+  --outline $(BUILD_DIR)/$(1)/reports/outline.json $(BUILD_DIR)/$(1)/results/3_place.odb
+
+part-check:
+	$(call check_floorplan,harar_part)
+
+top-check:
+	$(call check_floorplan,harar_rot)

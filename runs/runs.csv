@@ -1,0 +1,14 @@
+run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
+001-part-first-placement,harar_part,detail_place,-7.359,-14748.341,-0.658,n/a,n/a,607904
+001-part-first-placement,harar_part,detail_place,-7.513,-4555.481,-0.667,n/a,n/a,n/a
+002-top-floorplan-grid,harar_rot,floorplan,n/a,n/a,n/a,n/a,n/a,n/a
+003-top-exceptions,harar_rot,detail_place,-8.791,-7743.736,-705.716,n/a,n/a,636651
+003-top-exceptions,harar_rot,detail_place,-10.208,-8838.710,-0.681,n/a,n/a,636267
+004-part-timing-driven,harar_part,detail_place,-2.740,-2022.947,-0.677,n/a,n/a,624179
+004-part-timing-driven,harar_part,detail_place,0.309,0.000,-0.621,n/a,n/a,622024
+005-part-placement,harar_part,global_place,0.467,0.000,-0.615,n/a,n/a,n/a
+005-part-placement,harar_part,detail_place,0.526,0.000,-0.616,n/a,n/a,602519
+006-top-placement,harar_rot,detail_place,-0.790,-33.747,-0.675,n/a,n/a,629746
+006-top-placement,harar_rot,detail_place,0.064,0.000,-0.675,n/a,n/a,621058
+006-top-placement,harar_rot,global_place,0.572,0.000,-0.668,n/a,n/a,n/a
+006-top-placement,harar_rot,detail_place,0.455,0.000,-0.667,n/a,n/a,619182
