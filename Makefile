@@ -13,10 +13,10 @@ sim:
 	tb/run.sh
 
 part-front:
-	signoff run signoff/harar_part.toml --only lock,design,bench --out $(SIGNOFF_OUT)/part_front
+	signoff run signoff/harar_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/part_front
 
 top-front:
-	signoff run signoff/harar_rot.toml --only lock,design,bench --out $(SIGNOFF_OUT)/top_front
+	signoff run signoff/harar_rot.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_front
 
 part-early: part-place
 	signoff run signoff/harar_part.toml --early $(PART_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/part_early
@@ -39,3 +39,12 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# PICTURES
+# The committed layout pictures in runs/ are written by these targets.
+.PHONY: images
+images:
+	IMAGE_ODB=$(PART_RESULTS)/3_place.odb IMAGE_PNG=runs/harar_part_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/layout_image.tcl
+	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=runs/harar_rot_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/layout_image.tcl

@@ -12,3 +12,5 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 006-top-placement,harar_rot,detail_place,0.064,0.000,-0.675,n/a,n/a,621058
 006-top-placement,harar_rot,global_place,0.572,0.000,-0.668,n/a,n/a,n/a
 006-top-placement,harar_rot,detail_place,0.455,0.000,-0.667,n/a,n/a,619182
+007-release-placement,harar_part,detail_place,0.526,0.000,-0.616,n/a,n/a,602519
+007-release-placement,harar_rot,detail_place,0.455,0.000,-0.667,n/a,n/a,619182
