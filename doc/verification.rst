@@ -95,7 +95,7 @@ the record and the prompt history. At each tick it advances the coefficient
 polynomials of every slot that is active or has a start pending and writes the
 model rates. It keeps a copy of every state, lag and coefficient word with a
 flag for words whose content is known. LAGS is a constant of the reference
-package (16, the default of ``harar_part``). The bench cannot read the
+package (12, the default of ``harar_part``). The bench cannot read the
 parameter through the ports, so a change of the default must be made in both
 places.
 
@@ -124,6 +124,17 @@ those cases instead of accepting either answer:
   reads of loop words and coefficients are made only there. A command that a
   marked block overtakes fails the run.
 
+Some words have one answer at any time, and the bench uses them to load the
+memory ports that the blocks and model passes use:
+
+- The code settings and handover words (192 to 239) change only by register
+  writes. The ``workload`` and ``stall`` runs read them continuously while
+  blocks run, so the reads wait behind the lane and the loop engine at the
+  state memory.
+- Coefficient words 480 to 511 belong to no slot. The same runs write three of
+  their halves right after every tick, so each write is queued behind the
+  model pass for a different time, and read them back.
+
 Checks
 ------
 
@@ -144,7 +155,9 @@ Checks
    * - State memory
      - lane words in a quiet window, loop and model words in a command window, the words of a stopped slot
    * - Coefficient memory
-     - reads in a command window equal the reference polynomials
+     - reads in a command window equal the reference polynomials, and the spare words read back what was written during a model pass
+   * - Settings words while busy
+     - reads of words 192 to 239 during block processing equal the reference
    * - ``SLOT_STATUS``
      - mode, start pending, command pending, lock count, locked, history index and gap
    * - ``ACTIVE``, ``EPOCH``, ``BLOCK``, ``TICKS``
@@ -161,10 +174,34 @@ Checks
      - 8 + 68 x 24 + 4 = 1,644 (``workload``)
    * - Ring responses
      - status, operation, address, tag and data of every response
+   * - MBIST run length
+     - busy and done status of every level against the run length (below)
+   * - Memories after MBIST
+     - probe words of every tested memory read zero (below)
 
 The ``workload`` run prints the largest ``SLOT_CYCLES`` and ``BLOCK_CYCLES``
 of the four partitions as ``FIGURE slot_cycles`` and ``FIGURE block_cycles``.
 Every run has a watchdog of 20 ms of simulated time.
+
+MBIST run length
+~~~~~~~~~~~~~~~~
+
+A run of a 512-word memory takes 10 x 512 + 4 cycles, and a level is done
+when its longest memory is done, so every level takes 5,124 cycles. The bench
+knows only that an access acted after the last byte of its request and before
+the first byte of its response. A status read that ends before the earliest
+start time plus 5,084 cycles must find the level busy, and one that begins
+after the latest start time plus 5,164 cycles must find it done. Polling
+starts 400 cycles before the end. A level alone is read about every 250
+cycles, so a run that loses one March element of a 512-word memory fails at
+the first read. With the five levels polled in turn the bound is about 750
+cycles. The runs print the window in which each level finished.
+
+Before a level runs alone, the bench writes data at word 0, at every
+single-bit address and at the last word of its state and coefficient memories,
+and the lag memory holds whatever earlier slots left there. Those words must read
+zero afterwards, so an address bit of the engine that sticks leaves data
+behind.
 
 Runs
 ----
@@ -183,17 +220,17 @@ one core.
      - Sim
      - Wall
    * - workload
-     - MBIST clears the memories, then all 96 slots start OPEN at one mark and run 21 closes, epochs of 280 samples
-     - every record and all 96 history blocks at the twentieth close, no drop, ``SLOT_CYCLES``, ``BLOCK_CYCLES``
+     - MBIST clears the memories, then all 96 slots start OPEN at one mark and run 21 closes, epochs of 280 samples, with rates that change at every tick; settings reads and spare coefficient writes throughout
+     - every record and all 96 history blocks at the twentieth close, no drop, ``SLOT_CYCLES``, ``BLOCK_CYCLES``, settings words while busy, spare coefficients, MBIST run length
      - R4, second review 1
-     - 2.8 ms
-     - 3.4 s
+     - 3.1 ms
+     - 5.0 s
    * - partial
      - 8 CLOSED slots per partition with loop gains, 6 closes
      - every record, a lag word, ``SLOT_STATUS``
      -
      - 1.2 ms
-     - 1.4 s
+     - 1.6 s
    * - idle
      - no slot, samples flowing, 6 epochs; ring frames that are refused, forwarded, broken or sent back to back
      - ``EPOCH``, ``BLOCK``, ``TICKS``, ``ACTIVE``, nothing on ``obs_``, the forwarded frames, a BUSY or a performed second request
@@ -205,37 +242,37 @@ one core.
      - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
      - R3, second review 2
      - 2.3 ms
-     - 3.0 s
+     - 3.6 s
    * - slots
-     - one, then two active slots per partition (C/A and L2C, spacing 1 to 4, CM and CL reloads and the C/A period wrap), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
-     - every record; lag sums, lane, loop and model words, coefficients; the lane words and lag sums of each slot after its stop
+     - one, then two active slots per partition (C/A and L2C, spacing 1 to 4, CM and CL reloads, C/A period wraps and period counts that step within the run, five slots with carrier rates below zero), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
+     - every record; lag sums, lane, loop and model words, coefficients; the lane words of each slot and every lag of one slot per partition after the stop
      - R1, second review 2
-     - 1.1 ms
-     - 1.4 s
+     - 1.3 ms
+     - 1.7 s
    * - stall
-     - 24 OPEN slots in partition 0 and 2 in each other, ``obs_ready`` low from before the twentieth close to after the twenty-second
+     - 24 OPEN slots in partition 0 and 2 in each other, marks late in their block so that the closes of partition 0 fall inside the model pass, settings reads and spare coefficient writes, ``obs_ready`` low from before the twentieth close to after the twenty-second
      - no mixed or partial block, the records received are expected ones in order, drop counters equal what was lost, exact records after
      - R2
-     - 2.2 ms
-     - 3.1 s
+     - 2.4 ms
+     - 4.6 s
    * - stop
      - stops from CLOSED, BLEND and OPEN, a start withdrawn at once, a hand over and a stop in both orders, refused commands and writes
      - final records, ``ACTIVE`` and ``SLOT_STATUS``, no record after the final one, the lane, loop and blend words after the stop, a restart from new words
      - R3
      - 1.1 ms
-     - 1.3 s
+     - 1.2 s
    * - resets
      - each reset alone and all together at 1 us, in the cycles listed below, with slots running
-     - records after every reset (gap flag, first samples), the ring write's outcome, register reset values
+     - records after every reset (gap flag, first samples), ``obs_valid`` low from the assertion, the ring write's outcome, register reset values
      - R5, R6, second review 3 and 5
      - 2.2 ms
-     - 2.3 s
+     - 2.4 s
    * - epochs
-     - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three adjacent active slots in partition 0, ``obs_ready`` low in 20% of cycles at random
-     - every record, lag sums after the split blocks
+     - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three or four active slots per partition, ``obs_ready`` low in 20% of cycles at random; one slot per partition stopped at a mark on sample 63 and one at a mark on sample 62, each with a later slot still running
+     - every record, lag sums after the split blocks, every lag of the eight slots stopped at those marks
      - R9
-     - 1.3 ms
-     - 1.7 s
+     - 1.9 ms
+     - 2.6 s
    * - wake
      - 4 idle epochs, then a slot that follows its stream starts with a handover scheduled three epochs on
      - ``EPOCH`` and ``BLOCK`` while idle, the opening lag sums of the first block, the handover at its epoch
@@ -243,13 +280,20 @@ one core.
      - 1.0 ms
      - 1.1 s
    * - mbist
-     - MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; MBIST on all 13 memories
-     - refusals, busy status, results, zeros after the run, records of slots loaded again
+     - a top MBIST start with a start pending in each partition in turn; MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; every other level alone; MBIST on all 13 memories
+     - refusals, busy status, run length, results, zeros after the run, records of slots loaded again
      - R12, second review 4
-     - 0.7 ms
-     - 0.9 s
+     - 1.0 ms
+     - 1.1 s
 
-The eleven runs take about 23 s together at RTL.
+The eleven runs take about 25 s together at RTL on one core (``tb/run.sh``,
+without the build), and the sign-off bench check reports 19.8 s.
+
+The stops in ``epochs`` are placed for the end-of-block job of the stopping
+slot. At a mark on sample 63 or 62 the job waits for the slot's epoch job, 7 or
+6 cycles, and its opening sums of every lag stay in the lag memory after the
+stop. A fault in the end-of-block dump set that depends on how long the dump
+waits shows in one of the two.
 
 Resets in detail
 ~~~~~~~~~~~~~~~~
@@ -270,10 +314,13 @@ Resets in detail
   new value. The next access must get its own answer.
 - A request started 0 to 4 ring cycles after the ring reset's release is
   answered whole or ignored whole, and answered from 3 cycles on.
-- ``rst_core_n`` alone in mid-traffic, with slots running and a ring write
-  pending: the write is answered OK or ``CORE_RESET``, accesses during the
-  reset are answered ``CORE_RESET``, and after it every slot is IDLE and every
-  register and counter reads its reset value.
+- ``rst_core_n`` alone in mid-traffic, with slots running, a record held on
+  ``obs_`` by ``obs_ready`` and a ring write pending. The reset is asserted
+  1 ns after a ``clk_core`` edge, and ``obs_valid`` must be 0 at the falling
+  edge that follows, so a region of the top that leaves reset late is seen.
+  The write is answered OK or ``CORE_RESET``, accesses during the reset are
+  answered ``CORE_RESET``, and after it every slot is IDLE and every register
+  and counter reads its reset value.
 - ``rst_core_n`` alone at each of 48 core cycles after the last byte of a ring
   write. A write to gain ``K2``, which the reset clears, must read 0 after, so
   a write performed after the reset is caught. A write to a state word, which
@@ -286,29 +333,78 @@ Resets in detail
   Its first record must match the reference, which places the first sample at
   the fourth edge after the release.
 
-Known miss
-----------
-
-``handover`` fails, and is listed in ``tb/pending``. Partition 3 slot 23 is
-OPEN and the only active slot of its partition. At epoch 27 its mark falls on
-sample 63, so its close reads the model rate about 108 cycles after the tick,
-while the model port writes the new rate 133 cycles after it. The slot applies
-the previous epoch's model rate, and every later record of it has a different
-carrier and code phase. The specification bounds the close at 100 + 68s cycles
-after the tick, which holds only when slots 0 to s-1 are active. The coverage
-and mutant checks need every run to pass with no mutant on, so they wait for
-this fix.
-
 Mutants
 -------
 
-We drew 47 single-operator mutants (comparison, logic operator, constant
-bit, sum or difference) over all RTL modules. Three did not build. Of the
-other 44, 38 were caught. Four of the six survivors change a reset value that
-no port shows (``job_valid`` of the lag update, a correlator clear stage, the
-lag and state memory read enables), one is the coefficient memory's read
-enable while idle, and one starts the ``SLOT_CYCLES`` timer a cycle later,
-which measures the same 68-cycle spacing.
+Sign-off draws 30 mutants over all modules and 20 more in control logic at
+each level, and runs the whole bench on each (``signoff run
+signoff/NAME.toml --only mutants``). At the partition level the mutant is in
+``harar_part``, which is instantiated four times. We answered the survivors of
+the first draw with the checks added to ``workload``, ``slots``, ``stall``,
+``resets``, ``epochs`` and ``mbist``, and ran both levels again.
+
+==========  =======  ==============  ==============
+Level       Draw     First (caught)  Now (caught)
+==========  =======  ==============  ==============
+harar_part  all      26 of 30        29 of 30
+harar_part  control  18 of 20        18 of 20
+harar_rot   all      26 of 30        28 of 30
+harar_rot   control  16 of 20        17 of 20
+==========  =======  ==============  ==============
+
+These survivors of the first draw are now caught:
+
+- A register read of the state memory that takes a lane or loop read's data
+  (settings reads while busy).
+- The model port taking new rates while its write still waits (``stall``, with
+  rates that change at every tick).
+- The upper half of the carrier phase not stepping down at a borrow (slots with
+  carrier rates below zero).
+- A wrong L2C period count after a CM reload (code phases loaded near the end
+  of the CM period, with period counts 2, 8 and 9).
+- A flipped bit of one lag's end-of-block dump in one partition (every lag read
+  after the stops in ``epochs``).
+- A flipped bit of the coefficient write data (spare words written during
+  model passes).
+- A March element cut short (MBIST run length).
+
+The second draw brought two more, both caught: a region reset copy of the top
+that leaves reset a cycle late (``obs_valid`` checked from the assertion of
+``rst_core_n``), and the top MBIST start allowed while partition 3 has a start
+pending (top start refused with a start pending in each partition).
+
+These survivors remain. None of them can be caught at the ports within the
+specification:
+
+- ``code_nco``, bit 3 of the chip count stuck at 0 in the CM reload compare.
+  It adds 10,237 as a reload count. The count never passes 10,229 from a word
+  in range, and the specification does not say what a loaded count of 10,230
+  or more does, so the bench loads none.
+- ``loop_engine``, ``blend_weight`` loaded in every cycle instead of in
+  DECIDE. Its inputs (the claimed status, the old blend fraction and the
+  handover word) hold from DECIDE until the last blend product, so the weight
+  is the same wherever it is used.
+- ``lag_update``, ``step`` without reset. It is cleared in every cycle without
+  a job, and the lag clock runs such a cycle before any job starts.
+- ``sample_buffer``, the mark index of bank 0 cleared at the first sample of
+  bank 1. The lane takes the bank and its mark in the cycle after the bank
+  completes, while the next sample comes at least 16 cycles later, and a block
+  of 24 slots ends 193 cycles before the next bank completes.
+- ``history_unit``, ``sram_men`` left out of the clock enable. It is 1 only in
+  the cycle after a memory access, when the enable is already held on by the
+  previous cycle's activity. Only the clock gate's enable changes.
+- ``bridge_core_side``, ``bus_address`` loaded in every cycle except the
+  request cycle. The ring side holds the address from before the request until
+  the acknowledge, and the register bus takes it only with ``bus_request``. A
+  difference needs an address that changes while a request is high, which the
+  bridge protocol excludes.
+- ``lane``, ``swap_load`` without reset. After a core reset it can stay high
+  until the lane clock's first edge and load the NCOs and the replica from the
+  prefetch registers, but the first slot's swap loads them again before any
+  sample is processed.
+- ``mbist_engine``, ``bist_ren`` of one lag memory engine stuck at 0. The
+  reads feed only the compare, which can fail only on a faulty memory, and no
+  port can inject one.
 
 Not checked
 -----------
@@ -316,8 +412,15 @@ Not checked
 - Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 and
   ``scan_out`` is not read. The scan shift simulation is a separate script.
 - MBIST fault detection: no port can inject a memory fault, so only the
-  passing result and the zeros after a run are checked. The ``A_MEN`` rule
-  around ``A_BIST_EN`` is inside the design.
+  passing result, the run length and the zeros after a run are checked. The
+  ``A_MEN`` rule around ``A_BIST_EN`` is inside the design.
+- Back-pressure on the ``mdl_`` port of partitions 1 to 3. Only partition 0
+  holds enough OPEN slots (``stall``) for the model engine to offer new rates
+  every 11 cycles, so only its model port meets a write that waits 10 cycles
+  behind the lane. In ``workload`` the engine serves each partition every 32
+  cycles, which no wait reaches.
+- L2C code phase words with a chip count of 10,230 or more, whose effect the
+  specification leaves open.
 - An MBIST start refused because a model access is pending: model accesses
   exist only for active slots, which already refuse the start.
 - The merged order of the four partitions' records on ``obs_``; only the
@@ -330,7 +433,7 @@ Not checked
 - A full sample FIFO, which cannot happen at the specified clock rates.
 - Code rates of 2^31 or more in a blend, where the signed and unsigned
   readings differ.
-- LAGS other than 16.
+- LAGS other than 12.
 - Whether two back-to-back requests give BUSY: the bench accepts BUSY
   without effect or OK with effect.
 - Clock gating and SRAM enables, which the power checks judge.

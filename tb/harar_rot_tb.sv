@@ -359,6 +359,16 @@ module harar_rot_tb;
     logic [63:0] coef[5];
   } slot_setup_t;
 
+  // SPARE COEFFICIENT WORDS
+  logic [31:0] spare_coef[64];                // halves of words 480 to 511, which no slot uses
+  bit          spare_known[64];
+  int          spare_writes = 0;
+
+  // MEMORY BIST
+  logic [15:0] mbist_levels[$];               // levels of the runs in progress, in start order
+  realtime     mbist_early[$];                // earliest and latest time of each start
+  realtime     mbist_late[$];
+
   // RESETS
   realtime     last_core_reset_time = 0.0;
   logic [31:0] sweep_value = 32'h0100_0000;   // values written by the reset sweeps
@@ -388,6 +398,7 @@ module harar_rot_tb;
       coef_memory[word] = 64'd0;
       coef_known[word] = 1'b0;
     end
+    for (int half = 0; half < 64; half++) spare_known[half] = 1'b0;
     mark_min_gap = 0;
   end
 
@@ -916,11 +927,11 @@ module harar_rot_tb;
     endtask
 
     // Commands and register writes: after the last marked block is processed, well before the next tick.
-    task automatic wait_command_window();
+    task automatic wait_command_window(realtime room = 5000.0);
       forever begin
         realtime now = $realtime;
         if (last_marked_block_time >= last_tick_time && now - last_marked_block_time >= busy_time() + 1000.0
-            && next_tick_time() - now >= 5000.0 && now - last_tick_time >= 9000.0) begin
+            && next_tick_time() - now >= room && now - last_tick_time >= 9000.0) begin
           return;
         end
         #97.0;
@@ -1268,6 +1279,16 @@ module harar_rot_tb;
       return {23'd0, step, enable, epoch};
     endfunction
 
+    // A carrier rate below zero, so the upper half of the phase steps down at every borrow.
+    function automatic slot_setup_t falling_carrier(slot_setup_t setup);
+      logic [31:0] rate = 32'hF400_0000 + 32'(setup.carrier_rate[15:0]);
+      setup.carrier_rate = rate;
+      setup.frequency = rate;
+      setup.model_word[31:0] = rate - 32'd4_000;
+      setup.coef[0][63:32] = rate + 32'd1_000;
+      return setup;
+    endfunction
+
     // A slot with its own carrier and code, not tied to the signal.
     function automatic slot_setup_t free_setup(int part, int slot, int seed, int spacing, bit l2c);
       slot_setup_t setup;
@@ -1461,31 +1482,148 @@ module harar_rot_tb;
     endtask
 
     // MEMORY BIST
-    task automatic mbist_all(bit expect_refused = 1'b0);
+    // A run takes 10 x 512 + 4 cycles from its start to the done bit at either level. The bench knows when
+    // an access acts only to within its two frames, so busy is required before that time and done after
+    // it, each with a margin for the port and bridge registers. A changed March element or pass length
+    // moves the end by hundreds of cycles.
+    localparam int MBIST_CYCLES = 10 * 512 + 4;
+    localparam int MBIST_MARGIN = 40;
+
+    // The access acts after the last byte of its request and before the first byte of its response.
+    task automatic timed_access(bit write, logic [15:0] address, logic [31:0] data, output int status,
+                                output logic [31:0] read_data, output realtime earliest, output realtime latest);
+      realtime begin_time = $realtime;
+      ring_access(write, address, data, status, read_data);
+      earliest = begin_time + 7.0 * RING_PERIOD;
+      latest = $realtime - 7.0 * RING_PERIOD;
+    endtask
+
+    task automatic mbist_start(logic [15:0] address[$], bit expect_refused = 1'b0);
+      realtime earliest;
+      realtime latest;
+      int      status;
       logic [31:0] value;
-      int status = expect_refused ? REFUSED : OK;
-      reg_write(TOP_MBIST, 32'd1, status);
-      for (int part = 0; part < PARTS; part++) begin
-        reg_write(part_address(part, PART_MBIST), 32'd1, status);
+      mbist_levels.delete();
+      mbist_early.delete();
+      mbist_late.delete();
+      for (int level = 0; level < address.size(); level++) begin
+        timed_access(1'b1, address[level], 32'd1, status, value, earliest, latest);
+        check(status == (expect_refused ? REFUSED : OK), $sformatf("MBIST start at %h status %0d", address[level],
+                                                                   status));
+        if (expect_refused) continue;
+        mbist_levels.push_back(address[level]);
+        mbist_early.push_back(earliest);
+        mbist_late.push_back(latest);
       end
-      if (expect_refused) return;
-      #(5200.0 * core_period);
-      for (int attempt = 0; attempt < 20; attempt++) begin
-        reg_read(TOP_MBIST, value);
-        if (value[0] == 1'b0) break;
-        #2000.0;
+    endtask
+
+    task automatic mbist_finish();
+      realtime earliest;
+      realtime latest;
+      realtime limit;
+      bit      finished[$];
+      realtime busy_seen[$];                  // earliest time of the last read that found the run busy
+      int      left = mbist_levels.size();
+      int      status;
+      logic [31:0] value;
+
+      // Polls every level in turn from a few hundred cycles before the end
+      if (left == 0) return;
+      for (int level = 0; level < mbist_levels.size(); level++) begin
+        finished.push_back(1'b0);
+        busy_seen.push_back(mbist_late[level]);
       end
-      check(value == 32'd2, $sformatf("top MBIST result %h", value));
-      for (int part = 0; part < PARTS; part++) begin
-        for (int attempt = 0; attempt < 20; attempt++) begin
-          reg_read(part_address(part, PART_MBIST), value);
-          if (value[0] == 1'b0) break;
-          #2000.0;
+      if (mbist_early[0] + real'(MBIST_CYCLES - 400) * core_period > $realtime) begin
+        #(mbist_early[0] + real'(MBIST_CYCLES - 400) * core_period - $realtime);
+      end
+      limit = mbist_late[left - 1] + real'(MBIST_CYCLES + 2000) * core_period;
+      while (left > 0 && $realtime < limit) begin
+        for (int level = 0; level < mbist_levels.size(); level++) begin
+          realtime busy_until = mbist_early[level] + real'(MBIST_CYCLES - MBIST_MARGIN) * core_period;
+          realtime done_after = mbist_late[level] + real'(MBIST_CYCLES + MBIST_MARGIN) * core_period;
+          if (finished[level]) continue;
+          timed_access(1'b0, mbist_levels[level], 32'd0, status, value, earliest, latest);
+          check(status == OK, $sformatf("MBIST status read at %h status %0d", mbist_levels[level], status));
+          if (latest < busy_until) begin
+            check(value == 32'd1, $sformatf("MBIST at %h reads %h at %0.0f cycles, before the run can end",
+                                            mbist_levels[level], value, (latest - mbist_early[level]) / core_period));
+          end else if (earliest > done_after) begin
+            check(value == 32'd2, $sformatf("MBIST at %h reads %h at %0.0f cycles, after the run must end",
+                                            mbist_levels[level], value, (earliest - mbist_late[level]) / core_period));
+          end else begin
+            check(value == 32'd1 || value == 32'd2, $sformatf("MBIST at %h reads %h", mbist_levels[level], value));
+          end
+          if (value[0] == 1'b1) begin
+            busy_seen[level] = earliest;
+          end else begin
+            $display("MBIST at %h: done between %0.0f and %0.0f cycles after the start", mbist_levels[level],
+                     (busy_seen[level] - mbist_late[level]) / core_period, (latest - mbist_early[level]) / core_period);
+            finished[level] = 1'b1;
+            left--;
+          end
         end
-        check(value == 32'd2, $sformatf("partition %0d MBIST result %h", part, value));
       end
+      check(left == 0, $sformatf("%0d MBIST runs still busy %0d cycles after their start", left,
+                                 MBIST_CYCLES + 2000));
+    endtask
+
+    task automatic mbist_all(bit expect_refused = 1'b0);
+      logic [15:0] address[$];
+      address.push_back(TOP_MBIST);
+      for (int part = 0; part < PARTS; part++) address.push_back(part_address(part, PART_MBIST));
+      mbist_start(address, expect_refused);
+      if (expect_refused) return;
+      mbist_finish();
       mbist_clear_top();
       for (int part = 0; part < PARTS; part++) mbist_clear_partition(part);
+    endtask
+
+    // Words at address 0, at every single-bit address and at the last address hold data before a run and
+    // zeros after it, so an engine address bit that sticks leaves data behind.
+    function automatic int probe_word(int index, int last);
+      if (index == 0) return 0;
+      if ((1 << (index - 1)) >= last) return last;
+      return 1 << (index - 1);
+    endfunction
+
+    task automatic mbist_fill_partition(int part);
+      for (int index = 0; index <= 9; index++) begin
+        int word = probe_word(index, 239);
+        if (word < 192 && slot_active(part, word / 8)) continue;
+        write_state(part, word, {32'h0F1E_2D3C ^ 32'(word), 32'hA5A5_0000 | 32'(word)});
+      end
+    endtask
+
+    task automatic mbist_zero_partition(int part);
+      for (int index = 0; index <= 9; index++) begin
+        int word = probe_word(index, 239);
+        reg_expect(state_address(part, word, index % 2), 32'd0,
+                   $sformatf("partition %0d state word %0d after MBIST", part, word));
+      end
+      for (int index = 0; index <= 10; index++) begin
+        int word = probe_word(index, SLOTS * LAGS - 1);
+        reg_expect(lag_address(part, word, index % 2), 32'd0,
+                   $sformatf("partition %0d lag word %0d after MBIST", part, word));
+      end
+    endtask
+
+    task automatic mbist_fill_top();
+      for (int index = 0; index <= 10; index++) begin
+        int word = probe_word(index, 511);
+        logic [63:0] value = {32'h3C00_0000 | 32'(word << 1), 32'h3C00_0000 | 32'(word)};
+        for (int half = 0; half < 2; half++) reg_write(coef_address(word, half), value[32 * half +: 32]);
+        if (word < 480) begin
+          coef_memory[word] = value;
+          coef_known[word] = 1'b1;
+        end
+      end
+    endtask
+
+    task automatic mbist_zero_top();
+      for (int index = 0; index <= 10; index++) begin
+        int word = probe_word(index, 511);
+        reg_expect(coef_address(word, index % 2), 32'd0, $sformatf("coefficient word %0d after MBIST", word));
+      end
     endtask
 
     // After a run every tested memory holds zeros.
@@ -1604,6 +1742,64 @@ module harar_rot_tb;
       $finish;
     endtask
 
+    // ACCESSES WHILE BUSY
+    // Register-owned words never change while their slots run, so a read that waits behind the lane and
+    // the loop engine at the state memory still has exactly one answer.
+    task automatic check_settings_read(int part, int word, int half);
+      logic [31:0] value;
+      if (!state_known[part][word]) return;
+      reg_read(state_address(part, word, half), value);
+      check(value == state_memory[part][word][32 * half +: 32],
+            $sformatf("partition %0d state word %0d half %0d read while busy: %h, expected %h", part, word, half,
+                      value, state_memory[part][word][32 * half +: 32]));
+    endtask
+
+    // Patterns that set and clear every bit position across successive writes.
+    function automatic logic [31:0] spare_pattern(int number);
+      logic [31:0] ones = 32'hFFFF_FFFF >> (number % 32);
+      return number[0] ? ~ones : ones ^ (32'h9E37_79B9 * 32'(number + 1));
+    endfunction
+
+    task automatic write_spare(int half, logic [31:0] value);
+      reg_write(coef_address(480 + half / 2, half % 2), value);
+      spare_coef[half] = value;
+      spare_known[half] = 1'b1;
+      spare_writes++;
+    endtask
+
+    task automatic check_spare(int half);
+      if (!spare_known[half]) return;
+      reg_expect(coef_address(480 + half / 2, half % 2), spare_coef[half],
+                 $sformatf("spare coefficient word %0d half %0d", 480 + half / 2, half % 2));
+    endtask
+
+    // Until a number of marks: three spare coefficient writes right after every tick, which the model
+    // engine queues behind its pass, and reads of settings words in between, which meet the blocks.
+    task automatic busy_traffic(int marks);
+      realtime mark_time = last_marked_block_time;
+      longint  tick_count = ticks_seen;
+      int      seen = 0;
+      int      reads = 0;
+      int      first;
+      while (seen < marks) begin
+        if (ticks_seen != tick_count) begin
+          tick_count = ticks_seen;
+          first = spare_writes % 64;
+          for (int index = 0; index < 3; index++) write_spare((first + index) % 64, spare_pattern(spare_writes));
+          for (int index = 0; index < 3; index++) check_spare((first + index) % 64);
+        end else begin
+          check_settings_read(reads % PARTS, 192 + (reads * 7) % 48, (reads / PARTS) % 2);
+          reads++;
+          #(real'($urandom_range(0, 40)) * 10.0);
+        end
+        if (last_marked_block_time != mark_time) begin
+          seen++;
+          mark_time = last_marked_block_time;
+        end
+      end
+      $display("busy traffic: %0d settings reads, %0d spare coefficient writes", reads, spare_writes);
+    endtask
+
     // RUNS
     // Common start: every reset together, then ticks every mark_gap samples.
     task automatic start_run(int gap, realtime reset_length = 1200.0);
@@ -1672,8 +1868,9 @@ module harar_rot_tb;
       setup.code_rate = signal_code_rate[part] + 32'(slot * 64);
       setup.blend = 16'hFFFF;
       setup.coef[0] = {setup.carrier_rate + 32'(slot * 17), 32'd0};
-      setup.coef[1] = {32'd0, 32'(mix) & 32'h00FF_FFFF};
+      setup.coef[1] = {32'(slot + 1), 32'(mix) & 32'h00FF_FFFF};
       setup.coef[3] = {setup.code_rate - 32'(slot), 32'd0};
+      setup.coef[4] = {32'(part + 1), 32'(mix) & 32'h0000_FFFF};
       return setup;
     endfunction
 
@@ -1702,7 +1899,7 @@ module harar_rot_tb;
       for (int part = 0; part < PARTS; part++) slot_status_check(part, 23 - 7 * part);
 
       // Twenty closes complete every slot's history block in one epoch
-      wait_marks(20);
+      busy_traffic(20);
       wait_command_window();
       for (int part = 0; part < PARTS; part++) begin
         check(received_history[part] == 24, $sformatf("partition %0d: %0d history blocks after 20 closes",
@@ -1737,7 +1934,9 @@ module harar_rot_tb;
       setup.code.chip = 14'd1010;
       setup.code.period = 7'd19;
       load_slot(2, 23, setup);
-      setup = free_setup(3, 12, 4, 4, 1'b1);
+      setup = falling_carrier(free_setup(3, 12, 4, 4, 1'b1));
+      setup.code.chip = 14'd10180;
+      setup.code.period = 7'd8;
       load_slot(3, 12, setup);
       start_slots('{0, 1, 2, 3}, '{5, 0, 23, 12}, '{CMD_START_CLOSED, CMD_START_OPEN, CMD_START_CLOSED,
                                                    CMD_START_CLOSED});
@@ -1765,11 +1964,24 @@ module harar_rot_tb;
       check_lag(3, 12, LATE);
       slot_status_check(0, 5);
 
-      // Two active slots per partition
-      load_slot(0, 6, free_setup(0, 6, 5, 2, 1'b0));
-      load_slot(1, 23, free_setup(1, 23, 6, 1, 1'b0));
-      load_slot(2, 0, free_setup(2, 0, 7, 1, 1'b1));
-      load_slot(3, 13, free_setup(3, 13, 8, 4, 1'b0));
+      // Two active slots per partition, the new ones with falling carrier phases and period counts that
+      // step within the run
+      setup = falling_carrier(free_setup(0, 6, 5, 2, 1'b0));
+      setup.code.chip = 14'd1000;
+      setup.code.period = 7'd3;
+      load_slot(0, 6, setup);
+      setup = falling_carrier(free_setup(1, 23, 6, 1, 1'b0));
+      setup.code.chip = 14'd1005;
+      setup.code.period = 7'd0;
+      load_slot(1, 23, setup);
+      setup = falling_carrier(free_setup(2, 0, 7, 1, 1'b1));
+      setup.code.chip = 14'd10200;
+      setup.code.period = 7'd2;
+      load_slot(2, 0, setup);
+      setup = falling_carrier(free_setup(3, 13, 8, 4, 1'b0));
+      setup.code.chip = 14'd1015;
+      setup.code.period = 7'd11;
+      load_slot(3, 13, setup);
       start_slots('{0, 1, 2, 3}, '{6, 23, 0, 13}, '{CMD_START_OPEN, CMD_START_CLOSED, CMD_START_CLOSED,
                                                    CMD_START_OPEN});
       wait_marks(2);
@@ -1782,10 +1994,15 @@ module harar_rot_tb;
       check_lag(2, 23, 0);
       for (int part = 0; part < PARTS; part++) active_check(part);
 
-      // Final state of every slot once stopped
+      // Final state of every slot once stopped, with every lag of one slot per partition
       stop_all();
-      for (int lag = 0; lag < LAGS; lag++) check_lag(0, 5, lag);
-      for (int lag = 0; lag < LAGS; lag += 5) check_lag(0, 6, lag);
+      for (int lag = 0; lag < LAGS; lag++) begin
+        check_lag(0, 5, lag);
+        check_lag(0, 6, lag);
+        check_lag(1, 0, lag);
+        check_lag(2, 23, lag);
+        check_lag(3, 12, lag);
+      end
       check_lane_words(0, 5);
       check_lane_words(0, 6);
       check_lane_words(1, 0);
@@ -1981,7 +2198,11 @@ module harar_rot_tb;
         end
       end
       start_slots(parts, slots, commands);
-      wait_marks(20);
+
+      // Marks late in their block put the closes of partition 0 inside the model pass, where the lane and
+      // the loop engine keep the model port's writes waiting
+      mark_targets = '{63, 62, 61, 60, 63, 59, 58, 57, 63, 62, 56, 55, 63, 61, 54, 53, 63, 60, 52, 51};
+      busy_traffic(20);
 
       // obs_ready low from before the twentieth close until after the twenty-second
       wait_command_window();
@@ -2077,28 +2298,56 @@ module harar_rot_tb;
     // EPOCHS
     // Marks at chosen samples of their block, with adjacent slots so that consecutive slot blocks split.
     task automatic run_epochs();
+      slot_setup_t setup;
       start_run(300);
       stall_percent = 20;
       for (int part = 0; part < PARTS; part++) set_gains(part, loop_gains(3 - part));
       load_slot(0, 0, free_setup(0, 0, 11, 1, 1'b0));
-      load_slot(0, 1, free_setup(0, 1, 12, 4, 1'b1));
+      setup = free_setup(0, 1, 12, 4, 1'b1);
+      setup.code.chip = 14'd10190;
+      setup.code.period = 7'd9;
+      load_slot(0, 1, setup);
       load_slot(0, 2, free_setup(0, 2, 13, 2, 1'b0));
       load_slot(0, 23, free_setup(0, 23, 14, 3, 1'b0));
       load_slot(1, 0, free_setup(1, 0, 15, 1, 1'b1));
       load_slot(1, 1, free_setup(1, 1, 16, 2, 1'b1));
+      load_slot(1, 2, free_setup(1, 2, 20, 3, 1'b1));
       load_slot(2, 10, free_setup(2, 10, 17, 3, 1'b0));
+      load_slot(2, 11, free_setup(2, 11, 21, 1, 1'b0));
+      load_slot(2, 12, free_setup(2, 12, 22, 2, 1'b1));
+      load_slot(3, 21, free_setup(3, 21, 23, 2, 1'b0));
       load_slot(3, 22, free_setup(3, 22, 18, 4, 1'b1));
       load_slot(3, 23, free_setup(3, 23, 19, 1, 1'b0));
       mark_targets = '{5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1, 16};
-      start_slots('{0, 0, 0, 0, 1, 1, 2, 3, 3}, '{0, 1, 2, 23, 0, 1, 10, 22, 23},
+      start_slots('{0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3}, '{0, 1, 2, 23, 0, 1, 2, 10, 11, 12, 21, 22, 23},
                   '{CMD_START_CLOSED, CMD_START_CLOSED, CMD_START_OPEN, CMD_START_CLOSED, CMD_START_CLOSED,
-                    CMD_START_OPEN, CMD_START_CLOSED, CMD_START_CLOSED, CMD_START_OPEN});
+                    CMD_START_OPEN, CMD_START_CLOSED, CMD_START_CLOSED, CMD_START_OPEN, CMD_START_CLOSED,
+                    CMD_START_OPEN, CMD_START_CLOSED, CMD_START_OPEN});
       for (int index = 0; index < 6; index++) begin
         wait_marks(2);
         check_lag(0, index % 3, (index * 5) % LAGS);
         check_lag(3, 22 + index % 2, PROMPT);
       end
+
+      // Stops at marks on samples 63 and then 62, while a later slot of each partition still runs. The
+      // end-of-block job of a stopping slot then waits for its epoch job, 7 or 6 cycles, and its opening
+      // sums stay in the lag memory.
+      wait_marks(1);
+      wait_command_window();
+      mark_targets = '{63, 62};
+      start_slots('{0, 1, 2, 3}, '{0, 0, 10, 21}, '{CMD_STOP, CMD_STOP, CMD_STOP, CMD_STOP});
+      wait_marks(1);
       stop_all();
+      for (int lag = 0; lag < LAGS; lag++) begin
+        check_lag(0, 0, lag);
+        check_lag(0, 1, lag);
+        check_lag(1, 0, lag);
+        check_lag(1, 1, lag);
+        check_lag(2, 10, lag);
+        check_lag(2, 11, lag);
+        check_lag(3, 21, lag);
+        check_lag(3, 22, lag);
+      end
       drain_and_finish();
     endtask
 
@@ -2152,6 +2401,15 @@ module harar_rot_tb;
       logic [63:0] word;
       start_run(270);
 
+      // The top refuses a start while any one partition has a start pending. Each start is withdrawn at
+      // once, well before the next mark could serve it.
+      for (int part = 0; part < PARTS; part++) begin
+        wait_command_window(15000.0);
+        send_command(part, 9 + part, CMD_START_OPEN);
+        reg_write(TOP_MBIST, 32'd1, REFUSED);
+        send_command(part, 9 + part, CMD_STOP);
+      end
+
       // Refused while a start waits for its mark, and while the slot is active
       load_slot(0, 2, free_setup(0, 2, 1, 1, 1'b0));
       wait_command_window();
@@ -2164,16 +2422,32 @@ module harar_rot_tb;
       reg_write(TOP_MBIST, 32'd1, REFUSED);
 
       // A partition with every slot idle may run on its own
-      reg_write(part_address(1, PART_MBIST), 32'd1);
+      mbist_fill_partition(1);
+      mbist_start('{part_address(1, PART_MBIST)});
       reg_read(part_address(1, PART_MBIST), value);
-      check(value[0] == 1'b1, $sformatf("partition 1 MBIST not busy: %h", value));
+      check(value == 32'd1, $sformatf("partition 1 MBIST not busy: %h", value));
       reg_write(state_address(1, 192, 0), 32'h55, REFUSED);
       reg_read(lag_address(1, 7, 1), value, REFUSED);
       send_command(1, 4, CMD_START_OPEN, REFUSED);
-      #(5200.0 * core_period);
-      reg_expect(part_address(1, PART_MBIST), 32'd2, "partition 1 MBIST result");
+      mbist_finish();
       mbist_clear_partition(1);
+      mbist_zero_partition(1);
       stop_all();
+
+      // Each other level alone, after slot 2 of partition 0 has left its words
+      mbist_fill_top();
+      mbist_start('{TOP_MBIST});
+      mbist_finish();
+      mbist_clear_top();
+      mbist_zero_top();
+      for (int part = 0; part < PARTS; part++) begin
+        if (part == 1) continue;
+        mbist_fill_partition(part);
+        mbist_start('{part_address(part, PART_MBIST)});
+        mbist_finish();
+        mbist_clear_partition(part);
+        mbist_zero_partition(part);
+      end
 
       // Every memory of the chip
       mbist_all();
@@ -2477,10 +2751,13 @@ module harar_rot_tb;
       ring_reset_sweep();
       for (int offset = 0; offset < 5; offset++) ring_release_access(offset);
 
-      // rst_core_n alone in mid-traffic: slots, records and a ring write in flight
-      wait_marks(1);
-      #500.0;
+      // rst_core_n alone in mid-traffic: slots, a record that obs_ready holds and a ring write in flight.
+      // The reset falls just after a clock edge, so obs_valid must be low before the next edge.
+      hold_stall = 1'b1;
       drops_allowed = 1'b1;
+      wait_marks(1);
+      for (int cycles = 0; cycles < 2000 && obs_valid !== 1'b1; cycles++) @(negedge clk_core);
+      check(obs_valid === 1'b1, "bench: no record waiting at the core reset");
       fork
         begin
           int status;
@@ -2490,9 +2767,12 @@ module harar_rot_tb;
         end
         begin
           #300.0;
+          @(posedge clk_core);
+          #1.0;
           assert_core_reset();
         end
       join
+      hold_stall = 1'b0;
       reg_read(TOP_ID, value, CORE_RESET);
       reg_read(part_address(0, ACTIVE), value, CORE_RESET);
       #(RESET_MIN - 600.0);
