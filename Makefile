@@ -27,8 +27,29 @@ top-early: top-synth
 floorplan-check: part-place
 	tests/run_floorplan_cases.sh $(PART_RESULTS)/3_place.odb
 
+# PROJECT CHECKS
+.PHONY: scan-shift scan-shift-part scan-shift-cases reset-x reset-x-cases
+scan-shift: part-place top-place
+	@status=0; \
+	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh harar_part || status=1; \
+	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh harar_rot --with-partitions || status=1; \
+	exit $$status
+
+scan-shift-part: part-place
+	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh harar_part
+
+scan-shift-cases: part-place
+	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run_cases.sh
+
+reset-x:
+	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run.sh
+
+reset-x-cases:
+	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run_cases.sh
+
 # Every step runs even after a failure, and the summary line counts them.
-CI_STEPS = model-test part-front top-front part-place part-early floorplan-check top-early
+CI_STEPS = model-test part-front top-front part-place part-early floorplan-check top-early \
+  reset-x reset-x-cases scan-shift-part scan-shift-cases
 
 ci:
 	@passed=0; failed=0; \

@@ -124,6 +124,7 @@ module lane #(
   // into registers) and the block starts in the next, from flops. The slots
   // of the block are those active, or with a start pending at a mark, in
   // the start cycle, which is also the cycle of serve_starts.
+  logic        block_mark;
   logic [23:0] slot_set;
   logic        take_bank;
   logic        start_block;
@@ -149,7 +150,6 @@ module lane #(
   logic [4:0]  out_slot;
   logic        has_out;
   logic        has_next;
-  logic        block_mark;
   logic [5:0]  mark_index;
   logic [23:0] block_epoch;
   logic        swap_load;
@@ -193,7 +193,7 @@ module lane #(
           end
         end
         PHASE_START: begin
-          phase     <= start_block ? PHASE_HEAD : PHASE_IDLE;
+          phase     <= phase_t'(start_block ? PHASE_HEAD : PHASE_IDLE);
           step      <= '0;
           next_slot <= lowest_slot(slot_set);
           remaining <= slot_set;

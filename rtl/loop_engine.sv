@@ -647,6 +647,7 @@ module loop_engine (
   logic               multiply_next;
   logic [4:0]         multiply_step;
   logic               issue_next;
+  logic [1:0]         status_mode;
   operand_select_t    operand_next;
   logic               issue;
   operand_select_t    operand_select;
@@ -765,7 +766,6 @@ module loop_engine (
   // claimed for all three cycles, so no register command or SLOT_STATUS
   // read comes between.
   logic        first_held;
-  logic [1:0]  status_mode;
   logic [1:0]  status_command;
   logic [3:0]  status_lock_count;
   logic        status_locked;

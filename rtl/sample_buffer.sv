@@ -67,7 +67,8 @@ module sample_buffer (
       fill_index   <= '0;
       fill_bank    <= 1'b0;
       mark_valid   <= '0;
-      mark_index   <= '{default: '0};
+      mark_index[0] <= '0;
+      mark_index[1] <= '0;
       mark_carried <= 1'b0;
       epoch_number <= '0;
       block_count  <= '0;
