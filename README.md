@@ -48,6 +48,12 @@ branches 98.9% and 97.3% in the partition, 99.1% and 97.5% at the top).
 three modes at both levels on the placed databases. Every check that needs
 the routed layout is listed in `signoff/pending`, with the reason.
 
+The project's own checks pass: the scan shift simulation through all 20
+chains of the placed design (partition chains of 1,520, 1,520, 1,521 and
+1,519 flops; top chains of 2,921, 2,921, 274 and 484), and the four-state
+reset simulation, in which all 66 control outputs are known after reset.
+Each rejects its bad inputs (`doc/checks.rst`).
+
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
 (run 000). Both levels are larger than the plan's estimates, and run 000 gives
@@ -64,11 +70,13 @@ and pytest, GNU make and `bc`.
 
 | Command | Result |
 |---|---|
-| `make ci` | the test command: model tests, sign-off front end of both levels, partition placed, early sign-off of both levels, floorplan check |
+| `make ci` | the test command: model tests, sign-off front end of both levels, partition placed, early sign-off of both levels, floorplan check, four-state reset simulation, partition scan shift, and the checks' failing cases |
 | `make model-test` | tests of the reference model |
 | `make sim` | the top-level bench, every run |
 | `make part-place`, `make top-place` | a placed level in `build/` |
 | `make part-views` | the partition's abstract LEF and Liberty views |
+| `make scan-shift`, `make reset-x` | the scan shift simulation of both levels and the four-state reset simulation |
+| `make images` | the layout pictures in `runs/` |
 
 `.ci/run` installs what the checks need and runs `make ci`.
 
