@@ -80,3 +80,19 @@ part-check:
 
 top-check:
 	$(call check_floorplan,harar_rot)
+
+# PARTITION LAYOUT
+# Global routing is a target of its own, so that its overflow and timing can be
+# judged before the long detailed route starts.
+.PHONY: part-cts part-grt part-route part-final
+part-cts: $(memory_libs)
+	$(PART_MAKE) cts
+
+part-grt: $(memory_libs)
+	$(PART_MAKE) grt
+
+part-route: $(memory_libs)
+	$(PART_MAKE) route
+
+part-final: $(memory_libs)
+	$(PART_MAKE) finish

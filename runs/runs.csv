@@ -14,3 +14,8 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 006-top-placement,harar_rot,detail_place,0.455,0.000,-0.667,n/a,n/a,619182
 007-release-placement,harar_part,detail_place,0.526,0.000,-0.616,n/a,n/a,602519
 007-release-placement,harar_rot,detail_place,0.455,0.000,-0.667,n/a,n/a,619182
+008-part-route,harar_part,cts,-1.228,-71.680,0.027,n/a,n/a,735551
+008-part-route,harar_part,cts,-0.816,-0.816,0.030,n/a,n/a,717991
+008-part-route,harar_part,cts,0.025,0.000,0.030,n/a,n/a,717642
+008-part-route,harar_part,global_route,0.066,0.000,0.031,0,n/a,726515
+008-part-route,harar_part,final,0.066,0.000,-0.081,n/a,0,726558
