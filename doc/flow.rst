@@ -7,8 +7,10 @@ make, with our own settings and hook scripts under ``flow/``. The partition
 for the four copies at the top (``harar_rot``). Every stage saves its database
 in ``build/LEVEL/results``, and our reports go to ``build/LEVEL/reports``.
 
-The flow currently ends after detailed placement at both levels. Clock tree,
-routing and the hand-off views of the routed layout are not in it yet.
+The partition's flow continues through clock tree, routing, fill and GDS
+(run 008, a first pass with hold still short by 0.08 ns after extraction).
+The top's flow ends after detailed placement. The hand-off views are still
+written from the placed partition.
 
 Usage
 -----
@@ -20,6 +22,10 @@ Target                      Result
 ``make part-floorplan``     outline, ports, memories, rows and power grid
 ``make part-place``         placed partition with stitched chains
 ``make part-views``         ``harar_part.lef`` and one Liberty view per corner
+``make part-cts``           partition clock tree with setup and hold repair
+``make part-grt``           partition global route with antenna repair
+``make part-route``         partition detailed route and fill
+``make part-final``         ``6_final.odb`` and ``6_final.gds`` of the partition
 ``make part-check``         floorplan check on the placed partition
 ``make floorplan-check``    the check on the partition and on its bad inputs
 ``make top-synth``          top netlist, partitions read as their views

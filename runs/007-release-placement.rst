@@ -49,3 +49,28 @@ plan's 85,000. The tie cells could be shared, which we have not done.
 
 Not run: clock tree, hold repair, routing, global-route overflow, DRC and IR
 drop.
+
+After the scan enable change
+----------------------------
+
+Commit 9a8a861 replaced the flow SDC's four-cycle path on ``scan_en`` with a
+zero input delay, so that no constraint holds a multicycle path, and moved
+three declarations for Icarus. We placed both levels again from an empty
+folder (``BUILD_DIR=build/release2``). The enable's tree now has one period
+instead of four, which costs some slack, and the outline moved by 0.5 um with
+the measured area:
+
+=====================  =============  =============
+Stage (slow corner)    harar_part     harar_rot
+=====================  =============  =============
+global placement       +0.393 / 0     +0.116 / 0
+legalized              +0.396 / 0     +0.025 / 0
+setup repair           +0.379 / 0     +0.044 / 0
+hold (ideal clocks)    -0.619         -0.667
+cells, placed          30,942         29,683
+=====================  =============  =============
+
+The partition outline is 1,854.5 x 926.1 um at 52.1% planned utilization. The
+top's worst paths are the recovery checks from its reset copies
+(``region_reset_copy[1]_reg``) into the framer's registers. These are the
+figures that the README gives.

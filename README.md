@@ -21,25 +21,28 @@ east of centre. `runs/harar_part_place.png` shows a placed partition.
 
 The design is **not signed off**. The RTL of both levels is complete at full
 size and passes its bench, and both levels are placed on the designed
-floorplan within the placement timing target. Clock tree, routing, GDS, the
-power and IR scripts and a whole `signoff run` have not been done yet. The
-figures below come from commit d03e92f (runs 000 and 007, and the sign-off
+floorplan within the placement timing target. A first pass took the
+partition through clock tree, routing and GDS (run 008), and the sign-off
+command's layout and timing groups on it leave setup, hold, port skew, slew
+and fanout open (run 009). The top is not routed, and the power and IR
+scripts, DRC, LVS and a whole `signoff run` have not been done yet. The
+figures below come from commit 9a8a861 (runs 000 and 007, the sign-off
 front end on that commit) unless a row says otherwise.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, placed setup WNS (slow corner, scan, clock gates, 5% OCV, 255 ps) | no worse than -0.43 ns | partition +0.526 ns, top +0.455 ns | run 007 |
-| hold | met after the clock tree | -0.62 and -0.67 ns with ideal clocks, not repaired yet | run 007 |
+| core clock, placed setup WNS (slow corner, scan, clock gates, 5% OCV, 255 ps) | no worse than -0.43 ns | partition +0.379 ns, top +0.044 ns | run 007 |
+| hold | met after the clock tree | placed: not repaired (ideal clocks); routed partition: -0.041 ns slow, -0.067 ns fast | runs 007, 009 |
 | slot block start-to-start | at most 68 cycles | 68 | bench `test=workload` |
 | all active slots of one block | at most 1,837 cycles | 1,644 | bench `test=workload` |
-| partition shape and utilization | 2:1 at 52% | 1,855 x 926 um, 52.1% planned, 50.6% placed | run 007 |
+| partition shape and utilization | 2:1 at 52% | 1,854.5 x 926.1 um, 52.1% planned, 58.0% on the first routed layout | runs 007, 009 |
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
 | flops behind clock gates | at least 90% | 98.5% over both levels (placed) | run 007 |
 | cells | about 85,000 | 112,478 placed without ties and buffers (153,063 with them) | runs 000, 007 |
 | idle and partial power | at most 15% and 45% of full load | not measured yet | |
 | no SRAM enabled for an idle slot | rule | by design, not yet measured by script | |
 | static IR drop at 1.25 x full load | at most 2% per rail | not measured yet | |
-| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | not run yet | |
+| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition routed with 0 router violations, setup -0.285 ns at one endpoint; DRC, LVS and whole runs not made | runs 008, 009 |
 
 Sign-off front end (`signoff run ... --only lock,design,bench,mutants,coverage`):
 lock, design, bench, mutants and coverage pass at both levels (lines and
