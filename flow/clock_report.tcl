@@ -70,6 +70,24 @@ proc port_flops {} {
   return $flops
 }
 
+# Flops whose reset pin is driven, not tied. The reset port times them all, so
+# sign-off counts them among the registers on port paths.
+proc reset_flops {} {
+  set flops {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set reset [$inst findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$reset getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    dict set flops [string map {\\ ""} [$inst getName]] 1
+  }
+  return $flops
+}
+
 proc report_clock_tree {stage} {
   set registers [dict keys [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]]
   set memories [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "name == A_CLK"]
@@ -78,15 +96,22 @@ proc report_clock_tree {stage} {
     expr {[dict exists $flops [string map {\\ ""} [regsub {/[^/]*$} [sta::get_full_name $pin] ""]]] ? $pin : [continue]}
   }]
 
+  set resets [reset_flops]
+  set reset_registers [lmap pin $registers {
+    expr {[dict exists $resets [string map {\\ ""} [regsub {/[^/]*$} [sta::get_full_name $pin] ""]]] ? $pin : [continue]}
+  }]
+
   set report [open $::env(REPORTS_DIR)/clock_$stage.txt w]
   set summary [open $::env(REPORTS_DIR)/clock_summary.txt a]
   foreach corner {slow fast} {
     lassign [arrival_range $registers $corner] count earliest latest mean
     lassign [arrival_range $memories $corner] memory_count memory_earliest memory_latest
     lassign [arrival_range $port_registers $corner] port_count port_earliest port_latest
-    set line [format "%-14s %-5s registers %5d  latency %.3f to %.3f  mean %.3f  skew %.3f  memories %.3f to %.3f  port registers %d from %+.3f to %+.3f of the mean" \
+    lassign [arrival_range $reset_registers $corner] reset_count reset_earliest reset_latest
+    set line [format "%-14s %-5s registers %5d  latency %.3f to %.3f  mean %.3f  skew %.3f  memories %.3f to %.3f  port registers %d from %+.3f to %+.3f  reset registers %d from %+.3f to %+.3f of the mean" \
       $stage $corner $count $earliest $latest $mean [expr {$latest - $earliest}] \
-      $memory_earliest $memory_latest $port_count [expr {$port_earliest - $mean}] [expr {$port_latest - $mean}]]
+      $memory_earliest $memory_latest $port_count [expr {$port_earliest - $mean}] [expr {$port_latest - $mean}] \
+      $reset_count [expr {$reset_earliest - $mean}] [expr {$reset_latest - $mean}]]
     puts $report $line
     puts $summary $line
     utl::info FLW 832 $line

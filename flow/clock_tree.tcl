@@ -1,4 +1,12 @@
 source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/clock_fanout.tcl
+source $::env(FLOW_DIR)/clock_padding.tcl
+source $::env(FLOW_DIR)/clock_trim.tcl
+
+# TREE SHAPE
+move_padding_behind_gates
+repair_clock_fanout 8
+detailed_placement
 
 # PORT BUDGETS
 # The port delays count from the mean clock arrival at the registers, which exists
@@ -6,6 +14,20 @@ source $::env(FLOW_DIR)/clock_report.tcl
 set ::clock_tree_built 1
 source $::env(LEVEL_DIR)/flow.sdc
 set_propagated_clock [all_clocks]
+
+# MEMORY HOLD MARGIN
+# The memories' data inputs lost 0.17 ns of hold between global route and sign-off
+# in the first routed partition, more than any other endpoint. Their clock pins get
+# that much more hold uncertainty in the flow alone, so that repair leaves the room
+# there without padding every other path.
+set memory_clocks [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ RM_IHPSG13_1P_*"] -filter "name == A_CLK"]
+if {[llength $memory_clocks]} {
+  set_clock_uncertainty -hold 0.25 $memory_clocks
+}
+estimate_parasitics -placement
+
+# LATE BRANCHES
+trim_padding slow 0.15
 estimate_parasitics -placement
 report_stage_timing clock_tree
 report_corner_timing clock_tree

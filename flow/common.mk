@@ -43,13 +43,10 @@ export TNS_END_PERCENT = 100
 # The flow writes its own timing and cell reports at each stage.
 export SKIP_REPORT_METRICS = 1
 
-# VIEWS
-export ABSTRACT_SOURCE = 3_place
-
 # DEPENDENCIES
 # ORFS does not track the scripts that these stages source, so a change to one
 # reruns its stage.
 $(RESULTS_DIR)/clock_period.txt: $(SYNTH_SCRIPT)
 $(RESULTS_DIR)/2_1_floorplan.odb: $(PRE_FLOORPLAN_TCL) $(PLAN_FILE) $(FLOW_DIR)/plan.tcl $(FLOW_DIR)/report_cells.tcl
-$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_design.tcl
+$(RESULTS_DIR)/3_3_place_gp.odb: $(POST_GLOBAL_PLACE_TCL) $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/check_design.tcl $(FLOW_DIR)/tie_cells.tcl
 $(RESULTS_DIR)/3_5_place_dp.odb: $(POST_DETAIL_PLACE_TCL) $(FLOW_DIR)/long_paths.tcl

@@ -42,16 +42,29 @@ part-place: $(memory_libs)
 	$(PART_MAKE) place
 
 # One session for each corner, because a session with several corners writes the
-# slow clock-to-output into every view.
+# slow clock-to-output into every view. The views come from the routed partition.
+# CI stops at placement and takes them from the placed one (PART_VIEW_SOURCE=3_place).
+PART_VIEW_SOURCE ?= 6_views
 part-views: $(PART_RESULTS)/harar_part.lef
 
 $(PART_RESULTS)/3_place.odb: | $(memory_libs)
 	$(PART_MAKE) place
 
-$(PART_RESULTS)/harar_part.lef: $(PART_RESULTS)/3_place.odb
-	$(PART_MAKE) do-generate_abstract CORNERS=slow
-	$(PART_MAKE) do-generate_abstract CORNERS=fast
-	$(PART_MAKE) do-generate_abstract CORNERS=typ
+$(PART_RESULTS)/6_final.odb: | $(memory_libs)
+	$(PART_MAKE) finish
+
+# The views are written without the clock port's driving cell. Its delay would be
+# counted into every arc, while at the top the port is driven by the top's tree.
+$(PART_RESULTS)/6_views.odb: $(PART_RESULTS)/6_final.odb
+	grep -q "set_driving_cell.*get_ports {clk_core}" $(PART_RESULTS)/6_final.sdc
+	grep -v "set_driving_cell.*get_ports {clk_core}" $(PART_RESULTS)/6_final.sdc > $(PART_RESULTS)/6_views.sdc
+	cp $(PART_RESULTS)/6_final.spef $(PART_RESULTS)/6_views.spef
+	cp $(PART_RESULTS)/6_final.odb $@
+
+$(PART_RESULTS)/harar_part.lef: $(PART_RESULTS)/$(PART_VIEW_SOURCE).odb
+	$(PART_MAKE) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(PART_VIEW_SOURCE)
+	$(PART_MAKE) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(PART_VIEW_SOURCE)
+	$(PART_MAKE) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=$(PART_VIEW_SOURCE)
 
 part-clean:
 	rm -rf $(BUILD_DIR)/harar_part
@@ -96,3 +109,19 @@ part-route: $(memory_libs)
 
 part-final: $(memory_libs)
 	$(PART_MAKE) finish
+
+# TOP LAYOUT
+# The top's clock tree is balanced against the partitions' insertion delay, which the
+# views give, so these targets build the views of the routed partition first.
+.PHONY: top-cts top-grt top-route top-final
+top-cts: $(memory_libs) part-views
+	$(TOP_MAKE) cts
+
+top-grt: $(memory_libs) part-views
+	$(TOP_MAKE) grt
+
+top-route: $(memory_libs) part-views
+	$(TOP_MAKE) route
+
+top-final: $(memory_libs) part-views
+	$(TOP_MAKE) finish

@@ -1,5 +1,9 @@
 source $::env(FLOW_DIR)/timing_report.tcl
 
+# TIE CELLS
+source $::env(FLOW_DIR)/tie_cells.tcl
+share_tie_cells 8
+
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl
 estimate_parasitics -placement

@@ -74,6 +74,7 @@ module harar_part #(
   logic root_enable;
   logic loop_enable;
   logic lane_busy;
+  logic bank_complete;
   logic loop_busy;
   logic register_busy;
   logic model_pending;
@@ -83,8 +84,10 @@ module harar_part #(
   logic [23:0] slot_active;
   logic [23:0] start_pending;
 
-  // The root gate opens for any slot, pending start, job, access or MBIST run.
-  assign root_enable = (|slot_active) || (|start_pending) || lane_busy || loop_busy || cfg_req_q || register_busy || model_pending || state_mbist_busy || lag_mbist_busy;
+  // The root gate opens for a pending start, job, access or MBIST run, and for the
+  // last sample of a bank or a dropped bank while any slot is active. Between
+  // blocks it stays closed, because the slots' work starts only from a full bank.
+  assign root_enable = ((bank_complete || bank_dropped) && (|slot_active)) || (|start_pending) || lane_busy || loop_busy || cfg_req_q || register_busy || model_pending || state_mbist_busy || lag_mbist_busy;
   assign loop_enable = loop_busy || job_valid;
 
   part_clocking u_clocking (
@@ -320,6 +323,7 @@ module harar_part #(
     .slot_cycles      (slot_cycles),
     .block_cycles     (block_cycles),
     .lane_busy        (lane_busy),
+    .bank_complete    (bank_complete),
     .sm_req           (sm_lane_req),
     .sm_write         (sm_lane_write),
     .sm_addr          (sm_lane_addr),

@@ -88,7 +88,9 @@ module lag_update #(
   logic clk_lag;
   logic lag_enable;
 
-  assign busy       = job != JOB_NONE || end_pending || epoch_pending;
+  // The last write of a job reaches the memory one cycle after the job ends, so
+  // the root gate is held on until the memory enable falls.
+  assign busy       = job != JOB_NONE || end_pending || epoch_pending || lag_men;
   assign lag_enable = busy || end_event || epoch_event || lag_read_req || lag_men || job_valid || lag_read_done;
 
   clock_gate u_lag_gate (

@@ -23,6 +23,7 @@ module lane #(
   output logic [15:0] slot_cycles,
   output logic [15:0] block_cycles,
   output logic        lane_busy,
+  output logic        bank_complete,
 
   // STATE MEMORY
   output logic        sm_req,
@@ -82,7 +83,6 @@ module lane #(
   logic [3:0]      read_bank_copy;     // one copy for each two bits of the sample
   logic [3:0][5:0] read_index_copy;
   logic [7:0] read_sample;
-  logic       bank_complete;
   logic       ready_bank;
   logic       ready_mark_valid;
   logic [5:0] ready_mark_index;

@@ -18,11 +18,24 @@ export PLACE_DENSITY = 0.60
 # sinks. Each clock gate level gets a tree of its own, and the tree builder pads the
 # shallow branches to the deepest one, so fewer trunk buffers (one every 400 um)
 # shorten every branch. At 100 um the mean latency was 4.1 ns at the slow corner.
+# The strongest buffer, which the tree builder picks by itself, cost 93,500 um2
+# (17% of the logic) in the first routed partition, mostly in delay padding.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
-export HOLD_SLACK_MARGIN = 0.03
+
+# Sign-off extracts the slow corner at maximum RC and the flow estimates at nominal.
+# The first routed partition lost 0.35 ns of setup between the two, so setup is
+# repaired with that margin. A hold margin of 0.25 ns cost 85,000 um2 of buffers
+# (4.8% utilization), so hold keeps 0.1 ns and the memories get their own margin.
+export SETUP_SLACK_MARGIN = 0.35
+export HOLD_SLACK_MARGIN = 0.1
+
+# Setup repair took out the buffers between three scan ports and the logic, which
+# the sign-off rule for port buffers does not allow.
+export SKIP_BUFFER_REMOVAL = 1
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/input_diodes.tcl
@@ -34,6 +47,6 @@ export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
-$(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_DIR)/clock_report.tcl
+$(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)

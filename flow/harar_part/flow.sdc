@@ -7,3 +7,15 @@ source $::env(PROJECT_ROOT)/constraints/harar_part.func.sdc
 unset_case_analysis [get_ports scan_en]
 set_input_delay -clock clk_core -max 0.0 [get_ports scan_en]
 set_input_delay -clock clk_core -min 0.0 [get_ports scan_en]
+
+# TEST MODE
+# The test mode reaches the test enable of every clock gate. Held by case analysis,
+# its net is left out of repair and stays one unbuffered wire, so the flow sees it
+# free and static, as the scan enable.
+unset_case_analysis [get_ports test_mode]
+set_input_delay -clock clk_core -max 0.0 [get_ports test_mode]
+set_input_delay -clock clk_core -min 0.0 [get_ports test_mode]
+
+# FANOUT
+# The kit's Liberty gives a fanout limit of 8 that repair does not read by itself.
+set_max_fanout 8 [current_design]
