@@ -47,7 +47,31 @@ reset-x:
 reset-x-cases:
 	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run_cases.sh
 
-# Every step runs even after a failure, and the summary line counts them.
+.PHONY: sram-enable sram-enable-cases
+sram-enable:
+	BUILD_DIR=$(BUILD_DIR) tests/sram_enable/run.sh
+
+sram-enable-cases:
+	BUILD_DIR=$(BUILD_DIR) tests/sram_enable/run_cases.sh
+
+# FINAL NETLIST CHECKS
+# Both read results/6_final.v. The first run of each puts the routed partition
+# into the top RTL or runs it alone, the second puts it into the routed top.
+.PHONY: scan-shift-final reset-x-final
+scan-shift-final: part-final top-final
+	@status=0; \
+	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh harar_part --final || status=1; \
+	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh harar_rot --final --with-partitions || status=1; \
+	exit $$status
+
+reset-x-final: part-final top-final
+	@status=0; \
+	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run.sh --final harar_part || status=1; \
+	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run.sh --final harar_rot || status=1; \
+	exit $$status
+
+# Every step runs even after a failure, and the summary line counts them. CI stops
+# at the partition's placement, so the top reads views of the placed partition.
 CI_STEPS = model-test part-front top-front part-place part-early floorplan-check top-early \
   reset-x reset-x-cases scan-shift-part scan-shift-cases
 
@@ -55,7 +79,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$step PART_VIEW_SOURCE=3_place; then passed=$$((passed + 1)); \
 	  else echo "FAILED: $$step"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -69,3 +93,56 @@ images:
 	  openroad -no_init -exit flow/layout_image.tcl
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=runs/harar_rot_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/layout_image.tcl
+
+# POWER CHECKS
+# Signoff's exit status is ignored in the power runs, because the pending rows
+# fail a run whose power check passes. The scripts judge what the runs wrote.
+POWER_OUT = $(SIGNOFF_OUT)/power
+.PHONY: part-power top-power power-budget clock-gating ir-budget ir-maps power-checks power-cases
+
+part-power:
+	-signoff run signoff/harar_part.toml --only power -D workload=idle --out $(POWER_OUT)/harar_part/idle
+	-signoff run signoff/harar_part.toml --only power -D workload=partial --out $(POWER_OUT)/harar_part/partial
+	-signoff run signoff/harar_part.toml --only power,ir --out $(POWER_OUT)/harar_part/workload
+
+top-power:
+	-signoff run signoff/harar_rot.toml --only power -D workload=idle --out $(POWER_OUT)/harar_rot/idle
+	-signoff run signoff/harar_rot.toml --only power -D workload=partial --out $(POWER_OUT)/harar_rot/partial
+	-signoff run signoff/harar_rot.toml --only power,ir --out $(POWER_OUT)/harar_rot/workload
+
+power-budget:
+	$(PYTHON) tests/power/power_budget.py --part $(POWER_OUT)/harar_part --top $(POWER_OUT)/harar_rot
+
+clock-gating:
+	openroad -python -no_init tests/power/gated_flops.py \
+	  --part $(PART_RESULTS)/6_final.odb --top $(TOP_RESULTS)/6_final.odb
+
+ir-budget:
+	$(PYTHON) tests/power/ir_budget.py --part $(POWER_OUT)/harar_part/workload --top $(POWER_OUT)/harar_rot/workload
+
+ir-maps:
+	@status=0; \
+	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/harar_part/workload runs/harar_part_ir.png || status=1; \
+	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/harar_rot/workload runs/harar_rot_ir.png || status=1; \
+	exit $$status
+
+power-checks:
+	@status=0; \
+	for step in clock-gating power-budget ir-budget ir-maps; do \
+	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
+	done; \
+	exit $$status
+
+power-cases:
+	BUILD_DIR=$(BUILD_DIR) tests/power/run_cases.sh
+
+# FLAT TIMING
+# One openroad session per mode and corner on the top with its four partitions.
+# FLAT_TIMING_ARGS passes folders and options to run.py (see doc/checks.rst).
+FLAT_TIMING_ARGS ?=
+.PHONY: flat-timing flat-timing-cases
+flat-timing: part-final top-final
+	BUILD_DIR=$(BUILD_DIR) tests/flat_timing/run.py $(FLAT_TIMING_ARGS)
+
+flat-timing-cases: $(memory_libs)
+	BUILD_DIR=$(BUILD_DIR) tests/flat_timing/run_cases.sh $(FLAT_TIMING_ARGS)

@@ -333,6 +333,111 @@ Resets in detail
   Its first record must match the reference, which places the first sample at
   the fourth edge after the release.
 
+SRAM enable rule
+----------------
+
+The power target says that no SRAM is enabled for an idle slot. We check it
+in the bench's own runs with an observer that is compiled only into this
+check (``tests/sram_enable/``). It is bound into every ``harar_part`` and
+into ``harar_rot``, reads the pins of the 13 memory wrappers and the slot
+state, and sorts every clock edge of a memory with its enable asserted by the
+slot that the word address belongs to. The enable is ``men``, or ``bist_men``
+while ``bist_en`` is 1, which is the one that the macro uses.
+
+===============  ============================  ================
+Memory           Words of slot s               Words of no slot
+===============  ============================  ================
+state (256x64)   8s to 8s+7, 192+s, 216+s      240 to 255
+lag (512x64)     12s to 12s+11 (LAGS = 12)     288 to 511
+coefficient      5g to 5g+4, g = 24p + s       480 to 511
+history p        20s to 20s+19, 480+s          504 to 511
+===============  ============================  ================
+
+A slot is live while it is not IDLE or has a start pending, as the
+partition holds it or as the top's copy of ``trk_active`` shows it. An
+enabled edge is allowed in exactly these cases:
+
+- MBIST: ``bist_en`` is 1.
+- Register access: a partition access to that word is open, from the
+  registered ``cfg_req`` to ``cfg_ack`` (state words at 0x000-0x1FF, lag
+  words at 0x400-0x7FF), or a ring access to that coefficient word is open
+  in the model engine's queue, from its request to its completion.
+- Active slot: the slot is live.
+- Drain: the slot has left, and the work that was in flight when it left is
+  not done yet. The drain ends when the units that can still act for the
+  slot have been quiet for three cycles, because the memory inputs are
+  registered up to two stages after the unit's request.
+
+=================  ===================================================================
+Memory             Quiet units that end the drain
+=================  ===================================================================
+state, lag         ``lane_busy`` (block, dump jobs, write-back), ``loop_busy``, the
+                   model port's pending write, ``mdl_valid`` and ``trk_valid`` all 0
+coefficient        the model engine's idle flag
+history p          partition p quiet as above and history unit p idle, so a pending
+                   block of the slot's final record is still served
+=================  ===================================================================
+
+Every other edge is an idle-slot enable, and a word of no slot may be
+enabled only by a register access or MBIST. A run passes when the bench
+passes, all 13 memories report and no idle-slot enable was counted.
+``make sram-enable`` runs the eleven runs, and ``tests/sram_enable/run.sh
+[--patch FILE] [RUN]...`` runs a patched copy of ``rtl/`` or chosen runs.
+``make sram-enable-cases`` runs ``idle`` and ``partial`` on the RTL and the
+bad input below.
+
+Results of ``make sram-enable`` on the RTL (Verilator 5.046), summed over
+the 13 memories:
+
+==========  ======  =======  =====  ========  =======  ======
+Run         Idle    Active   Drain  Register  MBIST    Result
+==========  ======  =======  =====  ========  =======  ======
+idle        0       0        0      0         0        pass
+partial     0       35,139   0      578       0        pass
+wake        0       2,128    28     80        0        pass
+slots       0       9,202    82     462       0        pass
+stop        0       5,134    80     300       0        pass
+epochs      0       30,226   133    606       0        pass
+handover    0       21,754   90     173       0        pass
+stall       0       126,029  540    1,558     56,320   pass
+resets      0       5,787    18     226       0        pass
+mbist       0       2,174    74     312       112,640  pass
+workload    0       320,350  0      2,398     56,320   pass
+==========  ======  =======  =====  ========  =======  ======
+
+In ``idle`` no memory has an enabled edge at all, and the partition
+memories see only 29 to 33 clock edges in the whole run, because the root
+gate is closed. In
+``partial`` the 16 idle slots of each partition are never served:
+
+=======================  ====  ==============  ========
+Memory                   Idle  Active          Register
+=======================  ====  ==============  ========
+``u_coef``               0     1,928           0
+``u_hist0`` to 3         0     48 to 56        0
+``u_partN.u_state_mem``  0     2,632 to 3,096  144
+``u_partN.u_lag_mem``    0     4,896 to 5,792  0 to 2
+=======================  ====  ==============  ========
+
+The first run of this check found one fault in the RTL, which is fixed. In
+five runs (stop, handover, stall, resets, mbist) 13 edges of a partition's
+lag memory fell on a slot that had already stopped, each at lag 11 of the
+slot (``stop``: word 23, slot 1). The lag update's last write of an
+end-of-block job reaches the memory pins in the cycle after the job ends,
+when ``lane_busy`` was already 0. With no slot left active, the root clock
+gate closed before that edge, so ``men`` and ``wen`` stayed at 1 and the
+memory wrote the same word again at the next root clock edge, usually a
+register access microseconds later. The lag update now counts ``lag_men``
+as busy, so the root gate stays on for that cycle, and the table above is
+from the fixed RTL.
+
+The bad input ``tests/cases/sram_enable/model_pass_every_slot.patch`` makes
+the model engine's pass take all 96 slots instead of those with
+``trk_active`` set. The bench still passes ``idle``, and the check fails it
+with 4,608 idle-slot enables of ``u_coef`` (96 slots, 8 accesses, 6 epochs)
+and 144 of each partition's state memory (the model rates written to word
+8s+7).
+
 Mutants
 -------
 
@@ -436,4 +541,5 @@ Not checked
 - LAGS other than 12.
 - Whether two back-to-back requests give BUSY: the bench accepts BUSY
   without effect or OK with effect.
-- Clock gating and SRAM enables, which the power checks judge.
+- Clock gating, which the power checks judge. SRAM enables are judged by the
+  observer above, in RTL only.

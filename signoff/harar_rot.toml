@@ -38,8 +38,13 @@ reason = "the memory Liberty limits read data to 6.4e-14 pF, which is 64 fF writ
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
-stage = "synthesis"
-reason = "synthesis swaps every flop for its scan twin and the flow stitches the chains after global placement"
+stage = "layout"
+reason = "synthesis swaps every flop for its scan twin, and the flow stitches the chains and buffers the scan ports after global placement"
+
+# POWER
+# The power checks of tests/power run the other workloads with -D workload=idle or partial.
+[vars]
+workload = "workload"
 
 [power]
-workload = "test=workload"
+workload = "test=$workload"

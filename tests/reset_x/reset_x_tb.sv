@@ -1,4 +1,4 @@
-// Four-state reset check of the top RTL from an unknown start state.
+// Four-state reset check of the top, in RTL or netlists, from an unknown start state.
 `timescale 1ns/1ps
 
 module reset_x_tb;
@@ -77,6 +77,19 @@ module reset_x_tb;
   assign control[index] = path; \
   initial control_name[index] = `"path`";
 
+// A netlist names its SRAM instances u_state_mem_macro and so on, because the
+// run script renames the flattened, escaped names in its copy of the netlist.
+`ifdef PART_NETLIST
+  `define PARTITION_SRAM(path, memory) path.memory``_macro
+`else
+  `define PARTITION_SRAM(path, memory) path.memory.u_macro
+`endif
+`ifdef TOP_NETLIST
+  `define TOP_SRAM(memory) dut.memory``_macro
+`else
+  `define TOP_SRAM(memory) dut.memory.u_macro
+`endif
+
 `define SRAM_CONTROLS(index, path) \
   `CONTROL(index, path.A_MEN) \
   `CONTROL(index + 1, path.A_WEN) \
@@ -87,8 +100,8 @@ module reset_x_tb;
   `CONTROL(index, path.cfg_ack) \
   `CONTROL(index + 1, path.mdl_ready) \
   `CONTROL(index + 2, path.trk_valid) \
-  `SRAM_CONTROLS(index + 3, path.u_state_mem.u_macro) \
-  `SRAM_CONTROLS(index + 7, path.u_lag_mem.u_macro)
+  `SRAM_CONTROLS(index + 3, `PARTITION_SRAM(path, u_state_mem)) \
+  `SRAM_CONTROLS(index + 7, `PARTITION_SRAM(path, u_lag_mem))
 
   `CONTROL(0, obs_valid)
   `CONTROL(1, ring_out_valid)
@@ -96,11 +109,11 @@ module reset_x_tb;
   `PARTITION_CONTROLS(13, dut.u_part1)
   `PARTITION_CONTROLS(24, dut.u_part2)
   `PARTITION_CONTROLS(35, dut.u_part3)
-  `SRAM_CONTROLS(46, dut.u_coef.u_macro)
-  `SRAM_CONTROLS(50, dut.u_hist0.u_macro)
-  `SRAM_CONTROLS(54, dut.u_hist1.u_macro)
-  `SRAM_CONTROLS(58, dut.u_hist2.u_macro)
-  `SRAM_CONTROLS(62, dut.u_hist3.u_macro)
+  `SRAM_CONTROLS(46, `TOP_SRAM(u_coef))
+  `SRAM_CONTROLS(50, `TOP_SRAM(u_hist0))
+  `SRAM_CONTROLS(54, `TOP_SRAM(u_hist1))
+  `SRAM_CONTROLS(58, `TOP_SRAM(u_hist2))
+  `SRAM_CONTROLS(62, `TOP_SRAM(u_hist3))
 
   // STIMULUS
   // The resets are unknown like every flop until they are asserted, ahead

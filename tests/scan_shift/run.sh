@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan_shift
 level=${1:-}
 if [[ $level != harar_part && $level != harar_rot ]]; then
-  echo "usage: $0 harar_part|harar_rot [--odb FILE] [--netlist FILE] [--chains FILE] [--out DIR] [--with-partitions]" >&2
+  echo "usage: $0 harar_part|harar_rot [--final] [--odb FILE] [--netlist FILE] [--chains FILE] [--out DIR] [--with-partitions]" >&2
   exit 2
 fi
 shift
@@ -14,10 +14,12 @@ build=${BUILD_DIR:-$root/build}
 odb=$build/$level/results/3_place.odb
 chains=$build/$level/results/scan_chains.tcl
 netlist=
-out=$build/checks/scan_shift/$level
+out=
+final=0
 with_partitions=0
 while [[ $# -gt 0 ]]; do
   case $1 in
+    --final) final=1; shift ;;
     --with-partitions) with_partitions=1; shift ;;
     --odb) odb=$2; shift 2 ;;
     --netlist) netlist=$2; shift 2 ;;
@@ -31,6 +33,14 @@ fail() {
   echo "SCAN FAIL: $*"
   exit 1
 }
+
+# The routed netlist is read as the flow wrote it, with its clock tree and
+# hold buffers. The placed one is written from the database.
+if [[ $final -eq 1 ]]; then
+  netlist=${netlist:-$build/$level/results/6_final.v}
+  out=${out:-$build/checks/scan_shift_final/$level}
+fi
+out=${out:-$build/checks/scan_shift/$level}
 
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
@@ -52,13 +62,18 @@ fi
 groups=("$root/flow/$level/plan.json" "$chains" dut 0)
 partition=$here/harar_part_stub.sv
 if [[ $level == harar_rot && $with_partitions -eq 1 ]]; then
-  part_odb=$build/harar_part/results/3_place.odb
   part_chains=$build/harar_part/results/scan_chains.tcl
-  [[ -f $part_odb ]] || fail "no database $part_odb"
   [[ -f $part_chains ]] || fail "no chain listing $part_chains"
-  partition=$out/harar_part.v
-  SCAN_ODB=$part_odb SCAN_NETLIST=$partition openroad -no_init -no_splash -exit "$here/write_netlist.tcl" \
-    >"$out/write_partition.log" 2>&1 || fail "write_verilog failed, see $out/write_partition.log"
+  if [[ $final -eq 1 ]]; then
+    partition=$build/harar_part/results/6_final.v
+    [[ -s $partition ]] || fail "no netlist $partition"
+  else
+    part_odb=$build/harar_part/results/3_place.odb
+    [[ -f $part_odb ]] || fail "no database $part_odb"
+    partition=$out/harar_part.v
+    SCAN_ODB=$part_odb SCAN_NETLIST=$partition openroad -no_init -no_splash -exit "$here/write_netlist.tcl" \
+      >"$out/write_partition.log" 2>&1 || fail "write_verilog failed, see $out/write_partition.log"
+  fi
   for p in 0 1 2 3; do
     groups+=("$root/flow/harar_part/plan.json" "$part_chains" "dut.u_part$p" $((4 * p)))
   done
