@@ -146,3 +146,21 @@ flat-timing: part-final top-final
 
 flat-timing-cases: $(memory_libs)
 	BUILD_DIR=$(BUILD_DIR) tests/flat_timing/run_cases.sh $(FLAT_TIMING_ARGS)
+
+# SIGN-OFF
+# Rebuilds both levels to GDS from a clean build folder, runs the sign-off command
+# on each level, then the power runs and the project's own checks on the final
+# layouts. It takes hours and runs outside CI. The partition goes first, because
+# the top takes the partition's power from the partition's own run.
+OWN_CHECKS = scan-shift-final reset-x-final sram-enable flat-timing power-checks
+.PHONY: signoff
+signoff: part-views
+	$(MAKE) --no-print-directory top-final
+	@status=0; \
+	signoff run signoff/harar_part.toml --out $(SIGNOFF_OUT)/harar_part || status=1; \
+	signoff run signoff/harar_rot.toml --out $(SIGNOFF_OUT)/harar_rot || status=1; \
+	$(MAKE) --no-print-directory part-power top-power || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status

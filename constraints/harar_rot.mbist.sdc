@@ -105,7 +105,10 @@ set_max_delay 40.0 -ignore_clock_latency -from $answer_words -to [all_registers 
 set_false_path -hold -from $answer_words -to [all_registers -clock clk_ring -data_pins]
 
 # The core reset also clears the sample and ring sides' synchronizers, which
-# release it in their own clocks. Its assertion is asynchronous there.
+# release it in their own clocks. Its assertion is asynchronous there and must
+# arrive within one ring period. The bound counts from the port, whose input
+# delay stands on the core tree's mean arrival (5.5 ns at the top), so a core
+# period would be spent before the port.
 set foreign_resets [all_registers -clock {clk_samp clk_ring}]
-set_max_delay 8.51 -ignore_clock_latency -from [get_ports rst_core_n] -to $foreign_resets
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_core_n] -to $foreign_resets
 set_false_path -hold -from [get_ports rst_core_n] -to $foreign_resets

@@ -436,3 +436,200 @@ Not covered
 - Glitch power, which the zero-delay simulation leaves out.
 - The drop where a partition's pins meet the top's grid. The sum of the two
   worst drops bounds it from above.
+
+Flat timing and clock skew
+--------------------------
+
+The sign-off command times one level at a time, with the partition as a
+Liberty model at the top. We cross-check both levels flat: the top with its
+four partitions (``u_part0`` to ``u_part3``), each level with its own
+extracted parasitics, the top's SDC of each mode and propagated clocks. The
+same sessions give the clock-pin arrival of every register and SRAM over the
+whole chip, which the sign-off figures count for one level only.
+
+``tests/flat_timing/run.py`` prepares the inputs and runs one OpenROAD
+session per mode and corner, since a session with several corners mixes
+their latencies:
+
+- Each level's netlist is written from its ``results/6_final.odb``, leaving
+  out only cells without signal pins (fill and decap). ``6_final.v`` also
+  leaves out the antenna diodes, whose pins and wire nodes the extracted SPEF
+  still names, so reading it drops those nodes and can cut a net's RC tree.
+- The parasitics are the sign-off extraction of each corner
+  (``build/signoff/NAME/parasitics/CORNER.spef``, nominal RC scaled by 1.12 at
+  the slow corner and 0.88 at the fast one through ``*C_UNIT``). Where it is
+  missing, the flow's ``results/6_final.spef`` is read at every corner, and
+  the report says so.
+- ``merge_spef.py`` joins the top's SPEF and one copy of the partition SPEF
+  per instance into one flat SPEF. A partition's port net is appended to the
+  top net on its pin, and the pin becomes a node inside the joined net. The
+  partition's values are converted to the top's units. It also lists, for
+  every joined net, the loads on the far side of the partition edge from the
+  driver.
+- The session links both netlists flat, reads the flat SPEF, sets
+  ``::clock_tree_built`` and reads the mode's SDC, which then propagates the
+  clocks and counts the port budgets from the mean arrival.
+- Libraries: the kit's standard cells at ``slow_1p08V_125C`` and
+  ``fast_1p32V_m40C``, and our copies of the SRAM views at
+  ``slow_1p08V_125C`` and ``fast_1p32V_m55C`` (the kit has no SRAM view at
+  -40 C).
+
+We do not read the partition SPEF once per instance with ``read_spef
+-path``. In OpenROAD that needs ``link_design -hier`` (ORD-0011, still in
+development), which left every net that crosses a partition edge without
+wire capacitance, on both sides: ``report_net`` gave 0 fF of wire on
+``clk_core`` and on ``u_part0/cfg_ack``. Standalone ``sta`` joins the
+hierarchical parasitics correctly (2.79 pF on ``clk_core``), but it matches
+``get_pins -regexp`` against escaped instance names, so three of the top's
+crossing exceptions (``.*\.stage\[0\]_reg/D`` and the FIFO and answer words)
+match nothing there. The flat link reads the SDC exactly as the sign-off
+sessions do.
+
+Port budgets in a flat session
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``/opt/signoff/sdc.tcl`` takes as reference the register nearest the mean
+arrival of all of a clock's registers, leaving out LEF blocks. At the top
+level alone the partitions are blocks, so the mean covers the top's own
+registers. In the flat session it also covers the 24,328 partition
+registers, and the core clock's reference becomes a partition register. The
+skew report lists each reference against the mean of the top's own
+registers. The difference shifts every top port path of that clock by the
+same amount (later reference, less setup slack on inputs). We keep the SDC
+as it is and report the offset, because a balanced tree brings it near zero.
+
+What fails
+~~~~~~~~~~
+
+Both checks fail when an input file is missing, a netlist is not written, the
+SPEFs cannot be joined, a session crashes or runs past its time-out (30
+minutes), or the session prints any warning or error while it reads LEF,
+Liberty, netlists, SPEF or SDC. A get command that matches nothing warns, so
+an SDC command without objects fails. They also fail on a cell without a
+Liberty view, a partition instance missing from the top netlist, and a
+driver whose net is not fully annotated (outputs without a net, such as the
+tree's dummy loads, are not counted).
+
+The flat timing fails on negative setup or hold slack (recovery, removal and
+clock gating included) in any mode and corner. Slack is counted per endpoint
+over four classes of paths:
+
+==============  ================================================================
+Class           Paths
+==============  ================================================================
+``all``         the worst path to every endpoint
+``top``         worst paths that start and end in the top's own logic
+``partitions``  worst paths that start and end in the same partition
+``crossing``    the worst path through a far-side load of a partition edge
+==============  ================================================================
+
+The clock skew check fails when a register or SRAM clock pin has no
+propagated clock, or when a partition, the SRAMs or the port registers have
+no measured pin. Each pin's latency is the midpoint of its early and late
+arrival of a rising edge (derates included), less that edge's arrival at the
+clock port. The groups are the chip, each partition, the top's own
+registers, the 13 SRAMs, and the port registers: those that launch into or
+capture from a far-side load, leaving out loads held by case analysis and
+pins without a setup check (the resets).
+
+Usage
+~~~~~
+
+=================================================  ===========================================
+Command                                            Result
+=================================================  ===========================================
+``make flat-timing``                               both checks on ``build/harar_part`` and
+                                                   ``build/harar_rot``
+``tests/flat_timing/run.py``                       the same, with ``--part``, ``--top``,
+                                                   ``--part-parasitics``, ``--top-parasitics``,
+                                                   ``--top-stage``, ``--modes``, ``--corners``,
+                                                   ``--threads`` and ``--out``
+``make flat-timing-cases``                         the good inputs and the bad inputs
+=================================================  ===========================================
+
+``--top-stage 4_cts`` (or ``3_place``) times a top that is not routed yet from
+that database, with parasitics estimated from its placement with the
+platform's layer RC, the same at both corners. Reports mark them as an
+estimate. ``FLAT_TIMING_ARGS`` passes options through make. The outputs are
+in ``build/checks/flat_timing``: ``report.txt``, and for each corner and mode
+``slack.tsv``, ``worst_paths.tsv``, ``setup.rpt``, ``hold.rpt``,
+``crossing_setup.rpt``, ``crossing_hold.rpt``, ``skew.tsv``,
+``clock_pins.tsv`` and ``references.tsv``. A run ends with ``FLAT TIMING``
+and ``CLOCK SKEW``, each ``PASS`` or ``FAIL``.
+
+Results
+~~~~~~~
+
+The top is not routed yet, so we ran both checks on a top with its clock
+tree (``4_cts.odb`` of a development run against the views of the rerouted
+partition) with estimated parasitics, and on the rerouted partition with
+its sign-off extraction. The top's figures are estimates. One session took
+103 to 148 s and 1.9 GB (2 threads); the six took 12 minutes.
+
+=====  ======  ==========  ==========  ==========  ===========  ===========
+Mode   Corner  Setup all   Setup top   Crossing    Hold all     Crossing
+                                       setup                    hold
+=====  ======  ==========  ==========  ==========  ===========  ===========
+func   slow    -2.753 (4)  -2.753 (4)  +0.128      -0.057 (32)  +0.744
+func   fast    +0.931      +0.931      +2.486      -0.087 (155) -0.068 (41)
+shift  slow    +15.901     +15.901     +16.832     -0.057 (32)  +0.744
+shift  fast    +19.720     +19.720     +20.203     -0.087 (155) -0.068 (41)
+mbist  slow    -2.753 (4)  -2.753 (4)  +0.128      -0.057 (32)  +0.744
+mbist  fast    +0.931      +0.931      +2.486      -0.087 (155) -0.068 (41)
+=====  ======  ==========  ==========  ==========  ===========  ===========
+
+Slack in ns, with the violating endpoints in parentheses. The four setup
+misses are ``rst_core_n`` to the sample and ring reset synchronizers
+(recovery), in the top's own logic. Inside the partitions the flat hold is
+-0.057 ns (slow) and -0.087 ns (fast), at the memory data inputs, against
+-0.057 and -0.087 ns for the partition alone, and the worst setup is
++0.311 ns against +0.287 ns alone. At the fast corner the crossing hold
+misses are the top's ``cfg_addr`` and ``smp_data`` registers into the
+partitions' port registers, and the top's own are its ``obs_data`` outputs.
+
+Core clock in the functional mode (ns):
+
+=========  ======  =========  =========  =====  =========  =========  =====
+Group      Pins    Slow mean  Slow max   Skew   Fast mean  Fast max   Skew
+=========  ======  =========  =========  =====  =========  =========  =====
+chip       30,175  5.628      6.628      2.089  2.895      3.340      1.154
+u_part0    6,082   5.659      6.625      1.505  2.952      3.333      0.609
+top        5,847   5.499      6.255      1.716  2.642      2.947      0.761
+SRAMs      13      5.262      5.740      1.201  2.697      2.997      0.812
+port       2,031   5.776      6.113      1.095  2.919      3.209      0.791
+=========  ======  =========  =========  =====  =========  =========  =====
+
+The other partitions are within 8 ps of ``u_part0``. Clock-pin slew is 25 to
+338 ps at the slow corner. The core clock's port reference is a partition
+register 0.129 ns (slow) and 0.252 ns (fast) after the top's own mean.
+
+Bad inputs
+~~~~~~~~~~
+
+``tests/flat_timing/run_cases.sh`` runs the functional mode at the slow
+corner on the good inputs and on copies doctored by the scripts in
+``tests/cases/flat_timing``. The good run may show negative slack but must
+read everything and pass the skew check. On the development databases above:
+
+=======================  ===============================================  ==============================================
+Case                     Input                                            Outcome
+=======================  ===============================================  ==============================================
+``good``                 the databases as written                         read cleanly, slack fails, skew passes
+``missing_partition``    the top netlist without ``u_part3``              both fail: no instance ``u_part3``, 2,002 SPEF
+                                                                          warnings, no clock pin in group ``u_part3``
+``doctored_spef``        the partition SPEF without the net of            both fail: ``cfg_ack_reg/Q`` unannotated in
+                         ``cfg_ack_reg/Q``                                each of the four partitions
+``unmatched_register``   the functional SDC and one exception on a        both fail: pin not found, no valid objects
+                         register that does not exist                     for ``-to``
+=======================  ===============================================  ==============================================
+
+Not covered
+~~~~~~~~~~~
+
+- The routed top. Its figures above rest on estimated parasitics with one
+  RC set at both corners, and on a top that had no timing repair after its
+  tree.
+- The typical corner, which the timing targets do not name.
+- Coupling between the levels. Each level is extracted alone, so the wires
+  of the top that pass over a partition see no coupling to the partition's
+  wires.

@@ -159,3 +159,37 @@ Second review
      - A dropped bank's mark moves to the first sample of the next bank, and the
        epoch is counted once. ``smp_gap`` tells the partitions to drop.
      - ``resets``
+
+Review of the root gate change
+------------------------------
+
+The first power runs on a routed partition put the partial load at 54% of
+full load against 45%, because the root gate stayed on whenever a slot was
+active. The gate now closes between blocks. This change was reviewed in the
+same way as the plan, by a reviewer who had no part in it and worked cases
+through the specification and the RTL. The last sample of a bank, a dropped
+bank, register accesses, starts, MBIST, loop jobs, records, resets and
+``trk_active`` hold, since each opens the gate for its edge or lives on an
+ungated clock. One fault was found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A model write granted between blocks reached the state memory only at
+       the next root edge, up to 1,606 cycles later, with the memory enable
+       held high and no clock. With the slot stopped in the meantime, the late
+       edge fell on an idle slot.
+     - low
+     - The registered state memory enable holds the root gate on for the edge
+       after the grant, as the lag memory enable does for the lag update's
+       last write.
+     - not by a bench run: the case was run once on a scratch partition
+       bench with the SRAM enable observer, which failed before the fix and
+       passed after it; ``make sram-enable`` passes on the eleven runs

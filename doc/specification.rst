@@ -455,8 +455,10 @@ Power
 
 - A root clock gate per partition is on while a start is pending, a lane,
   lag, loop or port job is in flight, or a register or MBIST access is
-  pending. With slots active it also opens on the last sample of a bank and on
-  a dropped bank, which start the next block or set the gap flags. Between
+  pending, and for one edge after a state memory access, which the memory
+  takes on the following edge. With slots active it also opens on the last
+  sample of a bank and on a dropped bank, which start the next block or set
+  the gap flags. Between
   blocks it is closed, so 8 active slots of 24 keep the partition's clock tree
   running for about a third of the time, not all of it. Unit gates sit on the lane, the lag update, the loop
   engine, the NCO bank and the sample buffer. Yosys ``clockgate`` adds a gate

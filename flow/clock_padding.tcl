@@ -57,3 +57,34 @@ proc move_padding_behind_gates {} {
   utl::info FLW 839 "Moved $moved_buffers delay buffers behind $moved_gates clock gates."
 }
 
+
+# GATES NEAR THEIR REGISTERS
+# The tree builder leaves a gate with a single register as it is, and the placer
+# can put such a gate 200 um from its register, where its weak output gave a clock
+# slew of 180 ps at the typical corner against 150. Every gate that drives only
+# registers, and at most two of them, is moved onto them.
+proc place_lone_gates {distance} {
+  set block [ord::get_db_block]
+  set limit [expr {$distance * [$block getDbUnitsPerMicron]}]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$gate getMaster] getName]]} {
+      continue
+    }
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    if {[llength $sinks] > 2 || ![llength $sinks]} {
+      continue
+    }
+    if {[llength [lmap sink $sinks { expr {[string match sg13g2_*df* [[[[lindex $sink 0] getInst] getMaster] getName]] ? 1 : [continue]} }]] != [llength $sinks]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 1 }]] / [llength $sinks]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $sinks { lindex $sink 2 }]] / [llength $sinks]}]
+    set box [$gate getBBox]
+    if {abs($x - [$box xMin]) + abs($y - [$box yMin]) > $limit} {
+      $gate setLocation $x $y
+      incr moved
+    }
+  }
+  utl::info FLW 843 "Moved $moved clock gates onto their registers."
+}

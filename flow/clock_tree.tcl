@@ -5,6 +5,7 @@ source $::env(FLOW_DIR)/clock_trim.tcl
 
 # TREE SHAPE
 move_padding_behind_gates
+place_lone_gates 30
 repair_clock_fanout 8
 detailed_placement
 

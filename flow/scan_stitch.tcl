@@ -124,10 +124,20 @@ foreach clock [lsort -unique [lmap chain $chains { dict get $chain clock }]] {
       [$member findITerm SCD] connect $shift_net
       set shift_net [[$member findITerm Q] getNet]
     }
+    # The last flop's output also feeds logic, so the port gets a buffer of its own.
     set output [$block findBTerm [dict get $chain out]]
     set old_net [$output getNet]
     $output disconnect
-    $output connect $shift_net
+    set port_name [string trim [regsub -all {[^A-Za-z0-9]+} [dict get $chain out] _] _]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${port_name}_buffer]
+    set port_net [odb::dbNet_create $block ${port_name}_port]
+    [$port_buffer findITerm A] connect $shift_net
+    [$port_buffer findITerm X] connect $port_net
+    $output connect $port_net
+    set pin [$output getBBox]
+    $port_buffer setLocation [expr {max([[$block getCoreArea] xMin], min([$pin xMin], [[$block getCoreArea] xMax] - 2000))}] \
+      [expr {max([[$block getCoreArea] yMin], min([$pin yMin], [[$block getCoreArea] yMax] - 4000))}]
+    $port_buffer setPlacementStatus PLACED
     if {$old_net ne "NULL" && [llength [$old_net getBTerms]] == 0} {
       set loads [lmap iterm [$old_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
       if {[llength $loads] == 0} {

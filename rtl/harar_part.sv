@@ -75,6 +75,7 @@ module harar_part #(
   logic loop_enable;
   logic lane_busy;
   logic bank_complete;
+  logic state_men;
   logic loop_busy;
   logic register_busy;
   logic model_pending;
@@ -87,7 +88,9 @@ module harar_part #(
   // The root gate opens for a pending start, job, access or MBIST run, and for the
   // last sample of a bank or a dropped bank while any slot is active. Between
   // blocks it stays closed, because the slots' work starts only from a full bank.
-  assign root_enable = ((bank_complete || bank_dropped) && (|slot_active)) || (|start_pending) || lane_busy || loop_busy || cfg_req_q || register_busy || model_pending || state_mbist_busy || lag_mbist_busy;
+  // A granted model write reaches the memory one edge after its request clears,
+  // so the registered memory enable holds the gate on for that edge.
+  assign root_enable = ((bank_complete || bank_dropped) && (|slot_active)) || (|start_pending) || lane_busy || loop_busy || cfg_req_q || register_busy || model_pending || state_men || state_mbist_busy || lag_mbist_busy;
   assign loop_enable = loop_busy || job_valid;
 
   part_clocking u_clocking (
@@ -123,7 +126,6 @@ module harar_part #(
   logic        sm_reg_grant;
   logic        sm_reg_rvalid;
   logic [63:0] sm_rdata;
-  logic        state_men;
   logic        state_wen;
   logic        state_ren;
   logic [7:0]  state_addr;

@@ -21,3 +21,4 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 008-part-route,harar_part,final,0.066,0.000,-0.081,n/a,0,726558
 007-release-placement,harar_part,detail_place,0.379,0.000,-0.619,n/a,n/a,n/a
 007-release-placement,harar_rot,detail_place,0.044,0.000,-0.667,n/a,n/a,n/a
+011-flat-timing,flat,cts,-2.753,-10.769,-0.087,n/a,n/a,n/a

@@ -10,6 +10,9 @@ export SDC_FILE = $(LEVEL_DIR)/flow.sdc
 # synthesis as a change of the SDC itself does.
 $(RESULTS_DIR)/clock_period.txt: $(PROJECT_ROOT)/constraints/harar_part.func.sdc
 
+# FLOORPLAN
+export TAPCELL_TCL = $(LEVEL_DIR)/rows.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 
@@ -33,6 +36,10 @@ export POST_CTS_TCL = $(FLOW_DIR)/clock_tree.tcl
 export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.1
 
+# The memories' read data limit of 64 fF was met at nominal RC and missed at
+# sign-off's maximum RC (69.5 fF), so capacitance is repaired to 85% of each limit.
+export CAP_MARGIN = 15
+
 # Setup repair took out the buffers between three scan ports and the logic, which
 # the sign-off rule for port buffers does not allow.
 export SKIP_BUFFER_REMOVAL = 1
@@ -50,3 +57,4 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)
+$(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)

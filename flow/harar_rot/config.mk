@@ -22,8 +22,38 @@ export ADDITIONAL_TYP_LIBS += $(PART_RESULTS)/harar_part_typ.lib
 export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 
-# ROUTING
-export MAX_ROUTING_LAYER = TopMetal1
-
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+
+# CLOCK TREE
+# Leaf clusters hold at most 8 sinks, the kit's fanout limit. The partitions' clock
+# pins are macro sinks with the insertion delay of their views, so the tree builder
+# pads the top's registers to the partitions' latest internal arrival, where their
+# port registers sit. Distances as in the partition.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 400
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_roots.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
+
+# Sign-off extracts the slow corner at maximum RC and the flow estimates at nominal,
+# so setup and hold are repaired with the partition's margins.
+export SETUP_SLACK_MARGIN = 0.35
+export HOLD_SLACK_MARGIN = 0.1
+
+# ROUTING
+export MAX_ROUTING_LAYER = TopMetal1
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+
+# FINISHING
+# Decap cells break the kit's Metal1 spacing rule (M1.b) next to routed wires.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
+
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
+  $(FLOW_DIR)/clock_fanout.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
+$(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)
