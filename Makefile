@@ -93,6 +93,8 @@ images:
 	  openroad -no_init -exit flow/layout_image.tcl
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=runs/harar_rot_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/layout_image.tcl
+	IMAGE_ODB=$(PART_RESULTS)/6_final.odb IMAGE_PNG=runs/harar_part_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/layout_image.tcl
 
 # POWER CHECKS
 # Signoff's exit status is ignored in the power runs, because the pending rows

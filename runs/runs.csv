@@ -22,3 +22,11 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 007-release-placement,harar_part,detail_place,0.379,0.000,-0.619,n/a,n/a,n/a
 007-release-placement,harar_rot,detail_place,0.044,0.000,-0.667,n/a,n/a,n/a
 011-flat-timing,flat,cts,-2.753,-10.769,-0.087,n/a,n/a,n/a
+012-part-closure-p1,harar_part,global_route,0.246,0.000,0.086,0,n/a,n/a
+012-part-closure-p1,harar_part,signoff,0.287,0.000,-0.087,n/a,1,663646
+012-part-closure-p2,harar_part,global_route,0.133,0.000,0.213,0,n/a,747319
+012-part-closure-p3,harar_part,global_route,0.359,0.000,0.100,0,n/a,668247
+012-part-closure-p4,harar_part,signoff,0.331,0.000,0.006,n/a,n/a,670579
+012-part-closure-p6,harar_part,signoff,0.123,0.000,0.024,n/a,n/a,666603
+013-top-first-route,harar_rot,cts,-2.878,-58.804,-0.009,n/a,n/a,682058
+013-top-first-route,harar_rot,global_route,n/a,n/a,n/a,61,n/a,n/a

@@ -43,4 +43,4 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-utl::info FLW 840 "Took [llength $::memory_clock_pins] memory clock pins off the tree."
+utl::info FLW 845 "Took [llength $::memory_clock_pins] memory clock pins off the tree."

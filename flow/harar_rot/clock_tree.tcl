@@ -90,7 +90,7 @@ dict for {name iterms} $memories {
   $buffer setLocation $x [expr {$y + $side * 5000}]
   $buffer setPlacementStatus PLACED
   set taps [lmap tap $taps { expr {[lindex $tap 0] eq $net ? [lreplace $tap 2 2 [expr {[lindex $tap 2] + 1}]] : $tap} }]
-  utl::info FLW 841 [format "%s taps %s at %.3f ns, %.0f um away (target %.3f ns)." \
+  utl::info FLW 846 [format "%s taps %s at %.3f ns, %.0f um away (target %.3f ns)." \
     $name [$net getName] $arrival [ord::dbu_to_microns $distance] $target]
   incr index
 }

@@ -15,47 +15,54 @@ built in IHP SG13G2 for 117.5 MHz at the slow corner (1.08 V, 125 C): about
 The picture is the placed top (run 007): four partitions in R0, MY, MX and
 R180 at the corners, the band between them with the five top memories (hist0,
 coefficient memory and hist2 north, hist1 and hist3 south), and the keep-out
-east of centre. `runs/harar_part_place.png` shows a placed partition.
+east of centre. `runs/harar_part_place.png` shows a placed partition and
+`runs/harar_part_route.png` the routed one (run 012, build p6), with the
+memories along its north edge and the ports on its west end.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is complete at full
-size and passes its bench, and both levels are placed on the designed
-floorplan within the placement timing target. A first pass took the
-partition through clock tree, routing and GDS (run 008), and the sign-off
-command's layout and timing groups on it leave setup, hold, port skew, slew
-and fanout open (run 009). The top is not routed, and the power and IR
-scripts, DRC, LVS and a whole `signoff run` have not been done yet. The
-figures below come from commit 9a8a861 (runs 000 and 007, the sign-off
-front end on that commit) unless a row says otherwise.
+The design is **not signed off**, and the RTL is not yet frozen. The RTL of
+both levels is complete at full size and passes its bench. The partition is
+routed to GDS, and on its latest signed layout (build ``p6``, commit d66c169)
+setup, hold, port skew, fanout, routing, antennas, LVS, IR drop and power pass
+the sign-off command, with one clock pin, one memory pin and two scan ports
+left open (run 012). The fixes for those are committed and were not yet
+through a whole run when these figures were taken. The top is placed and has
+a clock tree, but its first global route overflowed (run 013), so it has no
+routed layout, GDS or sign-off run, and no chip-level power, IR or flat
+timing figure is final. The table names the run and build of each figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, placed setup WNS (slow corner, scan, clock gates, 5% OCV, 255 ps) | no worse than -0.43 ns | partition +0.379 ns, top +0.044 ns | run 007 |
-| hold | met after the clock tree | placed: not repaired (ideal clocks); routed partition: -0.041 ns slow, -0.067 ns fast | runs 007, 009 |
+| partition setup / hold, every mode, slow and fast corners, extracted | not negative | +0.123 ns / +0.024 ns | run 012, build p6 |
+| top setup after its clock tree | not negative | -2.878 ns at the reset bound, since changed; not routed | run 013 |
+| partition registers on port paths | within 0.5 ns of the mean | pass (0.917 ns before the trim) | run 012, builds p1, p6 |
+| clock-pin slew at typical | at most 150 ps | one pin at 209 ps (fix committed, not signed) | run 012, build p6 |
 | slot block start-to-start | at most 68 cycles | 68 | bench `test=workload` |
 | all active slots of one block | at most 1,837 cycles | 1,644 | bench `test=workload` |
-| partition shape and utilization | 2:1 at 52% | 1,854.5 x 926.1 um, 52.1% planned, 58.0% on the first routed layout | runs 007, 009 |
+| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.7% routed | run 012, build p6 |
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
-| flops behind clock gates | at least 90% | 98.5% over both levels (placed) | run 007 |
-| cells | about 85,000 | 112,478 placed without ties and buffers (153,063 with them) | runs 000, 007 |
-| idle and partial power | at most 15% and 45% of full load | not measured yet | |
-| no SRAM enabled for an idle slot | rule | by design, not yet measured by script | |
-| static IR drop at 1.25 x full load | at most 2% per rail | not measured yet | |
-| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition routed with 0 router violations, setup -0.285 ns at one endpoint; DRC, LVS and whole runs not made | runs 008, 009 |
+| flops behind clock gates | at least 90% | 99.75% in the partition, 98.50% over the chip with the placed top | run 010 |
+| partial load power | at most 45% of full load | 42.0% in the partition (3.680 of 8.764 mW); chip not measured | run 012, build p4 |
+| idle standard-cell power | at most 15% of full load | 15.7% in the partition; chip not measured | run 012, build p4 |
+| no SRAM enabled for an idle slot | rule | 0 idle-slot enables in all eleven bench runs (RTL) | `make sram-enable` |
+| static IR drop at 1.25 x full load | at most 2% per rail | partition 0.022% per rail at full load; top not routed | run 010, build p1 |
+| cells | about 85,000 | 32,117 per routed partition (24,194 without buffers) | run 012, build p1 |
+| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition: 0 router violations, LVS pass, one DRC marker (NW.b1, fix committed); top: global route overflow 61 | runs 012, 013 |
 
 Sign-off front end (`signoff run ... --only lock,design,bench,mutants,coverage`):
-lock, design, bench, mutants and coverage pass at both levels (lines and
-branches 98.9% and 97.3% in the partition, 99.1% and 97.5% at the top).
-`signoff run --early` passes lock, sdc, constrained and exceptions in all
-three modes at both levels on the placed databases. Every check that needs
-the routed layout is listed in `signoff/pending`, with the reason.
+lock, design, bench and mutants pass at both levels in CI, and coverage
+passed in the whole partition run of build p1. `signoff run --early` passes
+at both levels on the placed databases. Every open check is listed in
+`signoff/pending` with its figure, and the project's own checks there too.
 
-The project's own checks pass: the scan shift simulation through all 20
-chains of the placed design (partition chains of 1,520, 1,520, 1,521 and
-1,519 flops; top chains of 2,921, 2,921, 274 and 484), and the four-state
-reset simulation, in which all 66 control outputs are known after reset.
-Each rejects its bad inputs (`doc/checks.rst`).
+The project's own checks pass where they have a layout to read: the scan
+shift simulation through all chains of the placed design and of the routed
+partition, the four-state reset simulation on the RTL and the routed
+partition, the SRAM enable check on the RTL, and the flat timing on
+development databases (run 011). Each rejects its bad inputs
+(`doc/checks.rst`). The chip's power ratios, IR budget and flat timing wait
+for a routed top.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
@@ -79,6 +86,9 @@ and pytest, GNU make and `bc`.
 | `make part-place`, `make top-place` | a placed level in `build/` |
 | `make part-views` | the partition's abstract LEF and Liberty views |
 | `make scan-shift`, `make reset-x` | the scan shift simulation of both levels and the four-state reset simulation |
+| `make part-final`, `make top-final` | a routed level with GDS in `build/` |
+| `make sram-enable`, `make flat-timing`, `make power-checks` | the SRAM enable check, the flat timing of both levels, and the power, gating and IR checks |
+| `make signoff` | both levels rebuilt to GDS, both sign-off runs and every own check (hours, outside CI) |
 | `make images` | the layout pictures in `runs/` |
 
 `.ci/run` installs what the checks need and runs `make ci`.
