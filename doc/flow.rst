@@ -8,9 +8,10 @@ for the four copies at the top (``harar_rot``). Every stage saves its database
 in ``build/LEVEL/results``, and our reports go to ``build/LEVEL/reports``.
 
 The partition's flow continues through clock tree, routing, fill and GDS
-(run 008, a first pass with hold still short by 0.08 ns after extraction).
-The top's flow ends after detailed placement. The hand-off views are still
-written from the placed partition.
+(runs 008 and 012). Its hand-off views are written from the routed layout,
+one corner to a session. The top's flow has clock tree and routing settings,
+but its first global route overflowed (run 013), so the top ends after its
+clock tree for now.
 
 Usage
 -----
@@ -187,7 +188,8 @@ query:
 - bridge request words and answer words: held while their level is high, one
   core period and one ring period
 - ``rst_core_n`` into the sample and ring registers: asynchronous assertion,
-  one core period
+  one ring period, counted from the port (its input delay stands on the core
+  tree's mean arrival, which alone takes most of a core period at the top)
 
 In shift mode every bound is 40 ns.
 
@@ -197,27 +199,19 @@ Partition outline
 The core holds the scan netlist, an allowance for the clock tree and repair,
 and the two memories at 52% utilization::
 
-    core area = (cell area x 1.15 + memory area) / 0.52
+    core area = (cell area x 1.20 + memory area) / 0.52
 
-The outline is a 2:1 rectangle around that core, with a margin of 10.08 um (21
-sites) at the ends and 7.56 um (two rows) at the long edges. Its width plus
-one channel (40 um) is then rounded to a whole number of strap pitches, and
-its height to whole rows, which moves the utilization by about 0.1 point.
-``outline.tcl`` does this from the netlist at every run; the figures of the
-latest run are:
-
-=======================================  ==================
-Quantity                                 Value
-=======================================  ==================
-scan cell area, ABC buffers removed      545,536 um2
-allowance for tree and repair (15%)      81,830 um2
-memory area (256x64 and 512x64)          243,283 um2
-core area at 52%                         1,671,248 um2
-outline                                  1,855.00 x 926.10 um
-strap pitch                              75.80 um
-planned utilization                      52.1%
-utilization after detailed placement     50.6%
-=======================================  ==================
+The allowance was 15% until the first routed partition grew by 33% (run 009,
+58% routed). Smaller tree buffers and shared tie cells brought the growth
+down, and at 20% the routed partition lands at 52.7% (run 012, build p6).
+The outline is a 2:1 rectangle around that core, with a margin of 10.08 um
+(21 sites) at the ends and 7.56 um (two rows) at the long edges. Its width
+plus one channel (40 um) is then rounded to a whole number of strap pitches,
+and its height to whole rows. ``outline.tcl`` does this from the netlist at
+every run; build p7 gave an outline of 1,884.00 x 941.22 um and a core of
+1,863.84 x 926.10 um. Rows stop 4 um short of the memories, because a row
+that ended 2.18 um under the state memory left the PWell between the two
+NWells narrower than the kit's 1.8 um (NW.b1).
 
 The outline is wider than 1,630 um, so both memories sit along the outer
 (north) edge, pins facing south, 20 um apart and pushed to the end away from
@@ -296,13 +290,40 @@ row of 274.8 um that holds the 150 um keep-out with a bus channel of about
 - Rows exist only in the band, 4 um clear of every macro. The channels carry
   wires only.
 
+Clock tree
+----------
+
+The tree builder gets ``sg13g2_buf_4`` and ``sg13g2_buf_8``, leaf clusters of
+8 and a buffer distance of 400 um. Left alone it pads every branch to the
+deepest one, gates included, and leaves drivers of 16 to 32 sinks above the
+leaves. ``clock_tree.tcl`` reshapes the tree before any repair:
+
+- A delay chain that feeds one clock gate alone moves behind the gate, so it
+  toggles only while the gate is open (``clock_padding.tcl``).
+- A clock gate with one or two registers and no buffer moves onto them, since
+  its output is weak.
+- A clock driver with more than 8 sinks is cloned, with its gate where a
+  buffer sits alone behind one, and each clone drives one group of sinks by
+  location (``clock_fanout.tcl``). No branch gains a level. Splitting with
+  buffers instead put registers 0.9 ns after the mean.
+- A delay chain whose registers arrive on average more than 0.15 ns after the
+  mean of all registers at the slow corner loses enough buffers to come back
+  to it (``clock_trim.tcl``). This keeps the registers on port paths, which
+  include every flop that the reset port reaches, within 0.5 ns of the mean.
+
+The constraints are then read again, so that the port budgets stand on the
+built tree, and setup and hold are repaired with margins of 0.35 ns and
+0.1 ns. The memory clock pins get 0.25 ns of hold uncertainty in the flow
+alone, because their data inputs lost 0.17 ns of hold between global route
+and sign-off. The flow's report gives the spread of the registers, the
+memories, the port registers and the reset registers against the mean at
+every stage (``clock_report.tcl``); on build p7 the reset registers lie from
+-0.34 to +0.33 ns of the mean at the slow corner after global route.
+
 Open items
 ----------
 
-- The memories' hold time at the slow corner is about 0.93 ns, so every memory
-  input will need hold buffers once the clock tree exists.
-- The partition views come from the placed partition with ideal clocks. Views
-  for the top's sign-off must come from the routed partition, each corner in
-  a session of its own and from an SDC without a driver on ``clk_core``.
-- The clock tree, routing, the antenna cells at partition inputs and the
-  hand-off views are not part of the flow yet.
+- The top's global route overflowed (run 013). Its tree balances the top's
+  registers to the partitions' views, at 4.9 to 6.3 ns.
+- The partition's idle power is set by the delay chains on the ungated core
+  clock (run 012).

@@ -75,6 +75,7 @@ module harar_part #(
   logic loop_enable;
   logic lane_busy;
   logic bank_complete;
+  logic bank_dropped;
   logic state_men;
   logic loop_busy;
   logic register_busy;
@@ -283,7 +284,6 @@ module harar_part #(
 
   // LANE
   logic        serve_starts;
-  logic        bank_dropped;
   logic [23:0] epoch_number;
   logic [31:0] block_count;
   logic [15:0] slot_cycles;

@@ -1,5 +1,4 @@
 set failures {}
-set notes {}
 set instances $::env(FLAT_INSTANCES)
 set out $::env(FLAT_OUT)
 
