@@ -114,12 +114,22 @@ foreach clock [lsort -unique [lmap chain $chains { dict get $chain clock }]] {
     }
 
     # STITCH
+    # Each scan-in port drives its chain through a buffer of its own.
     set input [$block findBTerm [dict get $chain in]]
-    set shift_net [$input getNet]
-    if {$shift_net eq "NULL"} {
-      set shift_net [odb::dbNet_create $block [dict get $chain in]]
-      $input connect $shift_net
+    set port_net [$input getNet]
+    if {$port_net eq "NULL"} {
+      set port_net [odb::dbNet_create $block [dict get $chain in]]
+      $input connect $port_net
     }
+    set port_name [string trim [regsub -all {[^A-Za-z0-9]+} [dict get $chain in] _] _]
+    set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] ${port_name}_buffer]
+    set shift_net [odb::dbNet_create $block ${port_name}_chain]
+    [$port_buffer findITerm A] connect $port_net
+    [$port_buffer findITerm X] connect $shift_net
+    set pin [$input getBBox]
+    $port_buffer setLocation [expr {max([[$block getCoreArea] xMin], min([$pin xMin], [[$block getCoreArea] xMax] - 2000))}] \
+      [expr {max([[$block getCoreArea] yMin], min([$pin yMin], [[$block getCoreArea] yMax] - 4000))}]
+    $port_buffer setPlacementStatus PLACED
     foreach member $members {
       [$member findITerm SCD] connect $shift_net
       set shift_net [[$member findITerm Q] getNet]

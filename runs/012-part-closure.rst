@@ -40,10 +40,20 @@ Changes and what they gained
   buffers in 18 chains). Sign-off: slack and port skew pass. Open: one clock
   pin at 209 ps at typical, one memory read-data pin at 69.5 fF, two scan
   ports.
-- ``p7``: rows 4 um clear of the memories (NW.b1), lone clock gates moved
-  onto their registers, capacitance repaired to 85% of each limit, a buffer
-  for each scan-out port, and the RTL fix from the review of the root gate
-  change (the state memory enable holds the gate for one edge).
+- ``p7`` (commit 4c2fa08): rows 4 um clear of the memories (NW.b1), lone
+  clock gates moved onto their registers, capacitance repaired to 85% of each
+  limit, a buffer for each scan-out port, and the RTL fix from the review of
+  the root gate change (the state memory enable holds the gate for one
+  edge). Whole sign-off run: lock, design, size, structure, placement, grid,
+  antenna, bench, crossings, equivalence, RTL, macros, parasitics, corners,
+  clocks, sdc, constrained, exceptions, routing, power, gate-level bench,
+  LVS, IR drop, coverage and mutants pass. Open: hold at one input port
+  (``cfg_req``, -0.102 ns fast), three data pins 3% over the slow slew limit,
+  and ``scan_in[3]``, which the chain stitching had joined to its first flop
+  without the port's buffer.
+- ``p8``: slew repaired to 90% of each limit, every scan-in port buffered,
+  and the data inputs repaired against a minimum 0.15 ns earlier in the flow.
+  Not yet signed when this record was written.
 
 The sign-off lines behind the open items of ``p6``::
 
@@ -61,40 +71,44 @@ Figures
 Sign-off figures at the slow corner unless marked; the flow's own figures
 are marked "flow".
 
-========================  ==========  ==========  ==========  ==========
-Figure                    p1          p4          p6          run 009
-========================  ==========  ==========  ==========  ==========
-setup slack               +0.287      +0.331      +0.123      -0.285
-hold slack (worst corner) -0.087      +0.006      +0.024      -0.067
-port skew (at most 0.5)   0.917       0.632       pass        0.505
-clock slew at typical     pass        180 ps      209 ps      101 ps
-fanout over 8             0           0           0           30
-utilization (flow)        52.6%       52.9%       52.7%       58.0%
-register skew, slow       1.50        1.35        1.08        0.97 typ
+========================  ========  ========  ========  ========  ========
+Figure                    p1        p4        p6        p7        run 009
+========================  ========  ========  ========  ========  ========
+setup slack               +0.287    +0.331    +0.123    +0.361    -0.285
+hold slack (worst corner) -0.087    +0.006    +0.024    -0.102    -0.067
+port skew (at most 0.5)   0.917     0.632     pass      pass      0.505
+clock slew at typical     pass      180 ps    209 ps    pass      101 ps
+fanout over 8             0         0         0         0         30
+utilization (flow)        52.6%     52.9%     52.7%     52.6%     58.0%
+register skew, slow       1.50      1.35      1.08      0.80      0.97 typ
 (flow, ns)
-cells                     32,117      n/a         n/a         n/a
-========================  ==========  ==========  ==========  ==========
+========================  ========  ========  ========  ========  ========
+
+Build p1 has 32,117 cells, of which 7,923 are buffers and 512 tie cells.
 
 Power of the three workloads (sign-off power check, typical corner, the
 partition ``dut.u_part0`` of the bench):
 
-========================  ==========  ==========
-Figure                    p1          p4
-========================  ==========  ==========
-full load                 8.802 mW    8.764 mW
-partial                   4.754 mW    3.680 mW
-idle                      1.351 mW    1.351 mW
-partial / full            54.0%       42.0%
-idle standard cells /     15.7%       15.7%
+========================  ==========  ==========  ==========
+Figure                    p1          p4          p7
+========================  ==========  ==========  ==========
+full load                 8.802 mW    8.764 mW    8.187 mW
+partial                   4.754 mW    3.680 mW    3.321 mW
+idle                      1.351 mW    1.351 mW    1.100 mW
+partial / full            54.0%       42.0%       40.6%
+idle standard cells /     15.7%       15.7%       13.7%
 full standard cells
-========================  ==========  ==========
+IR drop at full load      0.022%      n/a         0.029%
+========================  ==========  ==========  ==========
 
 Closing the root gate between blocks brought the partial load within 45%.
 The idle power is the ungated part of the tree: the delay chains that pad
 the ungated registers and the gates on the core clock to the deepest branch
-toggle every cycle. Trimming late chains (``p6``) removes some of them; the
-idle figure of ``p6`` and ``p7`` was not measured in this run.
+toggle every cycle. Trimming the late chains and moving lone gates (``p6``,
+``p7``) cut the tree's latency by 0.4 ns and brought the idle figure to
+13.7%. These are the partition's own ratios; the chip's wait for the top. The
+partition's IR map (``runs/harar_part_ir.png``) is now the one of build p7,
+0 to 0.344 mV on VDD at full load, written by ``tests/power/ir_map.py``.
 
-Not run or not checked: DRC on ``p4`` and ``p6`` (the NW.b1 fix is checked
-only by the whole run of ``p7``), the power of ``p6``, and partitions 1 to 3
-in power. The top has no routed layout, so no chip figure is final.
+Not run or not checked: DRC on ``p4`` and ``p6``, the power of ``p6``, and
+partitions 1 to 3 in power. The top has no routed layout, so no chip figure is final.

@@ -40,6 +40,10 @@ export HOLD_SLACK_MARGIN = 0.1
 # sign-off's maximum RC (69.5 fF), so capacitance is repaired to 85% of each limit.
 export CAP_MARGIN = 15
 
+# Three data pins came out 3% over the slow slew limit at sign-off, so slew is
+# repaired to 90% of each limit.
+export SLEW_MARGIN = 10
+
 # Setup repair took out the buffers between three scan ports and the logic, which
 # the sign-off rule for port buffers does not allow.
 export SKIP_BUFFER_REMOVAL = 1

@@ -19,3 +19,8 @@ set_input_delay -clock clk_core -min 0.0 [get_ports test_mode]
 # FANOUT
 # The kit's Liberty gives a fanout limit of 8 that repair does not read by itself.
 set_max_fanout 8 [current_design]
+
+# INPUT HOLD MARGIN
+# The register behind cfg_req lost 0.14 ns of hold between global route and
+# sign-off, so the flow repairs every data input against an earlier minimum.
+set_input_delay {*}[at_mean_arrival clk_core] -min -0.15 [all_inputs -no_clocks]

@@ -23,32 +23,34 @@ memories along its north edge and the ports on its west end.
 
 The design is **not signed off**, and the RTL is not yet frozen. The RTL of
 both levels is complete at full size and passes its bench. The partition is
-routed to GDS, and on its latest signed layout (build ``p6``, commit d66c169)
-setup, hold, port skew, fanout, routing, antennas, LVS, IR drop and power pass
-the sign-off command, with one clock pin, one memory pin and two scan ports
-left open (run 012). The fixes for those are committed and were not yet
-through a whole run when these figures were taken. The top is placed and has
-a clock tree, but its first global route overflowed (run 013), so it has no
-routed layout, GDS or sign-off run, and no chip-level power, IR or flat
-timing figure is final. The table names the run and build of each figure.
+routed to GDS. Its latest whole sign-off run (build p7, commit 4c2fa08, run
+012) passes 25 checks, among them setup, port skew, clock slew, fanout,
+routing, antennas, equivalence, LVS, IR drop and power, and leaves one hold
+endpoint at an input port, three data pins 3% over the slew limit and one
+scan-in port without a buffer open. The flow fixes for those are committed
+(build p8) and were not through a sign-off run when these figures were taken.
+The top is placed and has a clock tree, but its first global route
+overflowed (run 013), so it has no routed layout, GDS or sign-off run, and no
+chip-level power, IR or flat timing figure is final. The table names the run
+and build of each figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup / hold, every mode, slow and fast corners, extracted | not negative | +0.123 ns / +0.024 ns | run 012, build p6 |
+| partition setup / hold, every mode, slow and fast corners, extracted | not negative | +0.361 ns / -0.102 ns at one input port (p7); +0.123 / +0.024 ns (p6) | run 012, builds p7, p6 |
 | top setup after its clock tree | not negative | -2.878 ns at the reset bound, since changed; not routed | run 013 |
-| partition registers on port paths | within 0.5 ns of the mean | pass (0.917 ns before the trim) | run 012, builds p1, p6 |
-| clock-pin slew at typical | at most 150 ps | one pin at 209 ps (fix committed, not signed) | run 012, build p6 |
+| partition registers on port paths | within 0.5 ns of the mean | pass (0.917 ns before the trim) | run 012, builds p1, p7 |
+| clock-pin slew at typical | at most 150 ps | pass | run 012, build p7 |
 | slot block start-to-start | at most 68 cycles | 68 | bench `test=workload` |
 | all active slots of one block | at most 1,837 cycles | 1,644 | bench `test=workload` |
-| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.7% routed | run 012, build p6 |
+| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.6% routed | run 012, build p7 |
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
 | flops behind clock gates | at least 90% | 99.75% in the partition, 98.50% over the chip with the placed top | run 010 |
-| partial load power | at most 45% of full load | 42.0% in the partition (3.680 of 8.764 mW); chip not measured | run 012, build p4 |
-| idle standard-cell power | at most 15% of full load | 15.7% in the partition; chip not measured | run 012, build p4 |
+| partial load power | at most 45% of full load | 40.6% in the partition (3.321 of 8.187 mW); chip not measured | run 012, build p7 |
+| idle standard-cell power | at most 15% of full load | 13.7% in the partition; chip not measured | run 012, build p7 |
 | no SRAM enabled for an idle slot | rule | 0 idle-slot enables in all eleven bench runs (RTL) | `make sram-enable` |
-| static IR drop at 1.25 x full load | at most 2% per rail | partition 0.022% per rail at full load; top not routed | run 010, build p1 |
+| static IR drop at 1.25 x full load | at most 2% per rail | partition 0.029% on VDD at full load; top not routed | run 012, build p7 |
 | cells | about 85,000 | 32,117 per routed partition (24,194 without buffers) | run 012, build p1 |
-| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition: 0 router violations, LVS pass, one DRC marker (NW.b1, fix committed); top: global route overflow 61 | runs 012, 013 |
+| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition (p7): 25 checks pass, open are one hold endpoint, three slew pins, one scan-in buffer and DRC (not yet read); top: global route overflow 61 | runs 012, 013 |
 
 Sign-off front end (`signoff run ... --only lock,design,bench,mutants,coverage`):
 lock, design, bench and mutants pass at both levels in CI, and coverage
