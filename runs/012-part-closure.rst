@@ -47,7 +47,8 @@ Changes and what they gained
   edge). Whole sign-off run: lock, design, size, structure, placement, grid,
   antenna, bench, crossings, equivalence, RTL, macros, parasitics, corners,
   clocks, sdc, constrained, exceptions, routing, power, gate-level bench,
-  LVS, IR drop, coverage and mutants pass. Open: hold at one input port
+  LVS, IR drop, coverage, mutants and DRC pass (26 checks; the NW.b1 marker
+  of p1 is gone). Open: hold at one input port
   (``cfg_req``, -0.102 ns fast), three data pins 3% over the slow slew limit,
   and ``scan_in[3]``, which the chain stitching had joined to its first flop
   without the port's buffer.
@@ -110,5 +111,5 @@ toggle every cycle. Trimming the late chains and moving lone gates (``p6``,
 partition's IR map (``runs/harar_part_ir.png``) is now the one of build p7,
 0 to 0.344 mV on VDD at full load, written by ``tests/power/ir_map.py``.
 
-Not run or not checked: DRC on ``p4`` and ``p6``, the power of ``p6``, and
+Not run or not checked: DRC on ``p4`` and ``p6`` (p7 is clean), the power of ``p6``, and
 partitions 1 to 3 in power. The top has no routed layout, so no chip figure is final.

@@ -24,8 +24,8 @@ memories along its north edge and the ports on its west end.
 The design is **not signed off**, and the RTL is not yet frozen. The RTL of
 both levels is complete at full size and passes its bench. The partition is
 routed to GDS. Its latest whole sign-off run (build p7, commit 4c2fa08, run
-012) passes 25 checks, among them setup, port skew, clock slew, fanout,
-routing, antennas, equivalence, LVS, IR drop and power, and leaves one hold
+012) passes 26 checks, among them setup, port skew, clock slew, fanout,
+routing, antennas, equivalence, DRC, LVS, IR drop and power, and leaves one hold
 endpoint at an input port, three data pins 3% over the slew limit and one
 scan-in port without a buffer open. The flow fixes for those are committed
 (build p8) and were not through a sign-off run when these figures were taken.
@@ -50,7 +50,7 @@ and build of each figure.
 | no SRAM enabled for an idle slot | rule | 0 idle-slot enables in all eleven bench runs (RTL) | `make sram-enable` |
 | static IR drop at 1.25 x full load | at most 2% per rail | partition 0.029% on VDD at full load; top not routed | run 012, build p7 |
 | cells | about 85,000 | 32,117 per routed partition (24,194 without buffers) | run 012, build p1 |
-| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition (p7): 25 checks pass, open are one hold endpoint, three slew pins, one scan-in buffer and DRC (not yet read); top: global route overflow 61 | runs 012, 013 |
+| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition (p7): 26 checks pass with DRC and LVS clean, open are one hold endpoint, three slew pins and one scan-in buffer; top: global route overflow 61 | runs 012, 013 |
 
 Sign-off front end (`signoff run ... --only lock,design,bench,mutants,coverage`):
 lock, design, bench and mutants pass at both levels in CI, and coverage
