@@ -52,9 +52,13 @@ Changes and what they gained
   (``cfg_req``, -0.102 ns fast), three data pins 3% over the slow slew limit,
   and ``scan_in[3]``, which the chain stitching had joined to its first flop
   without the port's buffer.
-- ``p8``: slew repaired to 90% of each limit, every scan-in port buffered,
-  and the data inputs repaired against a minimum 0.15 ns earlier in the flow.
-  Not yet signed when this record was written.
+- ``p8`` (commit fdf6af1): slew repaired to 90% of each limit, every scan-in
+  port buffered, and the data inputs repaired against a minimum 0.15 ns
+  earlier in the flow. Sign-off of slack, clocks and electrical only: slack
+  passes in every mode and corner, clocks pass, and one memory data input
+  (``u_state_mem`` ``A_DIN[59]``) is left at 0.618 ns slew against the
+  memory's 0.595 ns at the slow corner. The other checks of p8 were not run
+  when this record was written.
 
 The sign-off lines behind the open items of ``p6``::
 

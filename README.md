@@ -27,8 +27,9 @@ routed to GDS. Its latest whole sign-off run (build p7, commit 4c2fa08, run
 012) passes 26 checks, among them setup, port skew, clock slew, fanout,
 routing, antennas, equivalence, DRC, LVS, IR drop and power, and leaves one hold
 endpoint at an input port, three data pins 3% over the slew limit and one
-scan-in port without a buffer open. The flow fixes for those are committed
-(build p8) and were not through a sign-off run when these figures were taken.
+scan-in port without a buffer open. With the flow fixes for those (build p8,
+commit fdf6af1) slack and clocks pass in every mode and corner and one memory
+data input stays 4% over its slew limit; the other checks of p8 were not run.
 The top is placed and has a clock tree, but its first global route
 overflowed (run 013), so it has no routed layout, GDS or sign-off run, and no
 chip-level power, IR or flat timing figure is final. The table names the run
@@ -36,7 +37,7 @@ and build of each figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup / hold, every mode, slow and fast corners, extracted | not negative | +0.361 ns / -0.102 ns at one input port (p7); +0.123 / +0.024 ns (p6) | run 012, builds p7, p6 |
+| partition setup / hold, every mode, slow and fast corners, extracted | not negative | pass (p8); +0.361 ns / -0.102 ns at one input port (p7) | run 012, builds p8, p7 |
 | top setup after its clock tree | not negative | -2.878 ns at the reset bound, since changed; not routed | run 013 |
 | partition registers on port paths | within 0.5 ns of the mean | pass (0.917 ns before the trim) | run 012, builds p1, p7 |
 | clock-pin slew at typical | at most 150 ps | pass | run 012, build p7 |
