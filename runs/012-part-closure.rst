@@ -55,7 +55,8 @@ Changes and what they gained
 - ``p8`` (commit fdf6af1): slew repaired to 90% of each limit, every scan-in
   port buffered, and the data inputs repaired against a minimum 0.15 ns
   earlier in the flow. Sign-off of slack, clocks and electrical only: slack
-  passes in every mode and corner, clocks pass, and one memory data input
+  passes in every mode and corner (setup +0.301 ns slow, hold +0.051 ns
+  fast, func mode), clocks pass, and one memory data input
   (``u_state_mem`` ``A_DIN[59]``) is left at 0.618 ns slew against the
   memory's 0.595 ns at the slow corner. The other checks of p8 were not run
   when this record was written.
