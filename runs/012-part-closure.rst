@@ -54,7 +54,7 @@ Changes and what they gained
   without the port's buffer.
 - ``p8`` (commit fdf6af1): slew repaired to 90% of each limit, every scan-in
   port buffered, and the data inputs repaired against a minimum 0.15 ns
-  earlier in the flow. Sign-off of slack, clocks and electrical only: slack
+  earlier in the flow. Sign-off of slack, clocks, electrical and DRC only: DRC is clean, slack
   passes in every mode and corner (setup +0.301 ns slow, hold +0.051 ns
   fast, func mode), clocks pass, and one memory data input
   (``u_state_mem`` ``A_DIN[59]``) is left at 0.618 ns slew against the

@@ -28,8 +28,9 @@ routed to GDS. Its latest whole sign-off run (build p7, commit 4c2fa08, run
 routing, antennas, equivalence, DRC, LVS, IR drop and power, and leaves one hold
 endpoint at an input port, three data pins 3% over the slew limit and one
 scan-in port without a buffer open. With the flow fixes for those (build p8,
-commit fdf6af1) slack and clocks pass in every mode and corner and one memory
-data input stays 4% over its slew limit; the other checks of p8 were not run.
+commit fdf6af1) slack, clocks and DRC pass in every mode and corner and one
+memory data input stays 4% over its slew limit; the other checks of p8 were
+not run.
 The top is placed and has a clock tree, but its first global route
 overflowed (run 013), so it has no routed layout, GDS or sign-off run, and no
 chip-level power, IR or flat timing figure is final. The table names the run
