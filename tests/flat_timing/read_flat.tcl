@@ -117,8 +117,8 @@ if {[llength $unannotated] > 5} {
 puts "unannotated drivers with a net: [llength $unannotated]"
 
 # CONSTRAINTS
-# The helper that the SDC sources counts port budgets from the mean clock arrival
-# once the tree is built, and propagates every clock.
+# The procedures that the SDC sources count port budgets from the mean clock
+# arrival once the tree is built, and every clock is propagated.
 set ::clock_tree_built 1
 foreach sdc $::env(FLAT_SDC) {
   read_step "constraints [file tail $sdc]" [list read_sdc $sdc]
