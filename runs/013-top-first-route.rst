@@ -33,8 +33,13 @@ The global route ran for 31 minutes and stopped with congestion::
 
 An earlier attempt overflowed by 155 in about 140 gcells, nearly all of them
 horizontal and short by one or two tracks, around the keep-out and the framer
-east of it. A lower Metal3 adjustment at global route (0.3) is in the
-committed settings but has not been run.
+east of it; the run above had Metal3 at 0.3 at global route. A later attempt
+with Metal3 at 0.2 and Metal5 at 0.1 left one overflow, where the ring's
+inputs cross the coefficient memory between its Metal5 straps; its log was
+overwritten by the next run, so it is not in the table. The committed
+settings now hold the next trial, Metal5 at 0.0 and a placement density of
+0.45 (the framer's FIFO had packed to 60 to 90% in 50 um bins around the
+keep-out at 0.55), which was still running when this record was written.
 
 ==================================  =================
 Figure                              Top, ``top_dev``

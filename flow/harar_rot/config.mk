@@ -23,7 +23,10 @@ export TAPCELL_TCL = $(LEVEL_DIR)/tapcell.tcl
 export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The band holds its cells at about 40%, but at a density of 0.55 the framer's FIFO
+# packed to 60 to 90% in 50 um bins around the keep-out, and global routing there
+# had no track to spare.
+export PLACE_DENSITY = 0.45
 
 # CLOCK TREE
 # Leaf clusters hold at most 8 sinks, the kit's fanout limit. The partitions' clock

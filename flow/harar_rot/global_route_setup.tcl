@@ -1,9 +1,13 @@
 # LAYER ADJUSTMENTS
-# The first global route overflowed by 155 in about 140 gcells, nearly all of them
-# horizontal and short by one or two tracks, around the keep-out and the framer
-# east of it. Metal3 gives up less of its capacity here than at placement, which
-# keeps its lower adjustment out of the placer's density estimate.
-set_global_routing_layer_adjustment Metal3 0.3
+# With the placement's adjustments the first global route overflowed by 155 in about
+# 140 gcells, nearly all horizontal and short by one or two tracks, where the nets
+# that detour around the keep-out meet the coefficient memory's pins and the framer.
+# Metal3 at 0.3 left 61, and Metal3 at 0.2 with Metal5 at 0.1 left one, where the
+# ring's inputs cross the coefficient memory between its Metal5 straps. The
+# horizontal layers give up less of their capacity here than at placement, which
+# keeps them out of the placer's density estimate.
+set_global_routing_layer_adjustment Metal3 0.2
+set_global_routing_layer_adjustment Metal5 0.0
 
 # PARTITION DIODES
 source $::env(LEVEL_DIR)/partition_diodes.tcl
