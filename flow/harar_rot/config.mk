@@ -48,7 +48,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_post.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # FINISHING
@@ -58,5 +58,5 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/clock_fanout.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_report.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)

@@ -50,12 +50,20 @@ set memory_width [expr {[$memory getWidth] / 1000.0}]
 set memory_height [expr {[$memory getHeight] / 1000.0}]
 set west_x [expr {0.48 * ceil(($margin_x + $corridor) / 0.48)}]
 set east_x [expr {0.48 * floor(($margin_x + 2.0 * $partition_width + [dict get $plan channel] - $corridor - $memory_width) / 0.48)}]
-set centre_x [expr {0.48 * round(($width - $memory_width) / 2.0 / 0.48)}]
 set north_y [expr {$band_top - $halo - $memory_height}]
 set south_y [expr {$band_bottom + $halo}]
+
+# The ring's ports come down the channel between the northern partitions straight
+# onto the coefficient memory, which blocks Metal1 to Metal4 and, with its straps,
+# most of Metal5. The memory therefore stands a few rows below the band's edge, so
+# the ring's wires can turn along it, and ends west of the keep-out, so the buses
+# that pass north of the keep-out keep the middle row's full height.
+set keepout_x [expr {0.48 * round(($width / 2.0 + [dict get $plan keepout_offset] - [dict get $plan keepout] / 2.0) / 0.48)}]
+set coefficient_x [expr {0.48 * floor(($keepout_x - [dict get $plan coefficient_clearance] - $memory_width) / 0.48)}]
+set ring_entry [dict get $plan ring_entry]
 set slots [list \
   u_hist0 [list $west_x $north_y R0] \
-  u_coef [list $centre_x $north_y R0] \
+  u_coef [list $coefficient_x [expr {$north_y - $ring_entry}] R0] \
   u_hist2 [list $east_x $north_y R0] \
   u_hist1 [list $west_x $south_y MX] \
   u_hist3 [list $east_x $south_y MX]]
@@ -89,13 +97,14 @@ dict for {owner inst} $memories {
     blockage $block $left [expr {$top + $halo}] $right [expr {$top + $mouth}] 1
   }
 }
+set box [[dict get $memories u_coef] getBBox]
+blockage $block [expr {[$box xMin] / 1000.0}] [expr {[$box yMax] / 1000.0}] [expr {[$box xMax] / 1000.0}] $band_top
 
 # KEEP-OUT
 # The process and temperature monitor takes a square in the middle row east of
 # centre, with no cells and no wires on Metal1 to Metal5. TopMetal1 and TopMetal2
 # may cross it.
 set keepout [dict get $plan keepout]
-set keepout_x [expr {0.48 * round(($width / 2.0 + [dict get $plan keepout_offset] - $keepout / 2.0) / 0.48)}]
 set keepout_y [expr {3.78 * round((($band_bottom + $band_top) / 2.0 - $keepout / 2.0 - $margin_y) / 3.78) + $margin_y}]
 # Cells also keep one row away from it, since the rails along its edges are cut
 # with the square.
