@@ -20,10 +20,12 @@ netlist as well. The chains are those of ``results/scan_chains.tcl``, which
 is written at stitching, and the routed partition still matches it flop for
 flop.
 
-The bench holds ``test_mode`` and ``scan_en`` at 1 and the resets released,
-and clocks one domain at a time with a 40 ns period while the other clocks
-stay low. A flop of another domain in a chain therefore stops the chain.
-Every chain of the running clock gets, in order:
+The bench enters test mode by the test protocol of the specification. With
+every clock low it raises ``test_mode`` and ``scan_en`` at 40 ns and releases
+the resets at 80 ns, and the first shift edge comes at 140 ns. It then clocks
+one domain at a time with a 40 ns period while the other clocks stay low. A
+flop of another domain in a chain therefore stops the chain. Every chain of
+the running clock gets, in order:
 
 - zeros for the length of the longest chain plus 8 cycles, which flush it
 - a single one, whose arrival at ``scan_out`` gives the measured length
@@ -43,6 +45,12 @@ before it. A chain passes when all of these hold:
 
 The last item holds the listing to the netlist. A listing with two
 neighbors swapped passes the first two items and fails this one.
+
+The bench also asserts the test protocol on its own stimulus. It keeps the
+time of the last change of ``scan_en``, ``test_mode`` and, while
+``test_mode`` is not 0, the core reset. A rising ``clk_core`` edge less than
+two core periods after that change, or a change in the time step of a rising
+edge, stops the run with ``SCAN FAIL`` and names the signal.
 
 The chain listing is read line by line. Sourcing it in Tcl does not work,
 because ``scan_chain(scan_in[0])`` runs ``0`` as a command.
@@ -64,8 +72,8 @@ Command                                            Result
 ``make scan-shift``                                the partition, then the top with the
                                                    partitions in it
 ``tests/scan_shift/run.sh harar_part``             one level, with ``--odb``, ``--netlist``,
-                                                   ``--chains``, ``--out`` and (at the top)
-                                                   ``--with-partitions``
+                                                   ``--chains``, ``--out``, ``--plusarg`` and
+                                                   (at the top) ``--with-partitions``
 ``make scan-shift-cases``                          the placed partition and the bad inputs
 ``make scan-shift-final``                          the routed partition, then the routed top
                                                    with the routed partitions in it
@@ -134,6 +142,18 @@ The bad inputs are derived from the placed partition by the scripts in
    * - ``swapped_members``
      - two neighbors of ``scan_in[3]`` swapped in the listing
      - lengths and output right, position mismatches, fail
+
+The ``late_scan_enable`` case runs the placed partition netlist with
+``--plusarg late_scan_enable``, which raises ``scan_en`` one core period
+before the first shift edge instead of with ``test_mode``. It must stop at
+that edge:
+
+.. code-block:: text
+
+   SCAN FAIL: scan_en changed at 131.49 ns, 8.51 ns before the clk_core edge at 140.00 ns (17.02 ns needed)
+
+The five cases take 3 min 45 s on the placed partition of build p8, of which
+the good run takes 65 s and the failing protocol case 4 s.
 
 Not covered
 ~~~~~~~~~~~

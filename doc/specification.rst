@@ -478,6 +478,18 @@ one ring). No chain mixes clocks or ends on a synchronizer's first stage.
 ``test_mode`` bypasses the reset synchronizers and forces the clock gates'
 test enables. MBIST runs through the ring at both levels.
 
+Test interface
+~~~~~~~~~~~~~~
+
+``scan_en``, ``test_mode`` and, while ``test_mode`` is 1, ``rst_core_n``
+change only while ``clk_core`` is held, at least two core periods (17.02 ns)
+before its next rising edge. They reach every flop of a partition, which takes
+up to 6.6 ns at the slow corner, so their paths into the partitions are timed
+over two core periods.
+
+A scan shift therefore begins with every clock held while ``test_mode`` and
+``scan_en`` rise and ``rst_core_n`` is released.
+
 Partition structure
 -------------------
 

@@ -516,6 +516,9 @@ Not checked
 
 - Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 and
   ``scan_out`` is not read. The scan shift simulation is a separate script.
+  It asserts the test protocol of the specification on its stimulus, and its
+  ``late_scan_enable`` case, with ``scan_en`` raised one core period before a
+  shift edge, must fail.
 - MBIST fault detection: no port can inject a memory fault, so only the
   passing result, the run length and the zeros after a run are checked. The
   ``A_MEN`` rule around ``A_BIST_EN`` is inside the design.

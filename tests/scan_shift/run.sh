@@ -5,7 +5,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 here=$root/tests/scan_shift
 level=${1:-}
 if [[ $level != harar_part && $level != harar_rot ]]; then
-  echo "usage: $0 harar_part|harar_rot [--final] [--odb FILE] [--netlist FILE] [--chains FILE] [--out DIR] [--with-partitions]" >&2
+  echo "usage: $0 harar_part|harar_rot [--final] [--odb FILE] [--netlist FILE] [--chains FILE] [--out DIR] [--with-partitions] [--plusarg NAME]" >&2
   exit 2
 fi
 shift
@@ -17,6 +17,7 @@ netlist=
 out=
 final=0
 with_partitions=0
+plusargs=()
 while [[ $# -gt 0 ]]; do
   case $1 in
     --final) final=1; shift ;;
@@ -25,6 +26,7 @@ while [[ $# -gt 0 ]]; do
     --netlist) netlist=$2; shift 2 ;;
     --chains) chains=$2; shift 2 ;;
     --out) out=$2; shift 2 ;;
+    --plusarg) plusargs+=("+$2"); shift 2 ;;
     *) echo "unknown option $1" >&2; exit 2 ;;
   esac
 done
@@ -108,7 +110,7 @@ fi
 iverilog -g2012 -o "$out/sim.vvp" -s scan_shift_tb -I "$out" "${defines[@]}" \
   "${sources[@]}" "$here/scan_shift_tb.sv" >"$out/compile.log" 2>&1 \
   || { grep -m 20 -i error "$out/compile.log"; fail "compile failed, see $out/compile.log"; }
-vvp -n "$out/sim.vvp" >"$out/sim.log" 2>&1
+vvp -n "$out/sim.vvp" "${plusargs[@]}" >"$out/sim.log" 2>&1
 status=$?
 grep -e '^chain ' -e '^  scan_in' -e '^SCAN ' "$out/sim.log"
 echo "run time $(( $(date +%s) - start )) s"

@@ -50,5 +50,10 @@ tclsh "$cases/swapped_members.tcl" "$chains" "$out/swapped_members.tcl"
 expect swapped_members 1 '$2 == "scan_in[3]" && $7 == $5 && $10 == 0 && $13 > 0 && $14 == "FAIL"' \
   --odb "$odb" --chains "$out/swapped_members.tcl"
 
+# TEST PROTOCOL
+# scan_en rises one core period before the first shift edge.
+expect late_scan_enable 1 '/^SCAN FAIL: scan_en changed at .* 8.51 ns before the clk_core edge/' \
+  --netlist "$out/placed/harar_part.v" --chains "$chains" --plusarg late_scan_enable
+
 echo "$passed passed, $failed failed"
 [[ $failed -eq 0 ]]

@@ -4,6 +4,7 @@
 module scan_shift_tb;
 
   localparam real PERIOD = 40.0;
+  localparam real CORE_PERIOD = 8.51;
   localparam int MAX_CHAINS = 20;
   localparam int MAX_CYCLES = 16384;
   localparam int CLOCKS = 3;                 // core, samp, ring
@@ -12,6 +13,8 @@ module scan_shift_tb;
   // DEVICE
   logic [CLOCKS-1:0] clock;
   logic              reset_n;
+  logic              test_mode;
+  logic              scan_en;
   logic [19:0]       scan_in;
   wire  [19:0]       scan_out;
 
@@ -37,8 +40,8 @@ module scan_shift_tb;
     .ring_out_data (ring_out_data),
     .ring_out_valid(ring_out_valid),
     .epoch_tick    (1'b0),
-    .test_mode     (1'b1),
-    .scan_en       (1'b1),
+    .test_mode     (test_mode),
+    .scan_en       (scan_en),
     .scan_in       (scan_in),
     .scan_out      (scan_out)
   );
@@ -73,14 +76,51 @@ module scan_shift_tb;
     .trk_valid       (trk_valid),
     .trk_data        (trk_data),
     .trk_active      (trk_active),
-    .test_mode       (1'b1),
-    .scan_en         (1'b1),
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
     .scan_in         (scan_in[3:0]),
     .scan_out        (scan_out[3:0])
   );
 
   assign scan_out[19:4] = '0;
 `endif
+
+  // TEST PROTOCOL
+  // The paths from these ports into the partitions are timed over two core
+  // periods, so a change less than 17.02 ns before a rising clk_core edge, or
+  // at one, stops the run. Differences of real times are compared 5 ps short
+  // of the limit because they carry rounding errors.
+  localparam real SETTLE = 2 * CORE_PERIOD;
+
+  realtime last_change = -1.0e6;
+  realtime last_core_edge = -1.0e6;
+  string   last_changed = "";
+
+  task automatic protocol_change(input string name);
+    if ($realtime == last_core_edge) begin
+      $display("SCAN FAIL: %s changed at the clk_core edge at %0.2f ns", name, $realtime);
+      $finish;
+    end
+    last_change = $realtime;
+    last_changed = name;
+  endtask
+
+  always @(scan_en) protocol_change("scan_en");
+  always @(test_mode) protocol_change("test_mode");
+  always @(reset_n) begin
+    if (test_mode !== 1'b0) begin
+      protocol_change("rst_core_n");
+    end
+  end
+
+  always @(posedge clock[0]) begin
+    last_core_edge = $realtime;
+    if ($realtime - last_change < SETTLE - 0.005) begin
+      $display("SCAN FAIL: %s changed at %0.2f ns, %0.2f ns before the clk_core edge at %0.2f ns (%0.2f ns needed)",
+               last_changed, last_change, $realtime - last_change, $realtime, SETTLE);
+      $finish;
+    end
+  end
 
   // CHAIN TABLE
   int chain_port [MAX_CHAINS];
@@ -251,10 +291,14 @@ module scan_shift_tb;
   endtask
 
   // SEQUENCE
+  bit late_scan_enable;   // failing case, +late_scan_enable
+
   initial begin
     clock = '0;
     scan_in = '0;
     reset_n = 1'b0;
+    test_mode = 1'b0;
+    scan_en = 1'b0;
     failures = 0;
     chains_run = 0;
     load_chain_table;
@@ -262,9 +306,21 @@ module scan_shift_tb;
       position_errors[chain] = 0;
     end
 
+    // TEST MODE ENTRY
+    late_scan_enable = $test$plusargs("late_scan_enable");
+    #(PERIOD);
+    test_mode = 1'b1;
+    scan_en = !late_scan_enable;
     #(PERIOD);
     reset_n = 1'b1;
     #(PERIOD);
+
+    // The failing case raises scan_en one core period before the first shift edge.
+    if (late_scan_enable) begin
+      fork
+        #(PERIOD / 2 - CORE_PERIOD) scan_en = 1'b1;
+      join_none
+    end
 
     for (int clock_index = 0; clock_index < CLOCKS; clock_index++) begin
       shift_clock(clock_index);
