@@ -48,7 +48,8 @@ export HOLD_SLACK_MARGIN = 0.1
 # ROUTING
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_post.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_hold.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
 # FINISHING
@@ -58,5 +59,6 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/clock_fanout.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/global_route.tcl $(FLOW_DIR)/clock_report.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
+$(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)
