@@ -32,3 +32,4 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 013-top-first-route,harar_rot,global_route,n/a,n/a,n/a,61,n/a,n/a
 012-part-closure-p7,harar_part,signoff,0.361,0.000,-0.102,n/a,n/a,664099
 012-part-closure-p8,harar_part,signoff,0.301,0.000,0.051,n/a,n/a,669251
+014-part-signoff-p8,harar_part,signoff,0.301,0.000,0.051,0,0,669251
