@@ -5,7 +5,7 @@ Build p8 is the partition as the committed flow builds it (flow at commit
 fdf6af1; no partition RTL, constraint or flow file has changed since). We ran
 the sign-off command on the routed layout, every check in every mode, with
 ``--record``, through a scratch copy of ``signoff/harar_part.toml`` that points
-at ``build/p8``. The run took 25 minutes on 7 cores.
+at ``build/p8``. The run took about 40 minutes on 7 cores.
 
 Result
 ------
