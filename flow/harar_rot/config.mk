@@ -14,6 +14,7 @@ $(RESULTS_DIR)/clock_period.txt: $(PROJECT_ROOT)/constraints/harar_rot.func.sdc
 # PARTITION VIEWS
 PART_RESULTS ?= $(abspath $(RESULTS_DIR)/../../harar_part/results)
 export ADDITIONAL_LEFS += $(PART_RESULTS)/harar_part.lef
+export ADDITIONAL_GDS += $(PART_RESULTS)/6_final.gds
 export ADDITIONAL_SLOW_LIBS += $(PART_RESULTS)/harar_part_slow.lib
 export ADDITIONAL_FAST_LIBS += $(PART_RESULTS)/harar_part_fast.lib
 export ADDITIONAL_TYP_LIBS += $(PART_RESULTS)/harar_part_typ.lib
