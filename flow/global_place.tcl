@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/timing_report.tcl
 
 # TIE CELLS
 source $::env(FLOW_DIR)/tie_cells.tcl
-share_tie_cells 8
+share_tie_cells 8 [expr {[info exists ::env(TIE_BY_PIN)] && $::env(TIE_BY_PIN)}]
 
 # SCAN CHAINS
 source $::env(FLOW_DIR)/scan_stitch.tcl

@@ -3,7 +3,21 @@
 # constant there, and the floorplan step gives every constant pin its own tie cell
 # (about 5,500 in a partition). Once the placement is known, neighbouring pins share
 # one tie cell, at most 8 to a cell as the fanout limit allows, and the rest go.
-proc share_tie_cells {limit} {
+# With by_pin set, pins are ordered by their own position rather than by their
+# cell's corner. That matters for memories, whose tied pins spread along a 300 um
+# edge and all share the macro's corner.
+proc pin_position {iterm by_pin} {
+  if {$by_pin} {
+    lassign [$iterm getAvgXY] found x y
+    if {$found} {
+      return [list $x $y]
+    }
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc share_tie_cells {limit {by_pin 0}} {
   set block [ord::get_db_block]
   set removed 0
   foreach master {sg13g2_tiehi sg13g2_tielo} {
@@ -26,9 +40,9 @@ proc share_tie_cells {limit} {
         if {![$iterm isInputSignal]} {
           continue
         }
-        set box [[$iterm getInst] getBBox]
-        set row [expr {[$box yMin] / $band}]
-        set x [expr {$row % 2 ? -[$box xMin] : [$box xMin]}]
+        lassign [pin_position $iterm $by_pin] pin_x pin_y
+        set row [expr {$pin_y / $band}]
+        set x [expr {$row % 2 ? -$pin_x : $pin_x}]
         lappend loads [list $row $x $iterm $tie]
       }
     }
@@ -51,9 +65,9 @@ proc share_tie_cells {limit} {
           $iterm disconnect
           $iterm connect $net
         }
-        set box [[$iterm getInst] getBBox]
-        lappend xs [$box xMin]
-        lappend ys [$box yMin]
+        lassign [pin_position $iterm $by_pin] pin_x pin_y
+        lappend xs $pin_x
+        lappend ys $pin_y
       }
       $tie setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       dict set keep $tie 1

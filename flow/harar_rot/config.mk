@@ -29,6 +29,10 @@ export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 # had no track to spare.
 export PLACE_DENSITY = 0.45
 
+# The history memories' mask pins are tied, and tie cells shared by the macro's
+# corner drove pins up to 300 um apart at 2.7 ns of slew. They are grouped by pin.
+export TIE_BY_PIN = 1
+
 # CLOCK TREE
 # Leaf clusters hold at most 8 sinks, the kit's fanout limit. The partitions' clock
 # pins are macro sinks with the insertion delay of their views, so the tree builder
