@@ -13,10 +13,10 @@ sim:
 	tb/run.sh
 
 part-front:
-	signoff run signoff/harar_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/part_front
+	signoff run signoff/harar_part.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/part_front
 
 top-front:
-	signoff run signoff/harar_rot.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/top_front
+	signoff run signoff/harar_rot.toml --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/top_front
 
 part-early: part-place
 	signoff run signoff/harar_part.toml --early $(PART_RESULTS)/3_place.odb --out $(SIGNOFF_OUT)/part_early
@@ -94,6 +94,8 @@ images:
 	IMAGE_ODB=$(TOP_RESULTS)/3_place.odb IMAGE_PNG=runs/harar_rot_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/layout_image.tcl
 	IMAGE_ODB=$(PART_RESULTS)/6_final.odb IMAGE_PNG=runs/harar_part_route.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/layout_image.tcl
+	IMAGE_ODB=$(TOP_RESULTS)/6_final.odb IMAGE_PNG=runs/harar_rot_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/layout_image.tcl
 
 # POWER CHECKS
