@@ -50,6 +50,12 @@ export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
 export SETUP_SLACK_MARGIN = 0.35
 export HOLD_SLACK_MARGIN = 0.1
 
+# The first whole run found 43 pins up to 33% over their capacitance limit and a
+# memory's read data 31% over, where the flow had repaired to the limits at its
+# estimate. Long top wires gain more at maximum RC than the partition's did.
+export CAP_MARGIN = 25
+export SLEW_MARGIN = 20
+
 # ROUTING
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
