@@ -450,6 +450,21 @@ note. The plan's rules are:
   row hist0, coefficient memory, hist2; south row hist1, hist3, all pins facing
   the middle row), the top's logic and a 150 x 150 um keep-out east of center.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL of both levels is frozen at commit 71c9446, the last commit that
+changed ``rtl/``. From then on an RTL change needs a reason from a report, a
+review or a failing test, and CI runs coverage with the front checks. The
+outlines at freeze, from the floorplan step of the committed flow:
+
+==========  ======================  ===========================================
+Level       Die                     Core
+==========  ======================  ===========================================
+harar_part  1,884.00 x 941.22 um    1,863.84 x 926.10 um
+harar_rot   3,888.96 x 2,627.10 um  3,808.32 x 2,543.94 um (rows in the band only)
+==========  ======================  ===========================================
+
 Power
 -----
 
