@@ -58,7 +58,15 @@ export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
+# Sign-off extracts the slow corner at maximum RC with the kit's via resistance,
+# and there the flow's slew repair left a memory data input 4% over its limit. An
+# ECO on the routed partition buffers every pin within 15% of its limit at that
+# extraction. With fill off the stage copies 5_route.odb to 6_1_fill.odb, so the
+# ECO runs after the copy and writes 6_1_fill.odb itself.
+export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/slew_eco.tcl
+
 $(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
+$(RESULTS_DIR)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL)
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)
