@@ -36,3 +36,4 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 015-top-route,harar_rot,global_route,0.355,n/a,0.009,0,n/a,n/a
 015-top-route,harar_rot,final,0.018,n/a,-0.291,n/a,0,692963
 015-top-route,harar_rot,signoff,-0.446,n/a,-0.385,n/a,n/a,692963
+017-part-slew-eco,harar_part,signoff,0.301,0.000,0.051,0,0,669309
