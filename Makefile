@@ -47,12 +47,22 @@ reset-x:
 reset-x-cases:
 	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run_cases.sh
 
-.PHONY: sram-enable sram-enable-cases
+.PHONY: sram-enable sram-enable-cases sram-enable-final sram-enable-final-cases
 sram-enable:
 	BUILD_DIR=$(BUILD_DIR) tests/sram_enable/run.sh
 
 sram-enable-cases:
 	BUILD_DIR=$(BUILD_DIR) tests/sram_enable/run_cases.sh
+
+# The idle workload of each level's power run, on its final netlist, must never
+# raise a memory enable. The bad inputs are in tests/cases/sram_enable/final.
+sram-enable-final:
+	$(PYTHON) tests/sram_enable/final_idle.py $(SIGNOFF_OUT)/power/harar_part/idle/activity/activity.tcl \
+	  $(SIGNOFF_OUT)/power/harar_rot/idle/activity/activity.tcl
+
+sram-enable-final-cases:
+	! $(PYTHON) tests/sram_enable/final_idle.py tests/cases/sram_enable/final/enabled_in_idle.tcl
+	! $(PYTHON) tests/sram_enable/final_idle.py tests/cases/sram_enable/final/no_enable.tcl
 
 # FINAL NETLIST CHECKS
 # Both read results/6_final.v. The first run of each puts the routed partition
@@ -73,7 +83,7 @@ reset-x-final: part-final top-final
 # Every step runs even after a failure, and the summary line counts them. CI stops
 # at the partition's placement, so the top reads views of the placed partition.
 CI_STEPS = model-test part-front top-front part-place part-early floorplan-check top-early \
-  reset-x reset-x-cases scan-shift-part scan-shift-cases
+  reset-x reset-x-cases scan-shift-part scan-shift-cases sram-enable-final-cases
 
 ci:
 	@passed=0; failed=0; \
@@ -156,10 +166,10 @@ flat-timing-cases: $(memory_libs)
 # on each level, then the power runs and the project's own checks on the final
 # layouts. It takes hours and runs outside CI. The partition goes first, because
 # the top takes the partition's power from the partition's own run.
-OWN_CHECKS = scan-shift-final reset-x-final sram-enable flat-timing power-checks
+OWN_CHECKS = scan-shift-final reset-x-final sram-enable sram-enable-final flat-timing power-checks
 .PHONY: signoff
 signoff: part-views
-	$(MAKE) --no-print-directory top-final
+	$(MAKE) --no-print-directory top-final handoff
 	@status=0; \
 	signoff run signoff/harar_part.toml --out $(SIGNOFF_OUT)/harar_part || status=1; \
 	signoff run signoff/harar_rot.toml --out $(SIGNOFF_OUT)/harar_rot || status=1; \

@@ -438,6 +438,16 @@ with 4,608 idle-slot enables of ``u_coef`` (96 slots, 8 accesses, 6 epochs)
 and 144 of each partition's state memory (the model rates written to word
 8s+7).
 
+On the final netlist the rule is checked for the idle workload.
+``make sram-enable-final`` reads the activity that the sign-off power run
+with ``-D workload=idle`` records on each level's routed netlist
+(``activity/activity.tcl``) and fails unless every memory's ``A_MEN`` has no
+toggle and no high time. A missing file, an unread enable line or a file with
+no memory enable also fails. ``make sram-enable-final-cases`` shows it fail on
+a state memory enabled 24 times in idle and on a file that names no enable
+(``tests/cases/sram_enable/final``). The partial workload is not judged this
+way, since its activity counts each memory as a whole and not per slot.
+
 Mutants
 -------
 
