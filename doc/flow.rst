@@ -7,11 +7,10 @@ make, with our own settings and hook scripts under ``flow/``. The partition
 for the four copies at the top (``harar_rot``). Every stage saves its database
 in ``build/LEVEL/results``, and our reports go to ``build/LEVEL/reports``.
 
-The partition's flow continues through clock tree, routing, fill and GDS
-(runs 008 and 012). Its hand-off views are written from the routed layout,
-one corner to a session. The top's flow has clock tree and routing settings,
-but its first global route overflowed (run 013), so the top ends after its
-clock tree for now.
+Both levels go through clock tree, global and detailed routing, fill and
+GDS, and the partition also through an ECO stage on its routed database. The partition's hand-off views are
+written from its routed layout, one corner to a session, and the top is built
+on them and merges the partition's GDS.
 
 Usage
 -----
@@ -33,6 +32,12 @@ Target                      Result
 ``make top-floorplan``      die, partitions, memories, keep-out, ports and grid
 ``make top-place``          placed top with stitched chains
 ``make top-check``          floorplan check on the placed top
+``make top-cts``            top clock tree, balanced to the partition views
+``make top-grt``            top global route with antenna and hold repair
+``make top-route``          top detailed route and fill
+``make top-final``          ``6_final.odb`` and GDS of the top
+``make top-views``          the top's abstract LEF and one Liberty view per corner
+``make handoff``            both levels' views, and a list of every hand-off file
 ``make part-clean``         removes ``build/harar_part``
 ``make top-clean``          removes ``build/harar_rot``
 ==========================  ===================================================
@@ -81,6 +86,12 @@ power grid     ``LEVEL/pdn.tcl``             straps, rings and memory grids
 placement      ``global_place.tcl``          chains stitched, design checks
                ``resize.tcl``                timing after repair
                ``detail_place.tcl``          setup repair, grid check, reports
+clock tree     ``clock_tree.tcl``            tree reshaped, setup and hold repair
+               ``clock_roots.tcl`` (top)     top roots, memory clock taps
+global route   ``global_route.tcl``          antenna repair, setup and hold repair
+               ``harar_rot/route_hold.tcl``  hold repair again on the final global routes
+ECO            ``harar_part/slew_eco.tcl``   slew buffers at sign-off parasitics
+final          ``final_report.tcl``          timing, tree and utilization reports
 views          ORFS ``generate_abstract``    one corner per session
 =============  ============================  ===========================================
 
@@ -320,10 +331,42 @@ memories, the port registers and the reset registers against the mean at
 every stage (``clock_report.tcl``); on build p7 the reset registers lie from
 -0.34 to +0.33 ns of the mean at the slow corner after global route.
 
+Routing and ECO stages
+----------------------
+
+Global routing repairs antennas with a ratio margin of 30 and then setup and
+hold on the global routes. At the top, the diodes and reroutes of antenna
+repair move the late clock branches, so hold is repaired once more on the
+saved global routes at the start of detailed routing (``route_hold.tcl``).
+That repair cannot run in the global-route session itself, where the resizer
+stopped on an inconsistent parasitics state after antenna repair (EST-0104).
+
+The flow's own timing uses the platform's extraction, while sign-off extracts
+with the kit's via resistances and scales capacitance by 1.12 at the slow
+corner and 0.88 at the fast one. The partition therefore has an ECO stage on
+the routed database (``slew_eco.tcl``, run as ``POST_DENSITY_FILL_TCL``,
+which writes ``6_1_fill.odb``). It extracts the same way and buffers every
+pin within 15% of its slew limit. A memory data input had been 4% over its
+limit at sign-off after the flow repaired slew to 90% of the limit on its own
+estimate (run 017).
+
+Extraction reorders the routed wires, and the detailed router then misreads a
+wire that turns at an extension (DRT-1010), so the stage copies the wires
+before extraction and puts them back after it. Every net of a new or moved
+cell loses its wire and is routed again. The clock nets' non-default rules
+are taken off for the ECO route and put back after it, because the router
+read back its own routed clock wires as spacing violations against those
+rules.
+
 Open items
 ----------
 
-- The top's global route overflowed (run 013). Its tree balances the top's
-  registers to the partitions' views, at 4.9 to 6.3 ns.
+- The top has no post-route ECO. A trial that repaired clock slew, slew,
+  capacitance, setup and hold on the sign-off extraction in one round left
+  hold, slew and capacitance worse once its 1,087 changed nets were routed
+  (run 018), so it is not part of the flow.
+- The flow's final report uses the platform's extraction, so its slack
+  differs from sign-off's, and it also times the test mode's paths into the
+  clock gates, which sign-off holds constant.
 - The partition's idle power is set by the delay chains on the ungated core
   clock (run 012).
