@@ -37,3 +37,8 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 015-top-route,harar_rot,final,0.018,n/a,-0.291,n/a,0,692963
 015-top-route,harar_rot,signoff,-0.446,n/a,-0.385,n/a,n/a,692963
 017-part-slew-eco,harar_part,signoff,0.301,0.000,0.051,0,0,669309
+018-top-rebuild-eco,harar_rot,global_route,0.392,0.000,-0.174,0,n/a,694503
+018-top-rebuild-eco,harar_rot,final,-0.763,-5.186,-0.189,n/a,0,696196
+018-top-rebuild-eco,harar_rot,eco_trial,-0.223,-0.223,-0.421,n/a,0,700825
+018-top-rebuild-eco,harar_rot,signoff,-0.864,n/a,-0.243,n/a,0,696196
+018-flat-timing,flat,signoff,-0.864,-1.783,-0.243,n/a,n/a,n/a

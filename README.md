@@ -10,63 +10,90 @@ prompt history, the observation framer and the register ring. The design is
 built in IHP SG13G2 for 117.5 MHz at the slow corner (1.08 V, 125 C): about
 85,000 cells and 13 SRAMs at full size.
 
-![Placed top level](runs/harar_rot_place.png)
+![Routed top level](runs/harar_rot_route.png)
 
-The picture is the placed top (run 007): four partitions in R0, MY, MX and
-R180 at the corners, the band between them with the five top memories (hist0,
-coefficient memory and hist2 north, hist1 and hist3 south), and the keep-out
-east of centre. `runs/harar_part_place.png` shows a placed partition and
-`runs/harar_part_route.png` the routed one (run 012, build p6), with the
+The picture is the routed top: four partitions in R0, MY, MX and R180 at the
+corners, the band between them with the five top memories (hist0, coefficient
+memory and hist2 north, hist1 and hist3 south), and the keep-out east of
+centre. `runs/harar_part_route.png` shows a routed partition, with the
 memories along its north edge and the ports on its west end.
 
 ## Status
 
-The design is **not signed off**, and the RTL is not yet frozen. The RTL of
-both levels is complete at full size and passes its bench. The partition is
-routed to GDS. Its latest whole sign-off run (build p7, commit 4c2fa08, run
-012) passes 26 checks, among them setup, port skew, clock slew, fanout,
-routing, antennas, equivalence, DRC, LVS, IR drop and power, and leaves one hold
-endpoint at an input port, three data pins 3% over the slew limit and one
-scan-in port without a buffer open. With the flow fixes for those (build p8,
-commit fdf6af1) slack, clocks and DRC pass in every mode and corner and one
-memory data input stays 4% over its slew limit; the other checks of p8 were
-not run.
-The top is placed and has a clock tree, but its first global route
-overflowed (run 013), so it has no routed layout, GDS or sign-off run, and no
-chip-level power, IR or flat timing figure is final. The table names the run
-and build of each figure.
+The design is **not signed off**. The RTL of both levels is frozen at commit
+71c9446 (see the specification, RTL freeze). Both levels are routed to GDS
+from a clean build folder with the committed flow, and every figure below
+comes from that build (flow at commit 90e2331 with the partition's slew ECO
+of commit 5bf037b, at 8 threads, the ECO at 4), unless the row says
+otherwise. The top's last stages ran from its routed database by ORFS's own
+stage targets, since the partition views had been rewritten after the ECO.
+
+- The partition (`harar_part`) is signed off: its whole sign-off run in
+  every mode and corner gives **SIGNOFF PASS** with 28 checks (run 017).
+- The top (`harar_rot`) has a whole sign-off run with misses open
+  (run 018): 25 checks pass, DRC and LVS among them, and slack, clock slew
+  and electrical stay open: setup -0.864 ns at 8 endpoints of the history
+  unit, hold -0.243 ns at 68 endpoints of the framer, 16 framer clock pins
+  at 342 ps of slew, and 4 slew and 12 capacitance pins over their limits.
+  DRC, levels and record failed only on pending rows that are now removed.
+  The run was not repeated with the committed pending list.
+- The project's own checks on the final layouts: scan shift through all 20
+  chains, four-state reset, SRAM enables in idle, clock gating (98.50%),
+  clock skew and the IR budget pass. The flat timing fails on the top's own
+  misses above, and the chip misses both power ratios (idle standard cells
+  32.6%, partial 53.1%), because the top's own standard cells draw 9.2 to
+  9.8 mW in every workload.
+
+The top's misses, its flat timing and the chip's power ratios are listed in
+`signoff/pending` with their figures, and runs 015 and 018 give their
+causes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup / hold, every mode, slow and fast corners, extracted | not negative | pass (p8); +0.361 ns / -0.102 ns at one input port (p7) | run 012, builds p8, p7 |
-| top setup after its clock tree | not negative | -2.878 ns at the reset bound, since changed; not routed | run 013 |
-| partition registers on port paths | within 0.5 ns of the mean | pass (0.917 ns before the trim) | run 012, builds p1, p7 |
-| clock-pin slew at typical | at most 150 ps | pass | run 012, build p7 |
+| partition setup / hold, every mode, slow and fast, extracted | not negative | +0.301 ns / +0.051 ns | run 017, SIGNOFF PASS |
+| top setup / hold, every mode, slow and fast, extracted | not negative | -0.864 ns (8 endpoints, func and mbist) / -0.243 ns slow, -0.116 ns fast (68 endpoints) | run 018 |
+| flat timing of both levels | not negative | inside and across the partitions pass (hold +0.022 ns fast); top-internal misses as above | run 018 |
+| partition registers on port paths | within 0.5 ns of the mean | 0.318 ns | run 017 |
+| clock-pin slew at typical | at most 150 ps | partition 117 ps; top 342 ps on 16 of 6,600 framer pins | runs 017, 018 |
 | slot block start-to-start | at most 68 cycles | 68 | bench `test=workload` |
 | all active slots of one block | at most 1,837 cycles | 1,644 | bench `test=workload` |
-| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.6% routed | run 012, build p7 |
+| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.9% routed | run 017 |
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
-| flops behind clock gates | at least 90% | 99.75% in the partition, 98.50% over the chip with the placed top | run 010 |
-| partial load power | at most 45% of full load | 40.6% in the partition (3.321 of 8.187 mW); chip not measured | run 012, build p7 |
-| idle standard-cell power | at most 15% of full load | 13.7% in the partition; chip not measured | run 012, build p7 |
-| no SRAM enabled for an idle slot | rule | 0 idle-slot enables in all eleven bench runs (RTL) | `make sram-enable` |
-| static IR drop at 1.25 x full load | at most 2% per rail | partition 0.029% on VDD at full load; top not routed | run 012, build p7 |
-| cells | about 85,000 | 32,117 per routed partition (24,194 without buffers) | run 012, build p1 |
-| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition (p7): 26 checks pass with DRC and LVS clean, open are one hold endpoint, three slew pins and one scan-in buffer; top: global route overflow 61 | runs 012, 013 |
+| flops behind clock gates | at least 90% | 98.50% over the chip (99.75% in the partition, 93.88% in the top's own) | run 018, `make clock-gating` |
+| partial load power | at most 45% of full load | 53.1% over the chip (22.773 of 42.867 mW); 40.7% in the partition | run 018, `make power-budget` |
+| idle standard-cell power | at most 15% of full load | 32.6% over the chip (13.746 of 42.132 mW); 13.9% in the partition | run 018, `make power-budget` |
+| no SRAM enabled for an idle slot | rule | RTL: 0 idle-slot enables in eleven runs; final netlists: no memory enable in the idle workload | `make sram-enable`, `make sram-enable-final`, run 018 |
+| static IR drop at 1.25 x full load | at most 2% per rail | 0.144% on VDD, 0.195% on VSS over both levels | run 018, `make ir-budget` | run 018 |
+| cells | about 85,000 | 32,499 placed per partition, 31,472 in the top, 112,930 over all levels (21,138 and 25,090 synthesized) | runs 017, 018 |
+| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition SIGNOFF PASS; top: routing, DRC and LVS clean, SIGNOFF OPEN on slack, clocks and electrical | runs 017, 018 |
 
-Sign-off front end (`signoff run ... --only lock,design,bench,mutants,coverage`):
-lock, design, bench and mutants pass at both levels in CI, and coverage
-passed in the whole partition run of build p1. `signoff run --early` passes
-at both levels on the placed databases. Every open check is listed in
-`signoff/pending` with its figure, and the project's own checks there too.
+## Sign-off and own checks
 
-The project's own checks pass where they have a layout to read: the scan
-shift simulation through all chains of the placed design and of the routed
-partition, the four-state reset simulation on the RTL and the routed
-partition, the SRAM enable check on the RTL, and the flat timing on
-development databases (run 011). Each rejects its bad inputs
-(`doc/checks.rst`). The chip's power ratios, IR budget and flat timing wait
-for a routed top.
+Both levels were run whole by the installed `signoff` command in every mode
+(`func`, `shift`, `mbist`) at the slow, typical and fast corners with
+extracted parasitics. The partition passes every check. The top passes
+lock, design, size, structure, antennas, grid, placement, equivalence,
+bench, crossings, coverage (both levels above 97% of lines and branches),
+mutants, parasitics, corners, macros, routing, constraints, exceptions,
+power, gate-level simulation, IR drop, LVS and rtl, and misses slack,
+electrical and clock slew as the table shows. DRC ran with the kit's deck
+and its extra rules, taking the partitions and memories as black boxes that
+passed on their own.
+
+The project's own checks ran on the final layouts of this build (run 018):
+the scan shift simulation through all 20 chains, the four-state reset
+simulation of both levels, the SRAM enable check in the idle workload, the
+clock-gating share, the flat timing and clock skew of both levels, the power
+ratios and the IR budget, with the full-load IR map in `runs/harar_rot_ir.png`
+(`runs/harar_part_ir.png` for the partition). Each of them fails on the bad
+inputs in `tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
+
+`make signoff` rebuilds both levels from a clean build folder and runs all of
+this. Its steps took about six hours in all in the runs of this build. CI (`.ci/run`) runs the front
+end of sign-off with coverage and mutants, the partition's placement, early
+sign-off of both levels, the floorplan check, the four-state reset and scan
+shift simulations and the checks' failing cases. The last CI run took 42
+minutes at 6 threads beside a layout run.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
@@ -88,10 +115,11 @@ and pytest, GNU make and `bc`.
 | `make model-test` | tests of the reference model |
 | `make sim` | the top-level bench, every run |
 | `make part-place`, `make top-place` | a placed level in `build/` |
-| `make part-views` | the partition's abstract LEF and Liberty views |
+| `make part-views`, `make top-views` | abstract LEF and Liberty views (slow, typical, fast) of a level |
+| `make handoff` | both levels' views, and a list of every hand-off file (GDS, LEF, Liberty, netlist, SPEF, SDC) |
 | `make scan-shift`, `make reset-x` | the scan shift simulation of both levels and the four-state reset simulation |
 | `make part-final`, `make top-final` | a routed level with GDS in `build/` |
-| `make sram-enable`, `make flat-timing`, `make power-checks` | the SRAM enable check, the flat timing of both levels, and the power, gating and IR checks |
+| `make sram-enable`, `make sram-enable-final`, `make flat-timing`, `make power-checks` | the SRAM enable check on the RTL and on the final netlists, the flat timing of both levels, and the power, gating and IR checks |
 | `make signoff` | both levels rebuilt to GDS, both sign-off runs and every own check (hours, outside CI) |
 | `make images` | the layout pictures in `runs/` |
 
@@ -106,7 +134,7 @@ and pytest, GNU make and `bc`.
 | `model/` | the bit-accurate reference model (Python) |
 | `tests/` | model tests, the floorplan check and their cases |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
-| `flow/` | synthesis, scan, floorplan, grid and placement scripts |
+| `flow/` | synthesis, scan, floorplan, grid, placement, clock tree, routing and ECO scripts |
 | `signoff/`, `designs/` | sign-off configurations and the locked limits |
 | `doc/` | specification, interface, verification, flow, model and review notes |
 | `runs/` | run table, run records and layout pictures |
