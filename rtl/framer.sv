@@ -31,13 +31,15 @@ module framer (
   localparam logic [3:0] KIND_EPOCH = 4'd1;
   localparam int BLOCK_WORDS = 21;
 
+  logic framer_clk;                        // unit clock, gated at the end of the file
+
   // RECORD BUFFERS
   logic [3:0]             buffer_full;
   logic [3:0]             buffer_filling;
   logic [11:0][63:0]      buffer_word;     // word k of partition p at 3p + k
   logic [3:0]             buffer_release;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_full <= '0;
       buffer_filling <= '0;
@@ -72,7 +74,7 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge framer_clk) begin
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < 3; k++) begin
         if (record_valid[p] && record_index[2*p +: 2] == 2'(k) && (k == 0 ? !buffer_full[p] : buffer_filling[p])) begin
@@ -109,7 +111,7 @@ module framer (
 
   assign drain_start = !drain_busy && drain_found && fifo_used <= 5'd13;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       drain_busy <= 1'b0;
       drain_partition <= '0;
@@ -160,7 +162,7 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge framer_clk) begin
     for (int side = 0; side < 2; side++) begin
       if (side_load[side]) begin
         side_word[side] <= side_source[side];
@@ -168,7 +170,7 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge framer_clk) begin
     if (drain_busy) begin
       side_east <= drain_partition[1];
       side_header <= drain_word == 2'd0;
@@ -183,7 +185,7 @@ module framer (
 
   assign side_selected = side_word[side_east];
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       side_valid <= 1'b0;
       push_valid <= 1'b0;
@@ -193,7 +195,7 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge framer_clk) begin
     if (side_valid) begin
       push_word <= side_header ? {KIND_EPOCH, side_partition, side_selected[57:0]} : side_selected;
     end
@@ -210,7 +212,7 @@ module framer (
   logic              fifo_clk;
 
   clock_gate u_fifo_clock_gate (
-    .clk        (clk_core),
+    .clk        (framer_clk),
     .enable     (push_valid),
     .test_enable(test_mode),
     .gated_clk  (fifo_clk)
@@ -224,7 +226,7 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= 16'd1;
       read_slot <= 16'd1;
@@ -288,7 +290,7 @@ module framer (
   assign grant_start = block_state == BLOCK_IDLE && grant_found && fifo_used == 5'd0 && !drain_busy
                     && buffer_full == 4'd0;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_state <= BLOCK_IDLE;
       block_partition <= '0;
@@ -333,7 +335,7 @@ module framer (
   assign block_word_data = word_data[64*block_partition +: 64];
   assign read_credit = outstanding < 3'd4;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       block_head <= '0;
       block_tail <= '0;
@@ -351,7 +353,7 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge framer_clk) begin
     for (int i = 0; i < 4; i++) begin
       if (block_word_in && block_tail == 2'(i)) begin
         block_entry[i] <= block_word_data;
@@ -373,7 +375,7 @@ module framer (
   assign pop_block = head_load && block_mode && block_count != 3'd0;
   assign pop_fifo = head_load && !block_mode && fifo_count != 5'd0;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (head_load) begin
@@ -382,7 +384,7 @@ module framer (
   end
 
   // Reset, because the output register follows it while obs_valid is low
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       head_data <= '0;
     end else if (pop_block) begin
@@ -401,7 +403,7 @@ module framer (
 
   assign obs_load = !obs_valid || obs_ready;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       obs_valid <= 1'b0;
       skid_valid <= 1'b0;
@@ -411,13 +413,13 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge framer_clk) begin
     if (!skid_valid) begin
       skid_data <= head_data;
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       obs_data <= '0;
     end else if (obs_load) begin
@@ -425,12 +427,38 @@ module framer (
     end
   end
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  always_ff @(posedge framer_clk or negedge rst_n) begin
     if (!rst_n) begin
       word_sent <= 1'b0;
     end else begin
       word_sent <= obs_valid && obs_ready;
     end
   end
+
+  // UNIT CLOCK
+  // The framer is clocked while a record, a history block or an output word is
+  // anywhere in it, and for one cycle after, in which the output and skid
+  // registers take the head register's value as they would ungated.
+  logic framer_busy;
+  logic busy_last;
+
+  assign framer_busy = record_valid != 4'd0 || block_waiting != 4'd0 || word_valid != 4'd0 || read_issue != 4'd0
+                    || buffer_full != 4'd0 || fifo_used != 5'd0 || block_state != BLOCK_IDLE
+                    || block_count != 3'd0 || outstanding != 3'd0 || head_valid || obs_valid;
+
+  always_ff @(posedge framer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy_last <= 1'b0;
+    end else begin
+      busy_last <= framer_busy;
+    end
+  end
+
+  clock_gate u_unit_clock_gate (
+    .clk        (clk_core),
+    .enable     (framer_busy || busy_last),
+    .test_enable(test_mode),
+    .gated_clk  (framer_clk)
+  );
 
 endmodule

@@ -302,6 +302,7 @@ module harar_rot (
     top_record_port u_record_port (
       .clk_core    (clk_core),
       .rst_n       (region_reset_n[p < 2 ? 0 : 2]),
+      .test_mode   (test_mode),
       .trk_valid   (trk_valid[p]),
       .trk_data    (trk_data[64*p +: 64]),
       .trk_active  (trk_active[24*p +: 24]),
@@ -514,6 +515,7 @@ module harar_rot (
   top_mbist u_top_mbist (
     .clk_core  (clk_core),
     .rst_n     (region_reset_n[1]),
+    .test_mode (test_mode),
     .start     (mbist_start),
     .busy      (mbist_busy),
     .done      (mbist_done),

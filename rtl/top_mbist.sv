@@ -2,6 +2,7 @@
 module top_mbist (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         start,
   output logic         busy,
   output logic         done,
@@ -20,13 +21,24 @@ module top_mbist (
 
   logic [4:0]   engine_busy;
   logic [4:0]   engine_done;
+  logic         mbist_clk;
+
+  // ENGINE CLOCK
+  // The engines are clocked from a start until their run ends. An engine's
+  // busy flag covers its last compare, and an idle engine holds every output.
+  clock_gate u_clock_gate (
+    .clk        (clk_core),
+    .enable     (start || busy),
+    .test_enable(test_mode),
+    .gated_clk  (mbist_clk)
+  );
 
   for (genvar m = 0; m < 5; m++) begin : g_engine
     mbist_engine #(
       .ADDR_BITS(9),
       .WORDS    (512)
     ) u_engine (
-      .clk       (clk_core),
+      .clk       (mbist_clk),
       .rst_n     (rst_n),
       .start     (start),
       .busy      (engine_busy[m]),

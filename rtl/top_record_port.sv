@@ -2,6 +2,7 @@
 module top_record_port (
   input  logic        clk_core,
   input  logic        rst_n,
+  input  logic        test_mode,
 
   // PARTITION
   input  logic        trk_valid,
@@ -16,7 +17,19 @@ module top_record_port (
   output logic        partition_idle       // slot_active is 0
 );
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
+  // PORT CLOCK
+  // The port is clocked only while a record passes or the active slots change,
+  // because the partition's active set is copied here in every cycle otherwise.
+  logic port_clk;
+
+  clock_gate u_clock_gate (
+    .clk        (clk_core),
+    .enable     (trk_valid || record_valid || trk_active != slot_active),
+    .test_enable(test_mode),
+    .gated_clk  (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       record_valid <= 1'b0;
       record_index <= '0;
@@ -32,7 +45,7 @@ module top_record_port (
     end
   end
 
-  always_ff @(posedge clk_core) begin
+  always_ff @(posedge port_clk) begin
     if (trk_valid) begin
       record_data <= trk_data;
     end
