@@ -88,3 +88,117 @@ proc place_lone_gates {distance} {
   }
   utl::info FLW 843 "Moved $moved clock gates onto their registers."
 }
+
+
+# DELAY CELLS IN PADDING
+# The tree builder pads with its smallest listed buffer, and a buf_8 driving the
+# next one adds about 0.1 ns at the slow corner. The padding that matches the
+# partitions' insertion delay came out as 230 buffers ahead of the top's register
+# root, 3.2 mW in every workload. A delay cell (dlygate4sd3, about 0.6 ns) scales
+# with the corners as a buf_8 does (2.3 from slow to fast for both), so every
+# chain long enough to hold one gives up its head buffers for delay cells of the
+# same total delay. The tail buffer stays and drives the chain's loads. The delay
+# cells stand together at the first kept buffer, because a delay cell's weak
+# output on the wire between two removed buffers came out 0.5 ns slower.
+proc delay_chains {} {
+  set block [ord::get_db_block]
+  set chains {}
+  foreach tail [$block getInsts] {
+    if {![string match delaybuf_* [$tail getName]]} {
+      continue
+    }
+    set sinks [clock_sinks [[$tail findITerm X] getNet]]
+    if {[llength $sinks] == 1 && [string match delaybuf_* [[[lindex $sinks 0 0] getInst] getName]]} {
+      continue
+    }
+    set chain [list $tail]
+    while {1} {
+      set input [[[lindex $chain end] findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {[llength [clock_sinks $input]] != 1 || $driver eq "NULL"
+          || ![string match delaybuf_* [[$driver getInst] getName]]} {
+        break
+      }
+      lappend chain [$driver getInst]
+    }
+    lappend chains $chain
+  }
+  return $chains
+}
+
+proc swap_padding_for_delay_cells {master_name cell_delay corner} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set swapped 0
+  set removed 0
+  set inserted 0
+  set index 0
+  set untimed 0
+
+  # Head to tail, and the delay of the buffers ahead of the tail, all measured
+  # before the first change.
+  sta::worst_slack_cmd max
+  set spans {}
+  foreach chain [delay_chains] {
+    set chain [lreverse $chain]
+    if {[llength $chain] < 2} {
+      continue
+    }
+    if {[catch {expr {[pin_arrival [[lindex $chain end] getName]/A $corner]
+                      - [pin_arrival [[lindex $chain 0] getName]/A $corner]}} span]} {
+      incr untimed
+      continue
+    }
+    lappend spans [list $chain $span]
+  }
+  if {$untimed} {
+    utl::warn FLW 848 "$untimed delay chains have no clock arrival and keep their buffers."
+  }
+
+  foreach item $spans {
+    lassign $item chain span
+    set tail [lindex $chain end]
+    set head [lindex $chain 0]
+    set step [expr {$span / max(1, [llength $chain] - 1)}]
+    set cells [expr {int($span / $cell_delay)}]
+    if {$cells < 1} {
+      continue
+    }
+    set kept [expr {min([llength $chain] - 1, max(0, round(($span - $cells * $cell_delay) / $step)))}]
+    set dropped [lrange $chain 0 end-[expr {$kept + 1}]]
+
+    # Delay cells from the chain's input to the first kept buffer.
+    set net [[$head findITerm A] getNet]
+    set next [lindex $chain [llength $dropped]]
+    if {![llength $dropped]} {
+      continue
+    }
+    foreach buffer $dropped {
+      set output [[$buffer findITerm X] getNet]
+      odb::dbInst_destroy $buffer
+      if {$output ne [[$next findITerm A] getNet]} {
+        odb::dbNet_destroy $output
+      }
+    }
+    set last_output [[$next findITerm A] getNet]
+    for {set i 0} {$i < $cells} {incr i} {
+      set cell [odb::dbInst_create $block $master delaycell_$index]
+      [$cell findITerm A] connect $net
+      if {$i == $cells - 1} {
+        set net $last_output
+      } else {
+        set net [odb::dbNet_create $block delaycell_net_$index]
+        $net setSigType CLOCK
+      }
+      [$cell findITerm X] connect $net
+      $cell setLocation [[$next getBBox] xMin] [[$next getBBox] yMin]
+      $cell setPlacementStatus PLACED
+      incr index
+    }
+    incr swapped
+    incr removed [llength $dropped]
+    incr inserted $cells
+  }
+  global_connect
+  utl::info FLW 847 "Replaced $removed delay buffers in $swapped chains by $inserted delay cells."
+}

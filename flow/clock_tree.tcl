@@ -30,6 +30,12 @@ estimate_parasitics -placement
 # LATE BRANCHES
 trim_padding slow 0.15
 estimate_parasitics -placement
+
+# DELAY CELLS
+# After the trim, which walks chains of delay buffers only.
+swap_padding_for_delay_cells sg13g2_dlygate4sd3_1 0.62 slow
+detailed_placement
+estimate_parasitics -placement
 report_stage_timing clock_tree
 report_corner_timing clock_tree
 report_clock_tree clock_tree
