@@ -6,6 +6,9 @@ source $::env(FLOW_DIR)/clock_trim.tcl
 # TREE SHAPE
 move_padding_behind_gates
 place_lone_gates 30
+if {[info exists ::env(CLOCK_SPREAD)]} {
+  repair_clock_spread $::env(CLOCK_SPREAD)
+}
 repair_clock_fanout 8
 detailed_placement
 

@@ -40,6 +40,10 @@ export TIE_BY_PIN = 1
 # port registers sit. Distances as in the partition.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 400
+
+# A leaf net whose registers spread over more than this (um, width plus height of
+# their box) gets a driver of its own for each group of them.
+export CLOCK_SPREAD = 400
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_roots.tcl
