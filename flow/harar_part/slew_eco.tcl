@@ -1,43 +1,7 @@
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-# SIGN-OFF PARASITICS
-# Sign-off extracts with the kit's LEF resistance of each cut, where setRC.tcl leaves
-# a tenth of it in the database, and scales every capacitance by 1.12 at the slow
-# corner. The flow's own estimate came out 15% low at the memory inputs.
-# Extraction reorders every routed wire, and the detailed router of this release
-# misreads a reordered wire that turns at a wire extension (DRT-1010), so the
-# router's own wires are put back after each extraction.
-proc extract_signoff {block} {
-  set wires {}
-  foreach net [$block getNets] {
-    if {[$net getWire] eq "NULL"} continue
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set wires $net $copy
-  }
-
-  set tech [ord::get_db_tech]
-  set flow_ohms {}
-  foreach {name ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    set layer [$tech findLayer $name]
-    dict set flow_ohms $layer [$layer getResistance]
-    $layer setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $::env(OBJECTS_DIR)/6_eco_slow.spef
-  read_spef -corner slow $::env(OBJECTS_DIR)/6_eco_slow.spef
-  dict for {layer ohms} $flow_ohms { $layer setResistance $ohms }
-
-  $block destroyParasitics [$block getNets]
-  dict for {net copy} $wires {
-    odb::dbWire_destroy [$net getWire]
-    $copy attach $net
-    $net setWireOrdered 0
-  }
-}
+source $::env(FLOW_DIR)/signoff_parasitics.tcl
 
 # Pins whose slow slew is above (100 - margin)% of their own limit. The memory
 # inputs allow 0.5952 ns and the standard cells 2.5074 ns, so no single limit on
