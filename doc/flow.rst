@@ -313,6 +313,10 @@ leaves. ``clock_tree.tcl`` reshapes the tree before any repair:
   toggles only while the gate is open (``clock_padding.tcl``).
 - A clock gate with one or two registers and no buffer moves onto them, since
   its output is weak.
+- At the top, a clock driver whose registers and gates spread over more than
+  400 um (width plus height) is cloned once for each group of them, found by
+  cutting at the widest gap (``CLOCK_SPREAD``). In run 018 one framer leaf
+  spanned 970 um and had 342 ps of clock slew at the typical corner.
 - A clock driver with more than 8 sinks is cloned, with its gate where a
   buffer sits alone behind one, and each clone drives one group of sinks by
   location (``clock_fanout.tcl``). No branch gains a level. Splitting with
@@ -321,6 +325,12 @@ leaves. ``clock_tree.tcl`` reshapes the tree before any repair:
   mean of all registers at the slow corner loses enough buffers to come back
   to it (``clock_trim.tcl``). This keeps the registers on port paths, which
   include every flop that the reset port reaches, within 0.5 ns of the mean.
+- After the trim, every delay chain with at least 0.62 ns ahead of its last
+  buffer gives its head buffers up for ``sg13g2_dlygate4sd3_1`` cells of about
+  the same delay, placed together at the first buffer kept. A buffer adds
+  about 0.1 ns at the slow corner and a delay cell about 0.6 ns, and both
+  scale by 2.3 from the slow to the fast corner, so the balance holds at every
+  corner. The trim must come first, since it walks chains of buffers only.
 
 The constraints are then read again, so that the port budgets stand on the
 built tree, and setup and hold are repaired with margins of 0.35 ns and

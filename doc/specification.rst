@@ -478,6 +478,16 @@ Power
   running for about a third of the time, not all of it. Unit gates sit on the lane, the lag update, the loop
   engine, the NCO bank and the sample buffer. Yosys ``clockgate`` adds a gate
   on every enabled register group.
+- At the top, the framer, each history unit, the model engine, each record
+  port and the MBIST engines have a unit gate. The framer's is on while a
+  record word, a history block request or word, a full record buffer, a word
+  in the drain pipeline or FIFO, a block or an output word is in it, and for
+  one edge after, in which the output and skid registers take the head
+  register's value. A record port's is on while a record word passes or the
+  partition's active set differs from its copy. The MBIST gate is on from a
+  start until the engines' busy flag falls. With no slot active, only the
+  sample FIFO's read side, the partition ports, the reset copies and the
+  register path take the top's clock.
 - No SRAM is enabled for an idle slot. SRAM inputs hold their last value while
   the memory is disabled, because their registers are gated (the bus freezing
   of the Low power branch encoding scheme based on SoC bus, section 2).

@@ -464,8 +464,12 @@ Level       Draw     First (caught)  Now (caught)
 harar_part  all      26 of 30        29 of 30
 harar_part  control  18 of 20        18 of 20
 harar_rot   all      26 of 30        28 of 30
-harar_rot   control  16 of 20        17 of 20
+harar_rot   control  16 of 20        16 of 20
 ==========  =======  ==============  ==============
+
+The top's row is from the draw after its unit clock gates were added (commit
+2eab848). The new enable of a record port's gate drew one mutant, which
+survives (below), in place of one that was caught before.
 
 These survivors of the first draw are now caught:
 
@@ -517,6 +521,11 @@ specification:
   until the lane clock's first edge and load the NCOs and the replica from the
   prefetch registers, but the first slot's swap loads them again before any
   sample is processed.
+- ``top_record_port``, the compare of the active set with its copy stuck at 1
+  in the port's clock enable. The port is then clocked in every cycle, as it
+  was before the gate, and takes the same values. Only the clock gate's enable
+  changes, and the bench reads no internal clock, since the same bench runs on
+  the flat netlists.
 - ``mbist_engine``, ``bist_ren`` of one lag memory engine stuck at 0. The
   reads feed only the compare, which can fail only on a faulty memory, and no
   port can inject one.
