@@ -63,6 +63,10 @@ export SLEW_MARGIN = 20
 # ROUTING
 export MAX_ROUTING_LAYER = TopMetal1
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
+
+# With the adjustments of global_route_setup.tcl, 30 iterations left an overflow
+# of 5 at the east ends of hist2 and hist3.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -verbose
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_hold.tcl
 export SKIP_ANTENNA_REPAIR = 1
