@@ -287,9 +287,11 @@ row of 274.8 um that holds the 150 um keep-out with a bus channel of about
   edge and its ports at its end of the band.
 - The north row holds hist0, the coefficient memory and hist2 in R0, pins
   facing south; the south row holds hist1 and hist3 in MX, pins facing north.
-  hist0 and hist1 start 280 um in from the west end of the band, hist2 and
-  hist3 end 280 um short of the east end, and the coefficient memory sits in
-  the middle, which leaves at least 150 um between memories.
+  hist0 and hist1 start 320 um in from the west end of the band, hist2 and
+  hist3 end 320 um short of the east end, and the coefficient memory sits in
+  the middle, which leaves at least 150 um between memories. With 280 um the
+  global route of the build with the top's unit clock gates kept an overflow
+  of 5 to 9 at the east corners of hist2 and hist3 (run 019).
 - The keep-out is 150 um square, 400 um east of centre in the middle row. It
   has a placement blockage (with a 4 um halo, since the rails along its edges
   are cut) and routing blockages on Metal1 to Metal5.
