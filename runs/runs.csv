@@ -42,3 +42,8 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 018-top-rebuild-eco,harar_rot,eco_trial,-0.223,-0.223,-0.421,n/a,0,700825
 018-top-rebuild-eco,harar_rot,signoff,-0.864,n/a,-0.243,n/a,0,696196
 018-flat-timing,flat,signoff,-0.864,-1.783,-0.243,n/a,n/a,n/a
+019-idle-power-clock,harar_part,signoff,0.055,0.000,0.042,0,0,665166
+019-idle-power-clock,harar_rot,global_route,n/a,n/a,n/a,3,n/a,n/a
+019-idle-power-clock,harar_rot,global_route,n/a,n/a,n/a,9,n/a,n/a
+019-idle-power-clock,harar_rot,eco_trial,-1.600,n/a,-0.507,n/a,n/a,n/a
+019-idle-power-clock,harar_rot,eco_trial,-1.129,n/a,-0.457,n/a,n/a,n/a
