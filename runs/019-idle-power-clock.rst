@@ -75,8 +75,11 @@ partial / full load                    40.7%                36.8%
 IR drop, full load                     0.0275%              0.0253%
 =====================================  ===================  ===================
 
-The setup slack fell by 0.25 ns. The path report was lost when a power run
-emptied the sign-off folder, so its cause was not read. The partition's
+The setup slack fell by 0.25 ns. The worst path is now the loop engine's
+state into the root clock gate's enable (``u_loop.state[0]_reg`` to
+``u_clocking.u_root_gate.u_icg``, +0.055 ns in func and mbist at the slow
+corner), a gating check against the gate's own clock pin, which the tree
+reaches about 2.5 ns before the loop engine's registers. The partition's
 clock-to-output at its ports stayed within 13 ps of the old views, so the
 top built on the old views stands.
 
