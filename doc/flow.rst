@@ -373,12 +373,16 @@ rules.
 Open items
 ----------
 
-- The top has no post-route ECO. A trial that repaired clock slew, slew,
-  capacitance, setup and hold on the sign-off extraction in one round left
-  hold, slew and capacitance worse once its 1,087 changed nets were routed
-  (run 018), so it is not part of the flow.
+- The top has no post-route ECO. Three trials repaired on the sign-off
+  extraction and each came out worse once its changed nets were routed (runs
+  018 and 019): the nets that a repair creates get either no parasitics or
+  the placement estimate, and ``estimate_parasitics`` replaces the
+  extraction of every net, so the extraction must be read again after it.
+  Buffers at a memory's pins must stand at the pin, not at the memory's
+  corner.
 - The flow's final report uses the platform's extraction, so its slack
   differs from sign-off's, and it also times the test mode's paths into the
   clock gates, which sign-off holds constant.
-- The partition's idle power is set by the delay chains on the ungated core
-  clock (run 012).
+- The partition's idle power was set by the delay chains on the ungated core
+  clock (run 012). With delay cells in the padding it fell from 1.126 to
+  0.595 mW (run 019).
