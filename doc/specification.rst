@@ -465,6 +465,17 @@ harar_part  1,884.00 x 941.22 um    1,863.84 x 926.10 um
 harar_rot   3,888.96 x 2,627.10 um  3,808.32 x 2,543.94 um (rows in the band only)
 ==========  ======================  ===========================================
 
+Changes after the freeze:
+
+==========  ===================================================================
+Commit      Change and reason
+==========  ===================================================================
+2eab848     Unit clock gates on the framer, the record ports and the top MBIST
+            engines. The idle power run of the routed top (run 018) had 431
+            top flops and the clock pins of about 130 clock gates on the
+            ungated tree, 5.4 of the top's 9.2 mW with no slot active.
+==========  ===================================================================
+
 Power
 -----
 

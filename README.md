@@ -20,52 +20,55 @@ memories along its north edge and the ports on its west end.
 
 ## Status
 
-The design is **not signed off**. The RTL of both levels is frozen at commit
-71c9446 (see the specification, RTL freeze). Both levels are routed to GDS
-from a clean build folder with the committed flow, and every figure below
-comes from that build (flow at commit 90e2331 with the partition's slew ECO
-of commit 5bf037b, at 8 threads, the ECO at 4), unless the row says
-otherwise. The top's last stages ran from its routed database by ORFS's own
-stage targets, since the partition views had been rewritten after the ECO.
+The design is **not signed off**. The RTL of the partition is frozen at
+commit 71c9446 (see the specification, RTL freeze); the top's RTL changed
+after the freeze by its unit clock gates (commit 2eab848), for the idle power
+that run 018 measured. Figures come from the build named in each row.
 
-- The partition (`harar_part`) is signed off: its whole sign-off run in
-  every mode and corner gives **SIGNOFF PASS** with 28 checks (run 017).
-- The top (`harar_rot`) has a whole sign-off run with misses open
-  (run 018): 25 checks pass, DRC and LVS among them, and slack, clock slew
-  and electrical stay open: setup -0.864 ns at 8 endpoints of the history
-  unit, hold -0.243 ns at 68 endpoints of the framer, 16 framer clock pins
-  at 342 ps of slew, and 4 slew and 12 capacitance pins over their limits.
-  DRC, levels and record failed only on pending rows that are now removed.
-  The run was not repeated with the committed pending list.
-- The project's own checks on the final layouts: scan shift through all 20
-  chains, four-state reset, SRAM enables in idle, clock gating (98.50%),
-  clock skew and the IR budget pass. The flat timing fails on the top's own
-  misses above, and the chip misses both power ratios (idle standard cells
-  32.6%, partial 53.1%), because the top's own standard cells draw 9.2 to
-  9.8 mW in every workload.
+- The partition (`harar_part`) is signed off: rebuilt with delay cells in
+  its clock padding (flow at commit fb9b064, 8 threads), its whole sign-off
+  run in every mode and corner gives **SIGNOFF PASS** with 28 checks
+  (run 019). Its idle power fell from 1.126 to 0.595 mW.
+- The top (`harar_rot`) has a whole sign-off run with misses open on the
+  build before its unit gates (run 018): 25 checks pass, DRC and LVS among
+  them, and slack, clock slew and electrical stay open: setup -0.864 ns at 8
+  endpoints of the history unit, hold -0.243 ns at 68 endpoints of the
+  framer, 16 framer clock pins at 342 ps of slew, and 4 slew and 12
+  capacitance pins over their limits. The top with its unit gates, split
+  clock leaves and delay cells in the padding did not converge in global
+  route with 280 um corridors (run 019), and is being rebuilt with 320 um
+  corridors.
+- The project's own checks on the final layouts of run 018: scan shift
+  through all 20 chains, four-state reset, SRAM enables in idle, clock gating
+  (98.50%), clock skew and the IR budget pass. The flat timing fails on the
+  top's own misses above, and the chip misses both power ratios (idle
+  standard cells 32.6%, partial 53.1%), because the top's own standard cells
+  drew 9.2 to 9.8 mW in every workload. Run 019 traced 6.4 mW of that to
+  clock padding and the ungated tree, which the new top build changes; it has
+  not been measured yet.
 
 The top's misses, its flat timing and the chip's power ratios are listed in
-`signoff/pending` with their figures, and runs 015 and 018 give their
+`signoff/pending` with their figures, and runs 015, 018 and 019 give their
 causes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| partition setup / hold, every mode, slow and fast, extracted | not negative | +0.301 ns / +0.051 ns | run 017, SIGNOFF PASS |
+| partition setup / hold, every mode, slow and fast, extracted | not negative | +0.055 ns / +0.042 ns | run 019, SIGNOFF PASS |
 | top setup / hold, every mode, slow and fast, extracted | not negative | -0.864 ns (8 endpoints, func and mbist) / -0.243 ns slow, -0.116 ns fast (68 endpoints) | run 018 |
 | flat timing of both levels | not negative | inside and across the partitions pass (hold +0.022 ns fast); top-internal misses as above | run 018 |
-| partition registers on port paths | within 0.5 ns of the mean | 0.318 ns | run 017 |
-| clock-pin slew at typical | at most 150 ps | partition 117 ps; top 342 ps on 16 of 6,600 framer pins | runs 017, 018 |
+| partition registers on port paths | within 0.5 ns of the mean | 0.305 ns | run 019 |
+| clock-pin slew at typical | at most 150 ps | partition 119 ps; top 342 ps on 16 of 6,600 framer pins | runs 019, 018 |
 | slot block start-to-start | at most 68 cycles | 68 | bench `test=workload` |
 | all active slots of one block | at most 1,837 cycles | 1,644 | bench `test=workload` |
-| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.9% routed | run 017 |
+| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.6% routed | run 019 |
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
 | flops behind clock gates | at least 90% | 98.50% over the chip (99.75% in the partition, 93.88% in the top's own) | run 018, `make clock-gating` |
-| partial load power | at most 45% of full load | 53.1% over the chip (22.773 of 42.867 mW); 40.7% in the partition | run 018, `make power-budget` |
-| idle standard-cell power | at most 15% of full load | 32.6% over the chip (13.746 of 42.132 mW); 13.9% in the partition | run 018, `make power-budget` |
+| partial load power | at most 45% of full load | 53.1% over the chip (22.773 of 42.867 mW, run 018); the rebuilt partition alone 36.8% (2.709 of 7.362 mW, run 019) | runs 018, 019, `make power-budget` |
+| idle standard-cell power | at most 15% of full load | 32.6% over the chip (13.746 of 42.132 mW, run 018); the rebuilt partition alone 8.3% (0.594 of 7.191 mW, run 019) | runs 018, 019, `make power-budget` |
 | no SRAM enabled for an idle slot | rule | RTL: 0 idle-slot enables in eleven runs; final netlists: no memory enable in the idle workload | `make sram-enable`, `make sram-enable-final`, run 018 |
-| static IR drop at 1.25 x full load | at most 2% per rail | 0.144% on VDD, 0.195% on VSS over both levels | run 018, `make ir-budget` | run 018 |
-| cells | about 85,000 | 32,499 placed per partition, 31,472 in the top, 112,930 over all levels (21,138 and 25,090 synthesized) | runs 017, 018 |
-| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition SIGNOFF PASS; top: routing, DRC and LVS clean, SIGNOFF OPEN on slack, clocks and electrical | runs 017, 018 |
+| static IR drop at 1.25 x full load | at most 2% per rail | 0.144% on VDD, 0.195% on VSS over both levels (run 018); partition alone 0.0253% at full load (run 019) | runs 018, 019, `make ir-budget` |
+| cells | about 85,000 | 32,310 placed per partition (run 019), 31,472 in the top, 112,930 over all levels (run 018; 25,090 and 21,138 synthesized) | runs 019, 018 |
+| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top: routing, DRC and LVS clean, SIGNOFF OPEN on slack, clocks and electrical (run 018) | runs 019, 018 |
 
 ## Sign-off and own checks
 
