@@ -137,7 +137,8 @@ slew and capacitance violations after routing    91 and 81             62 and 75
 ``estimate_parasitics`` replaces the extracted parasitics of every net (it
 read setup at +0.465 ns on the same database), so the second trial read the
 extraction again after it. That trial also held every unchanged cell in
-place. The trials are not part of the flow. Both left long new nets: the
+place. The trials are not part of the flow, and their script is not kept.
+Both left long new nets: the
 buffers on the memories' read data stood at the memory's corner, not at
 the pin, and gave up to 0.23 pF. The stage needs new nets timed as routed
 before it can repair on the extraction.
