@@ -95,7 +95,7 @@ inputs in `tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
 this. Its steps took about six hours in all in the runs of this build. CI (`.ci/run`) runs the front
 end of sign-off with coverage and mutants, the partition's placement, early
 sign-off of both levels, the floorplan check, the four-state reset and scan
-shift simulations and the checks' failing cases. The last CI run (commit dc551c8) passed all 11 steps in 29 minutes at 6
+shift simulations and the checks' failing cases. The last CI run (commit dc551c8) passed all 12 steps in 29 minutes at 6
 threads beside a layout run.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
