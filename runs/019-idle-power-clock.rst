@@ -116,6 +116,29 @@ run 018), 420 of them on the history units' inputs. The corridors at both
 ends of the band therefore grow from 280 to 320 um (commit dc551c8), so the
 history memories stand 40 um further in.
 
+With 320 um corridors (commit dc551c8, placement onwards, synthesis kept) the
+global route converged. The flow's own figures (its estimate, not sign-off's):
+
+=====================================  ==================================
+Figure (flow's own reports)            Top, commit dc551c8
+=====================================  ==================================
+clock drivers cloned for spread        39 on 36 nets
+padding buffers replaced               221 in 27 chains, by 37 cells
+register latency after the tree, slow  4.92 to 6.66 ns (mean 5.85)
+registers on port paths after the tree -0.329 to +0.310 ns of the mean
+setup / hold after the tree            +0.310 ns slow / +0.097 ns fast
+global-route overflow                  0
+setup / hold at global route           +0.151 ns slow / -0.098 ns fast
+hold after the second repair           +0.129 ns slow / +0.100 ns fast
+utilization with the partitions        88.2%
+=====================================  ==================================
+
+Its synthesis and the partition views it was placed on came from before the
+partition's rebuild; the views' clock-to-output at the ports differs by at
+most 13 ps, and the abstract is the same file, so the top's results were kept
+(their dates were moved forward so that make would not synthesize again).
+Detailed routing had started when this record was written.
+
 Post-route ECO trials
 ---------------------
 
@@ -147,5 +170,5 @@ Not run
 -------
 
 The top's sign-off, power runs, flat timing and the chip's power ratios were
-not run on this build, since its global route had not converged when this
+not run on this build, since it was still in detailed routing when this
 record was written. The chip's ratios therefore stand at run 018's figures.

@@ -36,8 +36,9 @@ that run 018 measured. Figures come from the build named in each row.
   framer, 16 framer clock pins at 342 ps of slew, and 4 slew and 12
   capacitance pins over their limits. The top with its unit gates, split
   clock leaves and delay cells in the padding did not converge in global
-  route with 280 um corridors (run 019), and is being rebuilt with 320 um
-  corridors.
+  route with 280 um corridors; with 320 um corridors it routes globally with
+  no overflow, and its detailed routing was not finished at this commit
+  (run 019).
 - The project's own checks on the final layouts of run 018: scan shift
   through all 20 chains, four-state reset, SRAM enables in idle, clock gating
   (98.50%), clock skew and the IR budget pass. The flat timing fails on the
