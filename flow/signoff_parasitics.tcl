@@ -22,15 +22,15 @@ proc extract_signoff {block {corners {slow 1.12}}} {
     dict set flow_ohms $layer [$layer getResistance]
     $layer setResistance $ohms
   }
+  # adjust_rc takes the total factor, and the extractor keeps it for the next
+  # extraction, so it is set back to 1 at the end.
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set applied 1.0
   foreach {corner scale} $corners {
-    set factor [expr {$scale / $applied}]
-    adjust_rc -cc_factor $factor -gndc_factor $factor
-    set applied $scale
+    adjust_rc -cc_factor $scale -gndc_factor $scale
     write_spef $::env(OBJECTS_DIR)/6_eco_$corner.spef
   }
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   foreach {corner scale} $corners {
     read_spef -corner $corner $::env(OBJECTS_DIR)/6_eco_$corner.spef
   }

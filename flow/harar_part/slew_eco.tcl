@@ -2,6 +2,7 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 source $::env(FLOW_DIR)/signoff_parasitics.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
 
 # Pins whose slow slew is above (100 - margin)% of their own limit. The memory
 # inputs allow 0.5952 ns and the standard cells 2.5074 ns, so no single limit on
@@ -102,24 +103,7 @@ utl::info FLW 853 "[llength $moved] cells placed or moved, [dict size $rerouted]
 global_route -end_incremental
 
 # ROUTING
-# Read back from the database, a routed clock net breaks its own spacing rule
-# (CTS_NDR_*) at the cell pins in the router's view. That gave about 4,300 Metal1
-# spacing violations, which the kit's DRC does not find, and the router moved over
-# 800 nets to clear them. The ECO route runs without these rules, and they are put
-# back after it.
-set rules {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule eq "NULL"} continue
-  dict set rules $net $rule
-  $net setNonDefaultRule NULL
-}
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1
-dict for {net rule} $rules { $net setNonDefaultRule $rule }
-set violations [drt::detailed_route_num_drvs]
-if {$violations} {
-  utl::error FLW 854 "Detailed routing of the slew ECO left $violations violations."
-}
+route_eco $block
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 
 # FILLERS BACK

@@ -76,8 +76,14 @@ export SKIP_ANTENNA_REPAIR = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
+# The routed top is judged on sign-off's extraction and mended there: buffers for
+# slew and capacitance, resized cells for setup and delay cells for hold, in at
+# most three rounds of routing.
+export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/route_eco.tcl
+
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
+$(RESULTS_DIR)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/signoff_parasitics.tcl $(FLOW_DIR)/eco_route.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)

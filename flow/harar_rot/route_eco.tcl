@@ -1,0 +1,188 @@
+source $::env(FLOW_DIR)/signoff_parasitics.tcl
+source $::env(FLOW_DIR)/clock_report.tcl
+source $::env(FLOW_DIR)/eco_route.tcl
+
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+set corners {slow 1.12 fast 0.88}
+
+# A new cell's nets are judged with pin loads only until routed. On run 018's top
+# the routed nets moved hold by up to 0.04 ns from that estimate.
+set hold_margin 0.05                                              ;# ns at every corner
+set setup_margin 0.05                                             ;# ns at the slow corner
+
+# Worst slack at the pin over the corners, kind max or min.
+proc pin_slack {pin kind} {
+  return [get_property $pin slack_$kind]
+}
+
+proc report_eco {stage} {
+  foreach corner {slow fast} {
+    utl::info FLW 870 [format "%s %s: setup %.3f ns, hold %.3f ns." $stage $corner \
+      [sta::worst_slack -corner $corner -max] [sta::worst_slack -corner $corner -min]]
+  }
+}
+
+# Pins over (100 - margin)% of their own slew or capacitance limit at a corner.
+proc limit_pins {kind corner margin} {
+  sta::redirect_string_begin
+  report_check_types -$kind -corner $corner -max_count 1000000 -digits 4 -no_line_splits
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {![regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+} $line -> pin limit value]} continue
+    if {$value > (1 - $margin / 100.0) * $limit} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
+}
+
+proc changed_nets {block cells} {
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells $inst] && [dict get $cells $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set nets $net 1
+    }
+  }
+  return [dict keys $nets]
+}
+
+# SIGN-OFF PARASITICS
+# Timing, slew and capacitance are judged as sign-off judges them, on its
+# extraction at both corners. The cells added below get no wire until routed, and
+# each sits at the pin that it serves.
+set fillers [lsort -unique [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+  [$inst getMaster] getName
+}]]
+remove_fillers
+extract_signoff $block $corners
+report_eco before
+
+set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+for {set round 1} {$round <= 3} {incr round} {
+  set cells {}
+  foreach inst [$block getInsts] {
+    dict set cells $inst [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  global_route -start_incremental
+
+  # SLEW AND CAPACITANCE
+  # A driver over its limit gets a buffer beside it for its whole net. A load over
+  # its slew limit gets one beside it, so the driver keeps its load. Clock nets are
+  # left to the tree, since a buffer there moves every register behind it.
+  set plan {}
+  foreach corner {slow fast} {
+    foreach name [concat [limit_pins max_capacitance $corner 10] [limit_pins max_slew $corner 10]] {
+      set pin [get_pins $name]
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+      set net [get_full_name $net]
+      if {[get_property $pin direction] eq "output"} {
+        dict set plan $net driver
+      } elseif {![dict exists $plan $net] || [dict get $plan $net] ne "driver"} {
+        dict lappend plan $net $name
+      }
+    }
+  }
+  dict for {net loads} $plan {
+    if {$loads eq "driver"} {
+      set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+      set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_8 -buffer_name eco_drive -net_name eco_drive_net \
+        -location [pin_location $driver]]
+    } else {
+      set buffer [insert_buffer -load_pins [get_pins [lsort -unique $loads]] -buffer_cell sg13g2_buf_4 \
+        -buffer_name eco_drive -net_name eco_drive_net -location [pin_location [get_pins [lindex $loads 0]]]]
+    }
+    utl::info FLW 871 "Round $round inserted [get_full_name $buffer] on $net."
+  }
+
+  # SETUP
+  # Only cells on failing paths are resized, so no net appears that the
+  # extraction does not hold.
+  if {[sta::worst_slack -corner slow -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap" -skip_last_gasp
+  }
+
+  # HOLD
+  # The tree's skew leaves some paths short at one corner. Each such endpoint gets
+  # a delay cell right at its pin, the smallest that clears the margin at both
+  # corners while setup keeps its own.
+  set short {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max $hold_margin -sort_by_slack] {
+    dict set short [get_full_name [$path pin]] 1
+  }
+  set added 0
+  foreach name [dict keys $short] {
+    set pin [get_pins $name]
+    if {[pin_slack $pin min] >= $hold_margin} continue
+    set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_hold \
+      -net_name eco_hold_net -location [pin_location $pin]]
+    foreach master [lrange $delays 1 end] {
+      if {[pin_slack $pin min] >= $hold_margin} break
+      replace_cell $cell $master
+      if {[pin_slack $pin max] < $setup_margin} {
+        replace_cell $cell [lindex $delays [expr {[lsearch $delays $master] - 1}]]
+        break
+      }
+    }
+    incr added
+  }
+  utl::info FLW 872 "Round $round inserted $added delay cells for hold."
+
+  # PLACEMENT
+  # Cells that the repairs left alone stay where they are, so that no clock buffer
+  # or register moves and the tree keeps its extracted delays.
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells $inst] && [lindex [dict get $cells $inst] 1] eq [[$inst getMaster] getName]} {
+      dict set held $inst [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {inst status} $held { $inst setPlacementStatus $status }
+  check_placement
+
+  # The router keeps a wire that it finds in the database, so every net of a new,
+  # moved or resized cell loses its wire here and is routed again.
+  set rerouted [changed_nets $block $cells]
+  foreach net $rerouted {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  utl::info FLW 873 "Round $round routes [llength $rerouted] nets again."
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$round.rpt
+  route_eco $block
+
+  # Rerouted long nets can break the antenna rule again.
+  for {set repair 0} {$repair < 3} {incr repair} {
+    if {![check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]} break
+    repair_antennas -iterations 5 -ratio_margin 30
+    route_eco $block
+  }
+
+  # RECHECK
+  extract_signoff $block $corners
+  report_eco "round $round"
+  set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
+  if {$hold >= 0.0 && [sta::worst_slack -corner slow -max] >= 0.0} break
+  if {$round == 3} {
+    utl::warn FLW 875 "Setup or hold still misses after three rounds of the ECO."
+  }
+}
+
+filler_placement $fillers
+check_placement
+report_clock_tree eco
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
