@@ -41,6 +41,42 @@ proc pin_location {pin} {
   return [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]
 }
 
+proc slow_clock_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk_core slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk_core slow]]
+}
+
+# Register clock pins over the slew limit, in groups of pins within 150 um of the
+# first pin of the group.
+proc slow_clock_pins {limit} {
+  set groups {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set pin [get_pins "[[$iterm getInst] getName]/CLK"]
+      if {[get_property $pin slew_max] > $limit} { lappend pins $pin }
+    }
+    while {[llength $pins]} {
+      set pins [lassign $pins first]
+      lassign [pin_location $first] x y
+      set group [list $first]
+      set rest {}
+      foreach pin $pins {
+        lassign [pin_location $pin] px py
+        if {abs($px - $x) + abs($py - $y) <= 150} { lappend group $pin } else { lappend rest $pin }
+      }
+      set pins $rest
+      lappend groups $group
+    }
+  }
+  return $groups
+}
+
 proc changed_nets {block cells} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -75,6 +111,52 @@ for {set round 1} {$round <= 3} {incr round} {
     dict set cells $inst [list [$inst getLocation] [[$inst getMaster] getName]]
   }
   global_route -start_incremental
+
+  # CLOCK PINS
+  # Sign-off holds every register's clock pin to 0.15 ns of slew at the typical
+  # corner, which the flow does not load. The slow corner reads about 1.2 times
+  # typical, so 0.15 ns at slow leaves a margin. Leaf buffers of gated branches
+  # stood up to 1,450 um from their registers on the first routed top, and each
+  # group of far pins gets a buffer beside it.
+  foreach group [slow_clock_pins 0.15] {
+    set xs {}
+    set ys {}
+    foreach pin $group {
+      lassign [pin_location $pin] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set buffer [insert_buffer -load_pins $group -buffer_cell sg13g2_buf_8 -buffer_name eco_clock \
+      -net_name eco_clock_net -location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+      [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]]
+    set output [[sta::sta_to_db_inst $buffer] findITerm X]
+    [$output getNet] setSigType CLOCK
+    utl::info FLW 876 "Round $round inserted [get_full_name $buffer] for [llength $group] clock pins."
+  }
+
+  # PORT REGISTERS
+  # Sign-off wants the registers on port paths within 0.5 ns of the mean arrival
+  # at every corner. One that the tree clocks earlier than 0.4 ns before the mean
+  # at the slow corner gets a delay cell at its clock pin.
+  set mean [mean_clock_arrival clk_core slow]
+  foreach name [dict keys [port_flops]] {
+    set pin [get_pins $name/CLK]
+    set arrival [slow_clock_arrival $pin]
+    if {$arrival eq "" || $arrival >= $mean - 0.4} continue
+    set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_port_clock \
+      -net_name eco_port_clock_net -location [pin_location $pin]]
+    [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
+    foreach master [lrange $delays 1 end] {
+      if {[slow_clock_arrival $pin] >= $mean - 0.2} break
+      replace_cell $cell $master
+      if {[slow_clock_arrival $pin] > $mean + 0.2} {
+        replace_cell $cell [lindex $delays [expr {[lsearch $delays $master] - 1}]]
+        break
+      }
+    }
+    utl::info FLW 877 [format "Round %d delayed the clock of %s from %.3f to %.3f ns (mean %.3f ns)." \
+      $round $name $arrival [slow_clock_arrival $pin] $mean]
+  }
 
   # SLEW AND CAPACITANCE
   # A driver over its limit gets a buffer beside it for its whole net. A load over
