@@ -42,6 +42,7 @@ proc pin_location {pin} {
 }
 
 proc slow_clock_arrival {pin} {
+  sta::find_timing
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
   if {![dict exists $arrivals clk_core slow]} {
     return ""
