@@ -9,6 +9,10 @@ set corners {slow 1.12 fast 0.88}
 # A new cell's nets are judged with pin loads only until routed. On run 018's top
 # the routed nets moved hold by up to 0.04 ns from that estimate.
 set hold_margin 0.05                                              ;# ns at every corner
+
+# The partitions' views read hold at their inputs up to 0.046 ns better than the
+# flat timing of both levels on the first ECO build, so those inputs get more.
+set partition_hold_margin 0.10                                    ;# ns at every corner
 set setup_margin 0.05                                             ;# ns at the slow corner
 
 # Worst slack at the pin over the corners, kind max or min.
@@ -202,17 +206,19 @@ for {set round 1} {$round <= 3} {incr round} {
   # corners while setup keeps its own.
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $hold_margin -sort_by_slack] {
+      -slack_max $partition_hold_margin -sort_by_slack] {
     dict set short [get_full_name [$path pin]] 1
   }
   set added 0
   foreach name [dict keys $short] {
     set pin [get_pins $name]
-    if {[pin_slack $pin min] >= $hold_margin} continue
+    set margin $hold_margin
+    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { set margin $partition_hold_margin }
+    if {[pin_slack $pin min] >= $margin} continue
     set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_hold \
       -net_name eco_hold_net -location [pin_location $pin]]
     foreach master [lrange $delays 1 end] {
-      if {[pin_slack $pin min] >= $hold_margin} break
+      if {[pin_slack $pin min] >= $margin} break
       replace_cell $cell $master
       if {[pin_slack $pin max] < $setup_margin} {
         replace_cell $cell [lindex $delays [expr {[lsearch $delays $master] - 1}]]
