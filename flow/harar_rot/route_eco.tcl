@@ -213,7 +213,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach name [dict keys $short] {
     set pin [get_pins $name]
     set margin $hold_margin
-    if {[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { set margin $partition_hold_margin }
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { set margin $partition_hold_margin }
     if {[pin_slack $pin min] >= $margin} continue
     set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_hold \
       -net_name eco_hold_net -location [pin_location $pin]]
