@@ -8,8 +8,8 @@ for the four copies at the top (``harar_rot``). Every stage saves its database
 in ``build/LEVEL/results``, and our reports go to ``build/LEVEL/reports``.
 
 Both levels go through clock tree, global and detailed routing, fill and
-GDS, and the partition also through an ECO stage on its routed database. The partition's hand-off views are
-written from its routed layout, one corner to a session, and the top is built
+GDS, and each level through an ECO stage on its routed database. The
+partition's hand-off views are written from its routed layout, one corner to a session, and the top is built
 on them and merges the partition's GDS.
 
 Usage
@@ -91,6 +91,7 @@ clock tree     ``clock_tree.tcl``            tree reshaped, setup and hold repai
 global route   ``global_route.tcl``          antenna repair, setup and hold repair
                ``harar_rot/route_hold.tcl``  hold repair again on the final global routes
 ECO            ``harar_part/slew_eco.tcl``   slew buffers at sign-off parasitics
+               ``harar_rot/route_eco.tcl``   slew, setup and hold at sign-off parasitics
 final          ``final_report.tcl``          timing, tree and utilization reports
 views          ORFS ``generate_abstract``    one corner per session
 =============  ============================  ===========================================
@@ -370,16 +371,53 @@ are taken off for the ECO route and put back after it, because the router
 read back its own routed clock wires as spacing violations against those
 rules.
 
+The top's ECO stage (``route_eco.tcl``, also ``POST_DENSITY_FILL_TCL``) works
+on the same extraction at both corners and repairs in rounds of routing, three
+at most:
+
+- Register clock pins over 0.15 ns of slew at the slow corner get an
+  ``sg13g2_buf_8`` beside each group of them within 150 um. Sign-off's limit
+  is 150 ps at the typical corner, which reads about 0.83 of slow, and on the
+  first routed top leaf buffers of gated branches stood up to 1,450 um from
+  their registers (run 020).
+- A register on a port path clocked more than 0.4 ns before the mean at the
+  slow corner gets a delay cell at its clock pin, since sign-off allows 0.5
+  ns.
+- A driver within 10% of its capacitance or slew limit gets an
+  ``sg13g2_buf_8`` beside it for its whole net, and a load over its slew limit
+  an ``sg13g2_buf_4`` beside it. Other clock nets are left alone, since a
+  buffer there moves every register behind it.
+- Setup is repaired by resizing and pin swaps only, so no new net appears.
+- Every endpoint short of 0.05 ns of hold gets a delay cell at its own pin,
+  the smallest of ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that clears the margin
+  at both corners without taking setup below 0.05 ns. A partition input needs
+  0.10 ns, because flat timing read two of them 0.046 ns worse than the
+  partition's view did (run 020).
+- Every cell that the round did not touch is locked during legalization, so
+  no clock buffer or register moves and the tree keeps its extracted delays.
+
+The new cells' nets are judged with their pin loads only, which is why the
+cells stand at the pins that they serve. A round ends with routing, antenna
+repair and a new extraction. On run 018's routed top the stage took the slow
+corner from setup -1.468 ns and hold -0.359 ns (the flow's constraints, which
+also time the test mode's paths) to +0.174 ns and -0.025 ns in one round and
+-0.006 ns in two, with no slew or capacitance pin over its limit (run 020,
+with a hold margin of 0.03 ns at the time). On the top of run 020 it gave
+setup +0.062 ns and hold +0.035 ns, which sign-off's own run matched.
+
+``adjust_rc`` takes the total scale factor and the extractor keeps it for the
+next extraction, so ``extract_signoff`` sets it back to 1 after writing the
+corners' SPEF files. Before that fix the fast SPEF came out scaled by 0.786,
+and a second extraction in one session about 25% high. Earlier trials that
+repaired with ``repair_timing`` (runs 018 and 019) read their results from
+such a second extraction, so how much worse they really came out is not
+known. Their buffers on long nets were judged on estimates, and
+``estimate_parasitics`` replaces the extraction of every net, which is why
+this stage uses neither.
+
 Open items
 ----------
 
-- The top has no post-route ECO. Three trials repaired on the sign-off
-  extraction and each came out worse once its changed nets were routed (runs
-  018 and 019): the nets that a repair creates get either no parasitics or
-  the placement estimate, and ``estimate_parasitics`` replaces the
-  extraction of every net, so the extraction must be read again after it.
-  Buffers at a memory's pins must stand at the pin, not at the memory's
-  corner.
 - The flow's final report uses the platform's extraction, so its slack
   differs from sign-off's, and it also times the test mode's paths into the
   clock gates, which sign-off holds constant.

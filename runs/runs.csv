@@ -47,3 +47,8 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 019-idle-power-clock,harar_rot,global_route,n/a,n/a,n/a,9,n/a,n/a
 019-idle-power-clock,harar_rot,eco_trial,-1.600,n/a,-0.507,n/a,n/a,n/a
 019-idle-power-clock,harar_rot,eco_trial,-1.129,n/a,-0.457,n/a,n/a,n/a
+020-top-route-eco,harar_rot,eco_trial,0.174,n/a,-0.006,n/a,n/a,n/a
+020-top-route-eco,harar_rot,global_route,0.151,0.000,-0.098,0,n/a,698021
+020-top-route-eco,harar_rot,final,0.415,0.000,0.016,n/a,0,703138
+020-top-route-eco,harar_rot,signoff,0.062,n/a,0.035,n/a,n/a,703138
+020-flat-timing,flat,signoff,0.055,0.000,-0.011,n/a,n/a,n/a
