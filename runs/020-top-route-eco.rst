@@ -99,14 +99,17 @@ setup WNS, slow (func, mbist)          -0.864 ns             +0.062 ns
 hold WNS, slow / fast                  -0.243 / -0.116 ns    +0.055 / +0.035 ns
 slew and capacitance pins over         4 and 12              none
 clock-pin slew, typical                342.5 ps (16 pins)    389 ps (33 pins)
-registers on port paths, slow          within the window     ``epoch_tick_q_reg``
-                                                             0.575 ns early
+registers on port paths, slow          within the window     reset registers up to
+                                                             0.830 ns early
 =====================================  ====================  ====================
 
 The slack and electrical checks passed, and their pending rows went. The
 clocks check stayed open on the clock-pin slew at the typical corner in all
-three modes and on ``epoch_tick_q_reg`` at the slow corner in func and mbist
-(its window is 0.5 ns). The pins over 150 ps hang on leaf buffers of gated
+three modes and on the registers on port paths at the slow corner in func
+and mbist, whose window is 0.5 ns. Sign-off's timing tables give the reset
+synchronizer and the reset copies that ``rst_core_n`` reaches 0.711 to 0.830
+ns before the mean (``partition_reset_copy[3]_reg`` the earliest), and
+``epoch_tick_q_reg`` 0.575 ns before it. The pins over 150 ps hang on leaf buffers of gated
 branches that stand up to 1,450 um from them (``clkbuf_4_4__f_u_framer.
 framer_clk_regs`` drives one register 1,255 um away), and on ``wire*``
 buffers that the repair put on such leaves.
@@ -140,13 +143,14 @@ Changes after this build
 - Far clock pins: each group of register clock pins within 150 um of each
   other that read more than 0.15 ns of slew at the slow corner gets an
   ``sg13g2_buf_8`` beside it (commit 985a6f0).
-- Early port registers: a register on a port path clocked more than 0.4 ns
-  before the mean at the slow corner gets a delay cell at its clock pin
-  (commit 985a6f0). That version read the arrival without updating timing, so
+- Early port registers: a register on a data port's path clocked more than
+  0.4 ns before the mean at the slow corner gets a delay cell at its clock
+  pin (commit 985a6f0). The reset registers were read only after this
+  change, and it leaves them out. That version read the arrival without updating timing, so
   it always took the largest cell; commit aee4ef0 updates timing first.
 - Partition inputs: the hold margin at a partition's input pins is 0.10 ns
   (commit c1304f0, whose test of the pin stopped the stage with a Tcl error;
   commit e770bc7 mends it).
 
 A second build of the ECO stage with these changes, from the same routed
-database, had not finished when this record was written.
+database, is run 021.

@@ -28,49 +28,53 @@ that run 018 measured. Figures come from the build named in each row.
 - The partition (`harar_part`) is signed off: rebuilt with delay cells in
   its clock padding (flow at commit fb9b064, 8 threads), its whole sign-off
   run in every mode and corner gives **SIGNOFF PASS** with 28 checks
-  (run 019). Its idle power fell from 1.126 to 0.595 mW.
+  (run 019), and with 29 when repeated on the same database (run 021). Its
+  idle power fell from 1.126 to 0.595 mW.
 - The top (`harar_rot`) was routed with 320 um corridors and mended by the
-  new post-route ECO stage on sign-off's extraction (flow at commit 06aa89a,
-  8 threads, run 020). Its whole sign-off run passes slack (setup +0.062 ns,
-  hold +0.035 ns at the fast corner) and electrical, for the first time, and
-  stays open on clocks: 33 register clock pins read up to 389 ps of slew at
-  the typical corner against 150 ps, and `epoch_tick_q_reg` is clocked 0.575
-  ns before the mean against a window of 0.5 ns. Its LVS stopped with an
-  error because the partition's own whole run had to be repeated first (run
-  020). The ECO stage now also buffers far clock pins and delays early port
-  registers (commits 985a6f0 to c1304f0); that build had not finished at this
-  commit.
+  new post-route ECO stage on sign-off's extraction. The first ECO build
+  (commit 06aa89a, run 020) passes slack (setup +0.062 ns, hold +0.035 ns
+  at the fast corner) and electrical in a whole sign-off run, for the first
+  time, and stays open on clocks: 33 register clock pins at up to 389 ps of
+  slew at the typical corner against 150 ps, and the reset registers up to
+  0.830 ns before the mean against a window of 0.5 ns. Its LVS stopped with
+  an error, because the partition's own whole run had to be repeated first.
+- The ECO stage of the committed flow (commit e770bc7) also buffers far
+  clock pins, delays early data-port registers and keeps 0.10 ns of hold at
+  the partitions' inputs (run 021). On sign-off's parasitics, slack, clocks
+  and electrical checks, the clock-pin slew now passes, and two misses
+  remain: removal in shift mode at the fast corner (-0.040 ns at 3 MBIST
+  registers behind the new clock buffers) and the reset registers (0.837 ns
+  early). The other checks, DRC and LVS among them, were not run on this
+  database.
 - The project's own checks on the final layouts of run 020: scan shift
   through all 20 chains, four-state reset, SRAM enables in idle, clock gating
-  (99.47% over the chip) and clock skew pass. The flat timing misses hold by
-  0.011 ns at the fast corner on two configuration inputs of the partitions,
-  where the partition views read 0.046 ns better than flat timing. The top's
-  own power fell to 4.040 mW idle and 4.279 mW partial (run 018: 9.25 and
-  9.8 mW), but the chip's ratios and the IR budget were not judged on this
-  build, because its full-load run did not run (run 020).
+  (99.47% over the chip) and clock skew pass. On run 021, the chip's partial
+  load is 44.0% of full load and passes, and idle standard cells are 19.3%
+  against 15% (run 018: 53.1% and 32.6%), with the top's own standard cells
+  at 4.14 mW in idle. The flat timing is given in the table.
 
 The top's misses, its flat timing and the chip's power ratios are listed in
-`signoff/pending` with their figures, and runs 015, 018, 019 and 020 give
-their causes.
+`signoff/pending` with their figures, and runs 015, 018 to 021 give their
+causes.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | partition setup / hold, every mode, slow and fast, extracted | not negative | +0.055 ns / +0.042 ns | run 019, SIGNOFF PASS |
-| top setup / hold, every mode, slow and fast, extracted | not negative | +0.062 ns / +0.055 ns slow, +0.035 ns fast | run 020 |
+| top setup / hold, every mode, slow and fast, extracted | not negative | run 020: +0.062 ns / +0.035 ns fast; run 021: +0.029 ns / -0.040 ns (removal, shift, fast, 3 endpoints) | runs 020, 021 |
 | flat timing of both levels | not negative | setup +0.055 ns; hold -0.011 ns fast at 2 partition inputs, +0.042 ns inside the partitions, +0.035 ns inside the top | run 020 |
-| registers on port paths | within 0.5 ns of the mean | partition 0.305 ns; top `epoch_tick_q_reg` 0.575 ns early at slow | runs 019, 020 |
-| clock-pin slew at typical | at most 150 ps | partition 119 ps; top 389 ps on 33 of 6,600 pins | runs 019, 020 |
+| registers on port paths | within 0.5 ns of the mean | partition 0.305 ns; top reset registers 0.837 ns early at slow | runs 019, 021 |
+| clock-pin slew at typical | at most 150 ps | partition 119 ps; top within 150 ps (run 021; 389 ps on 33 pins in run 020) | runs 019, 021 |
 | slot block start-to-start | at most 68 cycles | 68 | bench `test=workload` |
 | all active slots of one block | at most 1,837 cycles | 1,644 | bench `test=workload` |
 | partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.6% routed | run 019 |
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
 | flops behind clock gates | at least 90% | 99.47% over the chip (99.75% in the partition, 98.42% in the top's own) | run 020, `make clock-gating` |
-| partial load power | at most 45% of full load | 53.1% over the chip (22.773 of 42.867 mW, run 018); the rebuilt partition alone 36.8% (2.709 of 7.362 mW, run 019) | runs 018, 019, `make power-budget` |
-| idle standard-cell power | at most 15% of full load | 32.6% over the chip (13.746 of 42.132 mW, run 018); the rebuilt partition alone 8.3% (0.594 of 7.191 mW, run 019) | runs 018, 019, `make power-budget` |
+| partial load power | at most 45% of full load | 44.0% over the chip (15.218 of 34.574 mW); the partition alone 36.8% | run 021, `make power-budget` |
+| idle standard-cell power | at most 15% of full load | 19.3% over the chip (6.515 of 33.840 mW); the partition alone 8.3% | run 021, `make power-budget` |
 | no SRAM enabled for an idle slot | rule | RTL: 0 idle-slot enables in eleven runs; final netlists: no memory enable in the idle workload | `make sram-enable`, `make sram-enable-final`, run 020 |
 | static IR drop at 1.25 x full load | at most 2% per rail | 0.144% on VDD, 0.195% on VSS over both levels (run 018); partition alone 0.0253% at full load (run 019) | runs 018, 019, `make ir-budget` |
 | cells | about 85,000 | 32,310 placed per partition (run 019), 31,472 in the top, 112,930 over all levels (run 018; 25,090 and 21,138 synthesized) | runs 019, 018 |
-| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition SIGNOFF PASS (run 019); top: routed, SIGNOFF OPEN on clocks, LVS stopped for want of the partition's run (run 020) | runs 019, 020 |
+| routing, DRC, LVS, whole sign-off | SIGNOFF PASS | partition SIGNOFF PASS (runs 019, 021); top: routed, SIGNOFF OPEN on clocks, LVS stopped for want of the partition's run (run 020); run 021 not run whole | runs 019, 020, 021 |
 
 ## Sign-off and own checks
 
