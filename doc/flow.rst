@@ -418,6 +418,14 @@ this stage uses neither.
 Open items
 ----------
 
+- The top's ECO stage times the flow's constraints, which leave ``test_mode``
+  free, so shift mode's paths from ``rst_core_n`` through the bypassed reset
+  synchronizers are not timed as sign-off times them. Behind its new clock
+  buffers three MBIST registers missed removal by 0.040 ns there (run 021).
+  It also delays only registers on data ports, while sign-off's window
+  covers the registers that the reset port reaches, which the tree clocks up
+  to 0.837 ns early (runs 020 and 021).
+
 - The flow's final report uses the platform's extraction, so its slack
   differs from sign-off's, and it also times the test mode's paths into the
   clock gates, which sign-off holds constant.
