@@ -60,3 +60,37 @@ Own checks and power
 
 The top's power runs on this database (typical corner, own standard cells and
 memories) gave 4.140 mW idle, 4.381 mW partial and 5.127 mW at full load.
+
+The flat timing of both levels (final netlists, sign-off extraction of the
+top from the run above and of the partition from its run 019 database)
+passes in every mode: setup +0.029 ns, hold +0.098 ns at the slow corner and
++0.011 ns at the fast corner, +0.011 ns across the partitions' edges (run
+020: -0.011 ns at two partition inputs). Clock skew passes. The flat session
+does not show the removal miss of the top's own run. The cause of that
+difference was not traced; one candidate is that the reset port's input
+delay counts from the register nearest the mean arrival, which the flat
+session takes over the registers of both levels.
+
+With the partition's whole run repeated (SIGNOFF PASS, 29 checks, 4
+threads, on run 019's database), the chip's power ratios were computed on
+this build (``tests/power/power_budget.py``):
+
+=====================================  ====================  ====================
+Chip, typical corner                   run 018               run 021
+=====================================  ====================  ====================
+idle standard cells / full load        32.6%                 19.25% (6.515 of
+                                                             33.840 mW)
+partial total / full load              53.1%                 44.02% (15.218 of
+                                                             34.574 mW)
+=====================================  ====================  ====================
+
+Partial load passes its 45%. Idle misses its 15% by 1.44 mW, all of it in the
+top, whose own standard cells draw 4.138 mW in idle against 5.075 mW at full
+load, so most of the top's power still does not follow the load.
+
+Not run
+-------
+
+DRC, LVS, the bench, equivalence, crossings and the other whole-run checks
+were not run on this database. The IR drop was not run on it either; the
+first ECO build's whole run passed its IR check.
