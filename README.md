@@ -80,29 +80,31 @@ causes.
 
 Both levels were run whole by the installed `signoff` command in every mode
 (`func`, `shift`, `mbist`) at the slow, typical and fast corners with
-extracted parasitics. The partition passes every check. The top passes
-lock, design, size, structure, antennas, grid, placement, equivalence,
-bench, crossings, coverage (both levels above 97% of lines and branches),
-mutants, parasitics, corners, macros, routing, constraints, exceptions,
-power, gate-level simulation, IR drop, LVS and rtl, and misses slack,
-electrical and clock slew as the table shows. DRC ran with the kit's deck
-and its extra rules, taking the partitions and memories as black boxes that
-passed on their own.
+extracted parasitics. The partition passes every check (runs 019 and 021).
+The top's whole run on the first ECO build (run 020) passes lock, design,
+size, structure, antennas, grid, placement, equivalence, bench, crossings,
+coverage, mutants, parasitics, corners, slack, electrical, power,
+gate-level simulation, IR drop and rtl, leaves clocks open, and stopped in
+LVS as described above. Its DRC (the kit's deck and its extra rules, the
+partitions and memories as black boxes) had not finished when this README
+was written. Run 018's top passed DRC and LVS on the same floorplan and
+grid. The committed flow's top (run 021) was run only for parasitics,
+slack, clocks and electrical.
 
-The project's own checks ran on the final layouts of this build (run 018):
-the scan shift simulation through all 20 chains, the four-state reset
-simulation of both levels, the SRAM enable check in the idle workload, the
-clock-gating share, the flat timing and clock skew of both levels, the power
-ratios and the IR budget, with the full-load IR map in `runs/harar_rot_ir.png`
-(`runs/harar_part_ir.png` for the partition). Each of them fails on the bad
-inputs in `tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
+The project's own checks ran on the final layouts: the scan shift
+simulation through all 20 chains, the four-state reset simulation, the SRAM
+enable check in the idle workload and the clock-gating share on run 020, the
+flat timing, clock skew and power ratios on run 021, and the IR budget with
+the full-load IR map in `runs/harar_rot_ir.png` on run 018
+(`runs/harar_part_ir.png` for the partition, run 019). Each of them fails on
+the bad inputs in `tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
 
 `make signoff` rebuilds both levels from a clean build folder and runs all of
 this. Its steps took about six hours in all in the runs of this build. CI (`.ci/run`) runs the front
 end of sign-off with coverage and mutants, the partition's placement, early
 sign-off of both levels, the floorplan check, the four-state reset and scan
-shift simulations and the checks' failing cases. The last CI run (commit dc551c8) passed all 12 steps in 29 minutes at 6
-threads beside a layout run.
+shift simulations and the checks' failing cases. The last CI run (commit ba2e2a4) passed all 12 steps in 41 minutes at 6
+threads beside sign-off and layout runs.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
