@@ -120,6 +120,11 @@ partition's own whole run, and that run's folder had been emptied by a later
 power run of the partition with the same output folder. The partition's run
 must be repeated before the top's LVS can pass.
 
+DRC did not finish. Two of the kit's extra decks were still running after
+2 h 50 min, beside the ECO build of run 021 and the partition's repeated run,
+and the run was stopped at the end of the session without a DRC result, so
+it also wrote no figures to ``runs/signoff.csv``.
+
 Own checks
 ----------
 

@@ -86,8 +86,8 @@ size, structure, antennas, grid, placement, equivalence, bench, crossings,
 coverage, mutants, parasitics, corners, slack, electrical, power,
 gate-level simulation, IR drop and rtl, leaves clocks open, and stopped in
 LVS as described above. Its DRC (the kit's deck and its extra rules, the
-partitions and memories as black boxes) had not finished when this README
-was written. Run 018's top passed DRC and LVS on the same floorplan and
+partitions and memories as black boxes) was stopped unfinished after 2 h 50
+min at the end of the session. Run 018's top passed DRC and LVS on the same floorplan and
 grid. The committed flow's top (run 021) was run only for parasitics,
 slack, clocks and electrical.
 
