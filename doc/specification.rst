@@ -474,6 +474,11 @@ Commit      Change and reason
             engines. The idle power run of the routed top (run 018) had 431
             top flops and the clock pins of about 130 clock gates on the
             ungated tree, 5.4 of the top's 9.2 mW with no slot active.
+(pending)   Register-path and model-path gates for each partition's port
+            registers at the top (Power). In the idle run of run 022 the
+            ungated register tree of the top drew 3.06 of the top's 4.20 mW,
+            spanning the band to the always-on ``cfg_``, ``mdl_`` and answer
+            registers of the partitions at both of its ends.
 ==========  ===================================================================
 
 Power
@@ -496,9 +501,21 @@ Power
   one edge after, in which the output and skid registers take the head
   register's value. A record port's is on while a record word passes or the
   partition's active set differs from its copy. The MBIST gate is on from a
-  start until the engines' busy flag falls. With no slot active, only the
-  sample FIFO's read side, the partition ports, the reset copies and the
-  register path take the top's clock.
+  start until the engines' busy flag falls.
+- Each partition's port registers at the top (the register bus's ``cfg_``
+  request and answer registers, and the model engine's ``mdl_`` registers)
+  sit at that partition's ports, at one end of the band, behind two gates of
+  their own, one for the register path and one for the model path. The
+  register path's gate of partition p is open in the cycle of a bus request
+  to p, while the register bus waits for p's answer (state ``PARTITION`` with
+  p selected), while p raises ``cfg_ack`` and for the edge after, in which
+  ``answer_valid`` falls. The model path's gate of p is open in the cycle in
+  which the engine loads p's rates and while ``mdl_valid`` of p is high. Both
+  are open with ``test_mode``. With no slot active and no access in flight,
+  only the sample FIFO's read side, the reset copies, the register bus and
+  bridge in the middle of the band, the counters of the top registers and the
+  memories' clock pins take the top's clock, besides the partitions' own
+  clock pins.
 - No SRAM is enabled for an idle slot. SRAM inputs hold their last value while
   the memory is disabled, because their registers are gated (the bus freezing
   of the Low power branch encoding scheme based on SoC bus, section 2).

@@ -620,6 +620,7 @@ module harar_rot (
   register_bus u_register_bus (
     .clk_core           (clk_core),
     .rst_n              (region_reset_n[1]),
+    .test_mode          (test_mode),
     .bus_request        (bus_request),
     .bus_write          (bus_write),
     .bus_address        (bus_address),

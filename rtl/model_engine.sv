@@ -266,24 +266,34 @@ module model_engine (
   end
 
   // MODEL PORTS
-  // These stay on the free-running clock, since a partition may take its
-  // rates after the engine has stopped.
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      mdl_valid <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
-        if (load_model && work_partition == 2'(p)) begin
-          mdl_valid[p] <= 1'b1;
-        end else if (mdl_ready[p]) begin
-          mdl_valid[p] <= 1'b0;
-        end
+  // Each partition's model registers sit at its ports, at one end of the band,
+  // on a clock gate of their own. It is open in the cycle that loads them and
+  // while they hold rates that the partition has not taken, which may be long
+  // after the engine has stopped.
+  logic [3:0] model_enable;
+  logic [3:0] model_clk;
+
+  for (genvar p = 0; p < 4; p++) begin : g_model_port
+    assign model_enable[p] = (load_model && work_partition == 2'(p)) || mdl_valid[p];
+
+    clock_gate u_model_gate (
+      .clk        (clk_core),
+      .enable     (model_enable[p]),
+      .test_enable(test_mode),
+      .gated_clk  (model_clk[p])
+    );
+
+    always_ff @(posedge model_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        mdl_valid[p] <= 1'b0;
+      end else if (load_model && work_partition == 2'(p)) begin
+        mdl_valid[p] <= 1'b1;
+      end else if (mdl_ready[p]) begin
+        mdl_valid[p] <= 1'b0;
       end
     end
-  end
 
-  always_ff @(posedge clk_core) begin
-    for (int p = 0; p < 4; p++) begin
+    always_ff @(posedge model_clk[p]) begin
       if (load_model && work_partition == 2'(p)) begin
         mdl_slot[5*p +: 5] <= work_slot;
         mdl_carrier_rate[32*p +: 32] <= new_carrier_rate[63:32];

@@ -2,6 +2,7 @@
 module register_bus (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic         test_mode,
 
   // BRIDGE
   input  logic         bus_request,
@@ -63,23 +64,6 @@ module register_bus (
   logic [3:0]   answer_error;
   logic [127:0] answer_rdata;
 
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      answer_valid <= '0;
-    end else begin
-      answer_valid <= cfg_ack;
-    end
-  end
-
-  always_ff @(posedge clk_core) begin
-    for (int p = 0; p < 4; p++) begin
-      if (cfg_ack[p]) begin
-        answer_error[p] <= cfg_err[p];
-        answer_rdata[32*p +: 32] <= cfg_rdata[32*p +: 32];
-      end
-    end
-  end
-
   // DECODE
   assign target = bus_address[15:12];
   assign slot_start = bus_write && bus_address[11:0] == SLOT_CMD && !bus_wdata[6];
@@ -104,12 +88,10 @@ module register_bus (
       bus_done <= 1'b0;
       bus_status <= STATUS_OK;
       bus_rdata <= '0;
-      cfg_req <= '0;
       register_request <= 1'b0;
       coefficient_request <= 1'b0;
     end else begin
       bus_done <= 1'b0;
-      cfg_req <= '0;
       register_request <= 1'b0;
       coefficient_request <= 1'b0;
       case (state)
@@ -122,7 +104,6 @@ module register_bus (
               bus_rdata <= '0;
             end else if (target < 4'd4) begin
               state <= PARTITION;
-              cfg_req[target[1:0]] <= 1'b1;
             end else if (target == 4'd4) begin
               state <= REGISTERS;
               register_request <= 1'b1;
@@ -163,25 +144,49 @@ module register_bus (
     end
   end
 
-  // REQUEST REGISTERS
-  always_ff @(posedge clk_core or negedge rst_n) begin
-    if (!rst_n) begin
-      cfg_write <= '0;
-      cfg_addr <= '0;
-    end else begin
-      for (int p = 0; p < 4; p++) begin
+  // PARTITION PORT REGISTERS
+  // Each partition's request and answer registers sit at its ports, at one end
+  // of the band, on a clock gate of their own. The gate is open from the cycle
+  // of the bus request until the answer has been taken, and while the partition
+  // raises its acknowledge, so every edge on which one of these registers could
+  // change still reaches it.
+  logic [3:0] port_enable;
+  logic [3:0] port_clk;
+
+  for (genvar p = 0; p < 4; p++) begin : g_port
+    assign port_enable[p] = (bus_request && target == 4'(p)) || (state == PARTITION && partition == 2'(p))
+                          || cfg_ack[p] || answer_valid[p];
+
+    clock_gate u_port_gate (
+      .clk        (clk_core),
+      .enable     (port_enable[p]),
+      .test_enable(test_mode),
+      .gated_clk  (port_clk[p])
+    );
+
+    always_ff @(posedge port_clk[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_req[p] <= 1'b0;
+        cfg_write[p] <= 1'b0;
+        cfg_addr[12*p +: 12] <= '0;
+        answer_valid[p] <= 1'b0;
+      end else begin
+        cfg_req[p] <= state == IDLE && bus_request && target == 4'(p) && !refuse;
         if (bus_request && target == 4'(p)) begin
           cfg_write[p] <= bus_write;
           cfg_addr[12*p +: 12] <= bus_address[11:0];
         end
+        answer_valid[p] <= cfg_ack[p];
       end
     end
-  end
 
-  always_ff @(posedge clk_core) begin
-    for (int p = 0; p < 4; p++) begin
+    always_ff @(posedge port_clk[p]) begin
       if (bus_request && target == 4'(p)) begin
         cfg_wdata[32*p +: 32] <= bus_wdata;
+      end
+      if (cfg_ack[p]) begin
+        answer_error[p] <= cfg_err[p];
+        answer_rdata[32*p +: 32] <= cfg_rdata[32*p +: 32];
       end
     end
   end
