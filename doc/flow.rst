@@ -219,9 +219,15 @@ down, and at 20% the routed partition lands at 52.7% (run 012, build p6).
 The outline is a 2:1 rectangle around that core, with a margin of 10.08 um
 (21 sites) at the ends and 7.56 um (two rows) at the long edges. Its width
 plus one channel (40 um) is then rounded to a whole number of strap pitches,
-and its height to whole rows. ``outline.tcl`` does this from the netlist at
-every run; build p7 gave an outline of 1,884.00 x 941.22 um and a core of
-1,863.84 x 926.10 um. Rows stop 4 um short of the memories, because a row
+and its height to whole rows. Build p7 gave an outline of 1,884.00 x
+941.22 um and a core of 1,863.84 x 926.10 um, and the outline was frozen there
+with the RTL. Since then ``outline.tcl`` takes the width and height from the
+plan file (``die_width``, ``die_height``) and only checks that the row and
+strap grids still give them, so a netlist change cannot move the outline. The
+floorplan check still measures the planned utilization against it, which
+tells when a netlist no longer fits the frozen outline. The top's outline
+follows from the partition's, and its script stops when the result is not the
+frozen 3,888.96 x 2,627.10 um. Rows stop 4 um short of the memories, because a row
 that ended 2.18 um under the state memory left the PWell between the two
 NWells narrower than the kit's 1.8 um (NW.b1).
 
@@ -324,6 +330,15 @@ leaves. ``clock_tree.tcl`` reshapes the tree before any repair:
   buffer sits alone behind one, and each clone drives one group of sinks by
   location (``clock_fanout.tcl``). No branch gains a level. Splitting with
   buffers instead put registers 0.9 ns after the mean.
+- At the top, every buffer of the ungated core tree (from the port to the
+  first clock gate of each branch) that drives under 25 fF at the slow corner
+  becomes ``sg13g2_buf_2``, and under 60 fF ``sg13g2_buf_4``
+  (``clock_sizing.tcl``, ``CLOCK_SIZED_PORTS``). This tree runs in idle, and
+  in run 022 its 169 buffers were all ``sg13g2_buf_8`` and drew 1.38 mW inside
+  the cells. It comes before the trim, which then balances the slower
+  branches. Branches behind a gate keep their size, since they run only with
+  their unit and a trial that resized them in the partition moved its mean
+  latency from 3.2 to 4.1 ns.
 - A delay chain whose registers arrive on average more than 0.15 ns after the
   mean of all registers at the slow corner loses enough buffers to come back
   to it (``clock_trim.tcl``). This keeps the registers on port paths, which

@@ -2,6 +2,7 @@ source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/clock_fanout.tcl
 source $::env(FLOW_DIR)/clock_padding.tcl
 source $::env(FLOW_DIR)/clock_trim.tcl
+source $::env(FLOW_DIR)/clock_sizing.tcl
 
 # TREE SHAPE
 move_padding_behind_gates
@@ -11,6 +12,13 @@ if {[info exists ::env(CLOCK_SPREAD)]} {
 }
 repair_clock_fanout 8
 detailed_placement
+
+# BUFFER SIZES
+if {[info exists ::env(CLOCK_SIZED_PORTS)]} {
+  estimate_parasitics -placement
+  size_clock_buffers $::env(CLOCK_SIZED_PORTS) slow {0.025 sg13g2_buf_2 0.060 sg13g2_buf_4}
+  detailed_placement
+}
 
 # PORT BUDGETS
 # The port delays count from the mean clock arrival at the registers, which exists

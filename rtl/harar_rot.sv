@@ -387,6 +387,7 @@ module harar_rot (
   model_engine u_model_engine (
     .clk_core        (clk_core),
     .rst_n           (region_reset_n[1]),
+    .port_reset_n    (partition_reset_n),
     .test_mode       (test_mode),
     .memory_test     (mbist_busy),
     .epoch_tick      (epoch_tick_q),
@@ -620,6 +621,7 @@ module harar_rot (
   register_bus u_register_bus (
     .clk_core           (clk_core),
     .rst_n              (region_reset_n[1]),
+    .port_reset_n       (partition_reset_n),
     .test_mode          (test_mode),
     .bus_request        (bus_request),
     .bus_write          (bus_write),

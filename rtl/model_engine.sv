@@ -2,6 +2,7 @@
 module model_engine (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic [3:0]   port_reset_n,       // reset copy of partition p
   input  logic         test_mode,
   input  logic         memory_test,        // top MBIST run in progress
   input  logic         epoch_tick,         // registered at the port
@@ -267,9 +268,9 @@ module model_engine (
 
   // MODEL PORTS
   // Each partition's model registers sit at its ports, at one end of the band,
-  // on a clock gate of their own. It is open in the cycle that loads them and
-  // while they hold rates that the partition has not taken, which may be long
-  // after the engine has stopped.
+  // on a clock gate and the reset copy of that partition. The gate passes the
+  // edge that loads them and every edge while they hold rates that the partition
+  // has not taken, which may be long after the engine has stopped.
   logic [3:0] model_enable;
   logic [3:0] model_clk;
 
@@ -283,8 +284,8 @@ module model_engine (
       .gated_clk  (model_clk[p])
     );
 
-    always_ff @(posedge model_clk[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge model_clk[p] or negedge port_reset_n[p]) begin
+      if (!port_reset_n[p]) begin
         mdl_valid[p] <= 1'b0;
       end else if (load_model && work_partition == 2'(p)) begin
         mdl_valid[p] <= 1'b1;

@@ -2,6 +2,7 @@
 module register_bus (
   input  logic         clk_core,
   input  logic         rst_n,
+  input  logic [3:0]   port_reset_n,       // reset copy of partition p
   input  logic         test_mode,
 
   // BRIDGE
@@ -146,10 +147,10 @@ module register_bus (
 
   // PARTITION PORT REGISTERS
   // Each partition's request and answer registers sit at its ports, at one end
-  // of the band, on a clock gate of their own. The gate is open from the cycle
-  // of the bus request until the answer has been taken, and while the partition
-  // raises its acknowledge, so every edge on which one of these registers could
-  // change still reaches it.
+  // of the band, on a clock gate and the reset copy of that partition. The gate
+  // passes the edge that takes the bus request, every edge until the answer has
+  // been taken, and each edge while the partition raises its acknowledge, so every
+  // edge on which one of these registers could change still reaches it.
   logic [3:0] port_enable;
   logic [3:0] port_clk;
 
@@ -164,8 +165,8 @@ module register_bus (
       .gated_clk  (port_clk[p])
     );
 
-    always_ff @(posedge port_clk[p] or negedge rst_n) begin
-      if (!rst_n) begin
+    always_ff @(posedge port_clk[p] or negedge port_reset_n[p]) begin
+      if (!port_reset_n[p]) begin
         cfg_req[p] <= 1'b0;
         cfg_write[p] <= 1'b0;
         cfg_addr[12*p +: 12] <= '0;

@@ -3,7 +3,7 @@ design = "designs/harar_part.json"
 
 [files]
 synth = "build/harar_part/results/1_2_yosys.v"
-odb = "build/harar_part/results/6_final.odb"
+odb = "$odb"
 gds = "build/harar_part/results/6_final.gds"
 
 [[macro]]
@@ -56,6 +56,7 @@ reason = "synthesis swaps every flop for its scan twin, and the flow stitches th
 # POWER
 # The power checks of tests/power run the other workloads with -D workload=idle or partial.
 [vars]
+odb = "build/harar_part/results/6_final.odb"
 workload = "workload"
 
 [power]

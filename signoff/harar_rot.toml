@@ -4,7 +4,7 @@ patience = 4
 
 [files]
 synth = "build/harar_rot/results/1_2_yosys.v"
-odb = "build/harar_rot/results/6_final.odb"
+odb = "$odb"
 gds = "build/harar_rot/results/6_final.gds"
 
 [[macro]]
@@ -96,6 +96,7 @@ reason = "The core reset is asserted asynchronously in the ring and sample domai
 # The power checks of tests/power run the other workloads with -D workload=idle or partial.
 [vars]
 workload = "workload"
+odb = "build/harar_rot/results/6_final.odb"
 
 [power]
 workload = "test=$workload"

@@ -9,22 +9,20 @@ remove_buffers
 lassign [report_cells floorplan] cell_area macro_area
 
 # OUTLINE
-# The core holds the scan netlist, an allowance for the clock tree and repair, and
-# the memories at the planned utilization. The outline is a 2:1 rectangle around it.
+# The outline was frozen with the RTL at 1,884.00 x 941.22 um, the 2:1 rectangle
+# that held the scan netlist, an allowance of the plan's growth for the tree and
+# repair, and the memories at 52%. It no longer follows the netlist, and the
+# floorplan check measures the planned utilization against it instead.
+set width [dict get $plan die_width]
 set growth [dict get $plan growth]
-set core_area [expr {($cell_area * (1.0 + $growth) + $macro_area) / [dict get $plan utilization]}]
 set margin_x [dict get $plan core_margin_x]
 set margin_y [dict get $plan core_margin_y]
-set linear [expr {4.0 * $margin_y + 2.0 * $margin_x}]
-set height [expr {($linear + sqrt($linear * $linear - 8.0 * (4.0 * $margin_x * $margin_y - $core_area))) / 4.0}]
-set width [expr {[dict get $plan aspect] * $height}]
 
 # The width plus the channel between two partitions is a whole number of supply
 # strap pitches, so the straps of a mirrored copy fall on the same grid at the top.
 set channel [dict get $plan channel]
 set pitches [expr {round(($width + $channel) / [dict get $plan strap_pitch])}]
 set pitch [expr {0.02 * round(($width + $channel) / $pitches / 0.02)}]
-set width [expr {$pitches * $pitch - $channel}]
 
 set site_width 0.48
 set row_height 3.78
@@ -33,6 +31,9 @@ set height [expr {$rows * $row_height + 2.0 * $margin_y}]
 set sites [expr {int(floor(($width - 2.0 * $margin_x) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
+if {abs($height - [dict get $plan die_height]) > 0.001 || abs($pitches * $pitch - $channel - $width) > 0.001} {
+  utl::error FLW 883 [format "The row grid gives %.3f x %.3f um, not the frozen outline." $width $height]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \

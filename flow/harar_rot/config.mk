@@ -45,6 +45,10 @@ export CTS_BUF_DISTANCE = 400
 # their box) gets a driver of its own for each group of them.
 export CLOCK_SPREAD = 400
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8
+
+# The core clock's ungated tree runs in idle, so its buffers are sized to their loads
+# (clock_sizing.tcl).
+export CLOCK_SIZED_PORTS = clk_core
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_roots.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
@@ -82,7 +86,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/route_eco.tcl
 
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
-  $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl
+  $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_sizing.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(RESULTS_DIR)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/signoff_parasitics.tcl $(FLOW_DIR)/eco_route.tcl

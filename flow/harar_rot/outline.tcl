@@ -22,6 +22,13 @@ set core_height [expr {2.0 * $partition_height + [dict get $plan band_height]}]
 set width [expr {$core_width + 2.0 * $margin_x}]
 set height [expr {$core_height + 2.0 * $margin_y}]
 
+# The outline was frozen with the RTL. A partition of another size stops the
+# floorplan here, since the limits hold the die to the frozen area.
+if {abs($width - [dict get $plan die_width]) > 0.001 || abs($height - [dict get $plan die_height]) > 0.001} {
+  utl::error FLW 884 [format "Die %.3f x %.3f um is not the frozen outline %.2f x %.2f um." \
+    $width $height [dict get $plan die_width] [dict get $plan die_height]]
+}
+
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
