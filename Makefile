@@ -1,5 +1,6 @@
 # PHYSICAL FLOW
 include flow/flow.mk
+include flow/handoff.mk
 
 # VERIFICATION
 PYTHON ?= python3
@@ -123,17 +124,17 @@ images:
 # Signoff's exit status is ignored in the power runs, because the pending rows
 # fail a run whose power check passes. The scripts judge what the runs wrote.
 POWER_OUT = $(SIGNOFF_OUT)/power
-.PHONY: part-power top-power power-budget clock-gating ir-budget ir-maps power-checks power-cases
+.PHONY: part-power top-power power-budget clock-gating ir-budget ir-maps memory-power power-checks power-cases
 
 part-power:
-	-signoff run signoff/harar_part.toml --only power -D workload=idle --out $(POWER_OUT)/harar_part/idle
-	-signoff run signoff/harar_part.toml --only power -D workload=partial --out $(POWER_OUT)/harar_part/partial
-	-signoff run signoff/harar_part.toml --only power,ir --out $(POWER_OUT)/harar_part/workload
+	-signoff run signoff/harar_part.toml -j $(CHECK_CORES) --only power -D workload=idle --out $(POWER_OUT)/harar_part/idle
+	-signoff run signoff/harar_part.toml -j $(CHECK_CORES) --only power -D workload=partial --out $(POWER_OUT)/harar_part/partial
+	-signoff run signoff/harar_part.toml -j $(CHECK_CORES) --only power,ir --out $(POWER_OUT)/harar_part/workload
 
 top-power:
-	-signoff run signoff/harar_rot.toml --only power -D workload=idle --out $(POWER_OUT)/harar_rot/idle
-	-signoff run signoff/harar_rot.toml --only power -D workload=partial --out $(POWER_OUT)/harar_rot/partial
-	-signoff run signoff/harar_rot.toml --only power,ir --out $(POWER_OUT)/harar_rot/workload
+	-signoff run signoff/harar_rot.toml -j $(SIGNOFF_CORES) --only power -D workload=idle --out $(POWER_OUT)/harar_rot/idle
+	-signoff run signoff/harar_rot.toml -j $(SIGNOFF_CORES) --only power -D workload=partial --out $(POWER_OUT)/harar_rot/partial
+	-signoff run signoff/harar_rot.toml -j $(SIGNOFF_CORES) --only power,ir --out $(POWER_OUT)/harar_rot/workload
 
 power-budget:
 	$(PYTHON) tests/power/power_budget.py --part $(POWER_OUT)/harar_part --top $(POWER_OUT)/harar_rot
@@ -151,9 +152,20 @@ ir-maps:
 	$(PYTHON) tests/power/ir_map.py $(POWER_OUT)/harar_rot/workload runs/harar_rot_ir.png || status=1; \
 	exit $$status
 
+# The power check's figure for the memories rests on duty products that do not
+# hold for them (signoff/pending, memory_power). Their power is counted from the
+# accesses at each clock edge of the same simulations and the kit's energies.
+memory-power:
+	@status=0; \
+	BUILD_DIR=$(BUILD_DIR) tests/power/memory_counts.sh harar_part --threads $(CHECK_CORES) || status=1; \
+	BUILD_DIR=$(BUILD_DIR) tests/power/memory_counts.sh harar_rot --threads $(CHECK_CORES) || status=1; \
+	$(PYTHON) tests/power/memory_power.py --part $(BUILD_DIR)/checks/memory_power/harar_part \
+	  --top $(BUILD_DIR)/checks/memory_power/harar_rot || status=1; \
+	exit $$status
+
 power-checks:
 	@status=0; \
-	for step in clock-gating power-budget ir-budget ir-maps; do \
+	for step in clock-gating power-budget ir-budget ir-maps memory-power; do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	exit $$status
@@ -175,16 +187,47 @@ flat-timing-cases: $(memory_libs)
 # SIGN-OFF
 # Rebuilds both levels to GDS from a clean build folder, runs the sign-off command
 # on each level, then the power runs and the project's own checks on the final
-# layouts. It takes hours and runs outside CI. The partition goes first, because
-# the top takes the partition's power from the partition's own run.
+# layouts. It takes hours and runs outside CI. The partition is built first with
+# most of the cores, since the top's tree is balanced to its views. The top is then
+# built while the partition's sign-off and power runs take the remaining cores, and
+# the top's own sign-off follows with all of them. A level's sign-off leaves a stamp
+# when it passes, and the flow's stages are files, so a second call after a stop
+# goes on from the last saved stage and skips a passed sign-off.
+PART_CORES ?= 14
+TOP_CORES ?= 10
+CHECK_CORES ?= 4
+SIGNOFF_CORES ?= 14
 OWN_CHECKS = scan-shift-final reset-x-final sram-enable sram-enable-final flat-timing power-checks
-.PHONY: signoff
-signoff: part-views
-	$(MAKE) --no-print-directory top-final handoff
+.PHONY: signoff signoff-part-lane signoff-top-lane
+
+$(SIGNOFF_OUT)/harar_part.pass: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
+	rm -f $@
+	signoff run signoff/harar_part.toml -j $(CHECK_CORES) --out $(SIGNOFF_OUT)/harar_part
+	touch $@
+
+$(SIGNOFF_OUT)/harar_rot.pass: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds $(SIGNOFF_OUT)/harar_part.pass
+	rm -f $@
+	signoff run signoff/harar_rot.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/harar_rot
+	touch $@
+
+signoff-part-lane:
 	@status=0; \
-	signoff run signoff/harar_part.toml --out $(SIGNOFF_OUT)/harar_part || status=1; \
-	signoff run signoff/harar_rot.toml --out $(SIGNOFF_OUT)/harar_rot || status=1; \
-	$(MAKE) --no-print-directory part-power top-power || status=1; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/harar_part.pass || status=1; \
+	$(MAKE) --no-print-directory part-power || status=1; \
+	exit $$status
+
+signoff-top-lane:
+	$(MAKE) --no-print-directory top-final handoff NUM_CORES=$(TOP_CORES)
+
+signoff:
+	$(MAKE) --no-print-directory part-views NUM_CORES=$(PART_CORES)
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-part-lane > $(BUILD_DIR)/signoff_part_lane.log 2>&1 & part_lane=$$!; \
+	$(MAKE) --no-print-directory signoff-top-lane || status=1; \
+	wait $$part_lane || { echo "FAILED: partition sign-off lane (build/signoff_part_lane.log)"; status=1; }; \
+	cat $(BUILD_DIR)/signoff_part_lane.log; \
+	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/harar_rot.pass || status=1; \
+	$(MAKE) --no-print-directory top-power || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \

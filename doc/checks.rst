@@ -339,6 +339,30 @@ missing or unreadable report, a power item that did not pass, a run of another
 workload, runs of one level made on different databases, and a top whose
 ``instances.tsv`` does not list four partitions.
 
+Memory power
+~~~~~~~~~~~~
+
+The power check weights each ``A_CLK`` power group of the SRAM Liberty by the
+product of the ``A_MEN``, ``A_WEN`` and ``A_REN`` duties over the run, as if
+they were independent. Our memories raise ``A_MEN`` exactly with a read or a
+write, so a read counts at about the enable duty times its true rate: on run
+022's ``workload`` the lag memory of partition 0 was credited with 1,368 reads
+and 1,651 writes where its clock edges saw 22,536 and 26,856. The SRAMs'
+share of the power tables therefore comes from ``make memory-power``.
+
+``tests/power/memory_counts.sh LEVEL`` rebuilds the power check's own
+simulation of a level (its ``flat.sv``, ``models.sv`` and ``count.cpp`` in the
+power run's folder) with ``tests/power/memory_access.sv`` bound into both SRAM
+cells, which counts reads, writes and MBIST accesses at every rising clock
+edge, and writes one table per workload. ``tests/power/memory_power.py``
+multiplies the counts by the energies that it reads from the kit's typical
+Liberty at run time (68.90 pJ per read and 80.02 pJ per write for the 512x64
+memory, 49.63 and 63.44 pJ for the 256x64), divides by the simulated time and
+adds leakage. Address and data pins (about 0.03 mW per memory in the power
+check) are left out. A missing memory, an unreadable table or a missing
+Liberty fails it (``make power-cases``). Standard-cell ratios never include
+the SRAMs, so the idle ratio does not depend on this figure.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -110,30 +110,6 @@ part-route: $(memory_libs)
 part-final: $(memory_libs)
 	$(PART_MAKE) finish
 
-# HAND-OFF VIEWS
-# GDS, netlist, SPEF and SDC are each level's 6_final files. The top's abstract and
-# Liberty come from its final layout, one corner to a session as the partition's.
-.PHONY: top-views handoff
-top-views: $(TOP_RESULTS)/harar_rot.lef
-
-$(TOP_RESULTS)/6_final.odb: | $(memory_libs) part-views
-	$(TOP_MAKE) finish
-
-$(TOP_RESULTS)/harar_rot.lef: $(TOP_RESULTS)/6_final.odb
-	$(TOP_MAKE) do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=6_final
-	$(TOP_MAKE) do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=6_final
-	$(TOP_MAKE) do-generate_abstract CORNERS=typ ABSTRACT_SOURCE=6_final
-
-handoff_files = $(foreach level,harar_part harar_rot,$(foreach file,6_final.gds 6_final.v 6_final.spef 6_final.sdc \
-  $(level).lef $(level)_slow.lib $(level)_fast.lib $(level)_typ.lib,$(BUILD_DIR)/$(level)/results/$(file)))
-
-handoff: part-views top-views
-	@status=0; \
-	for file in $(handoff_files); do \
-	  if test -s $$file; then echo "$$file"; else echo "missing: $$file"; status=1; fi; \
-	done; \
-	exit $$status
-
 # TOP LAYOUT
 # The top's clock tree is balanced against the partitions' insertion delay, which the
 # views give, so these targets build the views of the routed partition first.

@@ -27,7 +27,7 @@ expect() {
     tail -n 20 "$log"
     failed=$((failed + 1))
   fi
-  grep -e '^FAIL' -e ' PASS$' -e ' FAIL$' -e '^chip' "$log" | sed 's/^/  /'
+  grep -e '^FAIL' -e ' PASS$' -e ' FAIL$' -e '^chip' -e 'chip, ' "$log" | sed 's/^/  /'
 }
 
 budget() { python3 "$root/tests/power/power_budget.py" --part "$1/harar_part" --top "$1/harar_rot"; }
@@ -73,6 +73,13 @@ cp "$workload/ir/VSS.voltage.csv" "$out/truncated_voltage/ir/" 2>/dev/null
 head -n 5000 "$workload/ir/VDD.voltage.csv" 2>/dev/null | head -c -9 >"$out/truncated_voltage/ir/VDD.voltage.csv"
 expect truncated_voltage 1 "VDD.voltage.csv line 5000 cannot be read" \
   python3 "$root/tests/power/ir_map.py" "$out/truncated_voltage" "$out/truncated_voltage.png"
+
+# MEMORY POWER
+memory_counts=$cases/memory_counts
+memory() { python3 "$root/tests/power/memory_power.py" --part "$1" --top "$memory_counts/harar_rot" workload; }
+expect memory_power 0 "^MEMORY POWER PASS" memory "$memory_counts/harar_part"
+expect missing_memory 1 "has no counts for u_part2.u_lag_mem.u_macro" memory "$memory_counts/missing_memory"
+expect unreadable_counts 1 "unreadable/workload.tsv cannot be read" memory "$memory_counts/unreadable"
 
 # CLOCK GATING
 # The top has no routed database yet, so its placed one stands in for the cases.
