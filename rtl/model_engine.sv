@@ -84,7 +84,6 @@ module model_engine (
   logic [63:0] new_carrier_rate;
   logic [63:0] new_carrier_step;
   logic [63:0] new_code_rate;
-  logic        load_model;
 
   // NEXT SLOT OF THIS PARTITION
   assign remaining_here = remaining[position_partition];
@@ -223,7 +222,6 @@ module model_engine (
   end
 
   assign new_code_rate = code_rate + read_word;
-  assign load_model = slot_busy && phase == 3'd7;
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -271,11 +269,31 @@ module model_engine (
   // on a clock gate and the reset copy of that partition. The gate passes the
   // edge that loads them and every edge while they hold rates that the partition
   // has not taken, which may be long after the engine has stopped.
+  logic [3:0] model_load;                  // p's registers load on this edge
+  logic [3:0] model_held;                  // copy of mdl_valid
   logic [3:0] model_enable;
   logic [3:0] model_clk;
 
   for (genvar p = 0; p < 4; p++) begin : g_model_port
-    assign model_enable[p] = (load_model && work_partition == 2'(p)) || mdl_valid[p];
+    // The gate stands in the middle of the band, where its clock pin comes early
+    // by the delay of its branch to the ports. Its enable therefore comes from two
+    // registers beside it, and not from the ports or through the engine's logic:
+    // the load, decided in phase 6 for phase 7, and a copy of mdl_valid.
+    always_ff @(posedge clk_core or negedge port_reset_n[p]) begin
+      if (!port_reset_n[p]) begin
+        model_load[p] <= 1'b0;
+        model_held[p] <= 1'b0;
+      end else begin
+        model_load[p] <= slot_busy && phase == 3'd6 && work_partition == 2'(p);
+        if (model_load[p]) begin
+          model_held[p] <= 1'b1;
+        end else if (mdl_ready[p]) begin
+          model_held[p] <= 1'b0;
+        end
+      end
+    end
+
+    assign model_enable[p] = model_load[p] || model_held[p];
 
     clock_gate u_model_gate (
       .clk        (clk_core),
@@ -287,7 +305,7 @@ module model_engine (
     always_ff @(posedge model_clk[p] or negedge port_reset_n[p]) begin
       if (!port_reset_n[p]) begin
         mdl_valid[p] <= 1'b0;
-      end else if (load_model && work_partition == 2'(p)) begin
+      end else if (model_load[p]) begin
         mdl_valid[p] <= 1'b1;
       end else if (mdl_ready[p]) begin
         mdl_valid[p] <= 1'b0;
@@ -295,7 +313,7 @@ module model_engine (
     end
 
     always_ff @(posedge model_clk[p]) begin
-      if (load_model && work_partition == 2'(p)) begin
+      if (model_load[p]) begin
         mdl_slot[5*p +: 5] <= work_slot;
         mdl_carrier_rate[32*p +: 32] <= new_carrier_rate[63:32];
         mdl_code_rate[32*p +: 32] <= new_code_rate[63:32];

@@ -85,6 +85,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 # most three rounds of routing.
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/route_eco.tcl
 
+$(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(LEVEL_DIR)/port_gates.tcl
 $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_sizing.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl

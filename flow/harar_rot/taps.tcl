@@ -43,3 +43,5 @@ foreach name {VDD VSS} {
   }
   utl::info FLW 809 "$name enters at [expr {2 * $taps}] taps on [llength $straps] TopMetal2 straps."
 }
+
+source $::env(LEVEL_DIR)/port_gates.tcl
