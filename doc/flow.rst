@@ -330,6 +330,14 @@ leaves. ``clock_tree.tcl`` reshapes the tree before any repair:
   buffer sits alone behind one, and each clone drives one group of sinks by
   location (``clock_fanout.tcl``). No branch gains a level. Splitting with
   buffers instead put registers 0.9 ns after the mean.
+- The top's eight port gates (each partition's register path and model
+  path) are fixed in the middle of the band below the coefficient memory
+  before placement (``port_gates.tcl``, after the grid). Placed by the placer,
+  the model-path gates went to the ports at both ends, and the ungated tree
+  followed them there. In the middle only their gated nets reach the ends,
+  and the placer keeps their enable logic beside them. The clock pin of such
+  a gate comes early by the delay of its gated net (2.6 ns at the slow
+  corner), which its enable must allow for (run 023).
 - At the top, every buffer of the ungated core tree (from the port to the
   first clock gate of each branch) that drives under 25 fF at the slow corner
   becomes ``sg13g2_buf_2``, and under 60 fF ``sg13g2_buf_4``

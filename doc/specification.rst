@@ -141,6 +141,10 @@ and steps CM and CL. The chip count counts CM steps: after 10,230 steps CM is
 reloaded from its initial state (code settings bits 26:0), the chip count
 returns to 0 and the period count increments. After 75 periods CL is reloaded
 from its initial state (bits 53:27) and the period count returns to 0.
+A code state loaded with a chip count of 10,230 or more is not reloaded until
+the count comes round. Each CM step still adds one to the 14-bit chip count,
+which wraps from 16,383 to 0 without a period step, and CM and CL keep
+stepping, so the first reload is the step from 10,229.
 
 The reported code phase is the state word 8s+1 layout: fraction, chip count,
 period count and half.
@@ -303,6 +307,8 @@ Core reset
 output is registered once more for each partition and for each of three
 regions of the band, and each of these seven flops drives only its own loads:
 
+- partition p: the partition, and the register bus's and the model engine's
+  port registers of p at the top
 - west: the sample FIFO's read side, and the record ports and history units
   of partitions 0 and 1
 - middle: the model engine, the bridge's core side, the register bus, the top
@@ -453,10 +459,13 @@ note. The plan's rules are:
 RTL freeze
 ~~~~~~~~~~
 
-The RTL of both levels is frozen at commit 71c9446, the last commit that
-changed ``rtl/``. From then on an RTL change needs a reason from a report, a
-review or a failing test, and CI runs coverage with the front checks. The
-outlines at freeze, from the floorplan step of the committed flow:
+The RTL of both levels was frozen at commit 71c9446. The partition's RTL has
+not changed since. The top's changed twice after the freeze, each time for a
+reason from a report (the table below), and is frozen again at commit
+f993c5b, the last commit that changed ``rtl/``. From then on an RTL change
+needs a reason from a report, a review or a failing test, and CI runs
+coverage with the front checks. The outlines at freeze, from the floorplan
+step of the committed flow, are held by both outline scripts:
 
 ==========  ======================  ===========================================
 Level       Die                     Core
@@ -474,11 +483,12 @@ Commit      Change and reason
             engines. The idle power run of the routed top (run 018) had 431
             top flops and the clock pins of about 130 clock gates on the
             ungated tree, 5.4 of the top's 9.2 mW with no slot active.
-(pending)   Register-path and model-path gates for each partition's port
-            registers at the top (Power). In the idle run of run 022 the
+f993c5b     Register-path and model-path gates for each partition's port
+            registers at the top, which are reset by the partition's own
+            reset copy (Power, Core reset). In the idle run of run 022 the
             ungated register tree of the top drew 3.06 of the top's 4.20 mW,
-            spanning the band to the always-on ``cfg_``, ``mdl_`` and answer
-            registers of the partitions at both of its ends.
+            1.58 mW of it for 49 always-on clock gates, most of them those
+            of the port registers at both ends of the band.
 ==========  ===================================================================
 
 Power
@@ -502,20 +512,51 @@ Power
   register's value. A record port's is on while a record word passes or the
   partition's active set differs from its copy. The MBIST gate is on from a
   start until the engines' busy flag falls.
+- The model engine's gate is open from an epoch tick or a coefficient access
+  until the pass or access has ended, and a history unit's while it holds
+  record words, a block or a read in flight. Neither covers the memory output
+  register that the top MBIST compares from: in both clients it sits on the
+  ungated clock and loads while the client is busy or the top MBIST runs.
 - Each partition's port registers at the top (the register bus's ``cfg_``
   request and answer registers, and the model engine's ``mdl_`` registers)
   sit at that partition's ports, at one end of the band, behind two gates of
-  their own, one for the register path and one for the model path. The
-  register path's gate of partition p is open in the cycle of a bus request
-  to p, while the register bus waits for p's answer (state ``PARTITION`` with
-  p selected), while p raises ``cfg_ack`` and for the edge after, in which
-  ``answer_valid`` falls. The model path's gate of p is open in the cycle in
-  which the engine loads p's rates and while ``mdl_valid`` of p is high. Both
-  are open with ``test_mode``. With no slot active and no access in flight,
-  only the sample FIFO's read side, the reset copies, the register bus and
-  bridge in the middle of the band, the counters of the top registers and the
-  memories' clock pins take the top's clock, besides the partitions' own
-  clock pins.
+  their own, and are reset by that partition's reset copy. Each gate passes
+  exactly the edges on which a register behind it could change on the ungated
+  clock, and more only where noted:
+
+  ==============  ===========================================================
+  Gate of p       Open in a cycle with
+  ==============  ===========================================================
+  register path   a bus request to p (the edge takes ``cfg_write``,
+                  ``cfg_addr``, ``cfg_wdata`` and sets ``cfg_req``), the
+                  register bus waiting for p's answer (``cfg_req`` falls,
+                  the answer is taken), ``cfg_ack`` of p high (the answer
+                  registers load and ``answer_valid`` rises), or
+                  ``answer_valid`` of p high (it falls), or ``test_mode``
+  model path      the engine's last phase for a slot of p (the edge loads
+                  ``mdl_slot`` and both rates and sets ``mdl_valid``), or
+                  ``mdl_valid`` of p high (it falls on ``mdl_ready``), or
+                  ``test_mode``
+  ==============  ===========================================================
+
+  An acknowledge that no request caused opens the gate as well, so no answer
+  is lost. The eight gates stand in the middle of the band, so only their
+  gated nets run to the ports. The model path's enable comes from two
+  registers beside its gate, the load decided in the engine's phase 6 and a
+  copy of ``mdl_valid``, because the gate's clock pin comes early by the delay
+  of its branch to the ports. Each gate closes within one edge of the end of
+  its access, because every term above is bounded by the 80-cycle answer and the partition's
+  transfer. Inside the partition, the ``cfg_`` and ``mdl_`` port registers and
+  ``mdl_ready`` stay on the ungated ``clk_core``, and the partition's root
+  gate opens for a registered request, so nothing arriving at a closed root
+  gate is lost.
+- With no slot active and no access in flight, only the sample FIFO's read
+  side, the reset copies, the register bus and bridge in the middle of the
+  band, the counters of the top registers and the memories' clock pins take
+  the top's clock, besides the partitions' own clock pins. The partitions'
+  pins sit at the band's ends, so the ungated tree still spans the band, but
+  as one trunk to each end and no longer to some 300 port registers and the
+  gates of their groups there.
 - No SRAM is enabled for an idle slot. SRAM inputs hold their last value while
   the memory is disabled, because their registers are gated (the bus freezing
   of the Low power branch encoding scheme based on SoC bus, section 2).
