@@ -193,3 +193,90 @@ ungated clock. One fault was found.
      - not by a bench run: the case was run once on a scratch partition
        bench with the SRAM enable observer, which failed before the fix and
        passed after it; ``make sram-enable`` passes on the eleven runs
+
+Review of the port-register gates
+---------------------------------
+
+The idle power of run 022 missed its target because the top's ungated register
+tree ran to the partitions' port registers at both ends of the band. Each
+partition's port registers at the top therefore got a register-path and a
+model-path gate (specification, Power). The change was reviewed by a reviewer
+who had no part in it and read only the requirements and the changed
+specification. The cases worked without a finding were a register access or
+model transfer in the first cycle after a gate closes (the bridge's round
+trip and the engine's slot sequence keep at least 14 and 8 cycles between
+them), back-to-back accesses to both ends, a register access beside a pending
+transfer, every reset in the middle of an access and an access right after
+it, MBIST at both levels, scan shift with ``test_mode``, and the enable timing
+across the band.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 34 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - "Open in the cycle of a bus request" could be read as the cycle in
+       which ``cfg_req`` is high. The edge that sets ``cfg_req`` would then be
+       lost, the bus would wait for an answer forever and the gate would stay
+       open. The same reading of the model path loses the load edge.
+     - medium
+     - The specification gives each gate's rule by the edges it passes, as a
+       table of enable terms, and says which registers each edge changes.
+     - the gate proof (``make gate-proof``), which compares each module with
+       its gates against the same module with every gate open
+   * - 2
+     - A ``cfg_req`` or ``mdl_valid`` arriving while the partition's root gate
+       is closed would be lost, if the partition's port registers sat behind
+       it.
+     - medium
+     - None needed in the design: the partition's ``cfg_`` and ``mdl_`` port
+       registers and ``mdl_ready`` are on the ungated clock, and a registered
+       request opens the root gate. The specification now says so.
+     - ``partial`` and ``workload`` (register accesses and model transfers
+       while blocks run and between them)
+   * - 3
+     - The partitions' clock pins stay on the ungated tree at both ends, so
+       the change alone cannot take the tree off the band.
+     - medium
+     - The reason now names what the change removes (the port registers and
+       the gates of their groups). The eight gates stand next to the register
+       root, so only gated nets reach the ends, and the ungated tree's buffers
+       are sized to their loads at the tree step.
+     - the tree-step estimate of the placed top (run 023)
+   * - 4
+     - The top MBIST compares from the clients' memory output registers, and
+       the specification gave no enable for the history units' and the model
+       engine's unit gates.
+     - medium
+     - The specification states both gates' enables, and that the output
+       registers sit on the ungated clock and load while the top MBIST runs.
+     - ``mbist``
+   * - 5
+     - The gated port registers were reset by the middle reset copy, so that
+       reset net reached both ends of the band.
+     - low
+     - Each partition's port registers at the top are reset by that
+       partition's own reset copy, released on the same edge.
+     - ``make reset-x``; recovery and removal in sign-off's timing
+   * - 6
+     - The order between a register write of word 8s+7 and a model transfer
+       for the same idle slot was not stated.
+     - low
+     - The interface states it: the later write stays, and the model port
+       goes first when both wait in one cycle.
+     - none: both orders are allowed outcomes
+   * - 7
+     - A missed gate edge shows at the chip's ports only in a few cases, and
+       the interface gives no bound on the ring's response time.
+     - medium
+     - The gate proof covers every edge of both modules. The idle gate check
+       (``make clock-gates``) holds every gate's enable low through an idle
+       epoch. The interface bounds a partition's answer at 80 cycles, which
+       bounds the register path's gate. No bound at the ring's ports was
+       added.
+     - ``make gate-proof``, ``make clock-gates``

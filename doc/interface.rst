@@ -230,7 +230,10 @@ lane word takes effect at the slot's next block, a write to a handover word at
 the slot's next epoch close. Register reads of any word are always accepted
 and return the value in memory at the time of the read. A read of a slot
 word while the slot is active may return the value before or after an update
-in the same block: the order is free.
+in the same block: the order is free. A register write of word 8s+7 and a
+model transfer for slot s (possible while s is IDLE) write the same word, and
+the one that the state memory takes last stays. The model port goes first
+when both wait in the same cycle, and otherwise the order is free.
 
 Lag memory word ``s * LAGS + k`` holds the running sums of slot s, lag k:
 signed I in bits 31:0 and signed Q in bits 63:32. Reads while a slot is active
