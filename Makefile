@@ -1,6 +1,7 @@
 # PHYSICAL FLOW
 include flow/flow.mk
 include flow/handoff.mk
+include tests/clock_gates/clock_gates.mk
 
 # VERIFICATION
 PYTHON ?= python3

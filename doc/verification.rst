@@ -224,76 +224,145 @@ one core.
      - every record and all 96 history blocks at the twentieth close, no drop, ``SLOT_CYCLES``, ``BLOCK_CYCLES``, settings words while busy, spare coefficients, MBIST run length
      - R4, second review 1
      - 3.1 ms
-     - 5.0 s
+     - 10.3 s
    * - partial
      - 8 CLOSED slots per partition with loop gains, 6 closes
      - every record, a lag word, ``SLOT_STATUS``
      -
      - 1.2 ms
-     - 1.6 s
+     - 3.0 s
    * - idle
-     - no slot, samples flowing, 6 epochs; ring frames that are refused, forwarded, broken or sent back to back
-     - ``EPOCH``, ``BLOCK``, ``TICKS``, ``ACTIVE``, nothing on ``obs_``, the forwarded frames, a BUSY or a performed second request
+     - no slot, samples flowing, 6 epochs; ring frames that are refused, forwarded, broken or sent back to back; two chains of twelve requests to all four partitions (below)
+     - ``EPOCH``, ``BLOCK``, ``TICKS``, ``ACTIVE``, nothing on ``obs_``, the forwarded frames, a BUSY or a performed second request, every chained request taken and read back
      -
      - 0.5 ms
-     - 0.4 s
+     - 0.9 s
    * - handover
      - one slot per partition that follows its stream; lock over 15 closes, then lock loss and a scheduled handover at one close; hand over now; a second scheduled handover; an OPEN start
      - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
      - R3, second review 2
      - 2.3 ms
-     - 3.6 s
+     - 4.8 s
    * - slots
-     - one, then two active slots per partition (C/A and L2C, spacing 1 to 4, CM and CL reloads, C/A period wraps and period counts that step within the run, five slots with carrier rates below zero), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
-     - every record; lag sums, lane, loop and model words, coefficients; the lane words of each slot and every lag of one slot per partition after the stop
+     - one, then two active slots per partition and three in partition 3 (C/A and L2C, spacing 1 to 4, CM and CL reloads, C/A period wraps and period counts that step within the run, an L2C chip count loaded at 10,232, five slots with carrier rates below zero), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
+     - every record; lag sums, lane, loop and model words, coefficients; the lane words of each slot and every lag of one slot per partition after the stop, the chip count that passed 10,237 without a reload
      - R1, second review 2
      - 1.3 ms
-     - 1.7 s
+     - 3.1 s
    * - stall
      - 24 OPEN slots in partition 0 and 2 in each other, marks late in their block so that the closes of partition 0 fall inside the model pass, settings reads and spare coefficient writes, ``obs_ready`` low from before the twentieth close to after the twenty-second
      - no mixed or partial block, the records received are expected ones in order, drop counters equal what was lost, exact records after
      - R2
      - 2.4 ms
-     - 4.6 s
+     - 6.4 s
    * - stop
-     - stops from CLOSED, BLEND and OPEN, a start withdrawn at once, a hand over and a stop in both orders, refused commands and writes
+     - stops from CLOSED, BLEND and OPEN, a start withdrawn at once, a hand over, a stop and a hand over again to one slot each of partitions 2 and 3, refused commands and writes
      - final records, ``ACTIVE`` and ``SLOT_STATUS``, no record after the final one, the lane, loop and blend words after the stop, a restart from new words
      - R3
      - 1.1 ms
-     - 1.2 s
+     - 2.1 s
    * - resets
-     - each reset alone and all together at 1 us, in the cycles listed below, with slots running
+     - each reset alone and all together at 1 us, in the cycles listed below, with slots running; the accesses around each reset go to every partition in turn
      - records after every reset (gap flag, first samples), ``obs_valid`` low from the assertion, the ring write's outcome, register reset values
      - R5, R6, second review 3 and 5
-     - 2.2 ms
-     - 2.4 s
+     - 2.3 ms
+     - 4.7 s
    * - epochs
-     - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three or four active slots per partition, ``obs_ready`` low in 20% of cycles at random; one slot per partition stopped at a mark on sample 63 and one at a mark on sample 62, each with a later slot still running
+     - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three or four active slots per partition (one L2C slot loaded at chip count 16,379, which wraps to 0), ``obs_ready`` low in 20% of cycles at random; one slot per partition stopped at a mark on sample 63 and one at a mark on sample 62, each with a later slot still running
      - every record, lag sums after the split blocks, every lag of the eight slots stopped at those marks
      - R9
      - 1.9 ms
-     - 2.6 s
+     - 4.2 s
    * - wake
-     - 4 idle epochs, then a slot that follows its stream starts with a handover scheduled three epochs on
+     - 4 idle epochs, then a slot that follows its stream starts with a handover scheduled three epochs on, beside two slots of partition 2
      - ``EPOCH`` and ``BLOCK`` while idle, the opening lag sums of the first block, the handover at its epoch
      - R11
      - 1.0 ms
-     - 1.1 s
+     - 2.1 s
    * - mbist
-     - a top MBIST start with a start pending in each partition in turn; MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; every other level alone; MBIST on all 13 memories
-     - refusals, busy status, run length, results, zeros after the run, records of slots loaded again
+     - a top MBIST start with a start pending in each partition in turn; MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; every other level alone; MBIST on all 13 memories; five slots loaded again, three of them in partition 1; then every slot of the chip started and stopped once
+     - refusals, busy status, run length, results, zeros after the run, records of slots loaded again, a final record from each of the 96 slots
      - R12, second review 4
-     - 1.0 ms
-     - 1.1 s
+     - 1.6 ms
+     - 4.6 s
 
-The eleven runs take about 25 s together at RTL on one core (``tb/run.sh``,
-without the build), and the sign-off bench check reports 19.8 s.
+The wall times are from one pass of ``tb/run.sh`` (without the build) on
+the shared build machine, 46 s for the eleven runs, where the same runs took
+44 s before the port traffic, chip counts and slot commands of this note were
+added. On a quiet machine the runs took about 25 s together. The sign-off
+bench check, build included, took 46 s for the top and 57 s for the
+partition.
 
 The stops in ``epochs`` are placed for the end-of-block job of the stopping
 slot. At a mark on sample 63 or 62 the job waits for the slot's epoch job, 7 or
 6 cycles, and its opening sums of every lag stay in the lag memory after the
 stop. A fault in the end-of-block dump set that depends on how long the dump
 waits shows in one of the two.
+
+Accesses and transfers at the partition ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's ``cfg_`` and ``mdl_`` registers at the top sit behind a
+register-path and a model-path clock gate of their own, so every kind of
+traffic has to reach every partition through them. The runs cover it as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Traffic
+     - Partitions
+     - Runs
+   * - register writes and reads (gains, state and lag words, commands)
+     - all four
+     - ``slots``, ``idle``, ``resets``, and the slot loads of every run
+   * - model rates taken and used by OPEN and BLEND slots, seen in their records
+     - all four
+     - ``workload`` (96 OPEN slots, rates that change at every tick), ``stall``, ``wake``, ``mbist``
+   * - a request taken in the ring cycle in which the answer to the one before it, to the same partition, starts to leave
+     - all four
+     - ``idle``
+   * - requests that change between the west (0, 1) and east (2, 3) ends of the band with no gap
+     - all four
+     - ``idle``
+   * - the model engine back at a partition after 11 cycles, its shortest time
+     - 0, 1, 2, 3
+     - ``stop`` and ``stall``, ``mbist``, ``wake``, ``slots``
+   * - model transfers to the four partitions in turn
+     - all four
+     - ``workload``
+   * - a model write held back by the lane, so ``mdl_valid`` waits for ``mdl_ready``
+     - 0
+     - ``stall``
+   * - an access in the first cycles after each reset ends
+     - all four
+     - ``resets``
+   * - a core or ring reset in the middle of an access
+     - all four
+     - ``resets``
+
+The ``idle`` run sends two chains of twelve requests, writes and then reads
+of the same words, to partitions 0, 0, 2, 2, 1, 1, 3, 3, 0, 3, 1 and 2, with
+gains and state words (200 and up) in turn. The ring node holds one access
+from its request until its response starts to leave, so a request whose last
+byte comes in that cycle or later must be taken. The bench first measures
+the latency of each kind of access from single requests (12 ring cycles from
+the last byte to the first byte of the response, for gain and state word
+reads and writes alike), then sends each request so that its last byte comes
+in the cycle in which the response before it is due. A request that still
+comes earlier may be answered ``BUSY``, and then its read is not checked.
+Every partition must take a write and a read within one ring cycle of that
+response. On the RTL every chained request was taken, 0 or 1 ring cycles
+after the response before it.
+
+The model engine takes 8 cycles for a slot and one for a partition with no
+slot left in the pass, so it returns to partition p after 11 cycles when the
+three partitions served in between have no slot there. The model-path gate
+of p then closes for 9 cycles between two transfers that p takes at once.
+Partition 0 meets this in ``stop`` (three slots) and ``stall``, partition 1
+in ``mbist`` (three slots after the run), partition 2 in ``wake`` (two
+slots) and partition 3 in ``slots`` (three slots in the second part).
 
 Resets in detail
 ~~~~~~~~~~~~~~~~
@@ -304,16 +373,22 @@ Resets in detail
   crossing and the read. The sample at that edge never completes a bank, so
   the bank being filled is dropped whichever way the sample went. The next
   record of every active slot must carry the gap flag and match the reference
-  exactly, so a stale or lost sample shows.
+  exactly, so a stale or lost sample shows. With each of these resets a
+  write to the settings word of slot 21 (used by no slot) of partition 0, 1,
+  2 and 3 in turn reaches the core side around the release and must be
+  answered OK and read back.
 - ``rst_samp_n`` alone while the filling bank holds a mark. The epoch must be
   counted once (``EPOCH``) and the slot must close it once, at sample 0 of the
   next bank.
 - ``rst_ring_n`` alone at each of 30 ring cycles of a write to a register-owned
-  state word: either a whole OK response came before the reset and the word
+  state word, in partition 0, 1, 2 and 3 in turn: either a whole OK response came before the reset and the word
   holds the new value, or no response came and the word holds the old or the
   new value. The next access must get its own answer.
 - A request started 0 to 4 ring cycles after the ring reset's release is
-  answered whole or ignored whole, and answered from 3 cycles on.
+  answered whole or ignored whole, and answered from 3 cycles on. Twenty
+  resets give every start in every partition. The request writes the
+  settings word of slot 20, which no slot uses, so it changes nothing for the
+  slots that run.
 - ``rst_core_n`` alone in mid-traffic, with slots running, a record held on
   ``obs_`` by ``obs_ready`` and a ring write pending. The reset is asserted
   1 ns after a ``clk_core`` edge, and ``obs_valid`` must be 0 at the falling
@@ -322,12 +397,12 @@ Resets in detail
   answered ``CORE_RESET``, and after it every slot is IDLE and every register
   and counter reads its reset value.
 - ``rst_core_n`` alone at each of 48 core cycles after the last byte of a ring
-  write. A write to gain ``K2``, which the reset clears, must read 0 after, so
+  write, two cycles to each partition in turn. A write to gain ``K2``, which the reset clears, must read 0 after, so
   a write performed after the reset is caught. A write to a state word, which
   the reset keeps, must hold the new value whenever it was answered OK.
-- A write whose request meets the release of ``rst_core_n``, in 16 steps of
-  20 ns: answered OK and performed, or answered ``CORE_RESET`` and not
-  performed.
+- A write of gain ``K1`` whose request meets the release of ``rst_core_n``,
+  in 16 steps of 20 ns to partition 0, 1, 2 and 3 in turn: answered OK and
+  performed, or answered ``CORE_RESET`` and not performed.
 - ``rst_core_n`` alone at 1 us, asserted 0 to 7 core cycles after a
   ``clk_samp`` edge, each followed by a slot started right after the release.
   Its first record must match the reference, which places the first sample at
@@ -392,22 +467,22 @@ the 13 memories:
 ==========  ======  =======  =====  ========  =======  ======
 Run         Idle    Active   Drain  Register  MBIST    Result
 ==========  ======  =======  =====  ========  =======  ======
-idle        0       0        0      0         0        pass
+idle        0       0        0      14        0        pass
 partial     0       35,139   0      578       0        pass
-wake        0       2,128    28     80        0        pass
-slots       0       9,202    82     462       0        pass
+wake        0       3,180    42     110       0        pass
+slots       0       10,497   172    504       0        pass
 stop        0       5,134    80     300       0        pass
 epochs      0       30,226   133    606       0        pass
 handover    0       21,754   90     173       0        pass
 stall       0       126,029  540    1,558     56,320   pass
-resets      0       5,787    18     226       0        pass
-mbist       0       2,174    74     312       112,640  pass
+resets      0       6,551    18     305       0        pass
+mbist       0       72,343   1,084  365       112,640  pass
 workload    0       320,350  0      2,398     56,320   pass
 ==========  ======  =======  =====  ========  =======  ======
 
-In ``idle`` no memory has an enabled edge at all, and the partition
-memories see only 29 to 33 clock edges in the whole run, because the root
-gate is closed. In
+In ``idle`` only the 14 state words of the ring chain are accessed, and the
+partition memories see only 50 to 63 clock edges in the whole run, because
+the root gate is closed. In
 ``partial`` the 16 idle slots of each partition are never served:
 
 =======================  ====  ==============  ========
@@ -448,30 +523,140 @@ a state memory enabled 24 times in idle and on a file that names no enable
 (``tests/cases/sram_enable/final``). The partial workload is not judged this
 way, since its activity counts each memory as a whole and not per slot.
 
+Clock gates
+-----------
+
+The bench never looks inside ``dut``, so it cannot see a clock gate that
+opens too often. ``tests/clock_gates/`` holds a harness of its own
+(``clock_gates_tb``) that Verilator builds with the RTL as for the bench. It
+reads the ``enable`` input of every ``clock_gate`` instance by hierarchical
+name. The names are listed in the harness, and a name that the RTL does not
+hold stops the build, which fails the check. ``make clock-gates`` runs it
+and ``make clock-gates-cases`` runs the cases below. Enables are sampled at
+the falling edge of ``clk_core``, where the gate's latch holds the value for
+the next rising edge.
+
+The first phase releases all three resets together and runs one idle epoch:
+two ticks 7,600 cycles apart, samples flowing, no slot started and no
+register access. A sample reset and a ring reset alone fall inside the
+epoch and a core reset alone follows it. In this phase the gates below must
+pass no clock edge.
+
+==================================  ================================================================  ==============================================
+Gate                                Instances                                                         Rule in idle
+==================================  ================================================================  ==============================================
+partition root                      ``u_partN.u_clocking.u_root_gate``                                closed
+loop engine, lane, NCO, lag update  ``u_clocking.u_loop_gate``, ``u_lane.u_lane_gate``,               closed, judged together with the root gate
+                                    ``u_lane.u_nco_gate``, ``u_lane.u_lag_update.u_lag_gate``
+framer                              ``u_framer.u_unit_clock_gate``, ``u_framer.u_fifo_clock_gate``    closed (the FIFO gate with the unit gate)
+history unit, record port           ``g_history[p].u_history_unit.u_clock_gate``,                     closed
+                                    ``g_history[p].u_record_port.u_clock_gate``
+model engine                        ``u_model_engine.u_clock_gate``                                   closed outside the 6 cycles after a tick
+top MBIST                           ``u_top_mbist.u_clock_gate``                                      closed
+register path, model path           ``u_register_bus.g_port[p].u_port_gate``,                         their own rules (below), closed with no access
+                                    ``u_model_engine.g_model_port[p].u_model_gate``
+sample fill                         ``u_partN.u_lane.u_sample_buffer.u_fill_gate``                    open only in the cycle after ``smp_valid`` or
+                                                                                                      ``smp_gap`` at the partition's port
+==================================  ================================================================  ==============================================
+
+A gate on the clock of another gate passes an edge only when both enables
+are high. The lane's enable does rise in idle, in the cycle in which a bank
+completes (4 cycles per partition in the run), while the root gate is
+closed, so it passes no edge. The model engine runs a pass at every tick,
+in which a partition with no slot costs one cycle. The window of 6 cycles
+covers the tick's port register, the four partitions and the edge after. The
+gate is open for 3 cycles at each tick.
+
+The second phase writes gain ``K1`` of each partition and reads it back,
+reads ``ID``, writes a coefficient and starts slot 3 of partition 1, whose
+pending start makes the model engine send it rates at the next tick, and a
+stop follows. In every cycle of both phases each port gate of
+partition p must be open exactly in the cycles that the specification lists
+and closed in all others:
+
+- register path: a bus request to p, the register bus in ``PARTITION`` with
+  p selected, ``cfg_ack`` of p, or ``cfg_ack`` of p in the cycle before (when
+  ``answer_valid`` is high)
+- model path: ``mdl_valid`` of p, or the cycle before ``mdl_valid`` of p
+  rises, in which the engine loads the rates
+
+Every register-path gate must open, and partition 1 alone must take exactly
+one model transfer. On the RTL the check passes. In the idle phase of 9,636
+cycles no listed gate passes an edge. In the second phase the register-path
+gates are open for 6 cycles per access (12 for partitions 0, 2 and 3, 24 for
+partition 1 with its two commands), the model-path gate of partition 1 for 2
+cycles, and the other model-path gates never.
+
+The cases apply a patch to a copy of ``rtl/`` in the build folder
+(``tests/cases/clock_gates/``) and expect the check to fail:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - Case
+     - Change
+     - Result
+   * - ``record_port_compare_stuck``
+     - a record port's active-set compare stuck at 1
+     - all four record ports open in idle
+   * - ``register_gate_stuck``
+     - the register-path enable of partition 2 stuck at 1
+     - open from the first reset
+   * - ``register_gate_closed_while_waiting``
+     - the register-path enable without the wait for the answer, so ``cfg_req`` stays high until ``cfg_ack`` (the bench passes it)
+     - closed while the bus waits, in the second phase
+   * - ``register_gate_neighbour``
+     - the register-path gate also opens for requests to the other partition at its end of the band
+     - idle passes, open for the other partition in the second phase
+   * - ``model_gate_neighbour``
+     - the model-path gate also opens for the loads of the other partition at its end of the band
+     - idle passes, open a cycle before a load of the other partition
+   * - ``renamed_gate``
+     - the register-path gate instance renamed
+     - the build stops
+
+The check runs on RTL only, so the gates that Yosys ``clockgate`` adds in
+synthesis are not seen, and ``test_mode`` is held at 0. The second phase has
+one access to each partition and one model transfer, with no back-pressure
+on ``mdl_``.
+
 Mutants
 -------
 
 Sign-off draws 30 mutants over all modules and 20 more in control logic at
 each level, and runs the whole bench on each (``signoff run
 signoff/NAME.toml --only mutants``). At the partition level the mutant is in
-``harar_part``, which is instantiated four times. We answered the survivors of
-the first draw with the checks added to ``workload``, ``slots``, ``stall``,
-``resets``, ``epochs`` and ``mbist``, and ran both levels again.
+``harar_part``, which is instantiated four times. At the top it is in one
+instance, so a fault in the logic of one slot of one partition is drawn as
+such. We answered the survivors of the first draw with the checks added to
+``workload``, ``slots``, ``stall``, ``resets``, ``epochs`` and ``mbist``, and
+ran both levels again.
 
-==========  =======  ==============  ==============
-Level       Draw     First (caught)  Now (caught)
-==========  =======  ==============  ==============
-harar_part  all      26 of 30        29 of 30
-harar_part  control  18 of 20        18 of 20
-harar_rot   all      26 of 30        28 of 30
-harar_rot   control  16 of 20        16 of 20
-==========  =======  ==============  ==============
+==========  =======  ==============  ===============  ==============
+Level       Draw     First (caught)  Before the port  Now (caught)
+                                     gates (caught)
+==========  =======  ==============  ===============  ==============
+harar_part  all      26 of 30        29 of 30         30 of 30
+harar_part  control  18 of 20        18 of 20         18 of 20
+harar_rot   all      26 of 30        28 of 30         28 of 30
+harar_rot   control  16 of 20        16 of 20         16 of 20
+==========  =======  ==============  ===============  ==============
 
-The top's row is from the draw after its unit clock gates were added (commit
-2eab848). The new enable of a record port's gate drew one mutant, which
-survives (below), in place of one that was caught before.
+"Now" is the run of ``signoff run signoff/NAME.toml --only bench,mutants
+-j 4`` on the bench at commit 454c947 plus the work tree, with the RTL of
+commit f993c5b (the port-register gates). The top's draw holds one mutant in
+the new port logic of the register bus (``cfg_req`` inverted), caught by
+``idle``. Two runs of the top with this RTL and an earlier state of the
+bench had one more survivor, which the bench of this note catches:
 
-These survivors of the first draw are now caught:
+- ``slot_control`` of partition 3, a stop command to slot 2 writing 1
+  instead of 3 as the pending command. No run stopped that slot. On the RTL
+  before commit f993c5b the same change was caught in ``epochs``. ``mbist``
+  now starts and stops every slot of the chip once, so the slot sends no
+  final record.
+
+These survivors of earlier draws are now caught:
 
 - A register read of the state memory that takes a lane or loop read's data
   (settings reads while busy).
@@ -486,49 +671,71 @@ These survivors of the first draw are now caught:
 - A flipped bit of the coefficient write data (spare words written during
   model passes).
 - A March element cut short (MBIST run length).
+- A region reset copy of the top that leaves reset a cycle late (``obs_valid``
+  checked from the assertion of ``rst_core_n``).
+- The top MBIST start allowed while partition 3 has a start pending (top
+  start refused with a start pending in each partition).
+- ``code_nco``, bit 3 of the chip count stuck at 0 in the CM reload compare,
+  which adds 10,237 as a reload count. The specification now says what a
+  loaded chip count of 10,230 or more does, and ``slots`` loads 10,232, so the
+  CM register of the faulty RTL is reloaded five steps later and the first
+  record of the slot differs.
 
-The second draw brought two more, both caught: a region reset copy of the top
-that leaves reset a cycle late (``obs_valid`` checked from the assertion of
-``rst_core_n``), and the top MBIST start allowed while partition 3 has a start
-pending (top start refused with a start pending in each partition).
+These survivors of the last runs remain. None of them can be caught at the
+ports within the specification:
 
-These survivors remain. None of them can be caught at the ports within the
-specification:
+==================================  ==================================================================
+Place                               Mutant
+==================================  ==================================================================
+``rtl/loop_engine.sv:850``          partition, ``blend_weight`` loaded in every cycle instead of in
+                                    DECIDE
+``rtl/lane.sv:265``                 partition, ``phase == PHASE_SLOT`` stuck at 1 in the read of the
+                                    next slot's first word
+``rtl/sample_buffer.sv:90``         top (partition 3), the mark index of bank 0 cleared at the first
+                                    sample of bank 1
+``rtl/history_unit.sv:259``         top (history unit 2), ``sram_men`` left out of the clock enable
+``rtl/bridge_core_side.sv:99``      top, ``bus_address`` loaded in every cycle except the request
+                                    cycle
+``rtl/lane.sv:268``                 top (partition 1), ``swap_load`` without reset
+``rtl/top_record_port.sv:27``       top (record port 0), the active-set compare stuck at 1 in the
+                                    port's clock enable
+``rtl/mbist_engine.sv:104``         top (partition 3), ``bist_ren`` of the lag memory engine stuck
+                                    at 0
+==================================  ==================================================================
 
-- ``code_nco``, bit 3 of the chip count stuck at 0 in the CM reload compare.
-  It adds 10,237 as a reload count. The count never passes 10,229 from a word
-  in range, and the specification does not say what a loaded count of 10,230
-  or more does, so the bench loads none.
-- ``loop_engine``, ``blend_weight`` loaded in every cycle instead of in
-  DECIDE. Its inputs (the claimed status, the old blend fraction and the
-  handover word) hold from DECIDE until the last blend product, so the weight
-  is the same wherever it is used.
-- ``lag_update``, ``step`` without reset. It is cleared in every cycle without
-  a job, and the lag clock runs such a cycle before any job starts.
-- ``sample_buffer``, the mark index of bank 0 cleared at the first sample of
-  bank 1. The lane takes the bank and its mark in the cycle after the bank
-  completes, while the next sample comes at least 16 cycles later, and a block
-  of 24 slots ends 193 cycles before the next bank completes.
-- ``history_unit``, ``sram_men`` left out of the clock enable. It is 1 only in
-  the cycle after a memory access, when the enable is already held on by the
-  previous cycle's activity. Only the clock gate's enable changes.
-- ``bridge_core_side``, ``bus_address`` loaded in every cycle except the
-  request cycle. The ring side holds the address from before the request until
-  the acknowledge, and the register bus takes it only with ``bus_request``. A
-  difference needs an address that changes while a request is high, which the
-  bridge protocol excludes.
-- ``lane``, ``swap_load`` without reset. After a core reset it can stay high
-  until the lane clock's first edge and load the NCOs and the replica from the
-  prefetch registers, but the first slot's swap loads them again before any
-  sample is processed.
-- ``top_record_port``, the compare of the active set with its copy stuck at 1
-  in the port's clock enable. The port is then clocked in every cycle, as it
-  was before the gate, and takes the same values. Only the clock gate's enable
-  changes, and the bench reads no internal clock, since the same bench runs on
-  the flat netlists.
-- ``mbist_engine``, ``bist_ren`` of one lag memory engine stuck at 0. The
-  reads feed only the compare, which can fail only on a faulty memory, and no
-  port can inject one.
+- ``blend_weight``: its inputs (the claimed status, the old blend fraction and
+  the handover word) hold from DECIDE until the last blend product, so the
+  weight is the same wherever it is used.
+- ``read_next``: the term asks for a read in step 3 while slots remain. Outside
+  a slot time that holds only in step 3 of the head, where the head's own term
+  already reads, because ``remaining`` is 0 in the tail and between blocks.
+- ``sample_buffer``: the lane takes the bank and its mark in the cycle after
+  the bank completes, while the next sample comes at least 16 cycles later,
+  and a block of 24 slots ends 193 cycles before the next bank completes.
+- ``history_unit``: ``sram_men`` is 1 only in the cycle after a memory access,
+  when the enable is already held on by the previous cycle's activity. Only
+  the clock gate's enable changes.
+- ``bridge_core_side``: the ring side holds the address from before the
+  request until the acknowledge, and the register bus takes it only with
+  ``bus_request``. A difference needs an address that changes while a request
+  is high, which the bridge protocol excludes.
+- ``swap_load``: after a core reset it can stay high until the lane clock's
+  first edge and load the NCOs and the replica from the prefetch registers,
+  but the first slot's swap loads them again before any sample is processed.
+- ``top_record_port``: the port is then clocked in every cycle, as it was
+  before the gate, and takes the same values. Only the clock gate's enable
+  changes, which the bench cannot see. The clock gate check fails on exactly
+  this change (case ``record_port_compare_stuck``).
+- ``bist_ren``: the reads feed only the compare, which can fail only on a
+  faulty memory, and no port can inject one.
+
+The port-register gates add faults of the same kind, which the clock gate
+check finds and the bench cannot. Without the wait term the register-path
+gate lets ``cfg_req`` stay high until ``cfg_ack``, and all eleven runs still
+pass (case ``register_gate_closed_while_waiting``). The ``cfg_ack`` and
+``answer_valid`` terms of the same enable are covered by the wait term in
+every cycle that the bus protocol allows, so leaving either out changes
+nothing that a port or the clock gate check shows.
 
 Not checked
 -----------
@@ -541,12 +748,14 @@ Not checked
 - MBIST fault detection: no port can inject a memory fault, so only the
   passing result, the run length and the zeros after a run are checked. The
   ``A_MEN`` rule around ``A_BIST_EN`` is inside the design.
-- Back-pressure on the ``mdl_`` port of partitions 1 to 3. Only partition 0
-  holds enough OPEN slots (``stall``) for the model engine to offer new rates
-  every 11 cycles, so only its model port meets a write that waits 10 cycles
-  behind the lane. In ``workload`` the engine serves each partition every 32
-  cycles, which no wait reaches.
-- L2C code phase words with a chip count of 10,230 or more, whose effect the
+- Back-pressure on the ``mdl_`` port of partitions 1 to 3. Every partition
+  meets the model engine's return after 11 cycles, but only partition 0
+  holds enough OPEN slots (``stall``) for its model port to meet a write
+  that waits behind the lane. In ``workload`` the engine serves each
+  partition every 32 cycles, which no wait reaches. No run holds a write back
+  long enough that the engine's next load waits for ``mdl_valid`` to fall.
+- C/A code phase words with a chip count of 1,023 or more or a period count
+  of 20 or more, and L2C period counts of 75 or more, which the
   specification leaves open.
 - An MBIST start refused because a model access is pending: model accesses
   exist only for active slots, which already refuse the start.
@@ -561,7 +770,8 @@ Not checked
 - Code rates of 2^31 or more in a blend, where the signed and unsigned
   readings differ.
 - LAGS other than 12.
-- Whether two back-to-back requests give BUSY: the bench accepts BUSY
-  without effect or OK with effect.
-- Clock gating, which the power checks judge. SRAM enables are judged by the
-  observer above, in RTL only.
+- Whether a request whose last byte comes before the response to the one
+  before it starts to leave gets BUSY: the bench accepts BUSY without effect
+  or OK with effect.
+- Clock gating, which the power checks and the clock gate check above judge.
+  SRAM enables are judged by the observer above, in RTL only.

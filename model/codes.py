@@ -95,6 +95,7 @@ def chips_to_octal(chips):
 L2C_CM_LENGTH = 10230
 L2C_CL_PERIODS = 75
 L2C_MASK = (1 << 27) - 1
+CHIP_COUNT_BITS = 14
 
 
 @dataclass(frozen=True)

@@ -1,7 +1,7 @@
 from dataclasses import dataclass
 
 from . import codes
-from .bits import MASK32, MASK64, signed
+from .bits import MASK32, MASK64, signed, wrap
 from .words import (APPLIED_RATES, CA_GENERATOR, CODE_PHASE, CODE_SETTINGS,
                     L2C_GENERATOR)
 
@@ -75,10 +75,12 @@ class CodeNco:
             self.half = 1
             return
 
+        # A loaded count of 10,230 or more runs on to the 14-bit wrap and
+        # reloads only when it next passes 10,229.
         self.half = 0
         self.first = self.l2c_form.step(self.first)
         self.second = self.l2c_form.step(self.second)
-        self.chip_count += 1
+        self.chip_count = wrap(self.chip_count + 1, codes.CHIP_COUNT_BITS)
         if self.chip_count == codes.L2C_CM_LENGTH:
             self.first = self.settings.cm_initial
             self.chip_count = 0

@@ -291,6 +291,8 @@ module harar_rot_tb;
   typedef logic [0:7][7:0] frame_t;          // byte 0 first
 
   frame_t      ring_frames[$];
+  realtime     ring_first_byte[256];          // when the first byte of the last response with each tag was seen
+  realtime     ring_partial_start;
   logic [7:0]  ring_partial[$];
   logic [7:0]  ring_tag = 8'd0;
   bit          ring_locked = 1'b0;
@@ -304,11 +306,13 @@ module harar_rot_tb;
   always @(negedge clk_ring) begin
     if (judging && rst_ring_n) begin
       if (ring_out_valid === 1'b1) begin
+        if (ring_partial.size() == 0) ring_partial_start = $realtime;
         ring_partial.push_back(ring_out_data);
         if (ring_partial.size() == 8) begin
           frame_t frame;
           for (int index = 0; index < 8; index++) frame[index] = ring_partial[index];
           ring_frames.push_back(frame);
+          ring_first_byte[frame[7]] = ring_partial_start;
           ring_partial.delete();
         end
       end else if (ring_partial.size() != 0) begin
@@ -319,6 +323,15 @@ module harar_rot_tb;
       ring_partial.delete();
     end
   end
+
+  // One request of a chain sent back to back
+  typedef struct {
+    bit          write;
+    bit          memory;                      // a state memory word, else a gain register
+    int          part;
+    logic [15:0] address;
+    logic [31:0] data;
+  } chain_access_t;
 
   // ADDRESSES
   localparam int SLOT_CMD = 12'h800;
@@ -1982,8 +1995,16 @@ module harar_rot_tb;
       setup.code.chip = 14'd1015;
       setup.code.period = 7'd11;
       load_slot(3, 13, setup);
-      start_slots('{0, 1, 2, 3}, '{6, 23, 0, 13}, '{CMD_START_OPEN, CMD_START_CLOSED, CMD_START_CLOSED,
-                                                   CMD_START_OPEN});
+
+      // An L2C chip count loaded above the CM period runs on past 10,237 without a reload. The third slot
+      // of partition 3 also has the model engine return to that partition after 11 cycles.
+      setup = free_setup(3, 14, 10, 2, 1'b1);
+      setup.code.chip = 14'd10232;
+      setup.code.period = 7'd74;
+      setup.code.half = 1'b1;
+      load_slot(3, 14, setup);
+      start_slots('{0, 1, 2, 3, 3}, '{6, 23, 0, 13, 14}, '{CMD_START_OPEN, CMD_START_CLOSED, CMD_START_CLOSED,
+                                                         CMD_START_OPEN, CMD_START_OPEN});
       wait_marks(2);
       check_lag(0, 6, PROMPT);
       check_lag(0, 5, PROMPT);
@@ -2008,6 +2029,7 @@ module harar_rot_tb;
       check_lane_words(1, 0);
       check_lane_words(2, 23);
       check_lane_words(3, 13);
+      check_lane_words(3, 14);
       drain_and_finish();
     endtask
 
@@ -2026,6 +2048,7 @@ module harar_rot_tb;
         active_check(epoch % 4);
       end
       ring_node_checks();
+      ring_chain_checks();
       for (int slot = 0; slot < SLOTS; slot += 7) slot_status_check(slot % 4, slot);
       check(!obs_ever_valid, "obs_valid rose with no active slot");
       drain_and_finish();
@@ -2265,11 +2288,14 @@ module harar_rot_tb;
       send_command(0, 1, CMD_STOP);
       send_command(0, 2, CMD_STOP);
       send_command(1, 5, CMD_STOP);
+      send_command(2, 7, CMD_HANDOVER);
       send_command(2, 7, CMD_STOP);
       send_command(2, 7, CMD_HANDOVER);
       send_command(3, 11, CMD_HANDOVER);
       send_command(3, 11, CMD_STOP);
+      send_command(3, 11, CMD_HANDOVER);
       slot_status_check(2, 7);
+      slot_status_check(3, 11);
       wait_marks(1);
       wait_command_window();
       for (int part = 0; part < PARTS; part++) active_check(part);
@@ -2316,7 +2342,10 @@ module harar_rot_tb;
       load_slot(2, 11, free_setup(2, 11, 21, 1, 1'b0));
       load_slot(2, 12, free_setup(2, 12, 22, 2, 1'b1));
       load_slot(3, 21, free_setup(3, 21, 23, 2, 1'b0));
-      load_slot(3, 22, free_setup(3, 22, 18, 4, 1'b1));
+      setup = free_setup(3, 22, 18, 4, 1'b1);
+      setup.code.chip = 14'd16379;
+      setup.code.half = 1'b1;
+      load_slot(3, 22, setup);
       load_slot(3, 23, free_setup(3, 23, 19, 1, 1'b0));
       mark_targets = '{5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1, 16};
       start_slots('{0, 0, 0, 0, 1, 1, 1, 2, 2, 2, 3, 3, 3}, '{0, 1, 2, 23, 0, 1, 2, 10, 11, 12, 21, 22, 23},
@@ -2378,7 +2407,10 @@ module harar_rot_tb;
       setup = free_setup(2, 0, 21, 2, 1'b0);
       setup.handover = handover_word(1'b1, handover_epoch, 16'h4000);
       load_slot(2, 0, setup);
-      start_slots('{0, 2}, '{9, 0}, '{CMD_START_CLOSED, CMD_START_CLOSED});
+
+      // A second slot in partition 2 has the model engine return to it after 11 cycles
+      load_slot(2, 1, free_setup(2, 1, 22, 3, 1'b1));
+      start_slots('{0, 2, 2}, '{9, 0, 1}, '{CMD_START_CLOSED, CMD_START_CLOSED, CMD_START_OPEN});
       check_start_in_time(start_edge);
 
       // Opening sums of the first block
@@ -2399,6 +2431,9 @@ module harar_rot_tb;
     task automatic run_mbist();
       logic [31:0] value;
       logic [63:0] word;
+      int parts[$];
+      int slots[$];
+      int commands[$];
       start_run(270);
 
       // The top refuses a start while any one partition has a start pending. Each start is withdrawn at
@@ -2456,14 +2491,40 @@ module harar_rot_tb;
       reg_expect(lag_address(3, 100, 0), 32'd0, "lag word after MBIST");
       reg_expect(coef_address(77, 1), 32'd0, "coefficient after MBIST");
 
-      // Slots run again from new words
+      // Slots run again from new words. Partition 1 holds three, so the model engine returns to it after
+      // 11 cycles.
       load_slot(0, 2, free_setup(0, 2, 5, 2, 1'b1));
       load_slot(1, 4, free_setup(1, 4, 6, 1, 1'b0));
+      load_slot(1, 5, free_setup(1, 5, 8, 2, 1'b1));
+      load_slot(1, 6, free_setup(1, 6, 9, 4, 1'b0));
       load_slot(3, 20, free_setup(3, 20, 7, 3, 1'b1));
-      start_slots('{0, 1, 3}, '{2, 4, 20}, '{CMD_START_CLOSED, CMD_START_OPEN, CMD_START_CLOSED});
+      start_slots('{0, 1, 1, 1, 3}, '{2, 4, 5, 6, 20}, '{CMD_START_CLOSED, CMD_START_OPEN, CMD_START_OPEN,
+                                                        CMD_START_CLOSED, CMD_START_CLOSED});
       wait_marks(4);
       check_lag(0, 2, PROMPT);
       stop_all();
+
+      // Every slot of the chip starts and stops once, from the zeros that MBIST left or the words above,
+      // so a fault in the commands of a single slot gives a missing final record. The commands take two
+      // epochs of 400 samples.
+      wait_marks(1);
+      mark_gap = 400;
+      parts.delete();
+      slots.delete();
+      commands.delete();
+      for (int part = 0; part < PARTS; part++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          parts.push_back(part);
+          slots.push_back(slot);
+          commands.push_back(slot[0] ? CMD_START_CLOSED : CMD_START_OPEN);
+        end
+      end
+      start_slots(parts, slots, commands);
+      wait_marks(2);
+      for (int index = 0; index < commands.size(); index++) commands[index] = CMD_STOP;
+      start_slots(parts, slots, commands);
+      wait_marks(1);
+      for (int part = 0; part < PARTS; part++) active_check(part);
       drain_and_finish();
     endtask
 
@@ -2539,19 +2600,207 @@ module harar_rot_tb;
       reg_expect(part_address(2, GAINS + 6), 32'(gains[2].kd2) & 32'hFFFF, "KD2 after two requests");
     endtask
 
+    // RING CHAIN
+    // Each request's last byte is sent in the ring cycle in which the response to the request before it
+    // is due to start leaving, the earliest at which the node must take it. The time comes from the
+    // latency of the same kind of access. A request whose last byte still comes before that response
+    // may be answered BUSY.
+    function automatic int chain_kind(chain_access_t access);
+      return 2 * int'(access.memory) + int'(access.write);
+    endfunction
+
+    task automatic ring_chain(chain_access_t chain[$], int latency[4], output int status[$],
+                              output logic [31:0] read_data[$], output int offset[$], output int measured[$]);
+      realtime last_byte[$];
+      logic [7:0] tags[$];
+      frame_t  response;
+      realtime start;
+      int      left = chain.size();
+
+      ring_lock();
+      ring_frames.delete();
+      for (int index = 0; index < chain.size(); index++) begin
+        if (index > 0) begin
+          realtime first = last_byte[index - 1] + real'(latency[chain_kind(chain[index - 1])] - 7) * RING_PERIOD;
+          while ($realtime < first - RING_PERIOD - 1.0) @(negedge clk_ring);
+        end
+        ring_tag = ring_tag + 8'd1;
+        tags.push_back(ring_tag);
+        ring_send(make_frame(0, chain[index].write ? 1 : 0, 0, chain[index].address, chain[index].data, ring_tag));
+        last_byte.push_back($realtime - RING_PERIOD);
+        status.push_back(LOST);
+        read_data.push_back(32'd0);
+      end
+
+      // Responses in any order, matched by tag
+      start = $realtime;
+      while (left > 0 && $realtime - start < 40000.0) begin
+        @(posedge clk_ring);
+        while (ring_frames.size() != 0) begin
+          int found = -1;
+          response = ring_frames.pop_front();
+          for (int index = 0; index < chain.size(); index++) begin
+            if (tags[index] == response[7] && status[index] == LOST) found = index;
+          end
+          if (found < 0) begin
+            fail($sformatf("ring chain: response %h to no request", response));
+            continue;
+          end
+          status[found] = int'(response[0][7:6]);
+          read_data[found] = {response[3], response[4], response[5], response[6]};
+          check(response[0][3:0] == 4'd0 && response[0][5:4] == (chain[found].write ? 2'd3 : 2'd2)
+                && {response[1], response[2]} == chain[found].address,
+                $sformatf("ring chain: response %h to access of %h", response, chain[found].address));
+          left--;
+        end
+      end
+      ring_locked = 1'b0;
+
+      for (int index = 0; index < chain.size(); index++) begin
+        measured.push_back(int'((ring_first_byte[tags[index]] - last_byte[index]) / RING_PERIOD));
+        offset.push_back(index == 0 ? 99 : int'((last_byte[index] - ring_first_byte[tags[index - 1]]) / RING_PERIOD));
+        if (status[index] == LOST) begin
+          fail($sformatf("ring chain: no response to access %0d of %h", index, chain[index].address));
+        end else if (offset[index] >= 0) begin
+          check(status[index] == OK, $sformatf("ring chain: access %0d of %h, %0d ring cycles after the response before it, status %0d",
+                                               index, chain[index].address, offset[index], status[index]));
+        end else begin
+          check(status[index] == OK || status[index] == BUSY,
+                $sformatf("ring chain: access %0d of %h status %0d", index, chain[index].address, status[index]));
+        end
+        if (chain[index].write && status[index] != LOST) begin
+          check(read_data[index] == chain[index].data, $sformatf("ring chain: write of %h answered with data %h",
+                                                                 chain[index].address, read_data[index]));
+        end
+      end
+    endtask
+
+    function automatic logic [31:0] gain_value(int part, int index);
+      case (index)
+        0: return 32'(gains[part].k1) & 32'hFFFF;
+        1: return 32'(gains[part].k2) & 32'hFFFF;
+        2: return 32'(gains[part].k3) & 32'hFFFF;
+        3: return 32'(gains[part].kf1) & 32'hFFFF;
+        4: return 32'(gains[part].kf2) & 32'hFFFF;
+        5: return 32'(gains[part].kd1) & 32'hFFFF;
+        default: return 32'(gains[part].kd2) & 32'hFFFF;
+      endcase
+    endfunction
+
+    function automatic void set_gain_value(int part, int index, logic [15:0] value);
+      case (index)
+        0: gains[part].k1 = signed'(value);
+        1: gains[part].k2 = signed'(value);
+        2: gains[part].k3 = signed'(value);
+        3: gains[part].kf1 = signed'(value);
+        4: gains[part].kf2 = signed'(value);
+        5: gains[part].kd1 = signed'(value);
+        default: gains[part].kd2 = signed'(value);
+      endcase
+    endfunction
+
+    function automatic string chain_text(int offset[$], int status[$]);
+      string text = "";
+      for (int index = 1; index < offset.size(); index++) begin
+        text = {text, $sformatf(" %0d", offset[index]), status[index] == OK ? "" : $sformatf("(status %0d)", status[index])};
+      end
+      return text;
+    endfunction
+
+    // Writes, then reads of the same words, to every partition, with each partition taking two requests in
+    // a row and the requests changing between the west (0, 1) and east (2, 3) ends of the band. Gains and
+    // state words alternate, and each kind's latency is measured first from single accesses.
+    task automatic ring_chain_checks();
+      int            order[12] = '{0, 0, 2, 2, 1, 1, 3, 3, 0, 3, 1, 2};
+      int            latency[4] = '{40, 40, 40, 40};
+      chain_access_t chain[$];
+      chain_access_t access;
+      logic [31:0]   expected[12];
+      bit            performed[12];
+      int            status[$];
+      logic [31:0]   data[$];
+      int            offset[$];
+      int            measured[$];
+      int            tight[PARTS][2];
+
+      // Latency of each kind, one access at a time
+      for (int kind = 0; kind < 4; kind++) begin
+        access.write = kind[0];
+        access.memory = kind[1];
+        access.part = 0;
+        access.address = access.memory ? state_address(0, 199, 0) : part_address(0, GAINS + 6);
+        access.data = access.memory ? 32'h0000_0C0C : gain_value(0, 6);
+        chain.push_back(access);
+      end
+      ring_chain(chain, latency, status, data, offset, measured);
+      for (int kind = 0; kind < 4; kind++) latency[kind] = measured[kind];
+      $display("ring chain: latencies of a gain read, gain write, memory read and memory write: %0d %0d %0d %0d ring cycles",
+               latency[0], latency[1], latency[2], latency[3]);
+
+      // Writes, then reads
+      for (int pass = 0; pass < 2; pass++) begin
+        chain.delete();
+        status.delete();
+        data.delete();
+        offset.delete();
+        measured.delete();
+        for (int index = 0; index < 12; index++) begin
+          access.write = pass == 0;
+          access.memory = index[0];
+          access.part = order[index];
+          access.address = access.memory ? state_address(access.part, 200 + index, 0)
+                                         : part_address(access.part, GAINS + index % 7);
+          access.data = access.memory ? 32'hC3A5_0000 | 32'(index << 8) | 32'(access.part)
+                                      : 32'h0000_0111 * 32'(index + 1) + 32'(access.part);
+          if (!access.write) access.data = 32'd0;
+          chain.push_back(access);
+          if (pass == 0) begin
+            expected[index] = access.memory ? access.data : gain_value(access.part, index % 7);
+            performed[index] = 1'b0;
+          end
+        end
+        ring_chain(chain, latency, status, data, offset, measured);
+        for (int index = 0; index < 12; index++) begin
+          if (pass == 0 && status[index] == OK) begin
+            performed[index] = 1'b1;
+            expected[index] = chain[index].memory ? chain[index].data : chain[index].data & 32'hFFFF;
+            if (!chain[index].memory) set_gain_value(chain[index].part, index % 7, chain[index].data[15:0]);
+          end
+          if (pass == 1 && status[index] == OK && (performed[index] || !chain[index].memory)) begin
+            check(data[index] == expected[index], $sformatf("ring chain: read of %h gave %h, expected %h",
+                                                            chain[index].address, data[index], expected[index]));
+          end
+          if (index > 0 && status[index] == OK && offset[index] >= -1 && offset[index] <= 1) begin
+            tight[chain[index].part][pass]++;
+          end
+        end
+        $display("ring chain %0s: last byte after the response before it (ring cycles)%0s",
+                 pass == 0 ? "writes" : "reads", chain_text(offset, status));
+      end
+      for (int part = 0; part < PARTS; part++) begin
+        check(tight[part][0] > 0 && tight[part][1] > 0,
+              $sformatf("ring chain: partition %0d took no write or no read within a ring cycle of the response before", part));
+      end
+    endtask
+
     // RESETS
     // Ring reset at each ring cycle of an access: the write is performed at most once and the next
-    // access gets its own answer.
+    // access gets its own answer. The partitions take the positions in turn.
     task automatic ring_reset_sweep();
-      logic [15:0] address = state_address(2, 192 + 5, 0);
+      logic [15:0] address;
+      logic [31:0] old_words[PARTS];
       logic [31:0] old_word;
       logic [31:0] new_word;
       frame_t response;
       bit got;
+      int part;
       int answered = 0;
       int performed = 0;
-      reg_read(address, old_word);
+      for (part = 0; part < PARTS; part++) reg_read(state_address(part, 192 + 5, 0), old_words[part]);
       for (int cycles = 0; cycles < 30; cycles++) begin
+        part = cycles % PARTS;
+        address = state_address(part, 192 + 5, 0);
+        old_word = old_words[part];
         sweep_value++;
         ring_lock();
         ring_frames.delete();
@@ -2583,10 +2832,11 @@ module harar_rot_tb;
         end
         answered += got;
         performed += (new_word == sweep_value);
-        old_word = new_word;
-        state_memory[2][192 + 5][31:0] = new_word;
+        old_words[part] = new_word;
+        state_memory[part][192 + 5][31:0] = new_word;
       end
       $display("ring reset sweep: 30 positions, %0d answered, %0d writes performed", answered, performed);
+      address = state_address(2, 192 + 5, 0);
       reg_write(address, 32'h0000_5A5A);
       reg_expect(address, 32'h0000_5A5A, "write after the ring reset sweep");
       state_memory[2][192 + 5][31:0] = 32'h0000_5A5A;
@@ -2594,7 +2844,8 @@ module harar_rot_tb;
 
     // Core reset at each core cycle of a pending ring write. A register that the reset clears must read
     // its reset value after, so a write replayed after the reset is caught. A memory word that the
-    // reset keeps must hold the new value whenever the write was answered OK.
+    // reset keeps must hold the new value whenever the write was answered OK. Each partition takes two
+    // positions in turn, a gain and a memory word.
     task automatic core_reset_sweep();
       frame_t response;
       bit got;
@@ -2604,8 +2855,10 @@ module harar_rot_tb;
       bit memory;
       int answered_ok = 0;
       for (int cycles = 0; cycles < 48; cycles++) begin
+        int part = (cycles / 2) % PARTS;
         memory = cycles[0];
-        address = memory ? state_address(1, 200 + cycles % 24, 1) : part_address(1, GAINS + 1);
+        address = memory ? state_address(part, 200 + cycles % 24, 1) : part_address(part, GAINS + 1);
+        if (memory) state_known[part][200 + cycles % 24] = 1'b0;
         sweep_value++;
         old_word = 32'd0;
         if (memory) reg_read(address, old_word);
@@ -2644,17 +2897,19 @@ module harar_rot_tb;
       repeat (4) @(negedge clk_ring);
     endtask
 
-    // An access whose request reaches the bridge around the release of the core reset.
+    // An access whose request reaches the bridge around the release of the core reset, to each partition
+    // in turn.
     task automatic core_release_access(int offset);
       frame_t response;
       bit got;
+      int part = offset % PARTS;
       logic [31:0] value = 32'h0000_0040 + 32'(offset);
       ring_lock();
       ring_frames.delete();
       assert_core_reset();
       #(RESET_MIN);
       fork
-        ring_send(make_frame(0, 1, 0, part_address(3, GAINS), value, 8'h70 + 8'(offset)));
+        ring_send(make_frame(0, 1, 0, part_address(part, GAINS), value, 8'h70 + 8'(offset)));
         begin
           #(real'(offset) * 20.0 + 183.0);
           set_rst_core_n(1'b1);
@@ -2666,15 +2921,22 @@ module harar_rot_tb;
             $sformatf("access at the core release %0d: %h", offset, response));
       release_ok += (got && response[0][7:6] == 2'd0);
       repeat (4) @(negedge clk_ring);
-      reg_expect(part_address(3, GAINS), (got && response[0][7:6] == 2'd0) ? value : 32'd0,
-                 $sformatf("K1 after an access at the core release %0d", offset));
+      reg_expect(part_address(part, GAINS), (got && response[0][7:6] == 2'd0) ? value : 32'd0,
+                 $sformatf("partition %0d K1 after an access at the core release %0d", part, offset));
+      if (got && response[0][7:6] == 2'd0) gains[part].k1 = signed'(value[15:0]);
     endtask
 
-    // A request that starts in the first ring cycles after the ring reset is answered whole or not at all.
+    // A request that starts 0 to 4 ring cycles after the ring reset is answered whole or not at all. It
+    // writes the settings word of slot 20, which no slot of this run uses, and the 20 offsets give every
+    // partition every start.
     task automatic ring_release_access(int offset);
       frame_t response;
       bit got;
+      int part = offset % PARTS;
+      logic [15:0] address = state_address(part, 192 + 20, 0);
       logic [31:0] value = 32'h0000_0300 + 32'(offset);
+      logic [31:0] old_word;
+      reg_read(address, old_word);
       ring_lock();
       ring_frames.delete();
       @(negedge clk_ring);
@@ -2683,18 +2945,17 @@ module harar_rot_tb;
       @(negedge clk_ring);
       #5.0;
       set_rst_ring_n(1'b1);
-      repeat (offset) @(negedge clk_ring);
-      ring_send(make_frame(0, 1, 0, part_address(3, GAINS + 2), value, 8'h60 + 8'(offset)));
+      repeat (offset % 5) @(negedge clk_ring);
+      ring_send(make_frame(0, 1, 0, address, value, 8'h60 + 8'(offset)));
       ring_wait_response(8'h60 + 8'(offset), 2000.0, got, response);
       ring_locked = 1'b0;
-      if (offset >= 3) check(got, $sformatf("no answer to a request %0d ring cycles after the ring reset", offset));
-      $display("request %0d ring cycles after the ring reset: %0s", offset, got ? "answered" : "ignored");
-      if (got) begin
-        check(response[0][7:6] == 2'd0, $sformatf("request after the ring reset: %h", response));
-        gains[3].k3 = signed'(value[15:0]);
-      end
-      reg_expect(part_address(3, GAINS + 2), 32'(gains[3].k3) & 32'hFFFF,
-                 $sformatf("K3 after a request %0d ring cycles after the ring reset", offset));
+      if (offset % 5 >= 3) check(got, $sformatf("no answer to a request %0d ring cycles after the ring reset", offset % 5));
+      $display("request %0d ring cycles after the ring reset, partition %0d: %0s", offset % 5, part,
+               got ? "answered" : "ignored");
+      if (got) check(response[0][7:6] == 2'd0, $sformatf("request after the ring reset: %h", response));
+      reg_expect(address, got ? value : old_word,
+                 $sformatf("partition %0d settings word after a request %0d ring cycles after the ring reset", part,
+                           offset % 5));
     endtask
 
     // Waits for a clk_samp edge that wrote a sample which neither completes its bank nor carries a mark.
@@ -2722,13 +2983,25 @@ module harar_rot_tb;
       start_slots('{0, 1, 2}, '{3, 7, 0}, '{CMD_START_CLOSED, CMD_START_OPEN, CMD_START_CLOSED});
       wait_marks(2);
 
-      // rst_samp_n alone at each core cycle of a sample's transfer through the FIFO
+      // rst_samp_n alone at each core cycle of a sample's transfer through the FIFO. A write to each
+      // partition in turn, to the settings word of slot 21, which no slot uses, reaches the core side
+      // around the release, with the first samples after it.
       for (int cycles = 0; cycles < 10; cycles++) begin
         wait_plain_edge();
         #(real'(cycles) * core_period + 1.1);
         assert_samp_reset();
-        #(RESET_MIN);
-        set_rst_samp_n(1'b1);
+        fork
+          begin
+            #(RESET_MIN);
+            set_rst_samp_n(1'b1);
+          end
+          begin
+            #(RESET_MIN - 9.0 * RING_PERIOD + real'(cycles) * 17.0);
+            reg_write(state_address(cycles % PARTS, 192 + 21, 1), 32'h0000_0A00 + 32'(cycles));
+          end
+        join
+        reg_expect(state_address(cycles % PARTS, 192 + 21, 1), 32'h0000_0A00 + 32'(cycles),
+                   "settings word written at the end of a sample reset");
         if (cycles == 0) slot_status_check(0, 3);
         if (cycles % 3 == 2) wait_marks(1);
       end
@@ -2749,7 +3022,7 @@ module harar_rot_tb;
 
       // rst_ring_n alone over a ring write, and requests right after its release
       ring_reset_sweep();
-      for (int offset = 0; offset < 5; offset++) ring_release_access(offset);
+      for (int offset = 0; offset < 20; offset++) ring_release_access(offset);
 
       // rst_core_n alone in mid-traffic: slots, a record that obs_ready holds and a ring write in flight.
       // The reset falls just after a clock edge, so obs_valid must be low before the next edge.

@@ -132,3 +132,37 @@ def test_l2c_no_cl_reload_before_75_periods():
     nco.advance_chip()
     assert nco.period == codes.L2C_CL_PERIODS - 1
     assert nco.second != row["cl_initial"]
+
+
+def test_l2c_loaded_count_above_range_wraps_without_reload():
+    row = L2C_TABLE[2]
+    settings = CodeSettings(code=1, cm_initial=row["cm_initial"], cl_initial=row["cl_initial"])
+    cm, cl = 0o1234567, 0o7654321
+    phase = CODE_PHASE.pack(chip_count=16380, period=5, half=1)
+    nco = CodeNco(phase, L2C_GENERATOR.pack(cm=cm, cl=cl), settings)
+    for _ in range(7):
+        nco.advance_chip()
+    assert (nco.chip_count, nco.period, nco.half) == (0, 5, 0)
+    assert (nco.first, nco.second) == (codes.l2c_advance(cm, 4), codes.l2c_advance(cl, 4))
+    assert CODE_PHASE.unpack(nco.phase_word())["chip_count"] == 0
+
+
+def test_l2c_loaded_count_above_range_reloads_after_the_wrap():
+    row = L2C_TABLE[3]
+    settings = CodeSettings(code=1, cm_initial=row["cm_initial"], cl_initial=row["cl_initial"])
+    cm, cl = 0o3141572, 0o2717261
+    nco = CodeNco(CODE_PHASE.pack(chip_count=10232, period=74), L2C_GENERATOR.pack(cm=cm, cl=cl), settings)
+    steps_to_reload = (1 << codes.CHIP_COUNT_BITS) - 10232 + codes.L2C_CM_LENGTH
+    counts = []
+    for _ in range(steps_to_reload - 1):
+        nco.advance_chip()
+        nco.advance_chip()
+        counts.append(nco.chip_count)
+    assert counts[:6] == [10233, 10234, 10235, 10236, 10237, 10238]
+    assert counts[-1] == codes.L2C_CM_LENGTH - 1
+    assert nco.period == 74
+    assert nco.first == codes.l2c_advance(cm, steps_to_reload - 1)
+    nco.advance_chip()
+    nco.advance_chip()
+    assert (nco.chip_count, nco.period, nco.half) == (0, 0, 0)
+    assert (nco.first, nco.second) == (row["cm_initial"], row["cl_initial"])
