@@ -58,3 +58,5 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 022-top-eco-anchors,harar_rot,final,0.393,0.000,0.013,n/a,n/a,706878
 022-top-eco-anchors,harar_rot,signoff,0.062,n/a,0.039,n/a,0,706878
 022-flat-timing,flat,signoff,0.055,0.000,0.013,n/a,n/a,n/a
+023-port-gates-tree-step,harar_part,cts,0.451,0.000,0.100,n/a,n/a,658520
+023-port-gates-tree-step,harar_rot,cts,0.337,0.000,0.096,n/a,n/a,685836

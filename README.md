@@ -20,36 +20,37 @@ memories along its north edge and the ports on its west end.
 
 ## Status
 
-Both levels pass their whole sign-off runs: the partition (`harar_part`,
-run 019, repeated in run 021) and the top (`harar_rot`, run 022, flow at
-commit 9fbba4f) each give **SIGNOFF PASS** in every mode at the slow,
-typical and fast corners. The design is **not signed off** as a whole,
-because the chip's idle standard-cell power is 19.41% of full load against
-15%. The RTL of the partition is frozen at commit 71c9446 (see the
-specification, RTL freeze); the top's RTL changed after the freeze by its
-unit clock gates (commit 2eab848), for the idle power that run 018 measured.
-Figures come from the build named in each row.
+The design is **not signed off**. The last routed and signed-off build is run
+022 (top, flow at commit 9fbba4f) with the partition of runs 019 and 021: both
+levels give **SIGNOFF PASS** in every mode at the slow, typical and fast
+corners, and every own check passes except the chip's idle standard-cell
+power, 19.41% of full load against 15%. The figures in the table below come
+from that build unless a row says otherwise.
 
-- The partition is rebuilt with delay cells in its clock padding (flow at
-  commit fb9b064, 8 threads). Its idle power fell from 1.126 to 0.595 mW.
-- The top was routed with 320 um corridors (run 020's routed database) and
-  mended by the post-route ECO stage on sign-off's extraction. The stage now
-  also counts the port delays from the register nearest the final mean and
-  delays the reset registers into the port window, which closed the last
-  timing and clock misses of run 021 (run 022): setup +0.062 ns, hold
-  +0.039 ns, registers on port paths within 0.464 ns of the mean, LVS and
-  DRC clean.
-- The project's own checks on the final layouts of run 022 pass: flat timing
-  of both levels, clock skew, scan shift through all 20 chains, four-state
-  reset, SRAM enables in idle, clock gating (99.47% over the chip) and the
-  IR budget. The partial load is 44.12% of full load and passes.
-- Open: idle standard cells, 6.581 of 33.906 mW. The top's own standard
-  cells draw 4.204 mW in idle, 3.06 mW of it in the ungated part of its
-  register tree, which runs to the always-on register groups at both ends
-  and in the middle of the band (run 022 gives the split and the fix that it
-  calls for, an RTL and tree change with a new top build).
+Since then the top's RTL and the clock-tree steps changed for that miss
+(run 023). Each partition's port registers at the top got a register-path and
+a model-path clock gate, fixed in the middle of the band, and the buffers of
+both levels' ungated trees are sized to their loads at the tree step. On the
+placed databases of commit f993c5b the tree-step estimate puts idle standard
+cells at 13.87% of full load, against 18.19% for the databases of run 022
+(which routed to 19.41%). The top's RTL is frozen again at f993c5b (see the
+specification, RTL freeze). The bench passes all eleven runs on it, the gate
+proof shows both changed modules equal to their ungated selves, and mutants
+catch 30 of 30 and 18 of 20 in the partition, 28 of 30 and 16 of 20 at the top
+(`doc/verification.rst`).
 
-`signoff/pending` lists the open item with its figure.
+A clean `make signoff` of commit f993c5b, from an empty build folder, was
+started after those trials. It had not finished when this README was written,
+so no routed figure of the changed design is given here. Until it finishes,
+`signoff/pending` keeps two rows:
+
+- `power_budget`: the idle ratio, open at 19.41% (run 022) until the rebuilt
+  layout is measured.
+- `memory_power`: a fault of the power check (`tool:`), which credits each
+  SRAM with the product of its enable duties and gives the 13 memories
+  0.735 mW where their counted accesses give 8.42 mW on run 022's workload.
+  `make memory-power` gives the memories' figure from the counts. The
+  standard-cell ratios do not include the memories.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -64,7 +65,7 @@ Figures come from the build named in each row.
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
 | flops behind clock gates | at least 90% | 99.47% over the chip (99.75% in the partition, 98.42% in the top's own) | run 022, `make clock-gating` |
 | partial load power | at most 45% of full load | 44.12% over the chip (15.284 of 34.640 mW); the partition alone 36.8% (run 021) | run 022, `make power-budget` |
-| idle standard-cell power | at most 15% of full load | **19.41%** over the chip (6.581 of 33.906 mW), open; the partition alone 8.3% (run 021) | run 022, `make power-budget` |
+| idle standard-cell power | at most 15% of full load | **19.41%** over the chip (6.581 of 33.906 mW), open; tree-step estimate of commit f993c5b 13.87% (run 023, not routed) | run 022, `make power-budget`; run 023 |
 | no SRAM enabled for an idle slot | rule | RTL: 0 idle-slot enables in eleven runs; final netlists: no memory enable in the idle workload | `make sram-enable`, `make sram-enable-final`, run 022 |
 | static IR drop at 1.25 x full load | at most 2% per rail | 0.120% on VDD, 0.117% on VSS over both levels; top alone 0.072% at full load, partition alone 0.0253% (run 019) | run 022, `make ir-budget` |
 | cells | about 85,000 | 32,310 placed per partition (run 019), 31,472 in the top, 112,930 over all levels (run 018; 25,090 and 21,138 synthesized) | runs 019, 018 |
