@@ -125,7 +125,7 @@ images:
 # Signoff's exit status is ignored in the power runs, because the pending rows
 # fail a run whose power check passes. The scripts judge what the runs wrote.
 POWER_OUT = $(SIGNOFF_OUT)/power
-.PHONY: part-power top-power power-budget clock-gating ir-budget ir-maps memory-power power-checks power-cases
+.PHONY: part-power top-power power-budget clock-gating ir-budget ir-maps memory-power power-table power-checks power-cases
 
 part-power:
 	-signoff run signoff/harar_part.toml -j $(CHECK_CORES) --only power -D workload=idle --out $(POWER_OUT)/harar_part/idle
@@ -164,9 +164,15 @@ memory-power:
 	  --top $(BUILD_DIR)/checks/memory_power/harar_rot || status=1; \
 	exit $$status
 
+# Per level and for the chip, split into clock tree, gates, registers, logic,
+# leakage and memories, with the memories also from their counted accesses.
+power-table:
+	$(PYTHON) tests/power/power_table.py --part $(POWER_OUT)/harar_part --top $(POWER_OUT)/harar_rot \
+	  --memory-counts $(BUILD_DIR)/checks/memory_power
+
 power-checks:
 	@status=0; \
-	for step in clock-gating power-budget ir-budget ir-maps memory-power; do \
+	for step in clock-gating power-budget ir-budget ir-maps memory-power power-table; do \
 	  $(MAKE) --no-print-directory $$step || { echo "FAILED: $$step"; status=1; }; \
 	done; \
 	exit $$status

@@ -363,6 +363,20 @@ check) are left out. A missing memory, an unreadable table or a missing
 Liberty fails it (``make power-cases``). Standard-cell ratios never include
 the SRAMs, so the idle ratio does not depend on this figure.
 
+Power tables
+~~~~~~~~~~~~
+
+``make power-table`` (``tests/power/power_table.py``) splits each power run's
+``power/instances.tsv`` into the clock tree (buffers, delay cells and dummy
+loads by the names that the tree builder and the flow give them), clock
+gates, registers, the other logic, leakage and the SRAMs, for the partition,
+the top's own cells and the chip (the top plus four partitions). Dynamic
+power goes to the kinds and every cell's leakage to its own column. The SRAM
+column is the power check's figure, and a second list gives the SRAMs from
+their counted accesses. The standard-cell column equals the figures of
+``make power-budget``. On run 022 it reads 6.581 mW in idle and 33.905 mW at
+full load over the chip, 4.985 and 15.004 mW of it in the clock tree.
+
 Clock gating
 ~~~~~~~~~~~~
 

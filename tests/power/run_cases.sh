@@ -81,6 +81,10 @@ expect memory_power 0 "^MEMORY POWER PASS" memory "$memory_counts/harar_part"
 expect missing_memory 1 "has no counts for u_part2.u_lag_mem.u_macro" memory "$memory_counts/missing_memory"
 expect unreadable_counts 1 "unreadable/workload.tsv cannot be read" memory "$memory_counts/unreadable"
 
+# POWER TABLE
+expect power_table_missing 1 "missing_power/harar_part/idle/power/instances.tsv is missing" \
+  python3 "$root/tests/power/power_table.py" --part "$out/missing_power/harar_part" --top "$out/missing_power/harar_rot"
+
 # CLOCK GATING
 # The top has no routed database yet, so its placed one stands in for the cases.
 [[ -f $top_odb ]] || top_odb=$build/harar_rot/results/3_place.odb
