@@ -62,7 +62,7 @@ Tests
 =========================  =========================================================================
 File                       Checks
 =========================  =========================================================================
-``test_model_codes``       first 10 C/A chips of PRN 1 to 4 (IS-GPS-200, table 3-Ia), G2 loads from taps and from delays for PRN 1 to 32, C/A period and balance, L2C CM and CL end states (IS-GPS-200, table 3-IIa), CM and CL reloads, half toggling
+``test_model_codes``       first 10 C/A chips of PRN 1 to 4 (IS-GPS-200, table 3-Ia), G2 loads from taps and from delays for PRN 1 to 32, C/A period and balance, L2C CM and CL end states (IS-GPS-200, table 3-IIa), CM and CL reloads, half toggling, a loaded L2C chip count of 10,230 or more (no reload until the 14-bit count wraps and comes round)
 ``test_model_lane``        slot blocks against a closed-form evaluation (C/A and L2C, spacing 1 to 4, marks at 0, 1, 15, 16 and 63), correlation of a 4-bit C/A signal against a float receiver (peak, early and late at 0.75, sign of I and Q for four carrier phases)
 ``test_model_loop``        saturation of every discriminator, lock count, 32-bit wrapping of the loops, blend rate and its saturated difference, blend reaching 0xFFFF, mode priority
 ``test_model_engine``      coefficient update against the closed-form polynomial, delivery order, wrapping
