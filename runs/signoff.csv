@@ -6,10 +6,10 @@ harar_part,core_area_um2,1.7261e+06
 harar_part,die_area_um2,1.77326e+06
 harar_part,excepted_endpoints,0
 harar_part,exceptions,7
-harar_part,hold_slack_ns,0.042164
+harar_part,hold_slack_ns,0.027598
 harar_part,period_ns,8.51
 harar_part,power_mw,7.3619
-harar_part,setup_slack_ns,0.054936
+harar_part,setup_slack_ns,0.374501
 harar_part,synth_cells,25090
 harar_part,timed_endpoints,45573
 harar_part,wire_length_um,2.21257e+06
