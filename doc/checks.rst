@@ -306,12 +306,26 @@ workload   ``--only power,ir``                         ``build/signoff/power/LEV
 The command simulates the bench run on the final netlist, with parasitics
 extracted from the layout, at the typical corner (1.2 V) and the signed-off
 period of ``clk_core``. The partition's figures are those of ``dut.u_part0``.
-The whole bench run is averaged, including its setup (MBIST in ``workload``,
-slot loading in ``partial`` and ``workload``), because the bench prints no
-window. The make targets ignore the command's exit status, since a pending row
-under which nothing fails turns a passing check into a failed run. The scripts
+The make targets ignore the command's exit status, since a pending row under
+which nothing fails turns a passing check into a failed run. The scripts
 instead require every power item other than ``pending/*`` to pass and the
 ``total`` item to name the expected run.
+
+Each run is averaged over its steady part only. The bench prints
+``FIGURE power_from_ns`` once in each of the three runs (``doc/verification.rst``
+gives the moments), and ``from_ns`` in the ``[power]`` table of both
+configurations names that figure, so the command counts activity from that
+time to the end of the run. The resets, MBIST and the slot loads over the ring
+stay out of the figures. Before the window the whole run was averaged. In
+``workload`` no lag memory is accessed before about 1.65 ms of 3.103 ms, so
+the full load that every ratio divides by was about half setup.
+
+The steady parts of ``partial`` (0.431 ms) and ``idle`` (0.355 ms) are short.
+``idle`` repeats one epoch of 66 us, so its six epochs give a fair average.
+The six closes of ``partial`` hold no history block, which every slot sends
+once in 20 closes, while the ``workload`` window holds the 96 history blocks
+of its twentieth close. The results below show that this does not lower the
+partial figure.
 
 Power budget
 ~~~~~~~~~~~~
@@ -362,6 +376,10 @@ adds leakage. Address and data pins (about 0.03 mW per memory in the power
 check) are left out. A missing memory, an unreadable table or a missing
 Liberty fails it (``make power-cases``). Standard-cell ratios never include
 the SRAMs, so the idle ratio does not depend on this figure.
+
+``make memory-power`` counts each run whole. For the power window, each run is
+counted alone with ``--plusarg +memory_from_ns=T``, where T is the run's
+``FIGURE power_from_ns``.
 
 Power tables
 ~~~~~~~~~~~~
@@ -436,26 +454,55 @@ Each script takes its folders or databases as arguments (``--part``,
 Results
 ~~~~~~~
 
-The top has no routed layout yet, so no chip figure has been judged and every
-script fails on the missing top. The partition figures below come from the
-routed partition in ``build/p1/harar_part`` (commit f6363ff with the flow
-changes of the working tree, 0 router violations), through a scratch copy
-of the configuration that points at that folder. Run 010 gives the causes.
+We measured the window on run 022's final databases (``build/harar_part``
+and ``build/harar_rot``), with the bench of this note and two threads, and
+compare it with run 022's whole-run figures. The windowed runs are in a
+scratch folder, not in ``build/signoff/power``. Run 022's ``idle`` was made
+with an earlier bench, before the ring chains were added to that run.
 
-=========  ========  =======  ==============  ======================  ==============
-Workload   Power     SRAMs    Standard cells  Standard cells vs full  Total vs full
-=========  ========  =======  ==============  ======================  ==============
-idle       1.351 mW  0.001    1.351 mW        15.7%                   15.4%
-partial    4.754 mW  0.034    4.719 mW        54.7%                   54.0%
-workload   8.802 mW  0.178    8.624 mW        100%                    100%
-=========  ========  =======  ==============  ======================  ==============
+Power in mW, whole run and window:
 
-- Clock gating: 6,065 of the partition's 6,080 flops are gated (99.75%). The
-  15 others take ``clk_core`` straight from the port. With the placed top
-  (6,196 of 6,600, 93.88%), the chip has 98.50%.
-- IR drop of the partition at full load: 0.022% on VDD (0.264 mV) and on VSS
-  (0.263 mV), so 0.0275% at 1.25 times, before the top's share.
-- IR map: ``runs/harar_part_ir.png``.
+=========  ================  ================  ================  ================
+Workload   Partition total   Top own cells     Chip cells        Chip total
+=========  ================  ================  ================  ================
+idle       0.595 / 0.598     4.204 / 4.207     6.581 / 6.595     6.585 / 6.600
+partial    2.709 / 5.407     4.441 / 4.576     15.165 / 25.846   15.284 / 26.218
+workload   7.362 / 14.928    5.141 / 5.795     33.906 / 61.783   34.640 / 65.617
+=========  ================  ================  ================  ================
+
+=======================================  ==========  ========  ============
+Figure                                   Whole run   Window    Target
+=======================================  ==========  ========  ============
+chip idle standard cells vs full load    19.41%      10.68%    at most 15%
+chip partial total vs full load          44.12%      39.96%    at most 45%
+chip partial standard cells              44.73%      41.83%
+partition idle standard cells            8.26%       4.27%
+partition partial total                  36.80%      36.22%
+chip IR drop at 1.25 times, VDD          0.120%      0.128%    at most 2%
+chip IR drop at 1.25 times, VSS          0.117%      0.125%    at most 2%
+=======================================  ==========  ========  ============
+
+- Chip standard cells at full load rise by 82% and in partial by 70%,
+  because the setup that the window leaves out draws little. Idle power
+  hardly moves, so the idle ratio falls below its target, and the partial
+  ratio falls by 4 points.
+- The memories' counts over the window (``tests/power/memory_counts.sh`` with
+  ``--plusarg +memory_from_ns=T`` per run) give 15.048 mW at full load
+  (8.42 mW over the whole run), 5.089 mW in partial and 0.004 mW in idle
+  for the 13 memories. With them in place of the power check's SRAM figures,
+  partial is 40.26% of full load.
+- The top's IR run counts each partition at 7.362 mW, the power of the
+  partition's whole sign-off run in ``build/signoff/harar_part``, which
+  predates the window. With 14.928 mW per partition (``power.macro_mw`` in a
+  scratch copy of the configuration), the top's drop is 0.0987% on VDD and
+  0.1012% on VSS, and the chip's 0.160% and 0.165% at 1.25 times.
+- A partial run of 20 closes, tried in a scratch copy of the bench, gives
+  39.62% where the six closes give 39.96%, so the short window does not
+  flatter the partial ratio.
+- Clock gating on run 022: 99.47% of the chip's flops are gated (99.75% in
+  the partition, 98.42% in the top's own logic).
+- IR maps of run 022's whole runs: ``runs/harar_part_ir.png`` and
+  ``runs/harar_rot_ir.png``.
 
 Bad inputs
 ~~~~~~~~~~
@@ -488,7 +535,10 @@ The gating cases use the placed top while the top has no routed database.
 Not covered
 ~~~~~~~~~~~
 
-- The chip's figures, until the top is routed and ``make top-power`` has run.
+- Activity before ``FIGURE power_from_ns``. The resets, MBIST and slot loads
+  are judged by no power figure.
+- The top's IR drop with windowed partitions, until the partition's whole
+  sign-off run is made again with the window.
 - Partitions 1 to 3. Their streams differ, but every run gives each partition
   the same slot count, so we take the power of ``dut.u_part0`` four times.
 - Glitch power, which the zero-delay simulation leaves out.

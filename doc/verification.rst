@@ -183,6 +183,32 @@ The ``workload`` run prints the largest ``SLOT_CYCLES`` and ``BLOCK_CYCLES``
 of the four partitions as ``FIGURE slot_cycles`` and ``FIGURE block_cycles``.
 Every run has a watchdog of 20 ms of simulated time.
 
+Power windows
+~~~~~~~~~~~~~
+
+The three power runs each print ``FIGURE power_from_ns`` once, the time in
+ns from which the sign-off power check averages them. Starts are served
+together at the next marked bank, so in ``workload`` and ``partial`` the
+figure is the completion time of the bank that serves the last pending
+start. The block of that bank is the first that the partitions process with
+every slot of the run. In ``idle`` it is the first marked bank, which begins
+the idle epochs. The partitions start each block a few core cycles after the
+bank completes in the bench, once its last sample has crossed the FIFO.
+
+=========  ==========================================  ==============  ===========  =============
+Run        Window starts at                            From            Run ends     Steady part
+=========  ==========================================  ==============  ===========  =============
+workload   the bank that serves all 96 OPEN starts     1,644,770 ns    3.103 ms     1.459 ms
+partial    the bank that serves the 32 CLOSED starts   768,948 ns      1.200 ms     0.431 ms
+idle       the first marked bank after the ring        80,802 ns       0.436 ms     0.355 ms
+           checks
+=========  ==========================================  ==============  ===========  =============
+
+In ``workload`` the first close comes one epoch (280 samples) after the
+window opens, so the first 68 us carry no records. The ``idle`` run sends its
+ring frames and chains before the idle epochs, because the chains write state
+words and would otherwise raise memory enables inside the window.
+
 MBIST run length
 ~~~~~~~~~~~~~~~~
 
@@ -232,11 +258,11 @@ one core.
      - 1.2 ms
      - 3.0 s
    * - idle
-     - no slot, samples flowing, 6 epochs; ring frames that are refused, forwarded, broken or sent back to back; two chains of twelve requests to all four partitions (below)
+     - ring frames that are refused, forwarded, broken or sent back to back and two chains of twelve requests to all four partitions (below), then no slot, samples flowing, 6 epochs
      - ``EPOCH``, ``BLOCK``, ``TICKS``, ``ACTIVE``, nothing on ``obs_``, the forwarded frames, a BUSY or a performed second request, every chained request taken and read back
      -
-     - 0.5 ms
-     - 0.9 s
+     - 0.44 ms
+     - 0.8 s
    * - handover
      - one slot per partition that follows its stream; lock over 15 closes, then lock loss and a scheduled handover at one close; hand over now; a second scheduled handover; an OPEN start
      - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
@@ -347,14 +373,18 @@ of the same words, to partitions 0, 0, 2, 2, 1, 1, 3, 3, 0, 3, 1 and 2, with
 gains and state words (200 and up) in turn. The ring node holds one access
 from its request until its response starts to leave, so a request whose last
 byte comes in that cycle or later must be taken. The bench first measures
-the latency of each kind of access from single requests (12 ring cycles from
-the last byte to the first byte of the response, for gain and state word
-reads and writes alike), then sends each request so that its last byte comes
+the latency of each kind of access from single requests (from the last byte
+to the first byte of the response, 11 ring cycles for gains and 12 for state
+words), then sends each request so that its last byte comes
 in the cycle in which the response before it is due. A request that still
 comes earlier may be answered ``BUSY``, and then its read is not checked.
 Every partition must take a write and a read within one ring cycle of that
-response. On the RTL every chained request was taken, 0 or 1 ring cycles
-after the response before it.
+response. On the RTL every chained request was taken, its last byte one
+ring cycle before or in the cycle of the response before it, and every
+partition took a write and a read in that cycle. The latencies depend on the
+phase of ``clk_ring`` against ``clk_core`` when the chains run. Before they
+were moved ahead of the idle epochs, every kind measured 12 ring cycles and
+the requests came 0 or 1 ring cycles after the response.
 
 The model engine takes 8 cycles for a slot and one for a partition with no
 slot left in the pass, so it returns to partition p after 11 cycles when the

@@ -61,3 +61,4 @@ workload = "workload"
 
 [power]
 workload = "test=$workload"
+from_ns = "power_from_ns"

@@ -100,3 +100,4 @@ odb = "build/harar_rot/results/6_final.odb"
 
 [power]
 workload = "test=$workload"
+from_ns = "power_from_ns"

@@ -215,6 +215,7 @@ module harar_rot_tb;
   longint      last_mark_index = -100000;
   realtime     last_block_time = 0.0;
   realtime     last_marked_block_time = 0.0;
+  realtime     last_start_block_time = 0.0;   // bank that served the latest slot start
   realtime     last_edge_time = 0.0;
   int          last_block_load = 0;              // most slots one partition processed in the last block
   bit          writer_active = 1'b0;
@@ -767,6 +768,7 @@ module harar_rot_tb;
           slot_first[part][slot] = 1'b1;
           slot_command[part][slot] = 0;
           started[slot] = 1'b1;
+          last_start_block_time = $realtime;
         end
       end
       for (int slot = 0; slot < SLOTS; slot++) begin
@@ -1813,6 +1815,29 @@ module harar_rot_tb;
       $display("busy traffic: %0d settings reads, %0d spare coefficient writes", reads, spare_writes);
     endtask
 
+    // POWER WINDOW
+    // The sign-off power check averages each power run from the time printed here, so that the resets,
+    // MBIST and the slot loads stay out of the figures. The partitions start this bank's block a few core
+    // cycles later, once its last sample has crossed the FIFO.
+    task automatic power_window(realtime start);
+      $display("FIGURE power_from_ns %0d", longint'(start));
+    endtask
+
+    function automatic bit start_pending();
+      for (int part = 0; part < PARTS; part++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (slot_start_pending[part][slot]) return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    // Pending starts are served together at the next marked bank, which then runs every slot of the run.
+    task automatic window_after_starts();
+      while (start_pending()) wait_marks(1);
+      power_window(last_start_block_time);
+    endtask
+
     // RUNS
     // Common start: every reset together, then ticks every mark_gap samples.
     task automatic start_run(int gap, realtime reset_length = 1200.0);
@@ -1908,7 +1933,8 @@ module harar_rot_tb;
       start_slots(parts, slots, commands);
       for (int part = 0; part < PARTS; part++) active_check(part);
       mark_gap = 280;
-      wait_marks(2);
+      window_after_starts();
+      wait_marks(1);
       for (int part = 0; part < PARTS; part++) slot_status_check(part, 23 - 7 * part);
 
       // Twenty closes complete every slot's history block in one epoch
@@ -2037,8 +2063,15 @@ module harar_rot_tb;
     task automatic run_idle();
       logic [31:0] value;
       start_run(270);
+
+      // The ring frames and chains come first, so that the idle epochs after them carry no traffic beyond
+      // the checks of each epoch. The chains write state words, which would raise memory enables there.
+      ring_node_checks();
+      ring_chain_checks();
+
       for (int epoch = 0; epoch < 6; epoch++) begin
         wait_marks(1);
+        if (epoch == 0) power_window(last_marked_block_time);
         wait_quiet();
         for (int part = 0; part < PARTS; part++) begin
           reg_expect(part_address(part, EPOCH), 32'(epoch_number), "EPOCH");
@@ -2047,8 +2080,6 @@ module harar_rot_tb;
         reg_expect(TOP_TICKS, 32'(ticks_seen), "TICKS");
         active_check(epoch % 4);
       end
-      ring_node_checks();
-      ring_chain_checks();
       for (int slot = 0; slot < SLOTS; slot += 7) slot_status_check(slot % 4, slot);
       check(!obs_ever_valid, "obs_valid rose with no active slot");
       drain_and_finish();
@@ -2107,7 +2138,8 @@ module harar_rot_tb;
         end
       end
       start_slots(parts, slots, commands);
-      wait_marks(7);
+      window_after_starts();
+      wait_marks(6);
       for (int part = 0; part < PARTS; part++) slot_status_check(part, 21);
       check_lag(0, 9, PROMPT);
       drain_and_finish();
