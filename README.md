@@ -39,13 +39,22 @@ proof shows both changed modules equal to their ungated selves, and mutants
 catch 30 of 30 and 18 of 20 in the partition, 28 of 30 and 16 of 20 at the top
 (`doc/verification.rst`).
 
-A clean `make signoff` of commit f993c5b, from an empty build folder, was
-started after those trials. It had not finished when this README was written,
-so no routed figure of the changed design is given here. Until it finishes,
-`signoff/pending` keeps two rows:
+The power runs averaged whole bench runs, so full load included the MBIST
+and slot loading that fill the first half of the `workload` run. Since commit
+529f0cd each power run is averaged from the bench's `power_from_ns`, where its
+steady part begins. Over those windows run 022's databases give idle standard
+cells at 10.68% of full load (6.595 of 61.783 mW) and partial load at 39.96%,
+where whole runs gave 19.41% and 44.12%.
 
-- `power_budget`: the idle ratio, open at 19.41% (run 022) until the rebuilt
-  layout is measured.
+A clean `make signoff` of commit f993c5b, from an empty build folder, was
+started after the trials of run 023 (run 024). Its partition passed 28 of 29
+sign-off checks, failing only the record of its slack, which moved from
++0.055 to +0.375 ns and has been renewed. The top was in global routing when
+this README was written, so no routed figure of the changed top is given
+here. Until the run finishes, `signoff/pending` keeps two rows:
+
+- `power_budget`: the idle ratio, open until a routed build of the changed
+  design is measured over the steady windows.
 - `memory_power`: a fault of the power check (`tool:`), which credits each
   SRAM with the product of its enable duties and gives the 13 memories
   0.735 mW where their counted accesses give 8.42 mW on run 022's workload.
@@ -64,8 +73,8 @@ so no routed figure of the changed design is given here. Until it finishes,
 | partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.6% routed | run 019 |
 | channels between partitions | at most 50 um | 40 um | run 007, floorplan check |
 | flops behind clock gates | at least 90% | 99.47% over the chip (99.75% in the partition, 98.42% in the top's own) | run 022, `make clock-gating` |
-| partial load power | at most 45% of full load | 44.12% over the chip (15.284 of 34.640 mW); the partition alone 36.8% (run 021) | run 022, `make power-budget` |
-| idle standard-cell power | at most 15% of full load | **19.41%** over the chip (6.581 of 33.906 mW), open; tree-step estimate of commit f993c5b 13.87% (run 023, not routed) | run 022, `make power-budget`; run 023 |
+| partial load power | at most 45% of full load | whole runs: 44.12% (15.284 of 34.640 mW); steady parts: 39.96% (26.218 of 65.617 mW) | run 022 databases, `make power-budget` |
+| idle standard-cell power | at most 15% of full load | whole runs: **19.41%** (6.581 of 33.906 mW); steady parts: 10.68% (6.595 of 61.783 mW); tree step of f993c5b, whole runs: 13.87% (run 023) | run 022 databases, `make power-budget`; run 023 |
 | no SRAM enabled for an idle slot | rule | RTL: 0 idle-slot enables in eleven runs; final netlists: no memory enable in the idle workload | `make sram-enable`, `make sram-enable-final`, run 022 |
 | static IR drop at 1.25 x full load | at most 2% per rail | 0.120% on VDD, 0.117% on VSS over both levels; top alone 0.072% at full load, partition alone 0.0253% (run 019) | run 022, `make ir-budget` |
 | cells | about 85,000 | 32,310 placed per partition (run 019), 31,472 in the top, 112,930 over all levels (run 018; 25,090 and 21,138 synthesized) | runs 019, 018 |
