@@ -100,3 +100,43 @@ estimate_parasitics -placement
 
 # SHARED STEPS
 source $::env(FLOW_DIR)/clock_tree.tcl
+
+# REBUFFER CHAINS, TOP
+# The repair after the shared step's removal can string a new chain. In run 024 it
+# put 48 rebuffers on the code-rate adder into coef_din (-0.305 ns after the tree,
+# -1.04 ns at global route, where repair cannot take it out). Chains are removed
+# until none is left, and the last repair only sizes and swaps cells.
+proc rebuffer_chains {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set loads [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {([llength $loads] == 1 && [string match rebuffer* [[lindex $loads 0] getName]])
+        || ($driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]])} {
+      lappend chained [$inst getName]
+    }
+  }
+  return $chained
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set chained [rebuffer_chains]
+  utl::info FLW 887 "Round $round: [llength $chained] buffers in rebuffer chains."
+  if {![llength $chained]} {
+    break
+  }
+  remove_buffers {*}$chained
+  estimate_parasitics -placement
+  repair_timing_helper -setup -sequence [expr {$round < 3 ? "sizeup,swap,buffer" : "sizeup,swap"}]
+  repair_timing_helper -hold
+  detailed_placement
+  check_placement
+  estimate_parasitics -placement
+}
+
+report_stage_timing cts
+report_corner_timing cts
