@@ -1,5 +1,5 @@
-Clean make signoff of commit f993c5b (partition done, top in progress)
-=====================================================================
+Clean make signoff of commits f993c5b and d219d74 (partition done, top in progress)
+==================================================================================
 
 ``make signoff`` ran from a fresh clone of commit f993c5b with an empty build
 folder (``PART_CORES=8 TOP_CORES=10 CHECK_CORES=4 SIGNOFF_CORES=14``), started
@@ -51,12 +51,31 @@ Top
 
 The top started at 01:18. The tree step ended at setup -0.305 ns on one path,
 from ``u_model_engine.code_rate[0]`` through the code-rate adder into
-``coef_din[13]``, where setup repair had strung a chain of rebuffers, and
-+0.098 ns hold. Global routing was repairing setup and hold when this record
-was written (02:40), and detailed routing, the ECO stage and the top's
-sign-off were still ahead. At the session's end the run stops, and a second
-call of ``make signoff`` in the same checkout goes on from the last saved
-stage.
+``coef_din[13]``, and +0.098 ns hold. The shared tree step had removed 51
+buffers in rebuffer chains, and the repair after it strung a new chain of 48
+on that path::
+
+    [INFO FLW-0835] Removed 51 buffers in rebuffer chains.
+    [INFO FLW-0831] cts slow: setup WNS -0.305 ns, TNS -0.305 ns, hold WNS 0.098 ns, TNS 0.000 ns.
+
+Global routing's repair then held at -1.019 ns on ``coef_din[13]`` for over
+40 minutes without taking the chain out. The top's tree step now removes
+chains until none is left (commit d219d74). Run on a copy of this build's
+placed top at 4 threads::
+
+    [INFO FLW-0887] Round 1: 45 buffers in rebuffer chains.
+    [INFO FLW-0887] Round 2: 46 buffers in rebuffer chains.
+    [INFO FLW-0887] Round 3: 0 buffers in rebuffer chains.
+    [INFO FLW-0831] cts slow: setup WNS 0.291 ns, TNS 0.000 ns, hold WNS 0.101 ns, TNS 0.000 ns.
+
+The run was stopped at 02:48, the checkout moved to d219d74, and
+``make signoff`` was called again in the same build folder at 02:49. Between
+f993c5b and d219d74 no input of the partition's flow changed, so the
+partition's stages stood, and the top went on from its placement. The
+partition's sign-off is repeated, since its pass stamp was not written. The
+top's detailed routing, ECO stage and sign-off were still ahead at the end of
+this session, and a further call of ``make signoff`` goes on from the last
+saved stage.
 
 Not run
 -------

@@ -49,9 +49,12 @@ where whole runs gave 19.41% and 44.12%.
 A clean `make signoff` of commit f993c5b, from an empty build folder, was
 started after the trials of run 023 (run 024). Its partition passed 28 of 29
 sign-off checks, failing only the record of its slack, which moved from
-+0.055 to +0.375 ns and has been renewed. The top was in global routing when
-this README was written, so no routed figure of the changed top is given
-here. Until the run finishes, `signoff/pending` keeps two rows:
++0.055 to +0.375 ns and has been renewed. The top's tree step left a chain of
+rebuffers that global routing could not repair, so the run was stopped, the
+tree step fixed (commit d219d74), and `make signoff` called again in the same
+build folder, where it went on from the top's placement. The top was in its
+tree step and global routing when this README was written, so no routed
+figure of the changed top is given here. Until the run finishes, `signoff/pending` keeps two rows:
 
 - `power_budget`: the idle ratio, open until a routed build of the changed
   design is measured over the steady windows.
@@ -97,9 +100,14 @@ All pass except the idle power ratio. Each of them fails on the bad inputs
 in `tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
 
 `make signoff` rebuilds both levels from a clean build folder and runs all of
-this. To GDS the partition took about 1 h and the top about 5.6 h at 7 to 8
-threads in the runs of this build (3.6 h of it the top's detailed routing),
-and the top's whole sign-off run about 1 h more. CI (`.ci/run`) runs the front
+this. It builds the partition first (`PART_CORES`, 8 in run 024), then the
+top (`TOP_CORES`, 10) while the partition's sign-off and power runs take
+`CHECK_CORES` (4), and then the top's sign-off (`SIGNOFF_CORES`, 14). A
+level's sign-off writes a stamp when it passes, so a second call after a stop
+goes on from the last saved stage. In run 024 the partition took 52 minutes
+to its views and its sign-off 42 minutes. The top took about 5.6 h to GDS at
+7 threads in run 020 (3.6 h of it detailed routing) and its sign-off about
+1 h, so the whole run needs about 6 to 7 hours, more than the 5 h aimed at. CI (`.ci/run`) runs the front
 end of sign-off with coverage and mutants, the partition's placement, early
 sign-off of both levels, the floorplan check, the four-state reset and scan
 shift simulations and the checks' failing cases, in two lanes side by side.
