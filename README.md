@@ -111,8 +111,8 @@ to its views and its sign-off 42 minutes. The top took about 5.6 h to GDS at
 end of sign-off with coverage and mutants, the partition's placement, early
 sign-off of both levels, the floorplan check, the four-state reset and scan
 shift simulations and the checks' failing cases, in two lanes side by side.
-The last CI run (commit cbe1235) passed all 12 steps in 23 minutes at 6
-threads, beside other runs.
+The last CI run (commit e630a08, a fresh clone with no HOME) passed all 12
+steps in 14 minutes at 5 threads, beside other runs.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
@@ -134,8 +134,10 @@ and pytest, GNU make and `bc`.
 | `make model-test` | tests of the reference model |
 | `make sim` | the top-level bench, every run |
 | `make part-place`, `make top-place` | a placed level in `build/` |
-| `make part-views`, `make top-views` | abstract LEF and Liberty views (slow, typical, fast) of a level |
-| `make handoff` | both levels' views, and a list of every hand-off file (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make part-views` | the partition's abstract and Liberty views (slow, typical, fast) that the top's flow reads |
+| `make handoff` | the hand-off views of both levels from their final databases (GDS, abstract LEF with antenna areas, Liberty at three corners, netlists with and without supplies, SPEF at three corners, SDC per mode) and a manifest with SHA-256 sums (`doc/integration.rst`) |
+| `make clock-gates` | every clock gate's enable against the specification's rules, through an idle epoch and one access to each partition (RTL) |
+| `make power-table`, `make memory-power` | power per level and for the chip by kind, and the SRAMs' power from their counted accesses |
 | `make scan-shift`, `make reset-x` | the scan shift simulation of both levels and the four-state reset simulation |
 | `make part-final`, `make top-final` | a routed level with GDS in `build/` |
 | `make sram-enable`, `make sram-enable-final`, `make flat-timing`, `make power-checks` | the SRAM enable check on the RTL and on the final netlists, the flat timing of both levels, and the power, gating and IR checks |
