@@ -2,6 +2,7 @@
 include flow/flow.mk
 include flow/handoff.mk
 include tests/clock_gates/clock_gates.mk
+include tests/clock_gate_proof/gate_proof.mk
 
 # VERIFICATION
 PYTHON ?= python3

@@ -167,6 +167,42 @@ Not covered
 - The bad inputs on the routed netlist. They are derived from the placed
   database only.
 
+Clock gate proof
+----------------
+
+The port gates at the top must pass every edge on which a register behind
+them could change. ``make gate-proof`` (``tests/clock_gate_proof``) proves it
+for ``register_bus`` and ``model_engine`` with SymbiYosys: each proof holds
+two copies of the module with the same inputs, one with ``test_mode`` at 0
+and one at 1, which opens every gate, and asserts that their outputs and
+registers agree in every cycle, from a common reset and through resets at any
+time. ``clock_gate`` is replaced by a latch and an AND gate, and ``clk_core``
+is driven from the global clock (``multiclock on``). Every SMT engine is z3,
+since the sums are 64 bits wide. The unit gate of the model engine, which
+existed before, is covered too.
+
+==============  ========================================  ====================================
+Module          Result (commit f993c5b)                   Time
+==============  ========================================  ====================================
+register_bus    bounded run, 41 edges: pass                966 s
+register_bus    k-induction, depth 8: proof                8 s
+register_bus    PDR (abc, z3): proof                       56 s
+model_engine    k-induction, depth 8: proof                24 s
+model_engine    PDR (abc, z3): proof                       550 s
+model_engine    bounded run, 41 edges                      not finished: at 27 edges after 2 h
+==============  ========================================  ====================================
+
+The two unbounded proofs of each module decide the claim. The bounded run of
+``model_engine`` is kept in the target as a cross-check and takes hours, so
+the target runs outside CI. A cover task reaches an access, a done and an
+access after a reset in both modules, so the proofs are not vacuous.
+
+``make gate-proof-cases`` applies two bad inputs to copies of the RTL and
+expects a counterexample: the register path's gate without its partition's
+own terms (``port_gate_without_partition``, fails at step 5) and the model
+path's gate without the copy of ``mdl_valid`` (``model_gate_without_held``,
+fails at step 23).
+
 Four-state reset simulation
 ---------------------------
 
