@@ -198,8 +198,9 @@ the target runs outside CI. A cover task reaches an access, a done and an
 access after a reset in both modules, so the proofs are not vacuous.
 
 ``make gate-proof-cases`` applies two bad inputs to copies of the RTL and
-expects a counterexample: the register path's gate without its partition's
-own terms (``port_gate_without_partition``, fails at step 5) and the model
+expects a counterexample: the register path's gate without its wait term,
+``PARTITION`` with p selected (``port_gate_without_partition``, fails at
+step 5) and the model
 path's gate without the copy of ``mdl_valid`` (``model_gate_without_held``,
 fails at step 23).
 
