@@ -54,15 +54,19 @@ rebuffers that global routing could not repair, so the run was stopped, the
 tree step fixed (commit d219d74), and `make signoff` called again in the same
 build folder, where it went on from the top's placement. The top was in its
 tree step and global routing when this README was written, so no routed
-figure of the changed top is given here. Until the run finishes, `signoff/pending` keeps two rows:
+figure of the changed top is given here. Until the run finishes,
+`signoff/pending` keeps two rows:
 
 - `power_budget`: the idle ratio, open until a routed build of the changed
   design is measured over the steady windows.
 - `memory_power`: a fault of the power check (`tool:`), which credits each
   SRAM with the product of its enable duties and gives the 13 memories
   0.735 mW where their counted accesses give 8.42 mW on run 022's workload.
-  `make memory-power` gives the memories' figure from the counts. The
-  standard-cell ratios do not include the memories.
+  `make memory-power` gives the memories' figure from the counts. It still
+  counts whole runs; over the steady windows the 13 memories draw 15.05 mW at
+  full load (counted from each run's window by hand). The standard-cell
+  ratios do not include the memories, and the partial ratio above includes
+  the power check's memory figure.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
