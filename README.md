@@ -115,8 +115,8 @@ to its views and its sign-off 42 minutes. The top took about 5.6 h to GDS at
 end of sign-off with coverage and mutants, the partition's placement, early
 sign-off of both levels, the floorplan check, the four-state reset and scan
 shift simulations and the checks' failing cases, in two lanes side by side.
-The last CI run (commit e630a08, a fresh clone with no HOME) passed all 12
-steps in 14 minutes at 5 threads, beside other runs.
+The last CI run (commit ff59687, a fresh clone with no HOME) passed all 12
+steps in 17 minutes at 5 threads, beside other runs.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
