@@ -1,5 +1,6 @@
 name,figure,value
 harar_part,bench_block_cycles,1644
+harar_part,bench_power_from_ns,1.64477e+06
 harar_part,bench_slot_cycles,68
 harar_part,cell_area_um2,665166
 harar_part,core_area_um2,1.7261e+06
@@ -8,7 +9,7 @@ harar_part,excepted_endpoints,0
 harar_part,exceptions,7
 harar_part,hold_slack_ns,0.027598
 harar_part,period_ns,8.51
-harar_part,power_mw,7.3619
+harar_part,power_mw,14.8046
 harar_part,setup_slack_ns,0.374501
 harar_part,synth_cells,25090
 harar_part,timed_endpoints,45573
