@@ -46,6 +46,24 @@ The partition's idle power over the whole run fell by 24% with its ungated
 tree sized, and its full load by 2%. These power runs still averaged whole
 bench runs, because the window of commit 529f0cd came after f993c5b.
 
+After the restart at d219d74 (below) the partition's sign-off ran again on
+the same database, with the bench and the power window of that commit. It
+passed 28 checks and failed only ``record`` once more, now on the power figure
+that the window changed (14.805 mW against 7.362 recorded) and on the new
+figure ``bench_power_from_ns``. Both were renewed with ``--only bench,power
+--record`` (commit ba324c9). Its power runs over the steady windows:
+
+=====================================  ====================  ====================
+Partition, typical, steady windows     total                 SRAMs (power check)
+=====================================  ====================  ====================
+idle                                   0.458 mW              0.001 mW
+partial                                5.273 mW              0.089 mW
+workload                               14.805 mW             0.931 mW
+=====================================  ====================  ====================
+
+Its standard cells in idle are 3.3% of its full load (0.457 of 13.874 mW),
+and its IR drop at full load is 0.0305%.
+
 Top
 ---
 

@@ -60,3 +60,5 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 022-flat-timing,flat,signoff,0.055,0.000,0.013,n/a,n/a,n/a
 023-port-gates-tree-step,harar_part,cts,0.451,0.000,0.100,n/a,n/a,658520
 023-port-gates-tree-step,harar_rot,cts,0.337,0.000,0.096,n/a,n/a,685836
+024-clean-signoff,harar_part,signoff,0.375,n/a,0.028,n/a,0,664206
+024-clean-signoff,harar_rot,cts,0.291,0.000,0.100,n/a,n/a,n/a
