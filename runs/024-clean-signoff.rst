@@ -86,6 +86,21 @@ placed top at 4 threads::
     [INFO FLW-0887] Round 3: 0 buffers in rebuffer chains.
     [INFO FLW-0831] cts slow: setup WNS 0.291 ns, TNS 0.000 ns, hold WNS 0.101 ns, TNS 0.000 ns.
 
+After the restart the top's global route (without overflow) ended at::
+
+    [INFO FLW-0831] global_route slow: setup WNS -0.343 ns, TNS -1.971 ns, hold WNS 0.108 ns, TNS 0.000 ns.
+    [INFO FLW-0831] global_route fast: setup WNS 2.510 ns, TNS 0.000 ns, hold WNS -0.021 ns, TNS -0.021 ns.
+    [INFO FLW-0833] global_route: cell area 714041 um2, utilization 88.3%.
+
+The worst paths run from the model engine's ``code_rate`` through the
+code-rate adder to ``mdl_code_rate`` at the ports. Their launch register sits
+behind the engine's unit gate (6.32 ns) and their capture registers behind the
+model-path gate, whose branch across the band arrives at 5.07 ns, so they lose
+1.25 ns to skew. The global-route estimate read 0.6 ns worse than the extracted
+layout in earlier builds, and the ECO stage repairs setup on sign-off's
+extraction, so detailed routing was let go on. Detailed routing had started
+at 04:08, when this record was last updated.
+
 The run was stopped at 02:48, the checkout moved to d219d74, and
 ``make signoff`` was called again in the same build folder at 02:49. Between
 f993c5b and d219d74 no input of the partition's flow changed, so the

@@ -62,3 +62,4 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 023-port-gates-tree-step,harar_rot,cts,0.337,0.000,0.096,n/a,n/a,685836
 024-clean-signoff,harar_part,signoff,0.375,n/a,0.028,n/a,0,664206
 024-clean-signoff,harar_rot,cts,0.291,0.000,0.100,n/a,n/a,n/a
+024-clean-signoff,harar_rot,global_route,-0.343,-1.971,-0.021,0,n/a,714041

@@ -52,9 +52,10 @@ sign-off checks, failing only the record of its slack, which moved from
 +0.055 to +0.375 ns and has been renewed. The top's tree step left a chain of
 rebuffers that global routing could not repair, so the run was stopped, the
 tree step fixed (commit d219d74), and `make signoff` called again in the same
-build folder, where it went on from the top's placement. The top was in its
-tree step and global routing when this README was written, so no routed
-figure of the changed top is given here. Until the run finishes,
+build folder, where it went on from the top's placement. The top's global route
+ended at setup -0.343 ns (estimate) and hold -0.021 ns, and its detailed
+routing had started when this README was written, so no routed figure of the
+changed top is given here. Until the run finishes,
 `signoff/pending` keeps two rows:
 
 - `power_budget`: the idle ratio, open until a routed build of the changed
