@@ -414,9 +414,12 @@ check) are left out. A missing memory, an unreadable table or a missing
 Liberty fails it (``make power-cases``). Standard-cell ratios never include
 the SRAMs, so the idle ratio does not depend on this figure.
 
-``make memory-power`` counts each run whole. For the power window, each run is
-counted alone with ``--plusarg +memory_from_ns=T``, where T is the run's
-``FIGURE power_from_ns``.
+Each run is counted from the ``FIGURE power_from_ns`` of the sign-off power
+run of the same workload (``activity/run.log`` in its folder), so the
+memories and the standard cells cover the same steady part. The count run
+prints the same figure, and a mismatch fails it, as does a missing power run.
+``--plusarg +memory_from_ns=T`` sets the start by hand (0 counts the whole
+run).
 
 Power tables
 ~~~~~~~~~~~~

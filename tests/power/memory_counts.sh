@@ -20,6 +20,8 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 [[ ${#runs[@]} -gt 0 ]] || runs=(workload partial idle)
+whole=0
+[[ ${#plusargs[@]} -gt 0 ]] && whole=1
 out=${out:-$build/checks/memory_power/$level}
 
 fail() {
@@ -40,6 +42,20 @@ for file in flat.sv models.sv count.cpp; do
   [[ -s $activity/$file ]] || fail "$activity/$file is missing, so the sign-off power run of $level has not been made"
 done
 grep -q "^module $level(" "$activity/flat.sv" || fail "$activity/flat.sv does not hold the netlist of $level"
+
+# WINDOWS
+# Counting starts where the sign-off power run of the same workload starts its
+# activity, so both figures cover the same steady part. A plusarg overrides it.
+declare -A windows
+if [[ $whole -eq 0 ]]; then
+  for run in "${runs[@]}"; do
+    power_log=$build/signoff/power/$level/$run/activity/run.log
+    from_ns=$(sed -n 's/^FIGURE power_from_ns \([0-9]*\)$/\1/p' "$power_log" 2>/dev/null | head -n 1)
+    [[ -n $from_ns ]] || fail "no FIGURE power_from_ns in $power_log, so the power run of $run has not been made"
+    windows[$run]=$from_ns
+  done
+fi
+
 rtl=()
 for file in "$root"/rtl/*.sv; do
   [[ $(basename "$file") == "$replaced" ]] || rtl+=("$file")
@@ -68,9 +84,17 @@ failed=0
 cd "$root"
 for run in "${runs[@]}"; do
   log=$out/$run.log
-  "$out/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$period" "${plusargs[@]}" >"$log" 2>&1
+  "$out/obj/bench" +verilator+seed+1 "+test=$run" "+period_ns=$period" "${plusargs[@]}" ${windows[$run]:+"+memory_from_ns=${windows[$run]}"} >"$log" 2>&1
   status=$?
   bench=$(grep -m 1 -e '^BENCH PASS' -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log")
+  if [[ $whole -eq 0 ]]; then
+    own_from_ns=$(sed -n 's/^FIGURE power_from_ns \([0-9]*\)$/\1/p' "$log" | head -n 1)
+    if [[ $own_from_ns != "${windows[$run]}" ]]; then
+      failed=$((failed + 1))
+      echo "$level $run FAIL: the count run's window starts at '${own_from_ns}' ns, the power run's at ${windows[$run]} ns"
+      continue
+    fi
+  fi
   counts=$out/$run.tsv
   rm -f "$counts"
   {

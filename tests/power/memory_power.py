@@ -112,6 +112,7 @@ def read_counts(path, expected):
             for row in csv.DictReader(handle, delimiter="\t"):
                 entry = {name: int(row[name]) for name in COUNTED}
                 entry["time_ns"] = float(row["time_ns"])
+                entry["from_ns"] = float(row["from_ns"])
                 entry["period_ns"] = float(row["period_ns"])
                 entry["cell"] = row["cell"]
                 entry["run"] = row["run"]
@@ -179,6 +180,10 @@ def main():
     print(f"{'run':9s} {'instance':28s} {'reads':>8s} {'writes':>8s} {'BIST':>7s} {'per cycle':>9s}"
           f" {'dynamic mW':>10s} {'leakage mW':>10s} {'total mW':>9s}")
     for run in args.runs:
+        for level, rows in counts[run].items():
+            windows = {(entry["from_ns"], entry["time_ns"]) for entry in rows.values()}
+            for from_ns, time_ns in sorted(windows):
+                print(f"{run:9s} {level} counted from {from_ns:.0f} ns for {time_ns:.0f} ns")
         level_mw = {}
         for level, rows in counts[run].items():
             for instance in sorted(rows):

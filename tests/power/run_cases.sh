@@ -80,6 +80,10 @@ memory() { python3 "$root/tests/power/memory_power.py" --part "$1" --top "$memor
 expect memory_power 0 "^MEMORY POWER PASS" memory "$memory_counts/harar_part"
 expect missing_memory 1 "has no counts for u_part2.u_lag_mem.u_macro" memory "$memory_counts/missing_memory"
 expect unreadable_counts 1 "unreadable/workload.tsv cannot be read" memory "$memory_counts/unreadable"
+mkdir -p "$out/no_power_run/signoff/harar_part"
+ln -sfn "$build/signoff/harar_part/activity" "$out/no_power_run/signoff/harar_part/activity"
+expect no_power_window 1 "no FIGURE power_from_ns in .*/no_power_run/signoff/power/harar_part/idle/activity/run.log" \
+  env BUILD_DIR="$out/no_power_run" "$root/tests/power/memory_counts.sh" harar_part --out "$out/no_power_run/counts" idle
 
 # POWER TABLE
 expect power_table_missing 1 "missing_power/harar_part/idle/power/instances.tsv is missing" \
