@@ -395,8 +395,11 @@ read back its own routed clock wires as spacing violations against those
 rules.
 
 The top's ECO stage (``route_eco.tcl``, also ``POST_DENSITY_FILL_TCL``) works
-on the same extraction at both corners and repairs in rounds of routing, three
-at most:
+on the same extraction at both corners and repairs in rounds of routing, five
+at most. It stops after the first round that ends without a setup or hold
+miss. Rerouting a round's changed nets moved setup by up to 0.03 ns against
+the round's estimate, and on the clean build of d219d74 (run 024) three rounds
+ended at -0.001 ns on a 64-bit rate sum into the model engine:
 
 - Register clock pins over 0.15 ns of slew at the slow corner get an
   ``sg13g2_buf_8`` beside each group of them within 150 um. Sign-off's limit

@@ -156,8 +156,12 @@ if {![llength $port_delays]} {
 set reset_registers [reset_port_registers]
 utl::info FLW 880 "[llength $reset_registers] registers on the reset port's paths: $reset_registers"
 
+# Rerouting a round's changed nets moved setup by up to 0.03 ns against the
+# round's own estimate on the clean build of d219d74, where round 3 ended at
+# -0.001 ns. Later rounds repair what the last reroute moved.
 set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-for {set round 1} {$round <= 3} {incr round} {
+set rounds 5
+for {set round 1} {$round <= $rounds} {incr round} {
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells $inst [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -313,8 +317,8 @@ for {set round 1} {$round <= 3} {incr round} {
   report_eco "round $round"
   set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
   if {$hold >= 0.0 && [sta::worst_slack -corner slow -max] >= 0.0} break
-  if {$round == 3} {
-    utl::warn FLW 875 "Setup or hold still misses after three rounds of the ECO."
+  if {$round == $rounds} {
+    utl::warn FLW 875 "Setup or hold still misses after $rounds rounds of the ECO."
   }
 }
 
