@@ -420,8 +420,13 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   register now nearest the mean, and keeps the old ones, so that both are
   timed.
 - A driver within 10% of its capacitance or slew limit gets an
-  ``sg13g2_buf_8`` beside it for its whole net, and a load over its slew limit
-  an ``sg13g2_buf_4`` beside it. Other clock nets are left alone, since a
+  ``sg13g2_buf_8`` beside it for its whole net, and so does the driver of a
+  load over its slew limit more than 300 um away, because the wire sets the
+  slew there. A nearer load over its slew limit gets an ``sg13g2_buf_4``
+  beside it. On the clean build of d219d74 a partition output
+  (``u_part3/cfg_rdata[29]``) drove 1,230 um into the band, and a buffer
+  beside the load in each of three rounds still left 2.711 ns at that load
+  against its 2.507 ns limit (run 024). Other clock nets are left alone, since a
   buffer there moves every register behind it.
 - Setup is repaired by resizing and pin swaps only, so no new net appears.
 - Every endpoint short of 0.05 ns of hold gets a delay cell at its own pin,

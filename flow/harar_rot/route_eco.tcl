@@ -120,6 +120,17 @@ proc reset_port_registers {} {
   return [lsort -unique $names]
 }
 
+# A port or a net with several drivers counts as near.
+proc far_from_driver {pin distance} {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    return 0
+  }
+  lassign [pin_location $driver] driver_x driver_y
+  lassign [pin_location $pin] x y
+  return [expr {abs($x - $driver_x) + abs($y - $driver_y) > $distance}]
+}
+
 proc changed_nets {block cells} {
   set nets {}
   foreach inst [$block getInsts] {
@@ -216,9 +227,13 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 
   # SLEW AND CAPACITANCE
-  # A driver over its limit gets a buffer beside it for its whole net. A load over
-  # its slew limit gets one beside it, so the driver keeps its load. Clock nets are
-  # left to the tree, since a buffer there moves every register behind it.
+  # A driver over its limit gets a buffer beside it for its whole net. So does the
+  # driver of a load over its slew limit more than 300 um away, because there the
+  # wire sets the slew. On the clean build of d219d74 a partition output drove
+  # 1,230 um into the band, and a buffer beside the load in each of three rounds
+  # left 2.711 ns at that load against 2.507 ns. A nearer load gets a buffer
+  # beside it, so the driver keeps its load. Clock nets are left to the tree,
+  # since a buffer there moves every register behind it.
   set plan {}
   foreach corner {slow fast} {
     foreach name [concat [limit_pins max_capacitance $corner 10] [limit_pins max_slew $corner 10]] {
@@ -226,7 +241,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set net [get_nets -of_objects $pin]
       if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
       set net [get_full_name $net]
-      if {[get_property $pin direction] eq "output"} {
+      if {[get_property $pin direction] eq "output" || [far_from_driver $pin 300]} {
         dict set plan $net driver
       } elseif {![dict exists $plan $net] || [dict get $plan $net] ne "driver"} {
         dict lappend plan $net $name
