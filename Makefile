@@ -198,15 +198,17 @@ flat-timing-cases: $(memory_libs)
 # layouts. It takes hours and runs outside CI. The partition is built first with
 # most of the cores, since the top's tree is balanced to its views. The top is then
 # built while the partition's sign-off and power runs take the remaining cores, and
-# the top's own sign-off follows with all of them. A level's sign-off leaves a stamp
+# the top's own sign-off follows with all but one, on which the final netlist
+# simulations run beside it. A level's sign-off leaves a stamp
 # when it passes, and the flow's stages are files, so a second call after a stop
 # goes on from the last saved stage and skips a passed sign-off.
 PART_CORES ?= 14
 TOP_CORES ?= 10
 CHECK_CORES ?= 4
 SIGNOFF_CORES ?= 14
-OWN_CHECKS = scan-shift-final reset-x-final sram-enable sram-enable-final flat-timing power-checks
-.PHONY: signoff signoff-part-lane signoff-top-lane
+FINAL_SIMS = scan-shift-final reset-x-final sram-enable
+OWN_CHECKS = sram-enable-final flat-timing power-checks
+.PHONY: signoff signoff-part-lane signoff-top-lane signoff-final-sims
 
 $(SIGNOFF_OUT)/harar_part.pass: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
 	rm -f $@
@@ -227,6 +229,14 @@ signoff-part-lane:
 signoff-top-lane:
 	$(MAKE) --no-print-directory top-final handoff NUM_CORES=$(TOP_CORES)
 
+# One simulation at a time, on one core beside the top's sign-off.
+signoff-final-sims:
+	@status=0; \
+	for check in $(FINAL_SIMS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
+	done; \
+	exit $$status
+
 signoff:
 	$(MAKE) --no-print-directory part-views NUM_CORES=$(PART_CORES)
 	@status=0; \
@@ -234,7 +244,10 @@ signoff:
 	$(MAKE) --no-print-directory signoff-top-lane || status=1; \
 	wait $$part_lane || { echo "FAILED: partition sign-off lane (build/signoff_part_lane.log)"; status=1; }; \
 	cat $(BUILD_DIR)/signoff_part_lane.log; \
+	$(MAKE) --no-print-directory signoff-final-sims > $(BUILD_DIR)/signoff_final_sims.log 2>&1 & sims=$$!; \
 	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/harar_rot.pass || status=1; \
+	wait $$sims || { echo "FAILED: final netlist simulations (build/signoff_final_sims.log)"; status=1; }; \
+	cat $(BUILD_DIR)/signoff_final_sims.log; \
 	$(MAKE) --no-print-directory top-power || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
