@@ -70,14 +70,17 @@ sram-enable-final-cases:
 # FINAL NETLIST CHECKS
 # Both read results/6_final.v. The first run of each puts the routed partition
 # into the top RTL or runs it alone, the second puts it into the routed top.
+# They take the final databases as files, because the flow's finish target merges
+# the GDS again on every call, and the new GDS differs in its header date from
+# the one that sign-off judged.
 .PHONY: scan-shift-final reset-x-final
-scan-shift-final: part-final top-final
+scan-shift-final: $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@status=0; \
 	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh harar_part --final || status=1; \
 	BUILD_DIR=$(BUILD_DIR) tests/scan_shift/run.sh harar_rot --final --with-partitions || status=1; \
 	exit $$status
 
-reset-x-final: part-final top-final
+reset-x-final: $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	@status=0; \
 	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run.sh --final harar_part || status=1; \
 	BUILD_DIR=$(BUILD_DIR) tests/reset_x/run.sh --final harar_rot || status=1; \
@@ -186,7 +189,7 @@ power-cases:
 # FLAT_TIMING_ARGS passes folders and options to run.py (see doc/checks.rst).
 FLAT_TIMING_ARGS ?=
 .PHONY: flat-timing flat-timing-cases
-flat-timing: part-final top-final
+flat-timing: $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 	BUILD_DIR=$(BUILD_DIR) tests/flat_timing/run.py $(FLAT_TIMING_ARGS)
 
 flat-timing-cases: $(memory_libs)

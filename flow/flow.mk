@@ -125,3 +125,6 @@ top-route: $(memory_libs) part-views
 
 top-final: $(memory_libs) part-views
 	$(TOP_MAKE) finish
+
+$(TOP_RESULTS)/6_final.odb: | $(memory_libs) part-views
+	$(TOP_MAKE) finish
