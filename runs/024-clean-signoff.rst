@@ -110,8 +110,90 @@ top's detailed routing, ECO stage and sign-off were still ahead at the end of
 this session, and a further call of ``make signoff`` goes on from the last
 saved stage.
 
-Not run
--------
+Top, routed
+-----------
 
-The top's routed figures, its sign-off, the chip's power ratios and the
-own checks on the final layouts of this build.
+Detailed routing took 1 h 57 min at 10 threads and ended with no violation
+and 4,956,779 um of wire. The ECO stage took 46 minutes. Its three rounds
+on sign-off's extraction went::
+
+    [INFO FLW-0870] before slow: setup -0.411 ns, hold -0.703 ns.
+    [INFO FLW-0870] round 1 slow: setup -0.043 ns, hold -0.029 ns.
+    [INFO FLW-0870] round 2 slow: setup 0.009 ns, hold 0.043 ns.
+    [INFO FLW-0870] round 3 slow: setup -0.001 ns, hold 0.049 ns.
+    [WARNING FLW-0875] Setup or hold still misses after three rounds of the ECO.
+
+The stage leaves a warning and goes on, so the GDS and the hand-off views
+were written (``make handoff``, 26 files, 12 minutes). The partition's third
+sign-off call then passed, at 4 threads in 44 minutes::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS harar_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The top's figures had moved with the new RTL, so its whole sign-off was run
+with ``--record`` (10 threads, 2 h 10 min, of which DRC's extra rules took
+most, beside the partition's run). Besides ``record`` and an LVS error that
+only said the partition's own sign-off had not yet passed when it looked,
+two checks failed::
+
+    FAIL  electrical   25 of 28 items passed
+            fail slew/func/slow_1p08V_125C: 2 pins over; worst eco_drive22734/A 2.711 ns (at most 2.507), ANTENNA_347/A 2.711 ns (at most 2.507)
+    FAIL  slack        61 of 63 items passed
+            fail setup/func/slow_1p08V_125C: -0.00098 ns (at least 0), coef_read_word[1]_reg/Q to u_model_engine.new_carrier_rate[61]_reg/D; 1 of 14903 endpoints miss, by 0.00098 ns in all
+
+- Setup. Round 3's repair left +0.029 ns on its own estimate, and rerouting
+  the round's changed nets took 0.03 ns off a 64-bit rate sum whose last
+  gate (``sg13g2_xnor2_1``) drives 46 fF to the register. The stage ran out
+  of rounds at -0.001 ns. It now runs up to five rounds and stops at the
+  first clean one (commit 9b10af3).
+- Slew. ``u_part3/cfg_rdata[29]`` drives 1,230 um from the partition's edge
+  into the band. Each round put a ``sg13g2_buf_4`` beside the far load, so
+  the long wire stayed on the partition's own driver, and three such buffers
+  in a row still left 2.711 ns at the first. A load over its limit more than
+  300 um from its driver now gets the buffer beside the driver for the whole
+  net (commit 5424a14).
+
+Both are fixes of the ECO stage only, so the top's ECO stage and everything
+after it were run again from the routed database (``make signoff-top-lane``
+at 10 threads, from 09:45).
+
+On this first routed top, the scan shift simulation passed through all 20
+chains of the final netlists (43 minutes for the top with its partitions),
+and the four-state reset simulation passed. The top's power runs gave 2.914
+mW in idle and 3.309 mW in partial load (typical, steady windows, SRAMs as
+the power check counts them).
+
+ECO stage again
+---------------
+
+With both fixes the stage ran from the routed database of this build at 10
+threads in 50 minutes. ``cfg_rdata[125]`` got one buffer beside the
+partition's pin in round 1 and none after, and round 4 ended clean::
+
+    [INFO FLW-0870] round 1 slow: setup -0.094 ns, hold -0.036 ns.
+    [INFO FLW-0870] round 2 slow: setup 0.018 ns, hold -0.078 ns.
+    [INFO FLW-0870] round 3 slow: setup -0.003 ns, hold 0.068 ns.
+    [INFO FLW-0870] round 4 slow: setup 0.018 ns, hold 0.068 ns.
+    [INFO FLW-0870] round 4 fast: setup 2.737 ns, hold 0.050 ns.
+    [INFO FLW-0833] final: cell area 722855 um2, utilization 88.4%.
+
+The rounds inserted 314 delay cells for hold in all and routed 716, 124, 28
+and 8 nets again.
+
+A GDS merged again after sign-off
+---------------------------------
+
+The final netlist checks were first started by hand on the top of 06:48,
+at 08:15, and their targets called the flow's finish target. Its GDS merge
+runs on every call, and the new GDS of each level differs from the old one
+in its header date. The partition's signed-off GDS was therefore replaced
+by an equal layout with another checksum, and the top's sign-off found no
+run of the partition on it::
+
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail harar_part: no run of its own has judged this GDS; see 'signoff help levels'
+
+With that the top's power check also counted the partitions at zero. The
+final netlist checks and the flat timing now take the final databases as
+files (commit 014a5a6), and the partition's sign-off was run once more on
+its present GDS, at 10 threads, within the next call of ``make signoff``.
