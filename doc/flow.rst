@@ -252,8 +252,8 @@ Metal4, so 2 um Metal5 straps at a 15 um pitch cross them and join the
 TopMetal1 straps above.
 
 The strap pitch is the platform's 75.6 um, adjusted so that the partition
-width plus the 40 um channel is a whole number of pitches (25 at present,
-75.80 um).
+width plus the 40 um channel is a whole number of pitches (25 for the
+frozen width of 1,884.00 um, 76.96 um).
 The first strap is centred at (pitch - channel) / 2 from the partition's
 edge. The pattern then maps onto itself under mirroring, so the straps of
 all four copies fall on one grid across the die, and the top's TopMetal2

@@ -9,11 +9,10 @@ runs on one supply pair (``VDD``, ``VSS``, 1.2 V nominal) and three mutually
 asynchronous clocks. These notes are for the team that places the block in
 the receiver.
 
-Unless a figure names another run, it comes from the top's final database of
-run 022 and the partition's final database of run 019, which was signed off
-again in run 021. The hand-off views were built from exactly these
-databases by ``make handoff``. Both levels pass their whole sign-off runs
-(SIGNOFF PASS). The design as a whole is not signed off (see Known limits).
+Unless a figure names another run, it comes from the top's and the
+partition's final databases of run 024, a clean ``make signoff`` build, or
+from the hand-off views that ``make handoff`` wrote from exactly these
+databases.
 
 Hand-off files
 --------------
@@ -134,7 +133,7 @@ Every pin with its layer, centre and budgets is listed in
 pin-table`` from the final top and its hand-off constraints of func and
 shift, and is not edited by hand:
 
-.. csv-table:: Pins of harar_rot (generated, run 022)
+.. csv-table:: Pins of harar_rot (generated, run 024)
    :file: ../flow/handoff/harar_rot_pins.csv
    :header-rows: 1
 
@@ -148,9 +147,9 @@ Clocks
 ==========  ==========  =========  ======  ===========================================
 Clock       Pin         Period     Side    Mean arrival at the registers, slow / typ / fast
 ==========  ==========  =========  ======  ===========================================
-clk_core    clk_core    8.51 ns    south   5.802 / 3.554 / 2.287 ns
-clk_samp    clk_samp    244.37 ns  west    0.846 / 0.529 / 0.349 ns
-clk_ring    clk_ring    40.0 ns    north   1.608 / 1.025 / 0.694 ns
+clk_core    clk_core    8.51 ns    south   5.334 / 3.267 / 2.096 ns
+clk_samp    clk_samp    244.37 ns  west    0.888 / 0.556 / 0.365 ns
+clk_ring    clk_ring    40.0 ns    north   1.412 / 0.889 / 0.588 ns
 ==========  ==========  =========  ======  ===========================================
 
 The three clocks are asynchronous to each other, and every crossing between
@@ -160,26 +159,26 @@ at 40 ns.
 
 The mean arrivals above are measured from the clock pin with the
 ``sg13g2_buf_4`` driver of the constraints, on the hand-off SPEF. Inside a
-partition the core clock's mean arrival is 3.081 / 1.912 / 1.255 ns from the
+partition the core clock's mean arrival is 3.177 / 1.965 / 1.283 ns from the
 partition's own pin. Every port budget counts from the mean arrival of its
 clock, so the receiver's registers on ``obs_`` and ``epoch_tick`` must be
-clocked at about 5.8 ns after ``clk_core`` reaches the pin at the slow
+clocked at about 5.3 ns after ``clk_core`` reaches the pin at the slow
 corner, or the budgets move by the difference. The Liberty arcs count from
 the clock pin and therefore carry the insertion delay:
 
 ==================  ========  ==================================  ==================================
 Pins                Clock     slow                                fast
 ==================  ========  ==================================  ==================================
-``clk_core``        --        tree 3.627 to 6.718 ns, 169.1 fF    tree 1.506 to 2.698 ns, 135.8 fF
-``clk_ring``        --        tree 1.060 to 1.421 ns, 276.4 fF    tree 0.522 to 0.671 ns, 223.0 fF
-``clk_samp``        --        tree 0.690 to 0.764 ns, 44.3 fF     tree 0.294 to 0.325 ns, 40.7 fF
-``epoch_tick``      clk_core  setup -3.840, hold 3.974 ns         setup -1.668, hold 1.718 ns
-``obs_ready``       clk_core  setup -3.024, hold 4.202 ns         setup -1.253, hold 1.726 ns
-``obs_data``        clk_core  clock to output 6.553 to 7.284 ns   clock to output 2.630 to 2.914 ns
-``obs_valid``       clk_core  clock to output 7.237 to 7.413 ns   clock to output 2.865 to 2.925 ns
-``samp_data``       clk_samp  setup 0.095, hold 0.243 ns          setup -0.005, hold 0.119 ns
-``ring_in_data``    clk_ring  setup -0.083, hold 0.560 ns         setup -0.146, hold 0.309 ns
-``ring_out_data``   clk_ring  clock to output 2.029 to 3.425 ns   clock to output 0.920 to 1.392 ns
+``clk_core``        --        tree 3.332 to 5.989 ns, 195.6 fF    tree 1.375 to 2.468 ns, 156.6 fF
+``clk_ring``        --        tree 0.916 to 1.269 ns, 226.3 fF    tree 0.438 to 0.561 ns, 183.7 fF
+``clk_samp``        --        tree 0.722 to 0.877 ns, 37.7 fF     tree 0.304 to 0.377 ns, 35.5 fF
+``epoch_tick``      clk_core  setup -3.601, hold 3.711 ns         setup -1.555, hold 1.600 ns
+``obs_ready``       clk_core  setup -2.385, hold 3.503 ns         setup -1.005, hold 1.480 ns
+``obs_data``        clk_core  clock to output 5.424 to 6.896 ns   clock to output 2.170 to 2.756 ns
+``obs_valid``       clk_core  clock to output 6.081 to 6.179 ns   clock to output 2.477 to 2.512 ns
+``samp_data``       clk_samp  setup 0.914, hold 0.108 ns          setup 0.272, hold 0.088 ns
+``ring_in_data``    clk_ring  setup 0.827, hold 0.118 ns          setup 0.327, hold 0.104 ns
+``ring_out_data``   clk_ring  clock to output 1.603 to 2.632 ns   clock to output 0.744 to 1.083 ns
 ==================  ========  ==================================  ==================================
 
 Setup and hold are the worst over the pins of the group. Clock-to-output
@@ -223,7 +222,7 @@ VSS     405.12, 1,174.72, 1,944.32, 2,713.92, 3,483.52
 ======  ======================================================================
 
 Inside, 10 um TopMetal2 straps run north to south over the whole die at
-75.80 um, on top of the partitions' 4 um TopMetal1 straps (their supply
+76.96 um, on top of the partitions' 4 um TopMetal1 straps (their supply
 pins), and a 10 um TopMetal1 ring runs in the die margin. TopMetal2 is the
 kit's top routing layer, so the block expects no grid above it. The
 receiver's grid must reach all 20 taps from outside the die edge, on
@@ -251,9 +250,9 @@ routing obstruction    the keep-out, on Metal1 to Metal5
 =====================  ====================================================
 
 No cell of the block stands in it and no wire of the block runs over it on
-Metal1 to Metal5. Only TopMetal1 and TopMetal2 may cross it. In run 022
-nine TopMetal1 signal wires and the TopMetal2 supply straps pass over it.
-The monitor itself is not part of this release (Known limits).
+Metal1 to Metal5. Only TopMetal1 and TopMetal2 may cross it. Four TopMetal1
+wire segments of two signal nets and the TopMetal2 supply straps pass over
+it. The monitor itself is not part of this release (Known limits).
 
 Routing layers
 --------------
@@ -269,9 +268,9 @@ harar_rot    Metal2 to TopMetal1    Metal1 rails in the band, Metal5 straps over
 ===========  =====================  =============================================
 
 The SRAMs block Metal1 to Metal4 over their area. The top's TopMetal1
-carries 9.5 mm of signal wire in all. The abstract of each level obstructs every layer from Metal1 to its
-top layer over its whole area, so the receiver routes nothing over the
-block.
+carries 17.6 mm of signal wire in all. The abstract of each level obstructs
+every layer from Metal1 to its top layer over its whole area, so the
+receiver routes nothing over the block.
 
 Antennas
 --------
@@ -286,27 +285,29 @@ written abstract is read back and compared pin by pin.
 =============  ===========  =====  =======================  =================================
 Level          Pins         Count  Gate area (um2)          Diffusion (um2)
 =============  ===========  =====  =======================  =================================
-harar_part     inputs       135    0.1092 to 0.8346         2.0154 each (one diode)
+harar_part     inputs       135    0.1092 to 0.4238         2.0154, 4.0308 on ``clk_core``
 harar_part     outputs      128    --                       0.7068 to 0.7086 (driver)
-harar_rot      inputs       71     0.1092 to 1.4508         none on 54, 2.0154 to 6.0462 on 17
+harar_rot      inputs       71     0.1807 to 1.4508         none on 62, 2.0154 to 6.0462 on 9
 harar_rot      outputs      94     --                       0.7068 to 2.8272 (driver)
 =============  ===========  =====  =======================  =================================
 
 Every partition input is protected by an ``sg13g2_antennanp`` diode beside
 its pin inside the partition (``flow/input_diodes.tcl``), which raises the
-kit's limit on the cumulative ratio from 200 to over 3,200. The top also places a diode beside every
-partition input pin and beside every top gate that a partition output drives
-(``flow/harar_rot/partition_diodes.tcl``).
+kit's limit on the cumulative ratio from 200 to over 3,200. The partition's
+antenna repair added a second diode on ``clk_core``. The top also places a
+diode beside every partition input pin and beside every top gate that a
+partition output drives (``flow/harar_rot/partition_diodes.tcl``).
 
 Each input of the block reaches one gate, its port buffer or the first clock
-buffer (``clk_samp`` two). 17 of the 71 inputs also have one to three diodes that the top's
-antenna repair placed. The other 54 (the three clock pins, the resets other
-than ``rst_ring_n``, ``epoch_tick``, ``obs_ready``, ``test_mode``,
-``scan_en``, 25 bits of ``samp_data``, 19 of ``scan_in``, and
-``ring_in_data[7]``) have none. On those, the kit's cumulative ratio of 200
-allows the receiver 21.8 to 290 um2 of metal on the pin's net, about 110 um
-to 1.45 mm of 0.2 um wire. A longer wire needs a diode on the
-receiver's side, which its antenna check will ask for from these areas.
+buffer (``clk_ring`` and ``clk_samp`` two). 9 of the 71 inputs also have one
+to three diodes that the top's antenna repair placed. The other 62 (the
+three clock pins, the resets other than ``rst_ring_n``, ``epoch_tick``,
+``obs_ready``, ``ring_in_valid``, ``test_mode``, ``scan_en``, 29 bits of
+``samp_data``, 19 of ``scan_in``, and four of ``ring_in_data``) have none.
+On those, the kit's cumulative ratio of 200 allows the receiver 36.1 to
+290 um2 of metal on the pin's net, about 180 um to 1.45 mm of 0.2 um
+wire. A longer wire needs a diode on the receiver's side, which its antenna
+check will ask for from these areas.
 
 Test interface
 --------------
@@ -321,22 +322,21 @@ partition through up to 6.6 ns of tree at the slow corner.
 There are 20 chains. No chain mixes clocks or ends on the first stage of a
 synchronizer. The lengths come from the scan step's listing
 (``results/scan_chains.tcl``) of each level, and the scan shift simulation
-of run 022 measured the same lengths through all 20 chains of the final
-netlists.
+checks them through all 20 chains of the final netlists.
 
 =====================  ======================  ==========  =======
 Input                  Output                  Clock       Flops
 =====================  ======================  ==========  =======
 ``scan_in[4p+k]``      ``scan_out[4p+k]``      clk_core    1,520
-``scan_in[16]``        ``scan_out[16]``        clk_core    2,921
-``scan_in[17]``        ``scan_out[17]``        clk_core    2,921
+``scan_in[16]``        ``scan_out[16]``        clk_core    2,925
+``scan_in[17]``        ``scan_out[17]``        clk_core    2,925
 ``scan_in[18]``        ``scan_out[18]``        clk_samp    274
 ``scan_in[19]``        ``scan_out[19]``        clk_ring    484
 =====================  ======================  ==========  =======
 
-Chains 0 to 15 are the partitions' own, four per partition p (k = 0 to 3),
-30,920 flops in all. A shift clocks one domain at a time at 40 ns while the
-other clocks are held.
+Chains 0 to 15 are the partitions' own, four per partition p (k = 0 to 3).
+The 20 chains hold 30,928 flops in all. A shift clocks one domain at a time
+at 40 ns while the other clocks are held.
 
 MBIST
 ~~~~~
@@ -373,7 +373,7 @@ Known limits
   the ungated part of its register tree. The fix, a gate for the register
   path at each end of the band and tree buffers sized to their loads, needs
   an RTL and tree change with a new top build and is not in this release.
-- 54 of the block's 71 inputs have no diode (Antennas).
+- 62 of the block's 71 inputs have no diode (Antennas).
 - The abstract obstructs the keep-out as well, and neither level has a pin
   or a channel for the monitor. Placing it needs a hole in the obstruction
   on Metal1 to Metal5 at the coordinates above and a route that we agree
@@ -382,12 +382,12 @@ Known limits
   from the layer where it is joined, marks 26 gates of the top at cumulative
   ratios of 200.0 to 211.8 against 200, on Metal3 to TopMetal2 (run 022).
   The kit's own deck passes and nothing was changed for it.
-- The top was built and signed off against partition views written from the
-  flow's own extraction. The hand-off partition views come from sign-off's
-  extraction and read about 0.1 ns later at the slow corner (``cfg_ack``:
-  3.764 ns in the flow's view, 3.857 ns in the hand-off view). The flat
-  timing of both levels, which reads the partition's own layout, passes in
-  every mode (run 022).
+- The top is built, and timed by sign-off, against partition views written
+  from the flow's own extraction. The hand-off partition views come from
+  sign-off's extraction and read about 0.1 ns later at the slow corner
+  (``cfg_ack``: 3.774 ns in the flow's view, 3.870 ns in the hand-off view).
+  The flat timing of both levels reads the partition's own layout instead
+  of either view.
 - The Liberty views carry no derate or uncertainty. Sign-off applies 5%
   derates and 255 ps of setup and 50 ps of hold uncertainty, and a receiver
   that times the block from its views must add the same.
