@@ -197,3 +197,42 @@ With that the top's power check also counted the partitions at zero. The
 final netlist checks and the flat timing now take the final databases as
 files (commit 014a5a6), and the partition's sign-off was run once more on
 its present GDS, at 10 threads, within the next call of ``make signoff``.
+
+Final call of make signoff
+--------------------------
+
+``make signoff`` was called once more at 10:47 at commit 014a5a6
+(``PART_CORES=8 TOP_CORES=4 CHECK_CORES=10 SIGNOFF_CORES=11``). The top's
+lane only merged the GDS again and rewrote the hand-off views. The
+partition's sign-off ran on its present GDS in 36 minutes at 10 threads and
+passed::
+
+    SIGNOFF PASS harar_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Its power runs followed, and the top's power figure was then renewed with
+``--only power --record`` (63.893 mW with each partition at the 14.805 mW of
+its own run, commit b6b9bc7). The top's sign-off ran from 11:55 at 11
+threads, with the final netlist simulations beside it, and took 65 minutes
+(DRC with the kit's extra rules 58 minutes)::
+
+    FAIL  clocks       31 of 33 items passed, 399 s
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.50342 ns (at most 0.5), u_framer.word_sent_reg/CLK at 5.838, mean 5.334; 1 of 81 port registers over
+            fail port_skew/mbist/slow_1p08V_125C/clk_core: 0.50342 ns (at most 0.5), u_framer.word_sent_reg/CLK at 5.838, mean 5.334; 1 of 81 port registers over
+    PASS  drc          3 of 3 items passed, 3486 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL harar_rot (not signed off): 29 passed; failed: clocks; not applicable: lock, frozen, rebuilt, faults
+
+Every other check of the top passed, setup and hold in every mode at every
+corner among them (+0.018 ns setup at the slow corner, +0.050 ns hold at the
+typical and fast corners). The miss is one register, 3.4 ps over. Its clock
+comes through ``eco_clock22333``, a slew buffer that the ECO stage placed
+beside seven framer registers that stand about 1 mm from their leaf buffer
+``clkbuf_4_6_0_u_framer.framer_clk_regs``. The buffer adds its own delay, and
+the stage corrects port registers that are early but not one that is late.
+On the first ECO build the same register was inside the window, so the 3.4 ps
+came from the other rounds moving the mean and this branch. The fix belongs
+in the ECO stage (a late port register behind a slew buffer gets a stronger
+buffer or the leaf's net back) and then in the tree step, which should not
+leave a leaf 1 mm from its registers. It needs the ECO stage and the top's
+sign-off to run again, about two hours, and is open. ``signoff/pending``
+lists the item.
