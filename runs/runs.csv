@@ -63,3 +63,6 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 024-clean-signoff,harar_part,signoff,0.375,n/a,0.028,n/a,0,664206
 024-clean-signoff,harar_rot,cts,0.291,0.000,0.100,n/a,n/a,n/a
 024-clean-signoff,harar_rot,global_route,-0.343,-1.971,-0.021,0,n/a,714041
+024-clean-signoff,harar_rot,signoff,-0.001,n/a,0.047,0,n/a,722949
+024-clean-signoff,harar_rot,route_eco,0.018,0.000,0.050,0,n/a,722855
+024-clean-signoff,harar_rot,signoff,0.018,n/a,0.050,0,0,722855
