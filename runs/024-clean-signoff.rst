@@ -1,5 +1,5 @@
-Clean make signoff of commits f993c5b and d219d74 (partition done, top in progress)
-==================================================================================
+Clean make signoff of the changed design (commits f993c5b to 014a5a6)
+======================================================================
 
 ``make signoff`` ran from a fresh clone of commit f993c5b with an empty build
 folder (``PART_CORES=8 TOP_CORES=10 CHECK_CORES=4 SIGNOFF_CORES=14``), started
@@ -236,3 +236,84 @@ buffer or the leaf's net back) and then in the tree step, which should not
 leave a leaf 1 mm from its registers. It needs the ECO stage and the top's
 sign-off to run again, about two hours, and is open. ``signoff/pending``
 lists the item.
+
+Own checks
+----------
+
+The final netlist simulations ran beside the top's sign-off, and the power
+runs and the other own checks after it. The call ended at 13:43 with
+``make: *** [Makefile:245: signoff] Error 1``, from the top's sign-off and
+the flat timing::
+
+    SCAN PASS: 20 chains
+    RESET X PASS
+    SRAM ENABLE PASS
+    SRAM ENABLE FINAL PASS
+    func fast FAIL: hold all: WNS -0.004 ns, TNS -0.004 ns at 1 endpoints
+    FLAT TIMING FAIL
+    CLOCK SKEW PASS
+    chip flops 30928 gated 30768 (99.48%) limit 90%
+    chip idle standard cells              4.7455 of   60.0586 mW =   7.90% (at most 15%) pass
+    chip partial total                   24.4044 of   63.8931 mW =  38.20% (at most 45%) pass
+    chip VDD 0.1367% at full load, 0.1708% at 1.25 times (at most 2.0%) pass
+    chip VSS 0.1237% at full load, 0.1547% at 1.25 times (at most 2.0%) pass
+    workload  chip, 13 memories               15.0478 mW
+    POWER TABLE PASS
+
+The flat hold miss is ``obs_data[8]_reg`` to the output ``obs_data[8]`` at
+the fast corner, in every mode. The flat timing counts the port budgets from
+the register nearest the mean over both levels, here
+``u_part3/u_lane.end_dump_q[41]_reg``, which arrives 0.149 ns after the
+top's own mean at the fast corner. The top's sign-off counts from the top's
+own mean and passes this output, so the flat figure moves with the
+partitions' insertion delay against the top's. A hold margin of that offset
+at the block's outputs in the ECO stage would cover it, which was not tried.
+It is listed in ``signoff/pending`` and open.
+
+Release runs
+------------
+
+Both levels were also run with ``--release`` from the project's own checkout,
+where the locked limits are compared, on the same databases::
+
+    SIGNOFF PASS harar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF FAIL harar_rot (not signed off): 30 passed; failed: clocks; not applicable: frozen, rebuilt, faults
+
+The partition's took 27 minutes at 4 threads and the top's 38 minutes at 6
+threads. A release of over 10,000 cells leaves out the kit's extra DRC
+rules, which the runs of ``make signoff`` checked.
+
+Before and after
+----------------
+
+=========================================  ======================  ======================
+Figure                                     run 022                 run 024
+=========================================  ======================  ======================
+partition setup / hold (sign-off)          +0.055 / +0.042 ns      +0.375 / +0.028 ns
+top setup / hold (sign-off)                +0.062 / +0.039 ns      +0.018 / +0.050 ns
+top registers on port paths, slow          0.464 ns                **0.503 ns**
+flat hold, fast                            +0.013 ns               **-0.004 ns**
+top clock-pin slew, typical                112 ps                  105 ps
+top cell area                              706,878 um2             722,855 um2
+top wire length                            4.284 m                 4.959 m
+chip idle standard cells / full load       19.41% (whole runs)     7.90% (steady windows)
+chip partial total / full load             44.12% (whole runs)     38.20% (steady windows)
+chip IR at 1.25 times, VDD / VSS           0.120% / 0.117%         0.171% / 0.155%
+clock gating                               99.47%                  99.48%
+top sign-off                               SIGNOFF PASS            SIGNOFF FAIL (clocks)
+=========================================  ======================  ======================
+
+Run 022's power figures averaged whole bench runs. Over the steady windows
+its databases gave 10.68% idle (``doc/checks.rst``), so the windows alone
+account for most of that step, and the gates and the sized trees for the
+rest (run 023's tree-step estimate, whole runs: 18.19% to 13.87%). The IR
+drop rose with the windowed full-load power (63.9 against 34.6 mW).
+
+Not run
+-------
+
+The ECO fix for the late port register and the output hold margin for the
+flat timing, with the top's ECO stage and sign-off after them (about two
+hours). One uninterrupted call of ``make signoff`` at a single commit. The
+gate proof's bounded run of the model engine (its k-induction and PDR
+proofs passed in run 023).
