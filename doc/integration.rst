@@ -228,12 +228,16 @@ kit's top routing layer, so the block expects no grid above it. The
 receiver's grid must reach all 20 taps from outside the die edge, on
 TopMetal2.
 
-At full load the block draws 34.640 mW at the typical corner (run 022), or
-28.9 mA per rail at 1.2 V, and 36.1 mA at 1.25 times full load, about 3.6 mA
-per tap. Fed at the ten taps of each rail, the static drop over both levels
-at 1.25 times full load is 0.120% on VDD and 0.117% on VSS, against 2%
-(``make ir-budget``). The drop of the receiver's grid up to the taps adds to
-these figures.
+At full load the block draws 75.107 mW at the typical corner over the
+steady part of the workload, with the SRAMs from their counted accesses
+(60.059 mW in standard cells and 15.048 mW in the 13 memories, run 024). That
+is 62.6 mA per rail at 1.2 V and 78.2 mA at 1.25 times full load, about 7.8
+mA per tap. In idle the block draws 4.750 mW. Fed at the ten taps of each
+rail, the static drop over both levels at 1.25 times full load is 0.171% on
+VDD and 0.155% on VSS against 2% (``make ir-budget``), with the memories at
+the power check's lower figure (63.893 mW in all). Scaled to the total with
+the counted memories, the drop is about 0.20% and 0.18%. The drop of the
+receiver's grid up to the taps adds to these figures.
 
 Keep-out
 --------
@@ -367,12 +371,14 @@ ring, and sign-off repeats that run on the final netlist of each level.
 Known limits
 ------------
 
-- The design is not signed off. The chip's idle standard-cell power is
-  19.41% of full load (6.581 of 33.906 mW, run 022) against 15%, and
-  ``signoff/pending`` keeps that row. Most of the top's idle power goes to
-  the ungated part of its register tree. The fix, a gate for the register
-  path at each end of the band and tree buffers sized to their loads, needs
-  an RTL and tree change with a new top build and is not in this release.
+- The design is not signed off. The top's sign-off finds one port
+  register, ``u_framer.word_sent_reg``, clocked 0.503 ns after the mean at
+  the slow corner against 0.5 ns, and the flat timing of both levels misses
+  hold by 0.004 ns from ``obs_data[8]_reg`` to its output at the fast corner
+  (run 024). Both are listed in ``signoff/pending``.
+- The power check credits the SRAMs with a fraction of their accesses, so
+  its memory figures (3.835 mW at full load) are low. The figures above take
+  the memories from their counted accesses (``make memory-power``).
 - 62 of the block's 71 inputs have no diode (Antennas).
 - The abstract obstructs the keep-out as well, and neither level has a pin
   or a channel for the monitor. Placing it needs a hole in the obstruction
