@@ -270,6 +270,58 @@ partitions' insertion delay against the top's. A hold margin of that offset
 at the block's outputs in the ECO stage would cover it, which was not tried.
 It is listed in ``signoff/pending`` and open.
 
+Power tables
+------------
+
+``make power-table`` on the final netlists of this build (typical corner,
+sign-off's extraction, each bench run's steady window from its
+``power_from_ns``, databases of commit 014a5a6). The memories column is the
+power check's figure, which undercounts them (``signoff/pending``,
+``memory_power``). The standard-cell ratios include no memory. The tables in
+mW, as the script printed them:
+
+Partition (harar_part, u_part0):
+
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+mW          clock tree      clock gates     registers       logic           leakage         standard cells  memories      
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+idle        0.265           0.028           0.143           0.012           0.009           0.457           0.001         
+partial     1.984           0.158           2.145           0.887           0.009           5.184           0.089         
+workload    5.199           0.399           5.776           2.491           0.009           13.874          0.931         
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+
+Top (harar_rot, own cells and memories):
+
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+mW          clock tree      clock gates     registers       logic           leakage         standard cells  memories      
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+idle        2.284           0.111           0.396           0.113           0.010           2.916           0.002         
+partial     2.438           0.125           0.552           0.173           0.011           3.298           0.014         
+workload    2.870           0.161           1.074           0.448           0.011           4.562           0.112         
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+
+Chip:
+
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+mW          clock tree      clock gates     registers       logic           leakage         standard cells  memories      
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+idle        3.346           0.221           0.970           0.161           0.047           4.746           0.004         
+partial     10.375          0.757           9.131           3.721           0.047           24.032          0.372         
+workload    23.665          1.756           24.179          10.411          0.047           60.059          3.835         
+==========  ==============  ==============  ==============  ==============  ==============  ==============  ==============
+
+From the counted accesses (``make memory-power``)::
+
+    Memories from counted accesses (make memory-power), mW:
+      idle      partition 0.001  top 0.002  chip 0.004
+      partial   partition 1.203  top 0.301  chip 5.114
+      workload  partition 3.505  top 1.027  chip 15.048
+
+The chip's figures take partition 0 four times, as the standard-cell
+ratios do. Summed over each partition's own counts the memories give 5.089
+mW in partial load. With the counted memories the chip draws 75.107 mW at
+full load, 29.146 mW in partial load (38.81%) and 4.750 mW in idle.
+
 Release runs
 ------------
 

@@ -75,8 +75,9 @@ sign-off's extraction, averaged over each bench run's steady part (from the
 bench's `power_from_ns`). The standard-cell ratios include no SRAM. The power check's SRAM figure (3.835 mW for
 the 13 memories at full load) rests on a fault of the check (`memory_power`
 in `signoff/pending`). From their counted accesses the memories draw 15.048
-mW at full load, 5.089 mW in partial load and 0.004 mW in idle (`make
-memory-power`), and the chip's full-load total is then 75.107 mW. The IR
+mW at full load, 5.114 mW in partial load and 0.004 mW in idle (`make
+power-table`, partition 0 taken four times as for the standard cells), and
+the chip's full-load total is then 75.107 mW. The IR
 figures use the power check's memory figure. Scaled by the ratio of the
 totals, the drop with the counted memories is about 0.20% on VDD and 0.18%
 on VSS at 1.25 times full load, an estimate.
