@@ -541,8 +541,16 @@ chip IR drop at 1.25 times, VSS          0.117%      0.125%    at most 2%
   flatter the partial ratio.
 - Clock gating on run 022: 99.47% of the chip's flops are gated (99.75% in
   the partition, 98.42% in the top's own logic).
-- IR maps of run 022's whole runs: ``runs/harar_part_ir.png`` and
-  ``runs/harar_rot_ir.png``.
+- IR maps of run 022's whole runs (since replaced by run 024's).
+
+On run 024's final databases, with every power run over its steady window,
+``make power-checks`` passed: chip idle standard cells 7.90% of full load
+(4.746 of 60.059 mW), partial load 38.20% of the total (24.404 of 63.893
+mW), 99.48% of the flops gated, and 0.171% on VDD and 0.155% on VSS at 1.25
+times full load. The memories' counts give 15.048 mW at full load against
+the power check's 3.835 mW. The IR maps in ``runs/`` are now those of run 024
+(worst 1.285 mV on VDD and 1.119 mV on VSS at the top, 0.355 and 0.366 mV in
+the partition, at full load). The power tables are in the run's record.
 
 Bad inputs
 ~~~~~~~~~~
@@ -551,24 +559,25 @@ Bad inputs
 ``tests/cases/power/make_reports.py``, whose figures are typed in so that the
 expected ratios are exact, and doctors copies of the real runs and databases.
 
-====================  ============================================================  =====================================
-Case                  Input                                                         Outcome
-====================  ============================================================  =====================================
-``balanced``          typed reports, idle 10.4%, partial 42.5%                      pass
-``idle_over``         partition idle at 2.5 mW                                      idle 22.9%, fail
-``partial_over``      partition partial at 5.0 mW                                   partial 50.2%, fail
-``truncated_report``  the partition's idle ``report.json`` cut after 200 bytes      cannot be read, fail
-``wrong_workload``    the idle report in the partial folder                         not the run ``test=partial``, fail
-``missing_top``       no top reports                                                top figures not known, fail
-``ir_balanced``       drops 0.5% and 0.9%                                           1.75%, pass
-``ir_over``           drops 0.7% and 1.0%                                           2.125%, fail
-``ir_unreadable``     the top's drop item without its figure                        cannot be read, fail
-``ir_map``            the partition's full-load run                                 pass
-``truncated_voltage`` ``VDD.voltage.csv`` cut inside line 5,000                     cannot be read, fail
-``gated``             the routed partition and the top                              pass
-``ungated_clock``     every fifth partition flop on the ``clk_core`` port net       82.79% over the chip, fail
-``missing_database``  no top database                                               fail
-====================  ============================================================  =====================================
+======================  ============================================================  =====================================
+Case                    Input                                                         Outcome
+======================  ============================================================  =====================================
+``balanced``            typed reports, idle 10.4%, partial 42.5%                      pass
+``idle_over``           partition idle at 2.5 mW                                      idle 22.9%, fail
+``partial_over``        partition partial at 5.0 mW                                   partial 50.2%, fail
+``truncated_report``    the partition's idle ``report.json`` cut after 200 bytes      cannot be read, fail
+``wrong_workload``      the idle report in the partial folder                         not the run ``test=partial``, fail
+``missing_top``         no top reports                                                top figures not known, fail
+``ir_balanced``         drops 0.5% and 0.9%                                           1.75%, pass
+``ir_over``             drops 0.7% and 1.0%                                           2.125%, fail
+``ir_unreadable``       the top's drop item without its figure                        cannot be read, fail
+``ir_map``              the partition's full-load run                                 pass
+``truncated_voltage``   ``VDD.voltage.csv`` cut inside line 5,000                     cannot be read, fail
+``gated``               the routed partition and the top                              pass
+``ungated_clock``       every fifth partition flop on the ``clk_core`` port net       82.79% over the chip, fail
+``missing_database``    no top database                                               fail
+``no_power_window``     memory counts of ``idle`` with no power run of ``idle``       no window, fail
+======================  ============================================================  =====================================
 
 The gating cases use the placed top while the top has no routed database.
 
@@ -714,17 +723,17 @@ partition) with estimated parasitics, and on the rerouted partition with
 its sign-off extraction. The top's figures are estimates. One session took
 103 to 148 s and 1.9 GB (2 threads); the six took 12 minutes.
 
-=====  ======  ==========  ==========  ==========  ===========  ===========
-Mode   Corner  Setup all   Setup top   Crossing    Hold all     Crossing
-                                       setup                    hold
-=====  ======  ==========  ==========  ==========  ===========  ===========
-func   slow    -2.753 (4)  -2.753 (4)  +0.128      -0.057 (32)  +0.744
-func   fast    +0.931      +0.931      +2.486      -0.087 (155) -0.068 (41)
-shift  slow    +15.901     +15.901     +16.832     -0.057 (32)  +0.744
-shift  fast    +19.720     +19.720     +20.203     -0.087 (155) -0.068 (41)
-mbist  slow    -2.753 (4)  -2.753 (4)  +0.128      -0.057 (32)  +0.744
-mbist  fast    +0.931      +0.931      +2.486      -0.087 (155) -0.068 (41)
-=====  ======  ==========  ==========  ==========  ===========  ===========
+=====  ======  ==========  ==========  ==========  ============  ===========
+Mode   Corner  Setup all   Setup top   Crossing    Hold all      Crossing
+                                       setup                     hold
+=====  ======  ==========  ==========  ==========  ============  ===========
+func   slow    -2.753 (4)  -2.753 (4)  +0.128      -0.057 (32)   +0.744
+func   fast    +0.931      +0.931      +2.486      -0.087 (155)  -0.068 (41)
+shift  slow    +15.901     +15.901     +16.832     -0.057 (32)   +0.744
+shift  fast    +19.720     +19.720     +20.203     -0.087 (155)  -0.068 (41)
+mbist  slow    -2.753 (4)  -2.753 (4)  +0.128      -0.057 (32)   +0.744
+mbist  fast    +0.931      +0.931      +2.486      -0.087 (155)  -0.068 (41)
+=====  ======  ==========  ==========  ==========  ============  ===========
 
 Slack in ns, with the violating endpoints in parentheses. The four setup
 misses are ``rst_core_n`` to the sample and ring reset synchronizers
