@@ -230,10 +230,17 @@ beside seven framer registers that stand about 1 mm from their leaf buffer
 ``clkbuf_4_6_0_u_framer.framer_clk_regs``. The buffer adds its own delay, and
 the stage corrects port registers that are early but not one that is late.
 On the first ECO build the same register was inside the window, so the 3.4 ps
-came from the other rounds moving the mean and this branch. The fix belongs
-in the ECO stage (a late port register behind a slew buffer gets a stronger
-buffer or the leaf's net back) and then in the tree step, which should not
-leave a leaf 1 mm from its registers. It needs the ECO stage and the top's
+came from the other rounds moving the mean and this branch. The stage never
+saw it. Its list of port registers (``port_flops`` in
+``flow/clock_report.tcl``) follows only buffers and inverters from each
+port and holds 66 registers, all within +0.109 ns of the mean in its own
+report, while sign-off counts 81 registers on port paths through logic::
+
+    [INFO FLW-0832] eco            slow  registers  5850  latency 4.572 to 6.303  mean 5.334  skew 1.731  memories 3.706 to 4.454  port registers 66 from -0.187 to +0.105
+
+The fix belongs in the ECO stage: the same list as sign-off, and a step for
+a late port register (a stronger slew buffer, or the leaf's net back). The
+tree step should then not leave a leaf 1 mm from its registers. It needs the ECO stage and the top's
 sign-off to run again, about two hours, and is open. ``signoff/pending``
 lists the item.
 
