@@ -72,15 +72,15 @@ counts. A single uninterrupted call at one commit has not been run.
 
 The power figures are at the typical corner on the final netlists with
 sign-off's extraction, averaged over each bench run's steady part (from the
-bench's `power_from_ns`). The standard-cell ratios include no SRAM. The power check's SRAM figure (3.835 mW for
-the 13 memories at full load) rests on a fault of the check (`memory_power`
-in `signoff/pending`). From their counted accesses the memories draw 15.048
-mW at full load, 5.114 mW in partial load and 0.004 mW in idle (`make
-power-table`, partition 0 taken four times as for the standard cells), and
-the chip's full-load total is then 75.107 mW. The IR
+bench's `power_from_ns`). The standard-cell ratios include no SRAM. The power
+check's SRAM figure (3.835 mW for the 13 memories at full load) rests on a
+fault of the check (`memory_power` in `signoff/pending`). From their counted
+accesses the memories draw 15.048 mW at full load, 5.114 mW in partial load
+and 0.004 mW in idle (`make power-table`, partition 0 taken four times as for
+the standard cells), and the chip's full-load total is then 75.107 mW. The IR
 figures use the power check's memory figure. Scaled by the ratio of the
-totals, the drop with the counted memories is about 0.20% on VDD and 0.18%
-on VSS at 1.25 times full load, an estimate.
+totals, the drop with the counted memories is about 0.20% on VDD and 0.18% on
+VSS at 1.25 times full load, an estimate.
 
 ## Sign-off and own checks
 
@@ -97,19 +97,19 @@ its own run, which must have judged the same GDS.
 | `harar_rot` | `make signoff`, 11 threads, 65 min | SIGNOFF FAIL, 29 checks pass, `clocks` fails on one port register by 3.4 ps |
 | `harar_rot` | `--release`, 6 threads, lock compared | SIGNOFF FAIL, 30 checks pass, `clocks` fails on the same item |
 
-The project's own checks ran on the same final layouts within `make
-signoff`: the scan shift simulation through all 20 chains, the four-state
-reset simulation, the SRAM enable checks on the RTL and in the idle workload
-of the final netlists, the flat timing and clock skew of both levels, the
-clock-gating share, the power ratios, the IR budget with the full-load IR
-maps (`runs/harar_rot_ir.png`, `runs/harar_part_ir.png`), the memories'
-power from their counted accesses and the power tables
-(`doc/checks.rst`). All pass except the flat timing, which misses hold by 0.004 ns from
-`obs_data[8]_reg` to its output at the fast corner in every mode. It counts
-the port budgets from the register nearest the mean over both levels, which
-arrives 0.149 ns after the top's own mean at that corner, while the top's
-sign-off counts from the top's own mean and passes this output. Each of them fails on the bad inputs in
-`tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
+The project's own checks ran on the same final layouts within `make signoff`:
+the scan shift simulation through all 20 chains, the four-state reset
+simulation, the SRAM enable checks on the RTL and in the idle workload of the
+final netlists, the flat timing and clock skew of both levels, the
+clock-gating share, the power ratios, the IR budget with the full-load IR maps
+(`runs/harar_rot_ir.png`, `runs/harar_part_ir.png`), the memories' power from
+their counted accesses and the power tables (`doc/checks.rst`). All pass
+except the flat timing, which misses hold by 0.004 ns from `obs_data[8]_reg`
+to its output at the fast corner in every mode. It counts the port budgets
+from the register nearest the mean over both levels, which arrives 0.149 ns
+after the top's own mean at that corner, while the top's sign-off counts from
+the top's own mean and passes this output. Each of them fails on the bad
+inputs in `tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
 
 `signoff/pending` lists what is open:
 
@@ -140,18 +140,20 @@ the remaining own checks. A level's sign-off writes a stamp when it passes,
 and the flow's stages are files, so a second call after a stop goes on from
 the last saved stage. `build/` may be a link to a folder elsewhere.
 
-Run 024 took 52 minutes for the partition to its views at 8 threads. The
-top took about 5 hours to GDS at 10 threads (detailed routing 1 h 57 min,
-ECO stage 50 min), the partition's sign-off 36 to 44 minutes, the top's
-65 minutes at 11 threads, and the power runs and own checks about 30 minutes for each level's power runs and 35 minutes for the own checks after the top's sign-off (the final netlist simulations, 45 minutes, ran beside it).
-A whole call therefore needs about 7 to 8 hours on this 15-core machine,
-more than the 5 hours aimed at; the top's detailed routing is the long pole.
+Run 024 took 52 minutes for the partition to its views at 8 threads. The top
+took about 5 hours to GDS at 10 threads (detailed routing 1 h 57 min, ECO
+stage 50 min), the partition's sign-off 36 to 44 minutes and the top's 65
+minutes at 11 threads. Each level's power runs took about 30 minutes, and the
+own checks after the top's sign-off 35 minutes, while the final netlist
+simulations (45 minutes) ran beside that sign-off. A whole call therefore
+needs about 7 to 8 hours on this 15-core machine, more than the 5 hours aimed
+at. The top's detailed routing is the long pole.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
 four-state reset and scan shift simulations and the checks' failing cases, in
-two lanes side by side. CI of commit b6b9bc7 passed all 12 steps in a fresh clone with no
-HOME in about 26 minutes at 3 threads, beside the sign-off runs.
+two lanes side by side. CI of commit b6b9bc7 passed all 12 steps in a fresh
+clone with no HOME in about 26 minutes at 3 threads, beside the sign-off runs.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
