@@ -410,7 +410,12 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   slow corner gets a delay cell at its clock pin, since sign-off allows 0.5
   ns. The registers that ``rst_core_n`` reaches in functional mode (the
   reset synchronizer and the reset copies) count as port registers, as in
-  sign-off. The tree clocked them up to 0.837 ns early (run 021).
+  sign-off. The tree clocked them up to 0.837 ns early (run 021). The
+  stage finds port registers by following only buffers and inverters from
+  each port (66 at the top), while sign-off counts the registers on port
+  paths through logic (81), and it has no step for a register clocked late.
+  In run 024 one of the others, behind a slew buffer of this stage, ended
+  0.503 ns after the mean (``signoff/pending``).
 - The flow's constraints count port delays from the register that was
   nearest the mean arrival when they were written, before this stage moved
   the tree. On run 021 that register arrived 0.063 ns after the final mean
