@@ -15,6 +15,12 @@ set hold_margin 0.05                                              ;# ns at every
 set partition_hold_margin 0.10                                    ;# ns at every corner
 set setup_margin 0.05                                             ;# ns at the slow corner
 
+# The flat timing of both levels counts the port budgets from the register nearest
+# the mean over both levels, which arrived 0.149 ns after the top's own mean at the
+# fast corner in run 024, and there an output that the top met by 0.145 ns missed
+# hold by 0.004 ns. Outputs get that offset on top of the hold margin.
+set output_hold_margin 0.20                                       ;# ns at every corner
+
 # Worst slack at the pin over the corners, kind max or min.
 proc pin_slack {pin kind} {
   return [get_property $pin slack_$kind]
@@ -120,6 +126,95 @@ proc reset_port_registers {} {
   return [lsort -unique $names]
 }
 
+# Registers on port paths as sign-off counts them: every register at the end of a
+# timed path from a data input, and every register in the fan-in of an output,
+# through logic too. The scan and test ports are held by case analysis in the
+# functional modes and are left out. Run 024's list followed only buffers from the
+# ports, held 66 of sign-off's 81 registers, and missed the one that sign-off found
+# 0.503 ns late. Clock gates on those paths sit early in the tree by design and are
+# left out, as are the partitions and memories. Returns the flops' instance names.
+proc port_path_registers {} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set clocks {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { dict set clocks [get_full_name $source] 1 }
+  }
+  set inputs {}
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {[dict exists $clocks $name] || $name in {test_mode scan_en} || [string match scan_* $name]} continue
+    lappend inputs $port
+  }
+  set outputs {}
+  foreach port [all_outputs] {
+    if {[string match scan_* [get_full_name $port]]} continue
+    lappend outputs $port
+  }
+  set instances {}
+  set pins [lmap path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
+    -endpoint_path_count 1] { $path pin }]
+  foreach pin [concat $pins [get_fanin -to $outputs -flat -startpoints_only]] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    dict set instances [$iterm getInst] 1
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set names {}
+  foreach inst [dict keys $instances] {
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    lappend names [string map {\\ ""} [$inst getName]]
+  }
+  return [lsort -unique $names]
+}
+
+# The input net of the plain buffer that drives a clock net, or "" where a clock
+# gate, an inverter or the port drives it.
+proc upstream_clock_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set inst [$driver getInst]
+  if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+    return ""
+  }
+  set up [[$inst findITerm A] getNet]
+  return [expr {$up eq "NULL" ? "" : $up}]
+}
+
+# Nets whose pins this stage changed without changing a cell on them. Their wires
+# are routed again with those of the changed cells.
+set ::reconnected_nets {}
+
+# A port register that the tree clocks late gets a buffer of its own beside it,
+# fed from higher up the same branch, one buffer level at a time until it arrives
+# within 0.2 ns after the mean, and never earlier than 0.3 ns before it.
+proc advance_clock {pin mean round} {
+  set arrival [slow_clock_arrival $pin]
+  set old_net [[sta::sta_to_db_pin $pin] getNet]
+  set buffer [insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_4 -buffer_name eco_port_clock \
+    -net_name eco_port_clock_net -location [pin_location $pin]]
+  set inst [sta::sta_to_db_inst $buffer]
+  [[$inst findITerm X] getNet] setSigType CLOCK
+  set input [$inst findITerm A]
+  lappend ::reconnected_nets $old_net
+  while {[set up [upstream_clock_net [$input getNet]]] ne ""} {
+    set net [$input getNet]
+    $input disconnect
+    $input connect $up
+    set now [slow_clock_arrival $pin]
+    if {$now < $mean - 0.3} {
+      $input disconnect
+      $input connect $net
+      break
+    }
+    lappend ::reconnected_nets $net $up
+    if {$now <= $mean + 0.2} break
+  }
+  utl::info FLW 884 [format "Round %d fed the clock of %s from %s: %.3f to %.3f ns (mean %.3f ns)." \
+    $round [get_full_name $pin] [[$input getNet] getName] $arrival [slow_clock_arrival $pin] $mean]
+}
+
 # A port or a net with several drivers counts as near.
 proc far_from_driver {pin distance} {
   set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -205,11 +300,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # PORT REGISTERS
   # Sign-off wants the registers on port paths within 0.5 ns of the mean arrival
   # at every corner. One that the tree clocks earlier than 0.4 ns before the mean
-  # at the slow corner gets a delay cell at its clock pin.
+  # at the slow corner gets a delay cell at its clock pin, and one later than
+  # 0.4 ns after it a feed from higher up the tree.
   set mean [mean_clock_arrival clk_core slow]
-  foreach name [lsort -unique [concat [dict keys [port_flops]] $reset_registers]] {
+  set port_registers [lsort -unique [concat [port_path_registers] $reset_registers]]
+  utl::info FLW 883 "Round $round: [llength $port_registers] registers on port paths."
+  foreach name $port_registers {
     set pin [get_pins $name/CLK]
     set arrival [slow_clock_arrival $pin]
+    if {$arrival ne "" && $arrival > $mean + 0.4} {
+      advance_clock $pin $mean $round
+      continue
+    }
     if {$arrival eq "" || $arrival >= $mean - 0.4} continue
     set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_port_clock \
       -net_name eco_port_clock_net -location [pin_location $pin]]
@@ -271,23 +373,39 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # The tree's skew leaves some paths short at one corner. Each such endpoint gets
   # a delay cell right at its pin, the smallest that clears the margin at both
   # corners while setup keeps its own.
+  # An output gets its delay cell ahead of the buffer that drives the port.
   set short {}
   foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-      -slack_max $partition_hold_margin -sort_by_slack] {
+      -slack_max [expr {max($partition_hold_margin, $output_hold_margin)}] -sort_by_slack] {
     dict set short [get_full_name [$path pin]] 1
   }
   set added 0
   foreach name [dict keys $short] {
-    set pin [get_pins $name]
-    set margin $hold_margin
-    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { set margin $partition_hold_margin }
-    if {[pin_slack $pin min] >= $margin} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port]} {
+      if {[get_property $port direction] ne "output" || [pin_slack $port min] >= $output_hold_margin} continue
+      set driver [[[$block findBTerm $name] getNet] getFirstOutput]
+      if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+        utl::warn FLW 885 "Output $name is not driven by a buffer; no delay cell."
+        continue
+      }
+      set driver_inst [$driver getInst]
+      set pin [get_pins [string map {\\ ""} [$driver_inst getName]]/A]
+      set judged $port
+      set margin $output_hold_margin
+    } else {
+      set pin [get_pins $name]
+      set judged $pin
+      set margin $hold_margin
+      if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { set margin $partition_hold_margin }
+    }
+    if {[pin_slack $judged min] >= $margin} continue
     set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_hold \
       -net_name eco_hold_net -location [pin_location $pin]]
     foreach master [lrange $delays 1 end] {
-      if {[pin_slack $pin min] >= $margin} break
+      if {[pin_slack $judged min] >= $margin} break
       replace_cell $cell $master
-      if {[pin_slack $pin max] < $setup_margin} {
+      if {[pin_slack $judged max] < $setup_margin} {
         replace_cell $cell [lindex $delays [expr {[lsearch $delays $master] - 1}]]
         break
       }
@@ -312,7 +430,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # The router keeps a wire that it finds in the database, so every net of a new,
   # moved or resized cell loses its wire here and is routed again.
-  set rerouted [changed_nets $block $cells]
+  set rerouted [lsort -unique [concat [changed_nets $block $cells] $::reconnected_nets]]
+  set ::reconnected_nets {}
   foreach net $rerouted {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   }
