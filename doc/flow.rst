@@ -408,14 +408,21 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   their registers (run 020).
 - A register on a port path clocked more than 0.4 ns before the mean at the
   slow corner gets a delay cell at its clock pin, since sign-off allows 0.5
-  ns. The registers that ``rst_core_n`` reaches in functional mode (the
-  reset synchronizer and the reset copies) count as port registers, as in
-  sign-off. The tree clocked them up to 0.837 ns early (run 021). The
-  stage finds port registers by following only buffers and inverters from
-  each port (66 at the top), while sign-off counts the registers on port
-  paths through logic (81), and it has no step for a register clocked late.
-  In run 024 one of the others, behind a slew buffer of this stage, ended
-  0.503 ns after the mean (``signoff/pending``).
+  ns. The tree clocked the reset synchronizer and the reset copies up to
+  0.837 ns early (run 021). One clocked more than 0.4 ns after the mean gets
+  an ``sg13g2_buf_4`` of its own beside it, fed from higher up the same
+  branch one buffer level at a time, until the estimate puts it within 0.2
+  ns after the mean and never earlier than 0.3 ns before it. The stage finds
+  the port registers as sign-off does: every flop at the end of a timed path
+  from a data input, and every flop in the fan-in of an output, through
+  logic, with ``test_mode`` and ``scan_en`` held at 0 (357 flops over the
+  three clocks at the top, clock gates, partitions and memories left out).
+  Until run 024 it followed only buffers and inverters from each port and
+  missed ``u_framer.word_sent_reg``, which a slew buffer of this stage, fed
+  by a leaf buffer 900 um away, left 0.503 ns after the mean. In run 025
+  round 2 fed that register from ``clknet_2_1_0_u_framer.framer_clk_regs``,
+  one level above the leaf: 5.836 to 5.342 ns against the mean 5.335 ns on
+  the round's estimate.
 - The flow's constraints count port delays from the register that was
   nearest the mean arrival when they were written, before this stage moved
   the tree. On run 021 that register arrived 0.063 ns after the final mean
@@ -438,7 +445,12 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   the smallest of ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that clears the margin
   at both corners without taking setup below 0.05 ns. A partition input needs
   0.10 ns, because flat timing read two of them 0.046 ns worse than the
-  partition's view did (run 020).
+  partition's view did (run 020). An output needs 0.20 ns and gets its delay
+  cell ahead of the buffer that drives the port. The flat timing of both
+  levels counts the port budgets from the register nearest the mean over
+  both levels, which arrived 0.149 ns after the top's own mean at the fast
+  corner in run 024, and there ``obs_data[8]``, met by 0.145 ns at the top,
+  missed hold by 0.004 ns.
 - Every cell that the round did not touch is locked during legalization, so
   no clock buffer or register moves and the tree keeps its extracted delays.
 
