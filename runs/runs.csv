@@ -66,3 +66,5 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 024-clean-signoff,harar_rot,signoff,-0.001,n/a,0.047,0,n/a,722949
 024-clean-signoff,harar_rot,route_eco,0.018,0.000,0.050,0,n/a,722855
 024-clean-signoff,harar_rot,signoff,0.018,n/a,0.050,0,0,722855
+025-eco-port-registers,harar_rot,route_eco,0.010,n/a,0.016,0,n/a,722754
+025-eco-port-registers,harar_rot,signoff,0.010,n/a,0.016,0,0,722754
