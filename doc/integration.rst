@@ -12,7 +12,12 @@ the receiver.
 Unless a figure names another run, it comes from the top's and the
 partition's final databases of run 024, a clean ``make signoff`` build, or
 from the hand-off views that ``make handoff`` wrote from exactly these
-databases.
+databases. Run 025 redid the top's ECO stage in the same build: the top
+that it signed off differs from run 024's by its ECO cells, among them a
+delay cell ahead of the port buffers of ``obs_data[8]`` and
+``obs_data[18]`` and a clock buffer of ``u_framer.word_sent_reg``. The
+hand-off views were written again from run 025's databases, but the
+figures of the tables below were not measured again on them.
 
 Hand-off files
 --------------
@@ -371,11 +376,9 @@ ring, and sign-off repeats that run on the final netlist of each level.
 Known limits
 ------------
 
-- The design is not signed off. The top's sign-off finds one port
-  register, ``u_framer.word_sent_reg``, clocked 0.503 ns after the mean at
-  the slow corner against 0.5 ns, and the flat timing of both levels misses
-  hold by 0.004 ns from ``obs_data[8]_reg`` to its output at the fast corner
-  (run 024). Both are listed in ``signoff/pending``.
+- Both levels are signed off (run 025). The top's registers on port paths
+  stand within 0.318 ns of the mean at the slow corner against 0.5 ns, and
+  the flat timing of both levels meets hold by 0.016 ns at the fast corner.
 - The power check credits the SRAMs with a fraction of their accesses, so
   its memory figures (3.835 mW at full load) are low. The figures above take
   the memories from their counted accesses (``make memory-power``).

@@ -12,63 +12,57 @@ built in IHP SG13G2 for 117.5 MHz at the slow corner (1.08 V, 125 C): about
 
 ![Routed top level](runs/harar_rot_route.png)
 
-The picture is the routed top of run 024: four partitions in R0, MY, MX and
+The picture is the routed top of run 025: four partitions in R0, MY, MX and
 R180 at the corners, the band between them with the five top memories (hist0,
 coefficient memory and hist2 north, hist1 and hist3 south), and the keep-out
 east of centre. `runs/harar_part_route.png` shows a routed partition, with the
 memories along its north edge and the ports on its west end.
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of Harar-ROT. Its figures come from run 024, a
-`make signoff` from an empty build folder in a fresh clone, whose last call
-ran at commit 014a5a6 (see `runs/024-clean-signoff.rst`). The design is
-**not signed off**:
+This is release 1.1 of Harar-ROT. Both levels are signed off: **SIGNOFF
+PASS** at `harar_part` and at `harar_rot`, in every mode at the slow, typical
+and fast corners, both in `make signoff` and as releases
+(`signoff run --release`, lock compared), and every own check passes on the
+final layouts. The figures come from run 025 (`runs/025-eco-port-registers.rst`):
+the top's sign-off ran at commit 0280177 and the partition's at 5ae3cd3,
+with no flow input changed between them.
 
-- The partition (`harar_part`) gives **SIGNOFF PASS** in every mode at the
-  slow, typical and fast corners, both in the run of `make signoff` and as a
-  release (`signoff run --release`, lock compared).
-- The top (`harar_rot`) passes 29 of 30 checks and fails one item. A port
-  register of the observation path, `u_framer.word_sent_reg`, is clocked
-  0.503 ns after the mean at the slow corner in func and mbist, against
-  0.5 ns. Its clock comes through a slew buffer that the ECO stage placed
-  beside registers about 1 mm from their leaf buffer, and the stage corrects
-  early port registers but not late ones. The fix needs the top's ECO stage
-  and sign-off to run again and is open (`signoff/pending`).
-- Every own check passes on the final layouts except the flat timing of
-  both levels, which misses hold by 0.004 ns at one output at the fast
-  corner. The chip's idle standard-cell power is 7.90% of full load, the
-  miss of the previous release candidate (19.41%, run 022).
+Release 1.0 (run 024) missed on the top by one port register, clocked 0.503
+ns after the mean against 0.5 ns, and in the flat timing by 0.004 ns of hold
+at one output. The top's ECO stage now finds the registers on port paths as
+sign-off does, feeds a late one from higher up its clock branch, and keeps
+0.20 ns of hold at the outputs for the flat timing (commit a7ab0f3).
 
-The build was resumed three times, each time from the last stage whose
-inputs had not changed: after the top's tree step was fixed (commit
-d219d74), after two fixes of the top's ECO stage (commits 9b10af3, 5424a14),
-and after the final netlist checks stopped merging the GDS again (commit
-014a5a6). No input of the partition's flow changed in that time, and the
-top's stages from the tree step and from the ECO stage were redone, so the
-databases are those that a single call at 014a5a6 builds at the same thread
-counts. A single uninterrupted call at one commit has not been run.
+The build folder of both runs began empty in a fresh clone (run 024) and was
+resumed at each fix from the last stage whose inputs had not changed: after
+the top's tree step was fixed (d219d74), after three fixes of the top's ECO
+stage (9b10af3, 5424a14, a7ab0f3), and after the final netlist checks stopped
+merging the GDS again (014a5a6). No input of the partition's flow changed
+in that time; the top's stages from the tree step, and later from the ECO
+stage, were redone. A single uninterrupted call from an empty folder at one
+commit has not been run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| setup / hold, partition, every mode, slow and fast, extracted | not negative | +0.375 ns / +0.028 ns (fast) | run 024, SIGNOFF PASS |
-| setup / hold, top, every mode, slow and fast, extracted | not negative | +0.018 ns (slow) / +0.050 ns (typical, fast) | run 024 |
-| flat timing of both levels | not negative | setup +0.018 ns (slow); hold **-0.004 ns** (fast) at `obs_data[8]` in every mode, with the port budgets counted from the register nearest the mean over both levels | run 024, `make flat-timing` |
-| registers on port paths | within 0.5 ns of the mean | partition 0.371 ns; top **0.503 ns** (one register, func and mbist, slow) | run 024 |
-| clock-pin slew at typical | at most 150 ps | partition 113 ps; top 105 ps | run 024 |
+| setup / hold, partition, every mode, slow and fast, extracted | not negative | +0.375 ns / +0.028 ns (fast) | run 025, SIGNOFF PASS |
+| setup / hold, top, every mode, slow and fast, extracted | not negative | +0.010 ns (slow) / +0.016 ns (fast) | run 025, SIGNOFF PASS |
+| flat timing of both levels | not negative | setup +0.010 ns (slow), hold +0.016 ns (fast) in every mode, with the port budgets counted from the register nearest the mean over both levels | run 025, `make flat-timing` |
+| registers on port paths | within 0.5 ns of the mean | partition 0.371 ns; top 0.318 ns (func and mbist, slow) | run 025 |
+| clock-pin slew at typical | at most 150 ps | partition 113 ps; top 105 ps | run 025 |
 | slot block start-to-start | at most 68 cycles | 68 | bench `test=workload` |
 | all active slots of one block | at most 1,837 cycles | 1,644 | bench `test=workload` |
-| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.6% routed | run 024 |
+| partition shape and utilization | 2:1 at 52% | 1,884.0 x 941.2 um, 52.6% routed | run 025 |
 | channels between partitions | at most 50 um | 40 um | floorplan check |
-| flops behind clock gates | at least 90% | 99.48% over the chip (99.75% in the partition, 98.49% in the top's own) | run 024, `make clock-gating` |
-| idle standard-cell power | at most 15% of full load | 7.90% (4.746 of 60.059 mW) | run 024, `make power-budget` |
-| partial load power | at most 45% of full load | 38.20% (24.404 of 63.893 mW, SRAMs as the power check counts them); 38.81% with the SRAMs from their counted accesses (29.146 of 75.107 mW) | run 024, `make power-budget`, `make memory-power` |
-| no SRAM enabled for an idle slot | rule | RTL: no idle-slot enable in eleven bench runs; final netlists: no memory enable in the idle workload | run 024, `make sram-enable`, `make sram-enable-final` |
-| static IR drop at 1.25 x full load | at most 2% per rail | 0.171% on VDD, 0.155% on VSS over both levels (top alone 0.107% / 0.093% at full load, partition alone 0.030% / 0.031%) | run 024, `make ir-budget` |
-| scan shift through every chain | all 20 chains | 20 chains, final netlists | run 024, `make scan-shift-final` |
-| control outputs known after reset | all | 66 of 66, final netlists | run 024, `make reset-x-final` |
-| cells | about 85,000 | 32,265 per partition and 33,241 in the top's own logic, 162,301 over all levels as placed (25,090 and 21,223 synthesized) | run 024 |
-| whole sign-off | SIGNOFF PASS | partition SIGNOFF PASS; top SIGNOFF FAIL on the port-register window above, 29 of 30 checks pass | run 024 |
+| flops behind clock gates | at least 90% | 99.48% over the chip (99.75% in the partition, 98.49% in the top's own) | run 025, `make clock-gating` |
+| idle standard-cell power | at most 15% of full load | 7.90% (4.746 of 60.059 mW) | run 025, `make power-budget` |
+| partial load power | at most 45% of full load | 38.20% (24.404 of 63.893 mW, SRAMs as the power check counts them); 38.81% with the SRAMs from their counted accesses (29.146 of 75.107 mW) | run 025, `make power-budget`, `make memory-power` |
+| no SRAM enabled for an idle slot | rule | RTL: no idle-slot enable in eleven bench runs; final netlists: no memory enable in the idle workload | run 025, `make sram-enable`, `make sram-enable-final` |
+| static IR drop at 1.25 x full load | at most 2% per rail | 0.171% on VDD, 0.155% on VSS over both levels (top alone 0.107% / 0.093% at full load, partition alone 0.030% / 0.031%) | run 025, `make ir-budget` |
+| scan shift through every chain | all 20 chains | 20 chains, final netlists | run 025, `make scan-shift-final` |
+| control outputs known after reset | all | 66 of 66, final netlists | run 025, `make reset-x-final` |
+| cells | about 85,000 | 32,265 per partition and 33,229 in the top's own logic, 162,289 over all levels as placed (25,090 and 21,223 synthesized) | run 025 |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS at both levels, and as releases with the lock compared | run 025 |
 
 The power figures are at the typical corner on the final netlists with
 sign-off's extraction, averaged over each bench run's steady part (from the
@@ -92,10 +86,10 @@ its own run, which must have judged the same GDS.
 
 | Level | Run | Verdict |
 |---|---|---|
-| `harar_part` | `make signoff`, 10 threads, 36 min | SIGNOFF PASS, 29 checks |
-| `harar_part` | `--release`, 4 threads, 27 min, lock compared | SIGNOFF PASS, 30 checks |
-| `harar_rot` | `make signoff`, 11 threads, 65 min | SIGNOFF FAIL, 29 checks pass, `clocks` fails on one port register by 3.4 ps |
-| `harar_rot` | `--release`, 6 threads, lock compared | SIGNOFF FAIL, 30 checks pass, `clocks` fails on the same item |
+| `harar_part` | sign-off at 5ae3cd3, 10 threads, 30 min | SIGNOFF PASS, 29 checks |
+| `harar_part` | `--release` at 5ae3cd3, 4 threads, 29 min, lock compared | SIGNOFF PASS, 30 checks |
+| `harar_rot` | `make signoff` at 0280177, 11 threads, 80 min | SIGNOFF PASS, 30 checks |
+| `harar_rot` | `--release` at 0280177's content, 5 threads, 40 min, lock compared | SIGNOFF PASS, 31 checks |
 
 The project's own checks ran on the same final layouts within `make signoff`:
 the scan shift simulation through all 20 chains, the four-state reset
@@ -103,24 +97,21 @@ simulation, the SRAM enable checks on the RTL and in the idle workload of the
 final netlists, the flat timing and clock skew of both levels, the
 clock-gating share, the power ratios, the IR budget with the full-load IR maps
 (`runs/harar_rot_ir.png`, `runs/harar_part_ir.png`), the memories' power from
-their counted accesses and the power tables (`doc/checks.rst`). All pass
-except the flat timing, which misses hold by 0.004 ns from `obs_data[8]_reg`
-to its output at the fast corner in every mode. It counts the port budgets
-from the register nearest the mean over both levels, which arrives 0.149 ns
-after the top's own mean at that corner, while the top's sign-off counts from
-the top's own mean and passes this output. Each of them fails on the bad
-inputs in `tests/cases/` (`doc/checks.rst`, `doc/verification.rst`).
+their counted accesses and the power tables (`doc/checks.rst`). All pass.
+The flat timing counts the port budgets from the register nearest the mean
+over both levels, which arrives 0.147 ns after the top's own mean at the fast
+corner; the top's ECO stage keeps 0.20 ns of hold at its outputs for that.
+Each check fails on the bad inputs in `tests/cases/` (`doc/checks.rst`,
+`doc/verification.rst`).
 
 `signoff/pending` lists what is open:
 
-- `harar_rot:clocks:port_skew/*/slow_1p08V_125C/clk_core`: the top's miss
-  above.
-- `flat_timing`: the flat hold miss above.
-- `memory_power`: a fault of the power check (`tool:`). It credits each SRAM
-  with the product of its enable duties, so the 13 memories draw 3.835 mW
-  in its figure where their counted accesses give 15.048 mW at full load
-  over the same window. `make memory-power` gives the memories' power from
-  the counts and the kit's energies.
+- `memory_power`: a fault of the power check (`tool:`), tried again with
+  signoff 1.6d in run 025 with the same result. It credits each SRAM with
+  the product of its enable duties, so the 13 memories draw 3.835 mW in its
+  figure where their counted accesses give 15.048 mW at full load over the
+  same window. `make memory-power` gives the memories' power from the
+  counts and the kit's energies.
 
 The hand-off views (`make handoff`: GDS, abstract LEF with antenna areas,
 Liberty at three corners, netlists with and without supplies, SPEF at three
@@ -142,8 +133,8 @@ the last saved stage. `build/` may be a link to a folder elsewhere.
 
 Run 024 took 52 minutes for the partition to its views at 8 threads. The top
 took about 5 hours to GDS at 10 threads (detailed routing 1 h 57 min, ECO
-stage 50 min), the partition's sign-off 36 to 44 minutes and the top's 65
-minutes at 11 threads. Each level's power runs took about 30 minutes, and the
+stage 50 min, 51 min again in run 025), the partition's sign-off 36 to 44
+minutes and the top's 65 to 80 minutes at 11 threads. Each level's power runs took about 30 minutes, and the
 own checks after the top's sign-off 35 minutes, while the final netlist
 simulations (45 minutes) ran beside that sign-off. A whole call therefore
 needs about 7 to 8 hours on this 15-core machine, more than the 5 hours aimed
@@ -152,8 +143,9 @@ at. The top's detailed routing is the long pole.
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
 four-state reset and scan shift simulations and the checks' failing cases, in
-two lanes side by side. CI of commit b6b9bc7 passed all 12 steps in a fresh
-clone with no HOME in about 26 minutes at 3 threads, beside the sign-off runs.
+two lanes side by side. CI of commit a7ab0f3 passed all 12 steps in a fresh
+clone with no HOME in about 18 minutes at 4 threads, beside the top stages
+of run 025.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
