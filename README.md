@@ -22,11 +22,13 @@ memories along its north edge and the ports on its west end.
 
 This is release 1.1 of Harar-ROT. Both levels are signed off: **SIGNOFF
 PASS** at `harar_part` and at `harar_rot`, in every mode at the slow, typical
-and fast corners, both in `make signoff` and as releases
-(`signoff run --release`, lock compared), and every own check passes on the
-final layouts. The figures come from run 025 (`runs/025-eco-port-registers.rst`):
-the top's sign-off ran at commit 0280177 and the partition's at 5ae3cd3,
-with no flow input changed between them.
+and fast corners, and as releases (`signoff run --release`, lock
+compared), and every own check passes on the final layouts. The figures
+come from run 025 (`runs/025-eco-port-registers.rst`). The top's sign-off
+ran within `make signoff` at commit 0280177. The partition passed within
+`make signoff` in run 024 at 014a5a6 and its layout has not changed since;
+its sign-off was run once more, directly, at 5ae3cd3. No flow input changed
+between these commits.
 
 Release 1.0 (run 024) missed on the top by one port register, clocked 0.503
 ns after the mean against 0.5 ns, and in the flat timing by 0.004 ns of hold
@@ -131,14 +133,16 @@ the remaining own checks. A level's sign-off writes a stamp when it passes,
 and the flow's stages are files, so a second call after a stop goes on from
 the last saved stage. `build/` may be a link to a folder elsewhere.
 
-Run 024 took 52 minutes for the partition to its views at 8 threads. The top
-took about 5 hours to GDS at 10 threads (detailed routing 1 h 57 min, ECO
-stage 50 min, 51 min again in run 025), the partition's sign-off 36 to 44
-minutes and the top's 65 to 80 minutes at 11 threads. Each level's power runs took about 30 minutes, and the
-own checks after the top's sign-off 35 minutes, while the final netlist
-simulations (45 minutes) ran beside that sign-off. A whole call therefore
-needs about 7 to 8 hours on this 15-core machine, more than the 5 hours aimed
-at. The top's detailed routing is the long pole.
+Run 024 took 52 minutes for the partition to its views at 8 threads. The
+top's stages took 4 h 15 min at 10 threads: global routing 72 minutes (62 of
+them in timing repair), detailed routing 1 h 57 min and the ECO stage 51
+minutes (run 025). The partition's sign-off took 30 to 44 minutes and the
+top's 65 to 80 minutes at 11 threads. Each level's power runs took about 30
+minutes, and the own checks after the top's sign-off 35 minutes, while the
+final netlist simulations (45 minutes) ran beside that sign-off. A whole
+call therefore needs about 7 h 50 min on this 15-core machine, more than the
+5 hours aimed at. The top's detailed routing and its timing repair at global
+routing are the long poles.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
