@@ -188,3 +188,12 @@ the ECO stage 51 minutes. The top's sign-off then takes 65 to 80 minutes at
 11 threads, its power runs about 30 and the remaining own checks about 35.
 That is about 7 h 50 min in one call, against the 5 hours aimed at; the
 repair at global route and the detailed route are where time can be won.
+
+The repair at global route, read from this build's log: setup went from
+-1.255 to -0.415 ns in its first 20 iterations and then stood between -0.38
+and -0.27 ns for about 400 more; hold repair then found 596 endpoints and ran
+over 600 iterations, inserting and removing buffers, to end at -0.021 ns with
+12 hold buffers kept. The ECO stage repairs on sign-off's extraction
+afterwards in any case. A bound on the iterations of both repairs there is
+the first change to try, judged at global route and again after the ECO
+stage; it was not tried here.
