@@ -147,9 +147,8 @@ routing are the long poles.
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
 four-state reset and scan shift simulations and the checks' failing cases, in
-two lanes side by side. CI of commit a7ab0f3 passed all 12 steps in a fresh
-clone with no HOME in about 18 minutes at 4 threads, beside the top stages
-of run 025.
+two lanes side by side. CI of commit d7a79d4 passed all 12 steps in a fresh
+clone with no HOME in about 20 minutes at 4 threads.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
