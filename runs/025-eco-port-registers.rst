@@ -194,6 +194,14 @@ The repair at global route, read from this build's log: setup went from
 and -0.27 ns for about 400 more; hold repair then found 596 endpoints and ran
 over 600 iterations, inserting and removing buffers, to end at -0.021 ns with
 12 hold buffers kept. The ECO stage repairs on sign-off's extraction
-afterwards in any case. A bound on the iterations of both repairs there is
-the first change to try, judged at global route and again after the ECO
-stage; it was not tried here.
+afterwards in any case. A short trial from this build's tree-step database, in a scratch folder at
+8 threads with the committed flow and only the repair's TNS share set to 0
+(``TNS_END_PERCENT=0``), repaired setup on the worst path alone: it ended at
+-0.292 ns (46 endpoints, total -2.1 ns) within 10 minutes of starting, where
+the full repair had reached -0.294 ns (all 289 endpoints, end TNS -5.8 ns)
+after about 120 iterations. Its hold repair then ran 210 iterations in 13
+minutes at -0.021 ns, as in the full run, and the trial was stopped there.
+The hold repair at global route is the larger sink; the tree step's hold
+repair ahead of detailed routing (``route_hold.tcl``) and the ECO stage
+follow it. Neither change was carried through routing, so its effect on the
+final slack is not known.
