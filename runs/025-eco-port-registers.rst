@@ -201,7 +201,7 @@ afterwards in any case. A short trial from this build's tree-step database, in a
 the full repair had reached -0.294 ns (all 289 endpoints, end TNS -5.8 ns)
 after about 120 iterations. Its hold repair then ran 210 iterations in 13
 minutes at -0.021 ns, as in the full run, and the trial was stopped there.
-The hold repair at global route is the larger sink; the tree step's hold
+The hold repair at global route is the larger sink; the hold
 repair ahead of detailed routing (``route_hold.tcl``) and the ECO stage
 follow it. Neither change was carried through routing, so its effect on the
 final slack is not known.
