@@ -131,15 +131,36 @@ images:
 POWER_OUT = $(SIGNOFF_OUT)/power
 .PHONY: part-power top-power power-budget clock-gating ir-budget ir-maps memory-power power-table power-checks power-cases
 
+# The full-load run of a level is the same power and ir checks on the same database
+# as its whole sign-off run, which runs them on the default workload. Within
+# `make signoff` (POWER_WORKLOAD=signoff) the workload folder is a link to that
+# run's folder; alone, the targets run it. The idle and partial runs go side by side.
+POWER_WORKLOAD ?= run
+define power_runs
+mkdir -p $(POWER_OUT)/$(1); rm -f $(POWER_OUT)/$(1)/*.log; \
+for workload in idle partial; do \
+  signoff run signoff/$(1).toml -j $(2) --only power -D workload=$$workload --out $(POWER_OUT)/$(1)/$$workload \
+    > $(POWER_OUT)/$(1)/$$workload.log 2>&1 & \
+done; \
+if [ "$(POWER_WORKLOAD)" = signoff ]; then \
+  rm -rf $(POWER_OUT)/$(1)/workload; ln -s ../../$(1) $(POWER_OUT)/$(1)/workload; \
+  echo "$(1) workload: the power and ir checks of its sign-off run ($(SIGNOFF_OUT)/$(1))"; \
+else \
+  if [ -L $(POWER_OUT)/$(1)/workload ]; then rm $(POWER_OUT)/$(1)/workload; fi; \
+  signoff run signoff/$(1).toml -j $(2) --only power,ir --out $(POWER_OUT)/$(1)/workload \
+    > $(POWER_OUT)/$(1)/workload.log 2>&1 & \
+fi; \
+wait; \
+for workload in idle partial workload; do \
+  [ -f $(POWER_OUT)/$(1)/$$workload.log ] && { echo "$(1) $$workload:"; cat $(POWER_OUT)/$(1)/$$workload.log; }; \
+done; true
+endef
+
 part-power:
-	-signoff run signoff/harar_part.toml -j $(CHECK_CORES) --only power -D workload=idle --out $(POWER_OUT)/harar_part/idle
-	-signoff run signoff/harar_part.toml -j $(CHECK_CORES) --only power -D workload=partial --out $(POWER_OUT)/harar_part/partial
-	-signoff run signoff/harar_part.toml -j $(CHECK_CORES) --only power,ir --out $(POWER_OUT)/harar_part/workload
+	@$(call power_runs,harar_part,$(CHECK_CORES))
 
 top-power:
-	-signoff run signoff/harar_rot.toml -j $(SIGNOFF_CORES) --only power -D workload=idle --out $(POWER_OUT)/harar_rot/idle
-	-signoff run signoff/harar_rot.toml -j $(SIGNOFF_CORES) --only power -D workload=partial --out $(POWER_OUT)/harar_rot/partial
-	-signoff run signoff/harar_rot.toml -j $(SIGNOFF_CORES) --only power,ir --out $(POWER_OUT)/harar_rot/workload
+	@$(call power_runs,harar_rot,$(POWER_CORES))
 
 power-budget:
 	$(PYTHON) tests/power/power_budget.py --part $(POWER_OUT)/harar_part --top $(POWER_OUT)/harar_rot
@@ -198,19 +219,32 @@ flat-timing-cases: $(memory_libs)
 # SIGN-OFF
 # Rebuilds both levels to GDS from a clean build folder, runs the sign-off command
 # on each level, then the power runs and the project's own checks on the final
-# layouts. It takes hours and runs outside CI. The partition is built first with
-# most of the cores, since the top's tree is balanced to its views. The top is then
-# built while the partition's sign-off and power runs take the remaining cores, and
-# the top's own sign-off follows with all but one, on which the final netlist
-# simulations run beside it. A level's sign-off leaves a stamp
-# when it passes, and the flow's stages are files, so a second call after a stop
-# goes on from the last saved stage and skips a passed sign-off.
+# layouts. It takes hours and runs outside CI. Thread counts are pinned, since the
+# flow's results repeat exactly at a fixed count, and the lanes add up to the 15
+# cores of the build machine:
+# - the partition is built to its views first, with most of the cores, since the
+#   top's tree is balanced to its views;
+# - the top is then built (TOP_CORES to global routing, ROUTE_CORES from detailed
+#   routing on) while the partition's sign-off and power runs take CHECK_CORES;
+# - the top's sign-off takes SIGNOFF_CORES, while the final netlist simulations
+#   and the gating check run one at a time on the last core;
+# - the flat timing of both levels, which reads the top's sign-off extraction,
+#   then runs on FLAT_TIMING_CORES beside the top's idle and partial power runs
+#   and the memory access counts, which read those runs, and the checks that read
+#   the power runs follow.
+# A level's sign-off leaves a stamp when it passes, and the flow's stages are
+# files, so a second call after a stop goes on from the last saved stage and skips
+# a passed sign-off.
 PART_CORES ?= 14
 TOP_CORES ?= 10
+ROUTE_CORES ?= 11
 CHECK_CORES ?= 4
 SIGNOFF_CORES ?= 14
-FINAL_SIMS = scan-shift-final reset-x-final sram-enable
-OWN_CHECKS = sram-enable-final flat-timing power-checks
+POWER_CORES ?= 6
+MEMORY_CORES ?= 12
+FLAT_TIMING_CORES ?= 2
+FINAL_SIMS = scan-shift-final reset-x-final sram-enable clock-gating
+AFTER_POWER_CHECKS = sram-enable-final power-budget ir-budget ir-maps power-table
 .PHONY: signoff signoff-part-lane signoff-top-lane signoff-final-sims
 
 $(SIGNOFF_OUT)/harar_part.pass: $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds
@@ -226,11 +260,12 @@ $(SIGNOFF_OUT)/harar_rot.pass: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final
 signoff-part-lane:
 	@status=0; \
 	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/harar_part.pass || status=1; \
-	$(MAKE) --no-print-directory part-power || status=1; \
+	$(MAKE) --no-print-directory part-power POWER_WORKLOAD=signoff CHECK_CORES=2 || status=1; \
 	exit $$status
 
 signoff-top-lane:
-	$(MAKE) --no-print-directory top-final handoff NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory top-grt NUM_CORES=$(TOP_CORES)
+	$(MAKE) --no-print-directory top-final handoff NUM_CORES=$(ROUTE_CORES)
 
 # One simulation at a time, on one core beside the top's sign-off.
 signoff-final-sims:
@@ -251,8 +286,12 @@ signoff:
 	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/harar_rot.pass || status=1; \
 	wait $$sims || { echo "FAILED: final netlist simulations (build/signoff_final_sims.log)"; status=1; }; \
 	cat $(BUILD_DIR)/signoff_final_sims.log; \
-	$(MAKE) --no-print-directory top-power || status=1; \
-	for check in $(OWN_CHECKS); do \
+	$(MAKE) --no-print-directory flat-timing FLAT_TIMING_ARGS="--threads $(FLAT_TIMING_CORES)" > $(BUILD_DIR)/signoff_flat_timing.log 2>&1 & flat=$$!; \
+	$(MAKE) --no-print-directory top-power POWER_WORKLOAD=signoff || status=1; \
+	$(MAKE) --no-print-directory memory-power CHECK_CORES=$(MEMORY_CORES) || { echo "FAILED: memory-power"; status=1; }; \
+	wait $$flat || { echo "FAILED: flat-timing (build/signoff_flat_timing.log)"; status=1; }; \
+	cat $(BUILD_DIR)/signoff_flat_timing.log; \
+	for check in $(AFTER_POWER_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status

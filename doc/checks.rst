@@ -340,6 +340,14 @@ partial    ``--only power -D workload=partial``        ``build/signoff/power/LEV
 workload   ``--only power,ir``                         ``build/signoff/power/LEVEL/workload``
 =========  ==========================================  =============================================
 
+The idle and partial runs go side by side. Within ``make signoff`` the
+workload folder is a link to the level's whole sign-off run
+(``build/signoff/LEVEL``), whose power and ir checks are the same checks on
+the same database and workload; the two reports of run 025's top gave the same
+63.89 mW and the same activity window. Called alone, the targets run the
+workload as well. ``power-budget`` fails unless all three runs read the same
+database.
+
 The command simulates the bench run on the final netlist, with parasitics
 extracted from the layout, at the typical corner (1.2 V) and the signed-off
 period of ``clk_core``. The partition's figures are those of ``dut.u_part0``.
@@ -478,7 +486,7 @@ Usage
 ===============================  ================================================================
 Command                          Result
 ===============================  ================================================================
-``make part-power``              the partition's three power runs (6 to 15 minutes each on two cores)
+``make part-power``              the partition's three power runs (6 to 15 minutes each on two cores, idle and partial side by side)
 ``make top-power``               the top's three power runs, after the partition's whole run
 ``make power-budget``            idle and partial ratios over the chip
 ``make clock-gating``            flops behind clock gates over both levels

@@ -73,28 +73,29 @@ inputs in ``tests/cases/floorplan`` that it must reject.
 Stages
 ------
 
-=============  ============================  ===========================================
-Stage          Scripts                       Work
-=============  ============================  ===========================================
-synthesis      ``synth.tcl``                 clock gates, scan flops, ABC area script
-floorplan      ``LEVEL/outline.tcl``         scan netlist measured, outline set
-pins           ``LEVEL/pins.tcl``            ports placed by query
-macros         ``LEVEL/macros.tcl``          memories (and partitions), blockages
-rows           ``harar_rot/tapcell.tcl``     rows trimmed to the band
-power grid     ``LEVEL/pdn.tcl``             straps, rings and memory grids
-               ``harar_rot/taps.tcl``        supply taps on the die edge
-placement      ``global_place.tcl``          chains stitched, design checks
-               ``resize.tcl``                timing after repair
-               ``detail_place.tcl``          setup repair, grid check, reports
-clock tree     ``clock_tree.tcl``            tree reshaped, setup and hold repair
-               ``clock_roots.tcl`` (top)     top roots, memory clock taps
-global route   ``global_route.tcl``          antenna repair, setup and hold repair
-               ``harar_rot/route_hold.tcl``  hold repair again on the final global routes
-ECO            ``harar_part/slew_eco.tcl``   slew buffers at sign-off parasitics
-               ``harar_rot/route_eco.tcl``   slew, setup and hold at sign-off parasitics
-final          ``final_report.tcl``          timing, tree and utilization reports
-views          ORFS ``generate_abstract``    one corner per session
-=============  ============================  ===========================================
+=============  ======================================  ===========================================
+Stage          Scripts                                 Work
+=============  ======================================  ===========================================
+synthesis      ``synth.tcl``                           clock gates, scan flops, ABC area script
+floorplan      ``LEVEL/outline.tcl``                   scan netlist measured, outline set
+pins           ``LEVEL/pins.tcl``                      ports placed by query
+macros         ``LEVEL/macros.tcl``                    memories (and partitions), blockages
+rows           ``harar_rot/tapcell.tcl``               rows trimmed to the band
+power grid     ``LEVEL/pdn.tcl``                       straps, rings and memory grids
+               ``harar_rot/taps.tcl``                  supply taps on the die edge
+placement      ``global_place.tcl``                    chains stitched, design checks
+               ``resize.tcl``                          timing after repair
+               ``detail_place.tcl``                    setup repair, grid check, reports
+clock tree     ``clock_tree.tcl``                      tree reshaped, setup and hold repair
+               ``clock_roots.tcl`` (top)               top roots, memory clock taps
+global route   ``global_route.tcl``                    antenna repair, setup and hold repair
+               ``harar_rot/global_route_setup.tcl``    layer adjustments, bounded timing repair (top)
+               ``harar_rot/route_hold.tcl``            hold repair again on the final global routes
+ECO            ``harar_part/slew_eco.tcl``             slew buffers at sign-off parasitics
+               ``harar_rot/route_eco.tcl``             slew, setup and hold at sign-off parasitics
+final          ``final_report.tcl``                    timing, tree and utilization reports
+views          ORFS ``generate_abstract``              one corner per session
+=============  ======================================  ===========================================
 
 Synthesis reads the RTL with ``read_slang`` and flattens it. Yosys
 ``clockgate`` puts an ``sg13g2_slgcp_1`` on every register group that shares a
@@ -371,7 +372,15 @@ Routing and ECO stages
 ----------------------
 
 Global routing repairs antennas with a ratio margin of 30 and then setup and
-hold on the global routes. At the top, the diodes and reroutes of antenna
+hold on the global routes. At the top that repair is bounded
+(``global_route_setup.tcl``): setup is repaired on the worst path of each
+endpoint only, without the flow's total-slack phase, and hold for at most 100
+iterations. In run 025 the unbounded repair took 62 of the stage's 72
+minutes: setup reached -0.284 ns in its first 154 iterations and -0.251 ns
+after 950, and hold reached its last figure (-0.021 ns below its margin) by
+iteration 90 and then cycled on one scan input until iteration 610. Hold is
+repaired again before detailed routing, and both on sign-off's extraction in
+the ECO stage. At the top, the diodes and reroutes of antenna
 repair move the late clock branches, so hold is repaired once more on the
 saved global routes at the start of detailed routing (``route_hold.tcl``).
 That repair cannot run in the global-route session itself, where the resizer
