@@ -32,8 +32,11 @@ source $::env(LEVEL_DIR)/partition_diodes.tcl
 # 46 endpoints left, within 10 minutes. The detailed-route stage repairs hold again
 # on the final global routes (route_hold.tcl), and the ECO stage repairs both on
 # sign-off's extraction of the routed top. Here setup is therefore repaired on the
-# worst path of each endpoint only, and hold for at most 100 iterations. ORFS calls
-# this procedure once, after repair_design, in this session only.
+# worst path of each endpoint only (535 s in run 026, ending at -0.292 ns with 46
+# endpoints left). Hold repair is asked for at most 100 iterations, but this
+# OpenROAD does not bound hold repair by -max_iterations: in run 026 it went on
+# past iteration 100 as before. ORFS calls this procedure once, after
+# repair_design, in this session only.
 proc ::repair_timing_helper { args } {
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
   log_cmd repair_timing -setup {*}$margins -repair_tns 0 -verbose
