@@ -87,8 +87,31 @@ Detailed routing started at 22:10. The hold repair ahead of it found 26
 endpoints and left -0.018 ns below its margin. The first routing took 41
 minutes (run 025: 55) and left 141 antenna violations, which took 268 diodes.
 The second routing ran its first iterations in 13 minutes, down to 84
-violations, and then stood on one tile of its fifth guide iteration, on one
-thread, from 23:16; at 23:50 it was still there.
+violations, and then ran its fifth guide-tile iteration on one thread from
+23:16 to about 01:00, down to 38 violations. Its sixth began then and had
+not ended at 01:15. In run 025 the same late iterations took 17, 8 and 7
+minutes. The log names no tile, so where the router stands was not found.
+
+Hold repair at global route
+---------------------------
+
+Two scratch trials on this call's tree-step database (``4_cts.odb``), with
+the global-route stage run alone:
+
+- ``-max_passes 100`` in place of ``-max_iterations 100``: the hold repair
+  went on past iteration 120 in the same cycle, and the trial was stopped.
+- A hold margin of 0.075 ns in place of 0.1 ns: the repair's table shows
+  the same figures (-0.363 ns at the start, -0.021 ns from iteration 50), so
+  its WNS column is the slack itself, not the slack less the margin. The
+  cycling endpoint misses hold by 0.021 ns on the global-route estimate, and
+  a smaller margin does not end the cycle. The trial was stopped at
+  iteration 70.
+
+In both runs the cycle ended after about as many iterations as there were
+endpoints at the start (596; run 025 at 610). Which limit stops the hold
+buffer on ``g_history[1].u_history_unit.header[22]_reg/SCD`` was not found;
+the hold repair ahead of detailed routing left -0.018 ns on another scan
+input, and the ECO stage repairs hold on sign-off's extraction.
 
 CI
 --

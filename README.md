@@ -43,7 +43,10 @@ stage (9b10af3, 5424a14, a7ab0f3), and after the final netlist checks stopped
 merging the GDS again (014a5a6). No input of the partition's flow changed
 in that time; the top's stages from the tree step, and later from the ECO
 stage, were redone. A single uninterrupted call from an empty folder at one
-commit has not been run.
+commit has not yet ended: run 026 started one at 0f0a3da, in which the
+partition passed its whole sign-off, and the top was still in detailed
+routing when this README was last written (see Rebuilding). Its figures
+will replace run 025's only once it has ended.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -125,30 +128,38 @@ keep-out, test interface and the known limits of this release.
 ## Rebuilding
 
 `make signoff` rebuilds both levels from an empty build folder and runs all of
-the above. It builds the partition first (`PART_CORES`), then the top
-(`TOP_CORES`) while the partition's sign-off and power runs take
-`CHECK_CORES`, then the top's sign-off (`SIGNOFF_CORES`) with the final
-netlist simulations beside it on one more core, then the top's power runs and
-the remaining own checks. A level's sign-off writes a stamp when it passes,
-and the flow's stages are files, so a second call after a stop goes on from
-the last saved stage. `build/` may be a link to a folder elsewhere.
+the above at pinned thread counts that add up to the machine's 15 cores. It
+builds the partition first (`PART_CORES`, 14), then the top (`TOP_CORES`, 10,
+to global routing; `ROUTE_CORES`, 11, from detailed routing on) while the
+partition's sign-off and power runs take `CHECK_CORES` (4), then the top's
+sign-off (`SIGNOFF_CORES`, 14) with the final netlist simulations and the
+gating check beside it on the last core, then the flat timing beside the
+top's idle and partial power runs and the memory access counts, and last the
+checks that read the power runs. Each level's full-load power and IR come
+from its whole sign-off run, which runs the same checks on the same database.
+A level's sign-off writes a stamp when it passes, and the flow's stages are
+files, so a second call after a stop goes on from the last saved stage.
+`build/` may be a link to a folder elsewhere.
 
-Run 024 took 52 minutes for the partition to its views at 8 threads. The
-top's stages took 4 h 15 min at 10 threads: global routing 72 minutes (62 of
-them in timing repair), detailed routing 1 h 57 min and the ECO stage 51
-minutes (run 025). The partition's sign-off took 30 to 44 minutes and the
-top's 65 to 80 minutes at 11 threads. Each level's power runs took about 30
-minutes, and the own checks after the top's sign-off 35 minutes, while the
-final netlist simulations (45 minutes) ran beside that sign-off. A whole
-call therefore needs about 7 h 50 min on this 15-core machine, more than the
-5 hours aimed at. The top's detailed routing and its timing repair at global
-routing are the long poles.
+Run 026 (`runs/026-one-call.rst`) is the first call from an empty folder at
+one commit (0f0a3da) that was not stopped or resumed. In it the partition
+reached its views in 40 minutes at 14 threads and passed its whole sign-off
+beside the top's build (SIGNOFF PASS, 29 checks, 44 minutes at 4 threads). The
+top reached global routing 12 minutes after its start, and global routing took
+60 minutes, 41 of them in a hold repair that cycles on one scan input after
+its 80th iteration (`-max_iterations 100` did not bound it, nor, in a scratch
+trial, `-max_passes 100` within 120 iterations). Its detailed routing then
+stood on one tile of a late iteration for well over an hour (see the record
+for where it ended). From run 025, the top's ECO stage takes about 50 minutes
+and its sign-off 65 to 80. A whole call therefore needs about 6 hours or more,
+against the 5 hours aimed at; the hold repair's cycle at global routing and
+the detailed routing after antenna repair are the long poles.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
 four-state reset and scan shift simulations and the checks' failing cases, in
-two lanes side by side. CI of commit d7a79d4 passed all 12 steps in a fresh
-clone with no HOME in about 20 minutes at 4 threads.
+two lanes side by side. CI of commit 87468db passed all 12 steps in a fresh
+clone with no HOME in 926 seconds at 4 threads.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
