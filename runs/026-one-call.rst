@@ -108,8 +108,15 @@ the global-route stage run alone:
   iteration 70.
 
 In both runs the cycle ended after about as many iterations as there were
-endpoints at the start (596; run 025 at 610). Which limit stops the hold
-buffer on ``g_history[1].u_history_unit.header[22]_reg/SCD`` was not found;
+endpoints at the start (596; run 025 at 610). On this call's
+``5_1_grt.odb`` the cycling endpoint's path is a scan connection from
+``mdl_code_rate[9]_reg/Q`` straight to
+``g_history[1].u_history_unit.header[22]_reg/SCD``, with no cell between
+them; at the fast corner the capture clock through three clock gates
+arrives 0.45 ns after the launch clock and hold misses by 0.021 ns, while
+the same path has 7.0 ns of setup slack at the slow corner. Setup does not
+block a hold buffer there, and which rule of the repair keeps removing the
+buffers it inserts was not found;
 the hold repair ahead of detailed routing left -0.018 ns on another scan
 input, and the ECO stage repairs hold on sign-off's extraction.
 
