@@ -89,7 +89,7 @@ placement      ``global_place.tcl``                    chains stitched, design c
 clock tree     ``clock_tree.tcl``                      tree reshaped, setup and hold repair
                ``clock_roots.tcl`` (top)               top roots, memory clock taps
 global route   ``global_route.tcl``                    antenna repair, setup and hold repair
-               ``harar_rot/global_route_setup.tcl``    layer adjustments, setup repair without the total-slack phase (top)
+               ``harar_rot/global_route_setup.tcl``    layer adjustments, setup repair only (top)
                ``harar_rot/route_hold.tcl``            hold repair again on the final global routes
 ECO            ``harar_part/slew_eco.tcl``             slew buffers at sign-off parasitics
                ``harar_rot/route_eco.tcl``             slew, setup and hold at sign-off parasitics
@@ -372,21 +372,19 @@ Routing and ECO stages
 ----------------------
 
 Global routing repairs antennas with a ratio margin of 30 and then setup and
-hold on the global routes. At the top that repair is bounded
-(``global_route_setup.tcl``): setup is repaired on the worst path of each
-endpoint only, without the flow's total-slack phase (535 s in run 026, ending
-at -0.292 ns with 46 endpoints left). Hold repair is asked for at most 100
-iterations, which this OpenROAD does not honour for hold: in run 026 it went
-on as in run 025. In run 025 the unbounded repair took 62 of the stage's 72
-minutes: setup reached -0.284 ns in its first 154 iterations and -0.251 ns
-after 950, and hold reached its last figure (-0.021 ns below its margin) by
-iteration 90 and then cycled on one scan input until iteration 610. Hold is
-repaired again before detailed routing, and both on sign-off's extraction in
-the ECO stage. At the top, the diodes and reroutes of antenna
-repair move the late clock branches, so hold is repaired once more on the
-saved global routes at the start of detailed routing (``route_hold.tcl``).
-That repair cannot run in the global-route session itself, where the resizer
-stopped on an inconsistent parasitics state after antenna repair (EST-0104).
+hold on the global routes. At the top, global routing repairs setup only, on
+the worst path of each endpoint, without the flow's total-slack phase
+(``global_route_setup.tcl``; 535 s in run 026, ending at -0.292 ns with 46
+endpoints left). Run 026's hold repair in the global-route session took
+2,466 s: it reached its last figures by iteration 80 and then cycled on one
+scan input, and neither ``-max_iterations`` nor ``-max_passes`` bounds it.
+The same repair from the same database took 32 s in a fresh session, so hold
+is left to the fresh session of the detailed-route stage. That top flow has
+not yet run in a whole build. At the top, the diodes and reroutes of antenna
+repair move the late clock branches, so hold is repaired on the saved global
+routes at the start of detailed routing (``route_hold.tcl``). That repair
+cannot run in the global-route session itself, where the resizer stopped on
+an inconsistent parasitics state after antenna repair (EST-0104).
 
 The flow's own timing uses the platform's extraction, while sign-off extracts
 with the kit's via resistances and scales capacitance by 1.12 at the slow

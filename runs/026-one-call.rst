@@ -95,8 +95,8 @@ minutes. The log names no tile, so where the router stands was not found.
 Hold repair at global route
 ---------------------------
 
-Two scratch trials on this call's tree-step database (``4_cts.odb``), with
-the global-route stage run alone:
+Scratch trials, each with the global-route stage run alone on this call's
+tree-step database (``4_cts.odb``) or on what it wrote:
 
 - ``-max_passes 100`` in place of ``-max_iterations 100``: the hold repair
   went on past iteration 120 in the same cycle, and the trial was stopped.
@@ -106,19 +106,32 @@ the global-route stage run alone:
   cycling endpoint misses hold by 0.021 ns on the global-route estimate, and
   a smaller margin does not end the cycle. The trial was stopped at
   iteration 70.
+- The same hold repair, flow margins and no bound, in a fresh session on
+  the database that a third trial wrote right after its setup repair (the
+  same -0.292 ns, 46 endpoints): it started from the same 596 endpoints and
+  -0.363 ns, cycled in the same way to iteration 620, and took 32 seconds,
+  against 2,466 in the global-route session. It ended at -0.018 ns on
+  ``g_history[2].u_history_unit.sram_din[37]_reg/SCD``, the endpoint and
+  figure that the hold repair ahead of this call's detailed routing also
+  ended on. With ``-max_buffer_percent`` 0.1 or 0.05 the repair stopped with
+  an error (RSZ-0060, maximum buffer count), which would stop the flow.
 
-In both runs the cycle ended after about as many iterations as there were
-endpoints at the start (596; run 025 at 610). On this call's
-``5_1_grt.odb`` the cycling endpoint's path is a scan connection from
-``mdl_code_rate[9]_reg/Q`` straight to
-``g_history[1].u_history_unit.header[22]_reg/SCD``, with no cell between
-them; at the fast corner the capture clock through three clock gates
-arrives 0.45 ns after the launch clock and hold misses by 0.021 ns, while
-the same path has 7.0 ns of setup slack at the slow corner. Setup does not
-block a hold buffer there, and which rule of the repair keeps removing the
-buffers it inserts was not found;
-the hold repair ahead of detailed routing left -0.018 ns on another scan
-input, and the ECO stage repairs hold on sign-off's extraction.
+The cycle ended after about as many iterations as there were endpoints at
+the start (596; run 025 at 610). On this call's ``5_1_grt.odb`` the cycling
+endpoint's path is a scan connection from ``mdl_code_rate[9]_reg/Q``
+straight to ``g_history[1].u_history_unit.header[22]_reg/SCD``, with no cell
+between them; at the fast corner the capture clock through three clock gates
+arrives 0.45 ns after the launch clock and hold misses by 0.021 ns, while the
+same path has 7.0 ns of setup slack at the slow corner. Setup does not block
+a hold buffer there, and which rule of the repair keeps removing the buffers
+that it inserts was not found.
+
+The top's global-route stage was therefore changed after this call (commit
+following 71314e3) to repair setup only, leaving hold to the fresh session of
+the detailed-route stage (``route_hold.tcl``), which already repaired it
+there. That should save about 40 minutes of the call; the changed stage has
+not yet run in a whole build, and the ECO stage repairs hold on sign-off's
+extraction in any case.
 
 CI
 --

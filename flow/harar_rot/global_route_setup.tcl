@@ -24,21 +24,20 @@ source $::env(LEVEL_DIR)/partition_diodes.tcl
 
 # TIMING REPAIR AT GLOBAL ROUTE
 # The flow repairs setup and hold here in one call over every violating endpoint.
-# On the top of run 025 that call took 62 of the stage's 72 minutes: setup went
-# from -1.255 to -0.284 ns in its first 154 iterations and to -0.251 ns after 950,
-# with 43 of 289 endpoints left; hold then reached -0.021 ns below its margin by
-# iteration 50 and its total -0.058 ns by 90, and cycled on one scan input until
-# iteration 610. A trial with the total-slack phase left out reached -0.292 ns with
-# 46 endpoints left, within 10 minutes. The detailed-route stage repairs hold again
-# on the final global routes (route_hold.tcl), and the ECO stage repairs both on
-# sign-off's extraction of the routed top. Here setup is therefore repaired on the
-# worst path of each endpoint only (535 s in run 026, ending at -0.292 ns with 46
-# endpoints left). Hold repair is asked for at most 100 iterations, but this
-# OpenROAD does not bound hold repair by -max_iterations: in run 026 it went on
-# past iteration 100 as before. ORFS calls this procedure once, after
+# On the top of run 025 that call took 62 of the stage's 72 minutes. Run 026
+# repaired setup on the worst path of each endpoint only, without the flow's
+# total-slack phase: 535 s, ending at -0.292 ns with 46 endpoints left, against
+# -0.251 ns and 43 with it. Its hold repair then took 2,466 s in this session:
+# it reached its last figures (-0.021 ns worst, -0.058 ns total) by iteration 80
+# and then cycled on one scan input until about iteration 596; neither
+# -max_iterations nor -max_passes bounds it. The same repair of the same 596
+# endpoints, from the same -0.363 ns, took 32 s in a fresh session on the
+# database saved after the setup repair. Hold is therefore left to the fresh
+# session of the detailed-route stage (route_hold.tcl), which repairs it on the
+# final global routes after antenna repair, and the ECO stage repairs both on
+# sign-off's extraction of the routed top. ORFS calls this procedure once, after
 # repair_design, in this session only.
 proc ::repair_timing_helper { args } {
   set margins [list -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)]
   log_cmd repair_timing -setup {*}$margins -repair_tns 0 -verbose
-  log_cmd repair_timing -hold {*}$margins -max_iterations 100 -verbose
 }

@@ -6,7 +6,8 @@ source $::env(FLOW_DIR)/clock_report.tcl
 # slow corner. Hold is repaired once more on the final global routes, at the start
 # of detailed routing, since in the global-route session itself the resizer stopped
 # on an inconsistent parasitics state after antenna repair. The nets that this moves
-# get their antennas repaired again.
+# get their antennas repaired again. The global-route stage repairs setup only
+# (global_route_setup.tcl), so this is the first hold repair after the tree step's.
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing_helper -hold
