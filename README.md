@@ -147,13 +147,16 @@ reached its views in 40 minutes at 14 threads and passed its whole sign-off
 beside the top's build (SIGNOFF PASS, 29 checks, 44 minutes at 4 threads). The
 top reached global routing 12 minutes after its start, and global routing took
 60 minutes, 41 of them in a hold repair that cycles on one scan input after
-its 80th iteration (`-max_iterations 100` did not bound it, nor, in a scratch
-trial, `-max_passes 100` within 120 iterations). Its detailed routing then
-stood on one tile of a late iteration for well over an hour (see the record
-for where it ended). From run 025, the top's ECO stage takes about 50 minutes
-and its sign-off 65 to 80. A whole call therefore needs about 6 hours or more,
-against the 5 hours aimed at; the hold repair's cycle at global routing and
-the detailed routing after antenna repair are the long poles.
+its 80th iteration and is bounded by no option tried. The same repair took 32
+seconds in a fresh session, so the top's global routing now repairs setup only
+and leaves hold to the detailed-route stage (commit a724d52, not yet run in a
+whole build; the top flow at HEAD therefore differs from run 025's at global
+routing). The call's detailed routing ran its late guide-tile iterations on
+one thread for over two hours (23:16 to past 01:40), where run 025's took 32
+minutes. From run 025, the top's ECO stage takes about 50 minutes and its
+sign-off 65 to 80. A whole call therefore needs about 5.5 to 6 hours or more,
+against the 5 hours aimed at; detailed routing after antenna repair is the
+long pole.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
