@@ -161,8 +161,9 @@ long pole.
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
 four-state reset and scan shift simulations and the checks' failing cases, in
-two lanes side by side. CI of commit 87468db passed all 12 steps in a fresh
-clone with no HOME in 926 seconds at 4 threads.
+two lanes side by side. CI passed all 12 steps in a fresh clone with no HOME
+at 4 threads, at commit 87468db in 926 seconds and at 0d32385 in 1,538
+seconds.
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
