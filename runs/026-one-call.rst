@@ -88,9 +88,22 @@ endpoints and left -0.018 ns below its margin. The first routing took 41
 minutes (run 025: 55) and left 141 antenna violations, which took 268 diodes.
 The second routing ran its first iterations in 13 minutes, down to 84
 violations, and then ran its fifth guide-tile iteration on one thread from
-23:16 to about 01:00, down to 38 violations. Its sixth began then and had
-not ended at 01:15. In run 025 the same late iterations took 17, 8 and 7
-minutes. The log names no tile, so where the router stands was not found.
+23:16 to about 01:00 (84 to 38 violations) and its sixth to about 02:04 (38
+to 35). Its seventh began then. In run 025 the same late iterations took 17,
+8 and 7 minutes. The log names no tile, so where the router stands was not
+found. With the ECO stage (about 50 minutes), the top's sign-off (65 to 80)
+and the checks after it still ahead, the call cannot end before this
+session does, and it ends with the session.
+
+The global route that this routing follows uses 28.8% of the routing
+resources over the die (Metal2 46.4%, Metal3 41.7%, Metal4 21.8%, Metal5
+19.3%), with no overflow. The top's layer adjustments (Metal2 0.5, Metal3
+0.05, Metal4 0.1, Metal5 0, set for the overflow of the east end of the band
+in earlier builds) leave Metal3 nearly its whole capacity, where the
+platform setting of this flow gives Metal3 0.5 and Metal4 and Metal5 0.15.
+Whether the late iterations stand in that corridor, and whether the antenna
+violations after the first pass (141 here, 133 in run 025) can be cut at
+global routing so that the second pass is small, was not examined.
 
 Hold repair at global route
 ---------------------------
