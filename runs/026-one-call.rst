@@ -142,9 +142,23 @@ that it inserts was not found.
 The top's global-route stage was therefore changed after this call (commit
 following 71314e3) to repair setup only, leaving hold to the fresh session of
 the detailed-route stage (``route_hold.tcl``), which already repaired it
-there. That should save about 40 minutes of the call; the changed stage has
-not yet run in a whole build, and the ECO stage repairs hold on sign-off's
-extraction in any case.
+there. The changed stage was then run alone at 10 threads on this call's
+tree-step database, and the detailed-route stage's hold step (``route_hold.tcl``)
+after it in a session of its own at 11 threads, without the routing itself:
+
+=====================================  ====================  ====================
+Top, to the start of detailed routing  this call (0f0a3da)   a724d52, scratch
+=====================================  ====================  ====================
+global-route stage                     60 min 28 s           23 min 9 s
+hold step before detailed routing      52 s (26 endpoints)   81 s (594 endpoints)
+setup WNS / TNS after it, estimate     -0.313 / -2.619 ns    -0.317 / -2.671 ns
+hold WNS after it, slow / fast         +0.071 / -0.018 ns    +0.071 / -0.018 ns
+cell area after it                     713,048 um2           712,776 um2
+=====================================  ====================  ====================
+
+The change saves about 37 minutes of the call for the same figures at the
+start of detailed routing. Detailed routing and what follows have not run
+on it.
 
 CI
 --

@@ -149,14 +149,16 @@ top reached global routing 12 minutes after its start, and global routing took
 60 minutes, 41 of them in a hold repair that cycles on one scan input after
 its 80th iteration and is bounded by no option tried. The same repair took 32
 seconds in a fresh session, so the top's global routing now repairs setup only
-and leaves hold to the detailed-route stage (commit a724d52, not yet run in a
-whole build; the top flow at HEAD therefore differs from run 025's at global
-routing). The call's detailed routing ran its late guide-tile iterations on
-one thread for over two hours (23:16 to past 01:40), where run 025's took 32
-minutes. From run 025, the top's ECO stage takes about 50 minutes and its
-sign-off 65 to 80. A whole call therefore needs about 5.5 to 6 hours or more,
-against the 5 hours aimed at; detailed routing after antenna repair is the
-long pole.
+and leaves hold to the detailed-route stage (commit a724d52). Run alone on run
+026's tree-step database, the changed stage reached the start of detailed
+routing in 24 instead of 61 minutes with the same timing figures; it has not
+run in a whole build, and the top flow at HEAD therefore differs from run
+025's at global routing. The call's detailed routing ran its late guide-tile
+iterations on one thread for over two hours (23:16 to past 01:40), where run
+025's took 32 minutes. From run 025, the top's ECO stage takes about 50
+minutes and its sign-off 65 to 80. A whole call therefore needs about 5.5 to 6
+hours or more, against the 5 hours aimed at; detailed routing after antenna
+repair is the long pole.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
