@@ -68,3 +68,7 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 024-clean-signoff,harar_rot,signoff,0.018,n/a,0.050,0,0,722855
 025-eco-port-registers,harar_rot,route_eco,0.010,n/a,0.016,0,n/a,722754
 025-eco-port-registers,harar_rot,signoff,0.010,n/a,0.016,0,0,722754
+027-one-call,harar_part,signoff,0.375,n/a,0.028,n/a,0,664206
+027-one-call,harar_rot,cts,0.291,0.000,0.101,n/a,n/a,n/a
+027-one-call,harar_rot,global_route,-0.317,-2.531,-0.359,0,n/a,704132
+027-one-call,harar_rot,route_hold,-0.317,-2.671,-0.018,0,n/a,712776

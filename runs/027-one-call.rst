@@ -1,0 +1,170 @@
+A second make signoff from an empty folder, and the keep-out's corner (commit 2aacf96)
+======================================================================================
+
+``make signoff`` was called once, at 02:59 UTC, in a fresh clone of commit
+2aacf96 with an empty build folder, at the Makefile's default thread counts
+(``PART_CORES=14 TOP_CORES=10 ROUTE_CORES=11 CHECK_CORES=4 SIGNOFF_CORES=14
+POWER_CORES=6 MEMORY_CORES=12 FLAT_TIMING_CORES=2``). Against run 026 its
+only flow change is the top's global route, which repairs setup only
+(a724d52). Its detailed routing of the top stalled at the keep-out's
+north-west corner, as described below, and with the ECO stage and the top's
+sign-off still ahead the call could not end within the session. It was held
+to one core at about 06:25, so that scratch trials of a fix could run beside
+it, and stopped at 07:26 in the fourteenth iteration of the first pass, with
+20 violations left.
+
+The machine ran slower than in run 026 for the same work. The partition's
+stages repeat exactly (the same databases and figures), so their CPU times
+compare directly:
+
+================================  ==============  ==============
+Partition stage, CPU time         run 026         this run
+================================  ==============  ==============
+global placement                  1,122 s         1,313 s
+global route                      1,442 s         1,913 s
+detailed route                    12,965 s        18,215 s
+finishing (6_1_fill)              2,031 s         2,991 s
+top synthesis (one thread)        52 s            108 s
+================================  ==============  ==============
+
+Partition
+---------
+
+The partition reached its views at 03:56, 57 minutes from the start at 14
+threads (run 026: 40), with run 024's figures::
+
+    [INFO FLW-0831] final slow: setup WNS 0.404 ns, TNS 0.000 ns, hold WNS 0.144 ns, TNS 0.000 ns.
+
+Its whole sign-off ran beside the top's build at 4 threads and passed in 68
+minutes (run 026: 44)::
+
+    SIGNOFF PASS harar_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The clone had no locked limits beside it, so the lock check was not
+applicable in this call. The idle and partial power runs followed (0.458 mW
+and 5.273 mW, the same as run 026).
+
+Top to detailed routing
+-----------------------
+
+The top's synthesis started at 03:56, the tree step ended at 04:16 (run 026:
+12 minutes), and global routing, with setup repair only, took 28 min 49 s
+(run 026: 60 min 28 s, of which 41 in the hold repair). The figures equal the
+scratch trial of run 026 on the same tree-step database::
+
+    [INFO FLW-0831] global_route slow: setup WNS -0.317 ns, TNS -2.531 ns, hold WNS -0.359 ns, TNS -2.693 ns.
+    [INFO FLW-0831] route_hold slow: setup WNS -0.317 ns, TNS -2.671 ns, hold WNS 0.071 ns, TNS 0.000 ns.
+    [INFO FLW-0831] route_hold fast: setup WNS 2.510 ns, TNS 0.000 ns, hold WNS -0.018 ns, TNS -0.018 ns.
+
+The hold repair at the start of detailed routing took 49 s for 594
+endpoints. Its antenna repair inserted 31 jumpers for 24 nets (3 jumpers in
+run 025 and run 026, where the hold buffers were already routed at global
+route).
+
+Detailed routing
+----------------
+
+Detailed routing started at 04:47. Its first pass reached 89 violations at
+its eighth iteration. Its ninth, a guide-tile iteration, then ran on one
+thread for 37 minutes (06:03 to 06:40), and its tenth for 12. The router's
+iterations in the three builds, as violations left and minutes taken
+(``o`` optimization, ``g`` guide-tile, ``s`` stubborn-tile iteration):
+
+=========  ==================================================================
+Run        Iterations (violations left / minutes)
+=========  ==================================================================
+025, 1st   5o 151/6, 6o 104/3, 7o 84/2, 8g 44/11, 9g-12g 31/0, 13s 3/4, 16s 0/1
+025, 2nd   3o 89/3, 4g 28/17, 5g 27/8, 6g 27/7, 7s 2/3, 10g 0/0
+026, 1st   5o 85/1, 6g-9g 60/3, 10g 37/1, 13s 2/6, 16s 0/1
+026, 2nd   4o 84/3, 5g 38/112, 6g 35/63, then stopped with the session
+027, 1st   5o 237/6, 6o 196/5, 7o 188/9, 8o 89/4, 9g 78/37, 10g 27/12, 13g 20/0
+=========  ==================================================================
+
+The router writes its violations every fifth iteration, and each pass
+overwrites the last pass's files, so two of these reports survive with a
+stall behind them. By 100 um square:
+
+==========================================  ====================  ====================
+Square (lower-left corner, um)              026, 2nd pass, 5g     027, 1st pass, 5o
+==========================================  ====================  ====================
+(2200, 1400), keep-out's north-west corner  17                    117
+(2200, 1300), keep-out's west edge          9                     21
+elsewhere                                   12                    99
+total                                       38                    237
+==========================================  ====================  ====================
+
+The keep-out's Metal1 to Metal5 obstruction spans (2269.44, 1239.84) to
+(2419.44, 1389.84). The shorts lie on Metal3 to Metal5 between y = 1389.6
+and 1396.2, in the gcell row just above it, and on Metal4 along its west
+edge. The nets there are of two kinds:
+
+- The history read-out multiplexer of the framer (``u_framer.block_word_data``,
+  64 bits from four history units) sits on the keep-out's north edge, with its
+  registers (``u_framer.block_entry``) north of it. Each bit takes two inputs
+  from the west history units, driven from x = 1,190 to 1,340 um about 1,000
+  um away, and two from the east ones at about x = 2,800 um.
+- Buses of the middle row between its east and west ends that lie at the
+  keep-out's height (for example ``net14687`` from x = 3,355 to 2,182 um at y
+  = 1,383 um) and must detour round it.
+
+The route guides put both on the gcell rows above the keep-out. Counting the
+horizontal guides that cross x = 2,300 um by gcell row of 7.2 um, and taking
+off the widening of each guide by one gcell on each side (the row inside the
+keep-out carries 14 guides on each layer, all of them widened from the row
+above), the row from y = 1,389.6 um holds about 14 routes on Metal3 and 14 on
+Metal5, and the next row 11 and 16, against 17 tracks per layer in a gcell
+(0.42 um pitch). The global route counts Metal3 at 95% and Metal5 at 100% of
+their tracks in the top (layer adjustments of 0.05 and 0), so it filled these
+rows to nearly their last tracks while the first cell rows above the keep-out
+also need them for pin access. The cell density
+there is moderate (14% to 56% per 20 um square), so the cause is the route's
+use of the edge, not crowding of cells. The guides of run 025 in the
+corner's 80 x 40 um are within two per layer of this run's (286 nets cross
+it in both), and its slowest guide-tile iteration took 17 minutes, so the
+corner is marginal in every build and how long the router works there varies
+from build to build.
+
+Trials
+------
+
+Scratch trials on this call's databases, at 7 threads each:
+
+- R: the top's global route with the gcells within 21.6 um (three gcells) of
+  the keep-out's edges counted at half capacity
+  (``set_global_routing_region_adjustment``), on this call's tree-step
+  database. Over the whole keep-out with its ring, the adjustment wrapped the
+  capacity of blocked gcells round to 65,530 on Metal2 and Metal4
+  (GRT-0114), so the derated resources of Metal4 came out 9.8% above its
+  tracks. Single-thread probes of the resource analysis alone showed the
+  same wrap on the vertical layers with strips that stop at the keep-out,
+  and with strips one gcell away from it, and none on Metal3 and Metal5. With
+  strips on the horizontal layers only, the global route ended after its 60
+  extra iterations with an overflow of 26 (8 horizontal and 5 vertical at
+  most in one gcell), nearly all between the coefficient memory's south-east
+  corner (2,239.36, 1,435.84) and the keep-out's north-west corner, and 5.7%
+  more wire (6.13 m against 5.80 m). The west buses reach the framer over
+  the keep-out only through that gap of about 46 um, so halving the edges
+  there leaves them no way round. The trial was dropped.
+- RH: the keep-out's placement halo widened from 4 um to 11.34 um (three
+  rows), so that no cell stands in the rows where the detours turn and the
+  first rows of the framer's multiplexer keep their tracks, from the
+  floorplan on. The placement came out different throughout (detailed
+  placement at +0.346 ns against +0.082 ns, the global route's wire 5.25 m
+  against 5.80 m, no overflow), and the global route ended at -1.143 ns on
+  one endpoint: ``smp_data[23]_reg`` to ``u_part2/smp_data[7]``, a wire of
+  1.3 pF behind one ``buf_16`` with 12.4 ns of slew at the partition pin,
+  which neither the design repair nor the setup repair at global route
+  buffered.
+- C: the same halo, and the coefficient memory 100 um west of the keep-out in
+  place of 30 um (its west end 240 um from hist0), which widens the gap that
+  the west buses take, from the floorplan on. Its tree step ended at +0.345
+  ns, and its first global route had no overflow, but the incremental route
+  after the design repair (96 buffers, one cell moved 215 um by the
+  legalizer) ended with congestion (GRT-0116), which stops the flow. The
+  report names no gcell, and the trial was not taken further.
+
+CI
+--
+
+CI (``.ci/run``) passed all 12 steps at 2aacf96 in a fresh clone with no
+HOME, at 4 threads, in 1,731 seconds, beside this call's detailed routing.

@@ -43,10 +43,13 @@ stage (9b10af3, 5424a14, a7ab0f3), and after the final netlist checks stopped
 merging the GDS again (014a5a6). No input of the partition's flow changed
 in that time; the top's stages from the tree step, and later from the ECO
 stage, were redone. A single uninterrupted call from an empty folder at one
-commit has not yet ended: run 026 started one at 0f0a3da, in which the
-partition passed its whole sign-off, and the top was still in detailed
-routing when this README was last written (see Rebuilding). Its figures
-will replace run 025's only once it has ended.
+commit has not yet ended. Runs 026 (0f0a3da) and 027 (2aacf96) each started
+one; in both the partition passed its whole sign-off beside the top's build,
+and the top's detailed routing stalled for hours on one thread at the
+keep-out's north-west corner (see Rebuilding), so neither reached the top's
+sign-off within its session. Their figures will replace run 025's only once
+such a call has ended. The top's flow at HEAD differs from run 025's at global
+routing (a724d52), which repairs setup only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -141,31 +144,41 @@ A level's sign-off writes a stamp when it passes, and the flow's stages are
 files, so a second call after a stop goes on from the last saved stage.
 `build/` may be a link to a folder elsewhere.
 
-Run 026 (`runs/026-one-call.rst`) is the first call from an empty folder at
-one commit (0f0a3da) that was not stopped or resumed. In it the partition
-reached its views in 40 minutes at 14 threads and passed its whole sign-off
-beside the top's build (SIGNOFF PASS, 29 checks, 44 minutes at 4 threads). The
-top reached global routing 12 minutes after its start, and global routing took
-60 minutes, 41 of them in a hold repair that cycles on one scan input after
-its 80th iteration and is bounded by no option tried. The same repair took 32
-seconds in a fresh session, so the top's global routing now repairs setup only
-and leaves hold to the detailed-route stage (commit a724d52). Run alone on run
-026's tree-step database, the changed stage reached the start of detailed
-routing in 24 instead of 61 minutes with the same timing figures; it has not
-run in a whole build, and the top flow at HEAD therefore differs from run
-025's at global routing. The call's detailed routing ran its late guide-tile
-iterations on one thread for over two hours (23:16 to past 01:40), where run
-025's took 32 minutes. From run 025, the top's ECO stage takes about 50
-minutes and its sign-off 65 to 80. A whole call therefore needs about 5.5 to 6
-hours or more, against the 5 hours aimed at; detailed routing after antenna
-repair is the long pole.
+Runs 026 and 027 (`runs/026-one-call.rst`, `runs/027-one-call.rst`) are
+calls from an empty folder at one commit. Neither was resumed; run 026 ended
+with its session and run 027 was stopped in detailed routing once it could
+no longer end within its session. In both the partition reached its views (40 and 57 minutes at 14 threads) and
+passed its whole sign-off beside the top's build (SIGNOFF PASS, 29 checks, 44
+and 68 minutes at 4 threads); the machine ran 1.2 to 2 times slower in run 027
+for the same work. Run 026's global routing took 60 minutes, 41 of them in a
+hold repair that cycles on one scan input, so the top's global routing now
+repairs setup only and leaves hold to the detailed-route stage (a724d52): 29
+minutes in run 027, with the same timing figures at the start of detailed
+routing.
+
+Detailed routing is now the long pole. In run 025 it had one violation left
+after five iterations; in runs 026 and 027 it had 38 and 237, of which 26 and
+138 lay at the keep-out's north-west corner and west edge, and its late
+iterations then worked there on one thread for over two hours (run 026, in
+its second pass after antenna repair, and run 027, in its first pass). The
+global route fills the gcell rows just above the keep-out to nearly their
+last Metal3 and Metal5 tracks with the detours of the middle row's buses and
+the west inputs of the framer's history multiplexer, which sits on the
+keep-out's north edge and is reached from the west only through the 46 um
+gap between the coefficient memory and the keep-out. Halving the capacity of
+the gcells along the keep-out's edges in the global route left an overflow
+of 26 in that gap and was dropped. Trials of a wider placement halo round the
+keep-out, and of a wider gap, run on run 027's databases; `runs/027-one-call.rst`
+gives what they showed. From run 025, the top's ECO stage takes about 50
+minutes and its sign-off 65 to 80, so a whole call needs about 5.5 hours when
+detailed routing behaves as in run 025, against the 5 hours aimed at.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
 four-state reset and scan shift simulations and the checks' failing cases, in
 two lanes side by side. CI passed all 12 steps in a fresh clone with no HOME
-at 4 threads, at commit 87468db in 926 seconds and at 0d32385 in 1,538
-seconds.
+at 4 threads, at commit 87468db in 926 seconds, at 0d32385 in 1,538
+seconds and at 2aacf96 in 1,731 seconds (beside run 027's detailed routing).
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
