@@ -107,16 +107,14 @@ edge. The nets there are of two kinds:
   keep-out's height (for example ``net14687`` from x = 3,355 to 2,182 um at y
   = 1,383 um) and must detour round it.
 
-The route guides put both on the gcell rows above the keep-out. Counting the
-horizontal guides that cross x = 2,300 um by gcell row of 7.2 um, and taking
-off the widening of each guide by one gcell on each side (the row inside the
-keep-out carries 14 guides on each layer, all of them widened from the row
-above), the row from y = 1,389.6 um holds about 14 routes on Metal3 and 14 on
-Metal5, and the next row 11 and 16, against 17 tracks per layer in a gcell
-(0.42 um pitch). The global route counts Metal3 at 95% and Metal5 at 100% of
-their tracks in the top (layer adjustments of 0.05 and 0), so it filled these
-rows to nearly their last tracks while the first cell rows above the keep-out
-also need them for pin access. The cell density
+The route guides put both on the gcell rows above the keep-out. At x = 2,300
+um the gcell (7.2 um square) just above the keep-out holds the guides of 14
+nets on Metal3 and 14 on Metal5, and the four gcells above it 11 to 23 on
+Metal3 and 16 to 18 on Metal5, against 17 tracks per layer in a gcell (0.42
+um pitch). The global route counts Metal3 at 95% and Metal5 at 100% of their
+tracks in the top (layer adjustments of 0.05 and 0), so it filled these rows
+to nearly their last tracks while the first cell rows above the keep-out also
+need them for pin access. The cell density
 there is moderate (14% to 56% per 20 um square), so the cause is the route's
 use of the edge, not crowding of cells. The guides of run 025 in the
 corner's 80 x 40 um are within two per layer of this run's (286 nets cross
@@ -150,7 +148,8 @@ Scratch trials on this call's databases, at 7 threads each:
   first rows of the framer's multiplexer keep their tracks, from the
   floorplan on. The placement came out different throughout (detailed
   placement at +0.346 ns against +0.082 ns, the global route's wire 5.25 m
-  against 5.80 m, no overflow), and the global route ended at -1.143 ns on
+  against 5.80 m, no overflow), but the guides at the corner hardly changed
+  (13 and 14 nets in the gcell above the keep-out at x = 2,300 um), and the global route ended at -1.143 ns on
   one endpoint: ``smp_data[23]_reg`` to ``u_part2/smp_data[7]``, a wire of
   1.3 pF behind one ``buf_16`` with 12.4 ns of slew at the partition pin,
   which neither the design repair nor the setup repair at global route
