@@ -270,7 +270,11 @@ The top's TopMetal2 straps are 10 um wide and run north to south over the
 whole die, against the layer's preferred direction, and a TopMetal1 ring 10 um
 wide runs in the die margin. Supply enters at five TopMetal2 straps per rail on each of the
 north and south edges, spread evenly, where ``taps.tcl`` puts the supply
-pins. Rails in the band reach TopMetal2 through stacked vias; the band has no
+pins. Rails in the band reach TopMetal2 through stacked vias of four cuts,
+1.4 um wide on Metal2 to Metal4, so that most of each strap's width stays open
+to Metal2 and Metal4 wires. Stacks the strap's full width closed about 20
+tracks per layer at every rail, and detailed routing stalled beside them at
+the keep-out's corners (run 027). The band has no
 TopMetal1 straps of its own, because a TopMetal1 strap along the rails cuts
 the vias of the rails under it. With 200 mA per rail and 50 straps, a strap
 fed from both ends drops about 1.8 mV and the ring between taps about 4 mV,

@@ -162,6 +162,70 @@ Scratch trials on this call's databases, at 7 threads each:
   legalizer) ended with congestion (GRT-0116), which stops the flow. The
   report names no gcell, and the trial was not taken further.
 
+- R2: as R, with one gcell (7.2 um) along each edge at 70% on Metal3 and
+  Metal5, on this call's tree-step database. The global route removed its
+  overflow in extra iterations and took 52 minutes at 7 threads (this call:
+  29 at 10), ending at -0.303 ns and -4.929 ns of total slack (this call:
+  -0.317 ns and -2.531 ns).
+
+RH's detailed routing at 7 threads, as in the table above:
+
+=========  ==================================================================
+Run        Iterations (violations left / minutes)
+=========  ==================================================================
+RH, 1st    5o 155/2, 9o 96/4, 10g 66/1, 12g 63/0, 13s 26/24, 17o 22/3
+=========  ==================================================================
+
+Its report after the fifth iteration had no violation at the keep-out's
+north-west corner, but 15 in the square at its south-west corner and 33 at
+the west end of hist3, and its stubborn-tile iteration then took 24 minutes
+and 13 GB. After the tenth iteration, 13 of its 66 violations lay between
+x = 2,211 and 2,225 um and y = 1,205 and 1,217 um, south-west of the
+keep-out: Metal2 shorts with VDD and with the clock net
+``clknet_0__14064_``. The hot spot moves with the placement from one corner
+of the keep-out to another, so the halo alone does not remove it. Why the
+router meets VDD on Metal2 there was not found.
+
+Rail vias under the TopMetal2 straps
+------------------------------------
+
+Both hot spots lie beside the top's TopMetal2 straps (10 um wide, one every
+38.48 um, VDD and VSS in turn). The grid joins every Metal1 rail to the strap
+above it with a stack the strap's full width: a 1 x 24 cut array, 9.63 um
+wide on Metal2 and Metal4 and 9.02 um on Metal5, every 3.78 um along the
+strap. About 20 vertical tracks per layer are closed under each strap, a
+quarter of the band's width. In this call the VSS strap at x = 2,247 to
+2,257 um and the VDD strap at x = 2,286 to 2,296 um stand over the keep-out's
+north-west corner, with the Metal4 shorts in the 12 um between the VSS strap
+and the keep-out and the Metal5 shorts 2 um west of the VDD strap. In RH the
+Metal2 shorts with VDD lie under the VDD strap at x = 2,209 to 2,219 um,
+beside the keep-out's south-west corner.
+
+The grid now limits those stacks to four cuts (``add_pdn_connect ...
+-max_columns 4`` in ``pdn.tcl``). On the grid rebuilt from this call's
+floorplan, the stacks are 1.43 um wide on Metal2 to Metal4 and 3.14 um on
+Metal5, and the via from TopMetal1 to TopMetal2 keeps the strap's width. At
+the LEF's cut resistances a stack is about 22 ohm against 4 ohm; at a few
+microamperes per joint the drop is about 0.1 mV. A trial of the top with this
+grid (P) was started from this call's floorplan at 7 threads; how far it got
+is below. The whole flow and the sign-off have not run on it.
+
+What is open
+------------
+
+- The top's detailed routing spends from minutes to hours at one corner of
+  the keep-out, depending on the placement, and the whole call needs it to
+  be short. Neither a wider halo nor a lighter global route at the edges was
+  shown to fix it, and the flow keeps neither. The narrower rail vias are in
+  the flow, and the next whole call is their test.
+- In RH a 3.7 mm net from the sample registers to a partition input kept 12.4
+  ns of slew at the partition pin through the design repair, which suggests
+  that the repair at global route does not see the partition pins' slew
+  limit. It did not occur in this call's placement, and it was not checked
+  in the ECO stage.
+- Trials R2 and RH were stopped with the session; what they showed up to
+  then is above.
+
 CI
 --
 

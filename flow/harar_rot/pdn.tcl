@@ -44,7 +44,13 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal1} -widths [dict get $plan ri
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal2 -width $strap -pitch $pitch \
   -spacing [expr {$pitch / 2.0 - $strap}] -offset $offset -starts_with POWER -extend_to_boundary
-add_pdn_connect -grid core -layers {Metal1 TopMetal2}
+# A stack the full width of a strap blocked about 20 Metal2 and Metal4 tracks at
+# every rail, so a quarter of the band could not be crossed north to south below
+# Metal5. Detailed routing stalled for hours beside such columns at the keep-out's
+# corners (runs 026 and 027). Four cuts per rail are 1.4 um wide on Metal2 to
+# Metal4. At the LEF's cut resistances such a stack is about 22 ohm against 4 ohm,
+# and a joint carries a few microamperes at full load, so it drops about 0.1 mV.
+add_pdn_connect -grid core -layers {Metal1 TopMetal2} -max_columns 4
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # MEMORY GRID

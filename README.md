@@ -49,7 +49,8 @@ and the top's detailed routing stalled for hours on one thread at the
 keep-out's north-west corner (see Rebuilding), so neither reached the top's
 sign-off within its session. Their figures will replace run 025's only once
 such a call has ended. The top's flow at HEAD differs from run 025's at global
-routing (a724d52), which repairs setup only.
+routing (a724d52), which repairs setup only, and in the grid, whose rail vias
+under the TopMetal2 straps are now four cuts wide (see Rebuilding).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -144,34 +145,42 @@ A level's sign-off writes a stamp when it passes, and the flow's stages are
 files, so a second call after a stop goes on from the last saved stage.
 `build/` may be a link to a folder elsewhere.
 
-Runs 026 and 027 (`runs/026-one-call.rst`, `runs/027-one-call.rst`) are
-calls from an empty folder at one commit. Neither was resumed; run 026 ended
-with its session and run 027 was stopped in detailed routing once it could
-no longer end within its session. In both the partition reached its views (40 and 57 minutes at 14 threads) and
-passed its whole sign-off beside the top's build (SIGNOFF PASS, 29 checks, 44
-and 68 minutes at 4 threads); the machine ran 1.2 to 2 times slower in run 027
-for the same work. Run 026's global routing took 60 minutes, 41 of them in a
-hold repair that cycles on one scan input, so the top's global routing now
-repairs setup only and leaves hold to the detailed-route stage (a724d52): 29
-minutes in run 027, with the same timing figures at the start of detailed
-routing.
+Runs 026 and 027 (`runs/026-one-call.rst`, `runs/027-one-call.rst`) are calls
+from an empty folder at one commit. Neither was resumed; run 026 ended with
+its session and run 027 was stopped in detailed routing once it could no
+longer end within its session. In both the partition reached its views (40 and
+57 minutes at 14 threads) and passed its whole sign-off beside the top's build
+(SIGNOFF PASS, 29 checks, 44 and 68 minutes at 4 threads); the machine ran 1.2
+to 2 times slower in run 027 for the same work. Run 026's global routing took
+60 minutes, 41 of them in a hold repair that cycles on one scan input, so the
+top's global routing now repairs setup only and leaves hold to the
+detailed-route stage (a724d52): 29 minutes in run 027, with the same timing
+figures at the start of detailed routing.
 
-Detailed routing is now the long pole. In run 025 it had one violation left
-after five iterations; in runs 026 and 027 it had 38 and 237, of which 26 and
-138 lay at the keep-out's north-west corner and west edge, and its late
-iterations then worked there on one thread for over two hours (run 026, in
-its second pass after antenna repair, and run 027, in its first pass). The
-global route fills the gcell rows just above the keep-out to nearly their
-last Metal3 and Metal5 tracks with the detours of the middle row's buses and
-the west inputs of the framer's history multiplexer, which sits on the
-keep-out's north edge and is reached from the west only through the 46 um
-gap between the coefficient memory and the keep-out. Halving the capacity of
-the gcells along the keep-out's edges in the global route left an overflow
-of 26 in that gap and was dropped. Trials of a wider placement halo round the
-keep-out, and of a wider gap, run on run 027's databases; `runs/027-one-call.rst`
-gives what they showed. From run 025, the top's ECO stage takes about 50
-minutes and its sign-off 65 to 80, so a whole call needs about 5.5 hours when
-detailed routing behaves as in run 025, against the 5 hours aimed at.
+Detailed routing is now the long pole. In run 025 its slowest iteration took
+17 minutes. In runs 026 and 027 single guide-tile iterations ran on one thread
+for 112 and 37 minutes (run 026 in its second pass after antenna repair, run
+027 in its first), and the router's reports from those passes put 26 of 38 and
+138 of 237 violations at the keep-out's north-west corner and west edge. The
+global route fills the gcells just above the keep-out to nearly their last
+Metal3 and Metal5 tracks with the detours of the middle row's buses and the
+west inputs of the framer's history multiplexer, which sits on the keep-out's
+north edge and is reached from the west only through the 46 um gap between the
+coefficient memory and the keep-out. Scratch trials on run 027's databases did
+not remove the stall, and the flow is unchanged by them: halving the capacity
+of the gcells along the keep-out's edges in the global route left an overflow
+of 26 in that gap; a wider gap (the coefficient memory 100 um from the
+keep-out) stopped on congestion in the incremental route after the design
+repair; and a halo of three rows round the keep-out cleared the north-west
+corner but moved the hot spot to its south-west corner, where one iteration
+took 24 minutes. Both hot spots lie beside TopMetal2 straps, whose rail vias
+were stacks the strap's full width that closed about 20 Metal2 and Metal4
+tracks at every rail under a quarter of the band. The grid now joins each rail
+with four cuts (1.4 um wide), which has been checked on the rebuilt grid but
+not yet through routing or sign-off (`runs/027-one-call.rst`). From run 025,
+the top's ECO stage takes about 50 minutes and its sign-off 65 to 80, so a
+whole call needs about 5.5 hours when detailed routing behaves as in run 025,
+against the 5 hours aimed at.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
