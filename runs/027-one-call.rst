@@ -173,7 +173,7 @@ RH's detailed routing at 7 threads, as in the table above:
 =========  ==================================================================
 Run        Iterations (violations left / minutes)
 =========  ==================================================================
-RH, 1st    5o 155/2, 9o 96/4, 10g 66/1, 12g 63/0, 13s 26/24, 17o 22/3
+RH, 1st    5o 155/2, 9o 96/4, 10g 66/1, 12g 63/0, 13s 26/24, 17o 22/3, 18g 4/1, 25o 0/0
 =========  ==================================================================
 
 Its report after the fifth iteration had no violation at the keep-out's
@@ -182,8 +182,11 @@ the west end of hist3, and its stubborn-tile iteration then took 24 minutes
 and 13 GB. After the tenth iteration, 13 of its 66 violations lay between
 x = 2,211 and 2,225 um and y = 1,205 and 1,217 um, south-west of the
 keep-out: Metal2 shorts with VDD and with the clock net
-``clknet_0__14064_``. The hot spot moves with the placement from one corner
-of the keep-out to another, so the halo alone does not remove it. Why the
+``clknet_0__14064_``. Its first pass took about 110 minutes at 7
+threads and left 179 antenna violations, which took 319 diodes; the trial
+was stopped as its second pass began. The hot spot moves with the placement
+from one corner of the keep-out to another, so the halo alone does not
+remove it. Why the
 router meets VDD on Metal2 there was not found.
 
 Rail vias under the TopMetal2 straps
@@ -206,9 +209,29 @@ The grid now limits those stacks to four cuts (``add_pdn_connect ...
 floorplan, the stacks are 1.43 um wide on Metal2 to Metal4 and 3.14 um on
 Metal5, and the via from TopMetal1 to TopMetal2 keeps the strap's width. At
 the LEF's cut resistances a stack is about 22 ohm against 4 ohm; at a few
-microamperes per joint the drop is about 0.1 mV. A trial of the top with this
-grid (P) was started from this call's floorplan at 7 threads; how far it got
-is below. The whole flow and the sign-off have not run on it.
+microamperes per joint the drop is about 0.1 mV. Trial P rebuilt the top with this grid from this call's floorplan (placement
+at 7 threads, the tree step and global route at 14):
+
+==================================  ===================  ===================
+Top                                 this call            P
+==================================  ===================  ===================
+Metal2 / Metal4 tracks (GRT)        545,129 / 549,311    648,974 / 653,156
+detailed placement, setup WNS       +0.082 ns            +0.350 ns
+tree step, setup WNS (slow)         +0.291 ns            +0.402 ns
+setup endpoints at global route     289                  57
+global route's wire                 5.80 m               4.92 m
+usage Metal2 / Metal4               46.4% / 21.8%        36.1% / 9.7%
+overflow                            0                    0
+after global route, setup WNS       -0.317 ns            +0.170 ns
+global-route stage                  29 min (10 threads)  8 min (14 threads)
+cell area after global route        704,132 um2          686,772 um2
+==================================  ===================  ===================
+
+The placement differs throughout, so not every difference is the grid's, but
+the routing resources of Metal2 and Metal4 grew by 19% and the global route
+ended with no setup violation. Its detailed routing started at 09:57 at 14
+threads; how far it got is below. The ECO stage and the sign-off have not run
+on it.
 
 What is open
 ------------
@@ -223,7 +246,7 @@ What is open
   that the repair at global route does not see the partition pins' slew
   limit. It did not occur in this call's placement, and it was not checked
   in the ECO stage.
-- Trials R2 and RH were stopped with the session; what they showed up to
+- Trials R2 and RH were stopped before they ended; what they showed up to
   then is above.
 
 CI

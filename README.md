@@ -176,11 +176,14 @@ corner but moved the hot spot to its south-west corner, where one iteration
 took 24 minutes. Both hot spots lie beside TopMetal2 straps, whose rail vias
 were stacks the strap's full width that closed about 20 Metal2 and Metal4
 tracks at every rail under a quarter of the band. The grid now joins each rail
-with four cuts (1.4 um wide), which has been checked on the rebuilt grid but
-not yet through routing or sign-off (`runs/027-one-call.rst`). From run 025,
-the top's ECO stage takes about 50 minutes and its sign-off 65 to 80, so a
-whole call needs about 5.5 hours when detailed routing behaves as in run 025,
-against the 5 hours aimed at.
+with four cuts (1.4 um wide). In a trial rebuild of the top from run 027's
+floorplan this gave Metal2 and Metal4 19% more tracks in the global route,
+which ended with no overflow at +0.170 ns of setup slack in 8 minutes at 14
+threads (run 027: -0.317 ns in 29 minutes at 10); the ECO stage and sign-off
+have not run on it (`runs/027-one-call.rst`). From run 025, the top's ECO
+stage takes about 50 minutes and its sign-off 65 to 80, so a whole call needs
+about 5.5 hours when detailed routing behaves as in run 025, against the 5
+hours aimed at.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
