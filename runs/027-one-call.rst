@@ -231,10 +231,11 @@ The placement differs throughout, so not every difference is the grid's, but
 the routing resources of Metal2 and Metal4 grew by 19% and the global route
 ended with no setup violation. Its detailed routing started at 09:57 at 14
 threads. The hold repair ahead of it (654 endpoints) left +0.026 ns of setup
-and -0.021 ns of hold at the fast corner (this call: -0.018 ns). Its first
-iteration left 33,154 violations in 11.8 minutes (this call: 40,211 in 11.6
-minutes at 11 threads). It was still running at the end of the session, so
-whether the late iterations stay short was not seen. The ECO stage and the
+and -0.021 ns of hold at the fast corner (this call: -0.018 ns). Its first three
+iterations left 33,154, 8,694 and 7,929 violations in 12, 9 and 9 minutes
+(this call: 40,211, 11,840 and 11,232 in 12, 9 and 9 minutes at 11 threads).
+It was stopped at 10:38 in its fourth iteration, so whether the late
+iterations stay short was not seen. The ECO stage and the
 sign-off have not run on it.
 
 What is open
