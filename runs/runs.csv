@@ -72,3 +72,8 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 027-one-call,harar_rot,cts,0.291,0.000,0.101,n/a,n/a,n/a
 027-one-call,harar_rot,global_route,-0.317,-2.531,-0.359,0,n/a,704132
 027-one-call,harar_rot,route_hold,-0.317,-2.671,-0.018,0,n/a,712776
+028-one-call,harar_part,signoff,0.375,n/a,0.028,n/a,0,664206
+028-one-call,harar_rot,cts,0.402,0.000,0.101,n/a,n/a,679241
+028-one-call,harar_rot,global_route,0.170,0.000,-0.459,0,n/a,686772
+028-one-call,harar_rot,route_hold,0.026,0.000,-0.021,0,n/a,696918
+028-one-call,harar_rot,detail_route,-0.753,n/a,-0.111,n/a,0,n/a

@@ -1,0 +1,140 @@
+A third make signoff from an empty folder, with four-cut rail vias (commit 3f73ba9)
+===================================================================================
+
+``make signoff`` was called once, at 11:06 UTC, in a fresh clone of commit
+3f73ba9 with an empty build folder, at the Makefile's default thread counts
+(``PART_CORES=14 TOP_CORES=10 ROUTE_CORES=11 CHECK_CORES=4 SIGNOFF_CORES=14
+POWER_CORES=6 MEMORY_CORES=12 FLAT_TIMING_CORES=2``). The clone stood beside
+the project's locked limits, so the sign-off command compared them (check
+``lock``). Against run 027 (2aacf96) the only flow change is the top's grid:
+the rail vias under the TopMetal2 straps are limited to four cuts (33703ac).
+This record is written while the call runs; each section says how far it had
+got.
+
+The machine ran at about run 027's speed, slower than in run 026: the
+partition's detailed routing took 29 min 32 s against 19 min 55 s in run 026
+for the same database.
+
+Partition
+---------
+
+The partition reached its views at 12:08, 62 minutes from the start at 14
+threads (placement 9 min, tree 3.5 min, global route 6 min, detailed route
+29.5 min, slew ECO 6 min, final report 3 min), with run 024's figures, as the
+flow repeats exactly::
+
+    [INFO FLW-0831] final slow: setup WNS 0.404 ns, TNS 0.000 ns, hold WNS 0.144 ns, TNS 0.000 ns.
+
+Its whole sign-off ran beside the top's build at 4 threads and passed in 76
+minutes (4,542 s), this time with the locked limits compared::
+
+    SIGNOFF PASS harar_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its idle and partial power runs followed (0.458 mW and 5.273 mW, as in runs
+026 and 027); the lane ended at 13:34.
+
+Top to detailed routing
+-----------------------
+
+The top's synthesis started at 12:07; placement ended at 12:20, the tree step
+at 12:24 and global routing (8 min at 10 threads) at 12:32. The figures equal
+scratch trial P of run 027, which built the same grid from the same
+floorplan::
+
+    [INFO FLW-0831] cts slow: setup WNS 0.402 ns, TNS 0.000 ns, hold WNS 0.101 ns, TNS 0.000 ns.
+    [INFO FLW-0831] global_route slow: setup WNS 0.170 ns, TNS 0.000 ns, hold WNS -0.459 ns, TNS -5.268 ns.
+    [INFO FLW-0831] route_hold slow: setup WNS 0.026 ns, TNS 0.000 ns, hold WNS 0.107 ns, TNS 0.000 ns.
+    [INFO FLW-0831] route_hold fast: setup WNS 2.559 ns, TNS 0.000 ns, hold WNS -0.021 ns, TNS -0.021 ns.
+
+Cell area after global route 686,772 um2 (run 027: 704,132 um2).
+
+Detailed routing
+----------------
+
+Detailed routing started at 12:35 at 11 threads. The router's iterations, as
+violations left and minutes taken (``o`` optimization, ``g`` guide-tile,
+``s`` stubborn-tile iteration), with the antenna repair between passes:
+
+=========  ==================================================================
+Pass       Iterations (violations left / minutes)
+=========  ==================================================================
+1st        0o 33154/17, 1o 8694/11, 2o 7929/11, 3o 663/12, 4o 113/6,
+           5o 52/2, 6g 44/4, 7g 37/3, 8g 37/3, 9s 1/19, 10g 0/0
+antenna    154 violations, 298 diodes
+2nd        0o 8695/4, 1o 1456/4, 2o 1204/2, 3o 122/17, 4o 18/2, 5g 0/0
+antenna    18 violations, 33 diodes
+3rd        0o 1253/1, 1o 309/1, 2o 253/0, 3o 56/6, 4g 34/17, 5g 26/15,
+           6g 24/15, 7g 24/12, 8s 0/13
+antenna    5 violations, 6 diodes
+4th        0o 184/1, 1o 6/1, 2o 4/0, 3g 1/1, 4g 0/0
+antenna    2 violations, 5 diodes
+5th        0o 110/1, 1o 9/1, 2o 4/0, 3g 0/0
+=========  ==================================================================
+
+The stage ended at 16:32 after 4 h 0 min, with no violation and no antenna
+violation (run 025: 1 h 57 min at 7 threads). The first pass took 95 minutes
+(12:35 to 14:10; run 025: 55 minutes at 7 threads, run 027's was stopped
+after 159 minutes), the second 38 (to 14:49) and the third about 90 (to about
+16:20); the fourth and fifth about 6 minutes each. The flow allows five
+passes (``MAX_REPAIR_ANTENNAS_ITER_DRT``), and the last one left no antenna
+violation. The iterations of 12 minutes or more from the fourth on in each pass
+ran on one thread (load average 1.0). In the third pass, four guide-tile
+iterations of 12 to 17 minutes each took the violations only from 56 to 24.
+
+The router's report after the third pass's fourth iteration (the only
+non-empty one that survives) holds 26 violations in two groups:
+
+- 14 along the keep-out's north edge, y = 1,390.9 to 1,392.2 um, from its
+  north-west corner (x = 2,270 um, Metal4 shorts of ``net15274`` with four
+  nets) to its north-east corner (x = 2,419 to 2,421 um, Metal2 and Metal3
+  shorts of ``net15274`` and ``net15201`` with the clock net
+  ``clknet_4_3__leaf__14033_``). ``net15274`` is in violations at both ends
+  of the edge, at y = 1,391 um, inside the 4 um halo between the obstruction
+  (top edge at y = 1,389.84 um) and the first cell row.
+- 12 on Metal5 at y = 1,172 to 1,177 um between x = 3,225 and 3,520 um, east
+  of the keep-out, among ``cfg_rdata[126]``, ``g_history[3]`` record data and
+  repeater nets.
+
+The keep-out's north and south edges are where the middle row's buses pass,
+as planned. In this call's route guides, over the keep-out's width (23
+gcells of 7.2 um), the three gcell rows north of it hold the guides of 13 to
+15 nets per gcell on average on Metal3 and Metal5, and up to 20, against 17
+horizontal tracks per gcell; the rows south of it hold 10 to 15. Metal3 is
+counted at 95% of its tracks and Metal5 at 100% in the top's global route
+(layer adjustments 0.05 and 0), so the guides there leave the detailed
+router almost no spare track beside the framer's pins.
+
+ECO stage
+---------
+
+The ECO stage (``6_1_fill``, 11 threads) began at 16:32. Sign-off's
+extraction of the routed top, before any repair, gave::
+
+    [INFO FLW-0870] before slow: setup -0.753 ns, hold -0.111 ns.
+    [INFO FLW-0870] before fast: setup 2.569 ns, hold -0.085 ns.
+
+(run 025: -0.411 ns and -0.703 ns at the slow corner, -0.225 ns of hold at
+the fast one).
+
+Time left in the session
+------------------------
+
+With the ECO stage (50 minutes at 10 threads in run 025, about 70 at this
+machine's speed), the final report, the top's sign-off (65 to 80 minutes in
+runs 022 and 025, longer at this speed), the flat timing and the power runs
+and checks after it still ahead at 16:32, the call needed about three and a
+half more hours, against two and a half left in the session. It therefore
+cannot end in this session; what it reached is recorded here as it stood when
+the session ended.
+
+CI
+--
+
+``.ci/run`` was run in a fresh clone of 3f73ba9 with ``env -i`` (the system
+PATH only, an empty HOME), beside this call: ``model-test`` failed, since the
+system Python (Debian's, PEP 668) refuses ``pip install`` and has no pytest.
+The run was stopped. ``.ci/run`` now installs ``python3-numpy`` and
+``python3-pytest`` from apt where pip is refused, and checks that both
+import (90b51fb). CI then passed all 12 steps at 90b51fb in a fresh clone,
+the same way, at 4 threads, in 2,147 seconds, beside this call's detailed
+routing.
