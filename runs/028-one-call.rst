@@ -104,6 +104,30 @@ counted at 95% of its tracks and Metal5 at 100% in the top's global route
 (layer adjustments 0.05 and 0), so the guides there leave the detailed
 router almost no spare track beside the framer's pins.
 
+Trials
+------
+
+Scratch global routes from this call's tree-step database (``4_cts.odb``),
+at 2 threads each beside the call's single-threaded iterations, with the
+top's layer adjustments raised so that the global route leaves the detailed
+router spare tracks along the keep-out:
+
+- G1: Metal3 0.3, Metal4 0.15, Metal5 0.15 (Metal2 0.5 as before). The first
+  route overflowed, at most at x = 2,700 to 2,900 um, y = 1,100 to 1,500 um
+  (east of the keep-out), and needed 29 extra iterations to remove it (5.5
+  minutes); it ended with no overflow, 5.36 m of wire against 4.92 m (+9%),
+  and Metal3 / Metal5 usage of 45.3% / 29.7% of the derated capacity. The
+  design repair after it then stayed on one of its iterations for over 25
+  minutes (in this call the whole repair took 145 s at 10 threads), and the
+  trial was stopped there. Its guides were not written.
+- G2: the platform's values (Metal2 0.65, Metal3 0.5, Metal4 0.15, Metal5
+  0.15). After 10 extra iterations the overflow was 16,289 (3,403 horizontal,
+  12,886 vertical), most of it in the squares x = 1,900 to 2,000 um, y =
+  1,400 to 1,700 um, and x = 2,700 to 2,900 um, y = 1,100 to 1,200 um; the
+  trial was stopped at 15 iterations.
+
+Neither trial reached detailed routing, and the flow is unchanged by them.
+
 ECO stage
 ---------
 

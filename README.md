@@ -43,14 +43,16 @@ stage (9b10af3, 5424a14, a7ab0f3), and after the final netlist checks stopped
 merging the GDS again (014a5a6). No input of the partition's flow changed
 in that time; the top's stages from the tree step, and later from the ECO
 stage, were redone. A single uninterrupted call from an empty folder at one
-commit has not yet ended. Runs 026 (0f0a3da) and 027 (2aacf96) each started
-one; in both the partition passed its whole sign-off beside the top's build,
-and the top's detailed routing stalled for hours on one thread at the
-keep-out's north-west corner (see Rebuilding), so neither reached the top's
-sign-off within its session. Their figures will replace run 025's only once
-such a call has ended. The top's flow at HEAD differs from run 025's at global
-routing (a724d52), which repairs setup only, and in the grid, whose rail vias
-under the TopMetal2 straps are now four cuts wide (see Rebuilding).
+commit has not yet ended. Runs 026 (0f0a3da), 027 (2aacf96) and 028
+(3f73ba9) each started one; in all three the partition passed its whole
+sign-off beside the top's build (run 028 with the locked limits compared),
+and the top's detailed routing ran for hours, with single iterations of up to
+112 minutes on one thread at the keep-out's edges (see Rebuilding), so none
+reached the top's sign-off within its session. Their figures will replace run
+025's only once such a call has ended. The top's flow at HEAD differs from run
+025's at global routing (a724d52), which repairs setup only, and in the grid,
+whose rail vias under the TopMetal2 straps are now four cuts wide (33703ac);
+the top's sign-off has not yet run on either change.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -180,10 +182,27 @@ with four cuts (1.4 um wide). In a trial rebuild of the top from run 027's
 floorplan this gave Metal2 and Metal4 19% more tracks in the global route,
 which ended with no overflow at +0.170 ns of setup slack in 8 minutes at 14
 threads (run 027: -0.317 ns in 29 minutes at 10); the ECO stage and sign-off
-have not run on it (`runs/027-one-call.rst`). From run 025, the top's ECO
-stage takes about 50 minutes and its sign-off 65 to 80, so a whole call needs
-about 5.5 hours when detailed routing behaves as in run 025, against the 5
-hours aimed at.
+have not run on it (`runs/027-one-call.rst`).
+
+Run 028 (`runs/028-one-call.rst`) is the first call on that grid, at
+3f73ba9, from an empty folder. Its top repeated the trial's figures (+0.170
+ns after global routing, 8 minutes at 10 threads) and was routed with no
+violation and no antenna violation, but the detailed-route stage took 4 hours
+at 11 threads: five passes, since each antenna repair (298, 33, 6 and 5
+diodes) reroutes, and in the first three passes iterations of 12 to 19
+minutes ran on one thread. The router's last surviving report puts 14 of its
+26 violations along the keep-out's north edge, and the global route fills
+the three gcell rows north and south of the keep-out to 80 to 90% of their
+Metal3 and Metal5 tracks with the buses that pass it, as the plan routes them.
+The machine ran at run 027's speed (the partition's views took 62 minutes),
+and the call could not end within its session. A global route with Metal3
+at 70% and Metal5 at 85% of their tracks (in place of 95% and 100%) needed 29
+extra iterations to remove its overflow at the east end of the band, and 9%
+more wire; its design repair had not ended after 25 minutes at 2 threads, and
+it was stopped (`runs/028-one-call.rst`). From run 025, the top's ECO stage
+takes about 50 minutes and its sign-off 65 to 80, so a whole call needs about
+5.5 hours when detailed routing behaves as in run 025, against the 5 hours
+aimed at, and over 8 hours at run 028's routing time and machine speed.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
@@ -191,6 +210,10 @@ four-state reset and scan shift simulations and the checks' failing cases, in
 two lanes side by side. CI passed all 12 steps in a fresh clone with no HOME
 at 4 threads, at commit 87468db in 926 seconds, at 0d32385 in 1,538
 seconds and at 2aacf96 in 1,731 seconds (beside run 027's detailed routing).
+Since 90b51fb `.ci/run` installs numpy and pytest from apt where the system
+Python refuses pip (PEP 668); CI passed all 12 steps at 90b51fb with only the
+system PATH and an empty HOME (`env -i`), at 4 threads, in 2,147 seconds
+(beside run 028's detailed routing).
 
 LAGS, the number of correlator lags, is 12: the first synthesis gave 25,360
 partition cells at 16, and 12 is the allowed value nearest the plan's 18,000
