@@ -131,25 +131,54 @@ Neither trial reached detailed routing, and the flow is unchanged by them.
 ECO stage
 ---------
 
-The ECO stage (``6_1_fill``, 11 threads) began at 16:32. Sign-off's
-extraction of the routed top, before any repair, gave::
+The ECO stage (``6_1_fill``, 11 threads) ran from 16:32 to 16:56 (23.5
+minutes; run 025: 50.6 minutes at 10 threads), in two rounds, on sign-off's
+extraction of the routed top at both corners::
 
     [INFO FLW-0870] before slow: setup -0.753 ns, hold -0.111 ns.
     [INFO FLW-0870] before fast: setup 2.569 ns, hold -0.085 ns.
+    [INFO FLW-0872] Round 1 inserted 212 delay cells for hold.
+    [INFO FLW-0873] Round 1 routes 557 nets again.
+    [INFO FLW-0870] round 1 slow: setup -0.109 ns, hold -0.020 ns.
+    [INFO FLW-0870] round 1 fast: setup 2.419 ns, hold -0.025 ns.
+    [INFO FLW-0872] Round 2 inserted 38 delay cells for hold.
+    [INFO FLW-0873] Round 2 routes 74 nets again.
+    [INFO FLW-0870] round 2 slow: setup 0.091 ns, hold 0.045 ns.
+    [INFO FLW-0870] round 2 fast: setup 2.457 ns, hold 0.044 ns.
 
-(run 025: -0.411 ns and -0.703 ns at the slow corner, -0.225 ns of hold at
-the fast one).
+Its reroutes ended with no violation (14 and 599 violations at their first
+iterations). The final report, on the flow's own extraction, gave::
+
+    [INFO FLW-0831] final slow: setup WNS 0.493 ns, TNS 0.000 ns, hold WNS -0.005 ns, TNS -0.005 ns.
+    [INFO FLW-0831] final fast: setup WNS 2.687 ns, TNS 0.000 ns, hold WNS -0.036 ns, TNS -0.036 ns.
+    [INFO FLW-0833] final: cell area 703945 um2, utilization 88.2%.
+
+The top's sign-off judges hold on its own extraction, which the ECO rounds
+used. The final report finished at 16:59, and the partition's hand-off views
+and the top's sign-off followed.
+
+Grid and IR on the four-cut rail vias
+-------------------------------------
+
+Beside the ECO stage, the sign-off command's ``grid`` and ``ir`` checks were
+run alone (``--only ir,grid``, 4 threads, own ``--out``) on a copy of this
+call's routed top before the ECO stage (``5_2_route.odb``). On that database
+as written, ``grid`` failed on 2,258 supply pins of the hold buffers that the
+detailed-route stage adds, which the ECO stage ties by ``global_connect``, and
+``ir`` could not count their current (an error). On a copy with
+``global_connect`` applied, both passed::
+
+    PASS  grid         7 of 7 items passed, 42 s
+    PASS  ir           2 of 2 items passed, 226 s
+    drop/VDD  0.11025 % (at most 1), 1.32 mV at clkbuf_1_1_0_clk_core (2262.2, 1315.89)
+    drop/VSS  0.10725 % (at most 1), 1.29 mV at delaybuf_869_clk_core (1187.48, 1281.72)
 
 Time left in the session
 ------------------------
 
-With the ECO stage (50 minutes at 10 threads in run 025, about 70 at this
-machine's speed), the final report, the top's sign-off (65 to 80 minutes in
-runs 022 and 025, longer at this speed), the flat timing and the power runs
-and checks after it still ahead at 16:32, the call needed about three and a
-half more hours, against two and a half left in the session. It therefore
-cannot end in this session; what it reached is recorded here as it stood when
-the session ended.
+At 17:00 the top's sign-off (65 to 80 minutes in runs 022 and 025), the
+flat timing and the power runs and checks after it were still ahead, against
+about two hours left in the session.
 
 CI
 --
