@@ -128,11 +128,15 @@ proc reset_port_registers {} {
 
 # Registers on port paths as sign-off counts them: every register at the end of a
 # timed path from a data input, and every register in the fan-in of an output,
-# through logic too. The scan and test ports are held by case analysis in the
-# functional modes and are left out. Run 024's list followed only buffers from the
-# ports, held 66 of sign-off's 81 registers, and missed the one that sign-off found
-# 0.503 ns late. Clock gates on those paths sit early in the tree by design and are
-# left out, as are the partitions and memories. Returns the flops' instance names.
+# through logic too. The scan inputs and test ports are held by case analysis in
+# the functional modes and are left out. The scan outputs are not: each is driven
+# from the last register of its chain through buffers only, so that register is on
+# a timed output path in every mode. Run 028 left them out and sign-off found the
+# end of chain 17 (cfg_addr[24]_reg) 0.779 ns before the mean. Run 024's list
+# followed only buffers from the ports, held 66 of sign-off's 81 registers, and
+# missed the one that sign-off found 0.503 ns late. Clock gates on those paths sit
+# early in the tree by design and are left out, as are the partitions and memories.
+# Returns the flops' instance names.
 proc port_path_registers {} {
   set_case_analysis 0 [get_ports {test_mode scan_en}]
   set clocks {}
@@ -145,11 +149,7 @@ proc port_path_registers {} {
     if {[dict exists $clocks $name] || $name in {test_mode scan_en} || [string match scan_* $name]} continue
     lappend inputs $port
   }
-  set outputs {}
-  foreach port [all_outputs] {
-    if {[string match scan_* [get_full_name $port]]} continue
-    lappend outputs $port
-  }
+  set outputs [all_outputs]
   set instances {}
   set pins [lmap path [find_timing_paths -from $inputs -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 1] { $path pin }]
