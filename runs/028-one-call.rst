@@ -173,12 +173,81 @@ detailed-route stage adds, which the ECO stage ties by ``global_connect``, and
     drop/VDD  0.11025 % (at most 1), 1.32 mV at clkbuf_1_1_0_clk_core (2262.2, 1315.89)
     drop/VSS  0.10725 % (at most 1), 1.29 mV at delaybuf_869_clk_core (1187.48, 1281.72)
 
-Time left in the session
-------------------------
+Top sign-off
+------------
 
-At 17:00 the top's sign-off (65 to 80 minutes in runs 022 and 025), the
-flat timing and the power runs and checks after it were still ahead, against
-about two hours left in the session.
+The partition's hand-off views and the top's hand-off followed the final
+report (17:00 to 17:07), and the top's sign-off started at 17:07 at 14
+threads, with the final netlist simulations beside it on one core. Every
+check but ``clocks`` and ``drc`` had ended by 17:34::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  placement    3 of 3 items passed, 37 s
+    PASS  antenna      1 of 1 items passed, 59 s
+    PASS  grid         7 of 7 items passed, 67 s
+    PASS  structure    6 of 6 items passed, 77 s
+    PASS  bench        16 of 16 items passed, 140 s
+    PASS  parasitics   3 of 3 items passed, 182 s
+    PASS  electrical   28 of 28 items passed, 187 s
+    PASS  slack        63 of 63 items passed, 197 s
+    PASS  corners      15 of 15 items passed, 199 s
+    PASS  equiv        6 of 6 items passed, 200 s
+    PASS  crossings    12 of 12 items passed, 208 s
+    PASS  macros       11 of 11 items passed, 221 s
+    FAIL  clocks       31 of 33 items passed, 265 s
+            fail port_skew/func/slow_1p08V_125C/clk_core: 0.77853 ns (at most 0.5), cfg_addr[24]_reg/CLK at 4.093, mean 4.872; 1 of 81 port registers over
+            fail port_skew/mbist/slow_1p08V_125C/clk_core: 0.77853 ns (at most 0.5), cfg_addr[24]_reg/CLK at 4.093, mean 4.872; 1 of 81 port registers over
+    PASS  constrained  26 of 26 items passed, 266 s
+    PASS  exceptions   3 of 3 items passed, 268 s
+    PASS  sdc          31 of 31 items passed, 268 s
+    PASS  coverage     3 of 3 items passed, 290 s
+    PASS  gatesim      22 of 22 items passed, 311 s
+    PASS  power        5 of 5 items passed, 443 s
+    PASS  routing      6 of 6 items passed, 473 s
+    PASS  ir           2 of 2 items passed, 945 s
+    PASS  rtl          6 of 6 items passed, 1007 s
+    PASS  mutants      2 of 2 items passed, 1076 s
+    PASS  lvs          11 of 11 items passed, 1246 s
+
+So the four-cut rail vias pass the grid, IR and LVS checks of the whole top,
+and the top's timing passes in every mode and corner on sign-off's own
+extraction. The one miss is the clock skew of one register on a port path.
+
+The port-skew miss
+~~~~~~~~~~~~~~~~~~
+
+``cfg_addr[24]_reg`` is the last register of scan chain 17: its Q drives the
+output ``scan_out[17]`` through two buffers only, so sign-off counts it among
+the registers on port paths in the functional and MBIST modes (81 registers).
+It sits behind the register bus's port gate and a register-path gate, and
+its clock arrives 0.779 ns before the mean at the slow corner. The ECO stage
+gives every register on a port path that arrives more than 0.4 ns before the
+mean a delay cell at its clock pin, but its list of those registers
+(``port_path_registers`` in ``route_eco.tcl``, 357 registers in this call)
+left out every scan output, so this register was never looked at; the other
+registers that drive scan outputs were within the 0.4 ns.
+
+The list now takes every output, scan outputs included (5e9e4c6). With that
+procedure, a single-thread OpenSTA session on this call's final database,
+sign-off's extraction at the slow corner and the functional constraints gave
+360 registers, ``cfg_addr[24]_reg`` among them, at 4.093 ns against a mean of
+4.872 ns (-0.779 ns), the same figures as sign-off's, and no other clk_core
+register of the list more than 0.4 ns from the mean. The ECO stage has not
+been run with the change; its delay-cell branch has run in earlier builds
+(``FLW-0877`` lines, for example on ``epoch_tick_q_reg``).
+
+Where the call stood
+--------------------
+
+At 17:40 the top's DRC (the kit's deck with its extra rule sets, 56 minutes
+of run 025's top sign-off) was running. Whatever its result, the top's
+verdict is SIGNOFF FAIL on ``clocks``, so this call does not sign the design
+off. The Makefile goes on after a failed sign-off with the final netlist
+simulations, the flat timing, the top's power runs and the checks that read
+them, so that one call reports every miss; their results are added below as
+far as the session lets them end.
 
 CI
 --
