@@ -241,7 +241,7 @@ been run with the change; its delay-cell branch has run in earlier builds
 Where the call stood
 --------------------
 
-At 17:40 the top's DRC (the kit's deck with its extra rule sets, 56 minutes
+At 17:34 the top's DRC (the kit's deck with its extra rule sets, 56 minutes
 of run 025's top sign-off) was running. Whatever its result, the top's
 verdict is SIGNOFF FAIL on ``clocks``, so this call does not sign the design
 off. The Makefile goes on after a failed sign-off with the final netlist

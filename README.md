@@ -47,9 +47,16 @@ commit has not yet ended. Runs 026 (0f0a3da), 027 (2aacf96) and 028
 (3f73ba9) each started one; in all three the partition passed its whole
 sign-off beside the top's build (run 028 with the locked limits compared),
 and the top's detailed routing ran for hours, with single iterations of up to
-112 minutes on one thread at the keep-out's edges (see Rebuilding), so none
-reached the top's sign-off within its session. Their figures will replace run
-025's only once such a call has ended. The top's flow at HEAD differs from run
+112 minutes on one thread at the keep-out's edges (see Rebuilding). Runs 026
+and 027 did not reach the top's sign-off within their sessions. Run 028 did,
+after 4 hours of detailed routing: the top passed every check that had ended
+by 17:34 (timing in every mode and corner, grid, IR, LVS, equivalence,
+mutants and 19 more) except `clocks`, where one register at the end of a
+scan chain was clocked 0.779 ns before the mean against 0.5 ns, since the
+ECO stage did not count the registers that drive the scan outputs among the
+port-path registers. The ECO stage now counts them (5e9e4c6); it has not run
+since. Run 028's figures will replace run 025's only once such a call has
+passed. The top's flow at HEAD differs from run
 025's at global routing (a724d52), which repairs setup only, and in the grid,
 whose rail vias under the TopMetal2 straps are now four cuts wide (33703ac);
 the top's sign-off has not yet run on either change.
