@@ -428,8 +428,14 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   ns after the mean and never earlier than 0.3 ns before it. The stage finds
   the port registers as sign-off does: every flop at the end of a timed path
   from a data input, and every flop in the fan-in of an output, through
-  logic, with ``test_mode`` and ``scan_en`` held at 0 (357 flops over the
-  three clocks at the top, clock gates, partitions and memories left out).
+  logic, with ``test_mode`` and ``scan_en`` held at 0 (360 flops over the
+  three clocks at the top in run 028's final database, clock gates,
+  partitions and memories left out). The scan outputs count too: each is
+  driven from the last register of its chain through buffers only, so that
+  register is on a timed output path in every mode. Until 5e9e4c6 the stage
+  left them out, and in run 028 sign-off found the end of chain 17
+  (``cfg_addr[24]_reg``) 0.779 ns before the mean, where the stage had not
+  looked.
   Until run 024 it followed only buffers and inverters from each port and
   missed ``u_framer.word_sent_reg``, which a slew buffer of this stage, fed
   by a leaf buffer 900 um away, left 0.503 ns after the mean. In run 025
