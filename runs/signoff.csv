@@ -17,7 +17,7 @@ harar_part,wire_length_um,2.21257e+06
 harar_rot,bench_block_cycles,1644
 harar_rot,bench_power_from_ns,1.64477e+06
 harar_rot,bench_slot_cycles,68
-harar_rot,cell_area_um2,722754
+harar_rot,cell_area_um2,703945
 harar_rot,core_area_um2,9.68814e+06
 harar_rot,die_area_um2,1.02167e+07
 harar_rot,excepted_endpoints,808
@@ -29,4 +29,4 @@ harar_rot,power_mw,63.8931
 harar_rot,setup_slack_ns,0.010111
 harar_rot,synth_cells,21223
 harar_rot,timed_endpoints,49230
-harar_rot,wire_length_um,4.95881e+06
+harar_rot,wire_length_um,4.25611e+06
