@@ -8,8 +8,9 @@ POWER_CORES=6 MEMORY_CORES=12 FLAT_TIMING_CORES=2``). The clone stood beside
 the project's locked limits, so the sign-off command compared them (check
 ``lock``). Against run 027 (2aacf96) the only flow change is the top's grid:
 the rail vias under the TopMetal2 straps are limited to four cuts (33703ac).
-This record is written while the call runs; each section says how far it had
-got.
+It was not stopped or resumed, and it ended at 18:08:35 after 7 h 2 min,
+with SIGNOFF PASS at ``harar_part``, SIGNOFF FAIL at ``harar_rot`` (clocks,
+record) and every own check passing.
 
 The machine ran at about run 027's speed, slower than in run 026: the
 partition's detailed routing took 29 min 32 s against 19 min 55 s in run 026
@@ -238,16 +239,84 @@ register of the list more than 0.4 ns from the mean. The ECO stage has not
 been run with the change; its delay-cell branch has run in earlier builds
 (``FLW-0877`` lines, for example on ``epoch_tick_q_reg``).
 
-Where the call stood
+The rest of the call
 --------------------
 
-At 17:34 the top's DRC (the kit's deck with its extra rule sets, 56 minutes
-of run 025's top sign-off) was running. Whatever its result, the top's
-verdict is SIGNOFF FAIL on ``clocks``, so this call does not sign the design
-off. The Makefile goes on after a failed sign-off with the final netlist
-simulations, the flat timing, the top's power runs and the checks that read
-them, so that one call reports every miss; their results are added below as
-far as the session lets them end.
+The DRC ended at 17:52 and the top's verdict was::
+
+    PASS  drc          3 of 3 items passed, 2676 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    FAIL  record       16 of 18 items passed, 0 s
+            fail cell_area_um2: 7.0395e+05, recorded as 7.2275e+05 (within 1.45e+04)
+            fail wire_length_um: 4.2561e+06, recorded as 4.9588e+06 (within 9.92e+04)
+    SIGNOFF FAIL harar_rot (not signed off): 29 passed; failed: clocks, record; not applicable: frozen, rebuilt, faults
+
+``record`` compares the run's main figures with runs/signoff.csv, which
+held run 025's: the four-cut rail vias took the top's wire from 4.96 m to
+4.26 m (-14%) and its cell area from 722,754 to 703,945 um2 (-2.6%). The
+top's record was renewed from this call's final database after it ended
+(``signoff run ... --only size,placement,routing --record``, 2 threads, own
+``--out``; 9d5826b).
+
+The Makefile went on past the failed sign-off, and every own check passed on
+the final databases:
+
+=================================  ==========================================
+Check                              Result (this call)
+=================================  ==========================================
+scan shift, partition / top        SCAN PASS: 4 chains / 20 chains
+four-state reset, both levels      RESET X PASS (66 of 66 control outputs)
+SRAM enables in idle               SRAM ENABLE PASS, SRAM ENABLE FINAL PASS
+clock gating                       GATING PASS, 99.48% of 30,928 chip flops
+memory access counts and power     MEMORY COUNTS PASS, MEMORY POWER PASS
+flat timing of both levels         FLAT TIMING PASS: setup +0.091 ns (slow),
+                                   hold +0.013 ns (fast), every mode
+clock skew                         CLOCK SKEW PASS
+power ratios                       POWER PASS: chip idle standard cells 7.46%
+                                   (at most 15%), partial total 37.93% (at
+                                   most 45%)
+IR at 1.25 times full load         IR PASS: 0.1756% VDD, 0.1725% VSS (at most
+                                   2%)
+IR maps, power table               IR MAP PASS, POWER TABLE PASS
+=================================  ==========================================
+
+The call ended at 18:08:35 with make's error for the failed top sign-off,
+after 7 h 2 min. Stage times:
+
+================================================  ==================
+Stage                                             Time
+================================================  ==================
+partition to its views (14 threads)               62 min
+partition sign-off and power runs (4 threads)     86 min, beside the top
+top synthesis to global route (10 threads)        25 min
+top detailed routing (11 threads)                 4 h 0 min
+top ECO stage (11 threads)                        23.5 min
+top final report, hand-off                        11 min
+top sign-off (14 threads)                         45 min
+final simulations, flat timing, power, checks     16 min after sign-off
+================================================  ==================
+
+Against run 022 and run 025 (the release):
+
+=====================================  ===========  ===========  ===========
+Figure                                 run 022      run 025      this call
+=====================================  ===========  ===========  ===========
+top setup WNS, sign-off (slow)         +0.062 ns    +0.010 ns    +0.091 ns
+top hold WNS, sign-off (fast)          +0.039 ns    +0.016 ns    +0.044 ns
+flat timing setup / hold               +0.055 /     +0.010 /     +0.091 /
+                                       +0.013 ns    +0.016 ns    +0.013 ns
+top cell area                          706,878 um2  722,754 um2  703,945 um2
+top wire length                        not          4.96 m       4.26 m
+                                       recorded
+chip idle std cells / full load        19.41%       7.90%        7.46%
+chip partial total / full load         44.12%       38.20%       37.93%
+chip IR at 1.25 times, VDD / VSS       0.120% /     0.171% /     0.176% /
+                                       0.117%       0.155%       0.173%
+top port-register skew (slow)          0.464 ns     0.318 ns     0.779 ns
+                                                                 (fails)
+top verdict                            PASS         PASS         FAIL
+=====================================  ===========  ===========  ===========
 
 CI
 --

@@ -78,3 +78,5 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 028-one-call,harar_rot,route_hold,0.026,0.000,-0.021,0,n/a,696918
 028-one-call,harar_rot,detail_route,-0.753,n/a,-0.111,n/a,0,n/a
 028-one-call,harar_rot,final,0.493,0.000,-0.036,n/a,0,703945
+028-one-call,harar_rot,signoff,0.091,n/a,0.044,n/a,0,703945
+028-flat-timing,flat,signoff,0.091,0.000,0.013,n/a,n/a,n/a
