@@ -180,7 +180,7 @@ Top sign-off
 The partition's hand-off views and the top's hand-off followed the final
 report (17:00 to 17:07), and the top's sign-off started at 17:07 at 14
 threads, with the final netlist simulations beside it on one core. Every
-check but ``clocks`` and ``drc`` had ended by 17:34::
+check but ``drc`` and the project checks after it had ended by 17:34::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  design       14 of 14 items passed, 3 s

@@ -43,23 +43,29 @@ stage (9b10af3, 5424a14, a7ab0f3), and after the final netlist checks stopped
 merging the GDS again (014a5a6). No input of the partition's flow changed
 in that time; the top's stages from the tree step, and later from the ECO
 stage, were redone. A single uninterrupted call from an empty folder at one
-commit has not yet ended. Runs 026 (0f0a3da), 027 (2aacf96) and 028
+commit has not yet passed. Runs 026 (0f0a3da), 027 (2aacf96) and 028
 (3f73ba9) each started one; in all three the partition passed its whole
 sign-off beside the top's build (run 028 with the locked limits compared),
 and the top's detailed routing ran for hours, with single iterations of up to
 112 minutes on one thread at the keep-out's edges (see Rebuilding). Runs 026
-and 027 did not reach the top's sign-off within their sessions. Run 028 did,
-after 4 hours of detailed routing: the top passed every check that had ended
-by 17:34 (timing in every mode and corner, grid, IR, LVS, equivalence,
-mutants and 19 more) except `clocks`, where one register at the end of a
-scan chain was clocked 0.779 ns before the mean against 0.5 ns, since the
-ECO stage did not count the registers that drive the scan outputs among the
-port-path registers. The ECO stage now counts them (5e9e4c6); it has not run
-since. Run 028's figures will replace run 025's only once such a call has
-passed. The top's flow at HEAD differs from run
+and 027 did not reach the top's sign-off within their sessions. Run 028 ended,
+after 7 h 2 min with 4 hours of detailed routing: SIGNOFF PASS at
+`harar_part` (30 checks), and at `harar_rot` 29 checks passed (timing in
+every mode and corner, grid, IR, LVS, DRC, equivalence, mutants and the
+rest) but `clocks` and `record` failed, so it signs nothing off. In `clocks`
+one register at the end of a scan chain was clocked 0.779 ns before the mean
+against 0.5 ns, since the ECO stage did not count the registers that drive
+the scan outputs among the port-path registers; the ECO stage now counts
+them (5e9e4c6). In `record` the four-cut rail vias had moved the top's wire
+(-14%) and cell area (-2.6%) beyond 2% of the recorded figures, which were
+renewed from run 028 (9d5826b). Every own check passed on run 028's final
+databases (flat timing +0.091 ns setup and +0.013 ns hold, chip idle 7.46%,
+partial 37.93%, IR 0.176% at 1.25 times). Run 028's figures will replace run
+025's only once such a call has passed. The top's flow at HEAD differs from run
 025's at global routing (a724d52), which repairs setup only, and in the grid,
-whose rail vias under the TopMetal2 straps are now four cuts wide (33703ac);
-the top's sign-off has not yet run on either change.
+whose rail vias under the TopMetal2 straps are now four cuts wide (33703ac),
+both first judged by the top's sign-off in run 028, and in the ECO stage's port-path registers
+(5e9e4c6), which no whole call has yet run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -192,24 +198,24 @@ threads (run 027: -0.317 ns in 29 minutes at 10); the ECO stage and sign-off
 have not run on it (`runs/027-one-call.rst`).
 
 Run 028 (`runs/028-one-call.rst`) is the first call on that grid, at
-3f73ba9, from an empty folder. Its top repeated the trial's figures (+0.170
-ns after global routing, 8 minutes at 10 threads) and was routed with no
-violation and no antenna violation, but the detailed-route stage took 4 hours
-at 11 threads: five passes, since each antenna repair (298, 33, 6 and 5
-diodes) reroutes, and in the first three passes iterations of 12 to 19
-minutes ran on one thread. The router's last surviving report puts 14 of its
-26 violations along the keep-out's north edge, and the global route fills
-the three gcell rows north and south of the keep-out to 80 to 90% of their
-Metal3 and Metal5 tracks with the buses that pass it, as the plan routes them.
-The machine ran at run 027's speed (the partition's views took 62 minutes),
-and the call could not end within its session. A global route with Metal3
-at 70% and Metal5 at 85% of their tracks (in place of 95% and 100%) needed 29
-extra iterations to remove its overflow at the east end of the band, and 9%
-more wire; its design repair had not ended after 25 minutes at 2 threads, and
-it was stopped (`runs/028-one-call.rst`). From run 025, the top's ECO stage
-takes about 50 minutes and its sign-off 65 to 80, so a whole call needs about
-5.5 hours when detailed routing behaves as in run 025, against the 5 hours
-aimed at, and over 8 hours at run 028's routing time and machine speed.
+3f73ba9, from an empty folder, and the first to end: 7 h 2 min, at run 027's
+machine speed (the partition's views took 62 minutes). Its top repeated the
+trial's figures (+0.170 ns after global routing, 8 minutes at 10 threads) and
+was routed with no violation and no antenna violation, but the detailed-route
+stage took 4 hours at 11 threads: five passes, since each antenna repair
+(298, 33, 6 and 5 diodes) reroutes, and in the first three passes iterations
+of 12 to 19 minutes ran on one thread. The router's last surviving report
+puts 14 of its 26 violations along the keep-out's north edge, and the global
+route fills the three gcell rows north and south of the keep-out to 80 to 90%
+of their Metal3 and Metal5 tracks with the buses that pass it, as the plan
+routes them. The ECO stage took 23.5 minutes, the top's sign-off 45 and the
+checks after it 16. A global route with Metal3 at 70% and Metal5 at 85% of
+their tracks (in place of 95% and 100%) needed 29 extra iterations to remove
+its overflow at the east end of the band, and 9% more wire; its design repair
+had not ended after 25 minutes at 2 threads, and it was stopped. So the
+whole call needs about 7 hours at this machine's speed with detailed routing
+as in run 028, against the 5 hours aimed at; detailed routing is the part to
+cut.
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
