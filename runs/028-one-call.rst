@@ -235,9 +235,17 @@ procedure, a single-thread OpenSTA session on this call's final database,
 sign-off's extraction at the slow corner and the functional constraints gave
 360 registers, ``cfg_addr[24]_reg`` among them, at 4.093 ns against a mean of
 4.872 ns (-0.779 ns), the same figures as sign-off's, and no other clk_core
-register of the list more than 0.4 ns from the mean. The ECO stage has not
-been run with the change; its delay-cell branch has run in earlier builds
-(``FLW-0877`` lines, for example on ``epoch_tick_q_reg``).
+register of the list more than 0.4 ns from the mean. A scratch run of the ECO
+stage alone at 5e9e4c6 on this call's routed database (trial E, 4 threads,
+from 17:47) counted the 360 registers and gave the register its delay cell::
+
+    [INFO FLW-0883] Round 1: 360 registers on port paths.
+    [INFO FLW-0877] Round 1 delayed the clock of cfg_addr[24]_reg from 4.067 to 4.625 ns (mean 4.785 ns).
+    [INFO FLW-0870] round 1 slow: setup -0.140 ns, hold -0.019 ns.
+    [INFO FLW-0870] round 1 fast: setup 2.419 ns, hold -0.020 ns.
+
+(this call's round 1: -0.109 ns and -0.020 ns). Its second round was running
+when this record was written; sign-off has not been run on its result.
 
 The rest of the call
 --------------------
