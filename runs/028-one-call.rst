@@ -244,8 +244,20 @@ from 17:47) counted the 360 registers and gave the register its delay cell::
     [INFO FLW-0870] round 1 slow: setup -0.140 ns, hold -0.019 ns.
     [INFO FLW-0870] round 1 fast: setup 2.419 ns, hold -0.020 ns.
 
-(this call's round 1: -0.109 ns and -0.020 ns). Its second round was running
-when this record was written; sign-off has not been run on its result.
+(this call's round 1: -0.109 ns and -0.020 ns). Its second round ended at::
+
+    [INFO FLW-0870] round 2 slow: setup -0.134 ns, hold 0.056 ns.
+    [INFO FLW-0870] round 2 fast: setup 2.451 ns, hold 0.044 ns.
+
+where this call's second round had reached +0.091 ns of setup. The setup
+repair of the rounds did not recover the 0.134 ns, which suggests that the
+0.558 ns of clock delay on ``cfg_addr[24]_reg`` costs setup on the paths that
+it launches; which path misses was not read. The third round was running when
+the session ended, and sign-off has not been run on the trial's result. The
+delay cell is chosen to bring the register within 0.2 ns before the mean,
+where sign-off needs only 0.5 ns; a smaller delay for a register whose
+launched paths are short of setup is the next step, and the change is
+therefore not yet shown to close the miss without opening another.
 
 The rest of the call
 --------------------
