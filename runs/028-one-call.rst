@@ -252,12 +252,27 @@ from 17:47) counted the 360 registers and gave the register its delay cell::
 where this call's second round had reached +0.091 ns of setup. The setup
 repair of the rounds did not recover the 0.134 ns, which suggests that the
 0.558 ns of clock delay on ``cfg_addr[24]_reg`` costs setup on the paths that
-it launches; which path misses was not read. The third round was running when
-the session ended, and sign-off has not been run on the trial's result. The
-delay cell is chosen to bring the register within 0.2 ns before the mean,
-where sign-off needs only 0.5 ns; a smaller delay for a register whose
-launched paths are short of setup is the next step, and the change is
-therefore not yet shown to close the miss without opening another.
+it launches; which path misses was not read. The third round (18:42)
+recovered it::
+
+    [INFO FLW-0870] round 3 slow: setup 0.061 ns, hold 0.022 ns.
+    [INFO FLW-0870] round 3 fast: setup 2.467 ns, hold 0.041 ns.
+
+The same stage at 10 threads (trial E2) gave the same figures. The sign-off
+command, run with ``--only clocks,slack`` (14 threads, own ``--out``) on the
+trial's ``6_1_fill.odb``::
+
+    PASS  slack        63 of 63 items passed, 70 s
+    FAIL  clocks       30 of 33 items passed, 137 s
+            fail slew/func/typ_1p20V_25C: 150.54 ps (at most 150), u_top_mbist.g_engine[4].u_engine.phase[0]_reg/CLK; 1 of 6608 pins over
+            (the same in shift and mbist)
+
+So the port skew passes with the change, and one clock pin is 0.54 ps over
+the typical-corner slew limit, a miss that this call's final database did not
+have; its cause was not read before the session ended. The ECO stage judges
+clock-pin slew at 0.15 ns at the slow corner, which reads about 1.2 times
+typical, so this pin is one that the third round moved without a further
+check. The change is therefore not yet shown to close the top's sign-off.
 
 The rest of the call
 --------------------

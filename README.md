@@ -57,8 +57,10 @@ one register at the end of a scan chain was clocked 0.779 ns before the mean
 against 0.5 ns, since the ECO stage did not count the registers that drive
 the scan outputs among the port-path registers; the ECO stage now counts
 them (5e9e4c6), and a scratch run of it on run 028's routed top gave that
-register a delay cell but ended its second round 0.134 ns short of setup at
-the slow corner, so the change is not yet shown to close the miss. In `record` the four-cut rail vias had moved the top's wire
+register a delay cell; its third round ended at +0.061 ns setup and +0.022
+ns hold, and sign-off's `clocks,slack` on it passed slack and the port skew
+but failed clock-pin slew by 0.54 ps (150.54 ps at typical) on one MBIST
+register, so the change is not yet shown to close the top's sign-off. In `record` the four-cut rail vias had moved the top's wire
 (-14%) and cell area (-2.6%) beyond 2% of the recorded figures, which were
 renewed from run 028 (9d5826b). Every own check passed on run 028's final
 databases (flat timing +0.091 ns setup and +0.013 ns hold, chip idle 7.46%,
