@@ -437,8 +437,9 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   (``cfg_addr[24]_reg``) 0.779 ns before the mean, where the stage had not
   looked. In a scratch run of the stage on run 028's routed top, the delay
   cell (0.558 ns) left the second round 0.134 ns short of setup at the slow
-  corner, so a register whose launched paths lack setup needs a smaller
-  delay; the stage does not yet choose one.
+  corner and the third round recovered it (+0.061 ns); sign-off's clock
+  checks on that result passed the port skew and failed clock-pin slew by
+  0.54 ps on one register, which the stage does not yet prevent.
   Until run 024 it followed only buffers and inverters from each port and
   missed ``u_framer.word_sent_reg``, which a slew buffer of this stage, fed
   by a leaf buffer 900 um away, left 0.503 ns after the mean. In run 025

@@ -269,10 +269,7 @@ trial's ``6_1_fill.odb``::
 
 So the port skew passes with the change, and one clock pin is 0.54 ps over
 the typical-corner slew limit, a miss that this call's final database did not
-have; its cause was not read before the session ended. The ECO stage judges
-clock-pin slew at 0.15 ns at the slow corner, which reads about 1.2 times
-typical, so this pin is one that the third round moved without a further
-check. The change is therefore not yet shown to close the top's sign-off.
+have; its cause was not read before the session ended. The change is therefore not yet shown to close the top's sign-off.
 
 The rest of the call
 --------------------
