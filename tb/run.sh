@@ -13,7 +13,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
 srams=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
 
-verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+verilator --binary --timing -j ${TB_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
   --top-module harar_rot_tb -Mdir "$out/obj" \
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v" "$cells" \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
