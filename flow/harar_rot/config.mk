@@ -75,6 +75,11 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route.tcl
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/route_hold.tcl
 export SKIP_ANTENNA_REPAIR = 1
 
+# Antennas left by detailed routing are repaired in the ECO stage's first round
+# (route_eco.tcl), which routes the diodes' nets again with its own changes. Each
+# antenna pass of the router reruns its whole iteration schedule.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # FINISHING
 # Decap cells break the kit's Metal1 spacing rule (M1.b) next to routed wires.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -272,6 +272,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   foreach inst [$block getInsts] {
     dict set cells $inst [list [$inst getLocation] [[$inst getMaster] getName]]
   }
+
+  # ANTENNAS
+  # Detailed routing leaves its antenna violations to this stage
+  # (SKIP_ANTENNA_REPAIR_POST_DRT), so that the diodes' nets are routed again with
+  # the first round's own changes. In run 028 the router's four antenna passes each
+  # ran its whole iteration schedule again, for 2 h 25 min of its 4 h.
+  if {$round == 1 && [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas_before.log]} {
+    repair_antennas -iterations 5 -ratio_margin 30
+  }
+
   global_route -start_incremental
   anchor_port_delays $port_delays
 
@@ -450,9 +460,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
   extract_signoff $block $corners
   report_eco "round $round"
   set hold [expr {min([sta::worst_slack -corner slow -min], [sta::worst_slack -corner fast -min])}]
-  if {$hold >= 0.0 && [sta::worst_slack -corner slow -max] >= 0.0} break
+
+  # A round's reroute can put a clock pin over the slew limit again, as in a
+  # scratch run on run 028's routed top, whose last round left one register at
+  # 150.54 ps at the typical corner. The stage ends only with every clock pin and
+  # every antenna clean.
+  set clock_groups [llength [slow_clock_pins 0.15]]
+  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
+  utl::info FLW 886 "Round $round leaves $clock_groups groups of clock pins over 0.15 ns and $antennas antenna violations."
+  if {$hold >= 0.0 && [sta::worst_slack -corner slow -max] >= 0.0 && !$clock_groups && !$antennas} break
   if {$round == $rounds} {
-    utl::warn FLW 875 "Setup or hold still misses after $rounds rounds of the ECO."
+    utl::warn FLW 875 "Setup, hold, clock slew or antennas still miss after $rounds rounds of the ECO."
   }
 }
 
