@@ -349,7 +349,10 @@ high, in the order header, carrier phase, code phase, prompt. A partition sends
 at most one record in any 68 cycles. ``trk_`` has no ready.
 
 ``smp_``: ``smp_valid`` is high for one cycle per sample, at most once in
-every 16 cycles. ``smp_gap`` never comes with ``smp_valid``.
+every 26 cycles (4.092 Msps gives one in 28.7). A block of 24 slots takes
+1,644 cycles and the hand-over of its bank 2 more, so 64 samples must take at
+least 1,646 cycles, which one sample in 26 cycles or more gives. Faster input
+is forbidden. ``smp_gap`` never comes with ``smp_valid``.
 
 Observation records
 -------------------

@@ -740,7 +740,7 @@ Place                               Mutant
   a slot time that holds only in step 3 of the head, where the head's own term
   already reads, because ``remaining`` is 0 in the tail and between blocks.
 - ``sample_buffer``: the lane takes the bank and its mark in the cycle after
-  the bank completes, while the next sample comes at least 16 cycles later,
+  the bank completes, while the next sample comes at least 26 cycles later,
   and a block of 24 slots ends 193 cycles before the next bank completes.
 - ``history_unit``: ``sram_men`` is 1 only in the cycle after a memory access,
   when the enable is already held on by the previous cycle's activity. Only
