@@ -40,9 +40,10 @@ Port                      Dir    Clock     Function
 
 Stream s (0 rising L1, 1 rising L2, 2 setting L1, 3 setting L2) is carried in
 ``samp_data[8s+7:8s]``: the I sample in the upper nibble and the Q sample in
-the lower nibble, each a 4-bit two's complement value. A sample word is taken
-at every rising edge of ``clk_samp`` while ``rst_samp_n`` is released. There is
-no valid signal.
+the lower nibble, each a 4-bit two's complement value, and goes to partition
+s. A sample word is taken at every rising edge of ``clk_samp`` from the fourth
+edge after the later release of ``rst_samp_n`` and ``rst_core_n``. There is no
+valid signal.
 
 ``obs_data`` transfers a word in each cycle in which ``obs_valid`` and
 ``obs_ready`` are both 1. While ``obs_valid`` is 1 and ``obs_ready`` is 0,
@@ -53,6 +54,14 @@ record.
 ``epoch_tick`` marks the start of an epoch (1 ms in flight). Ticks must be at
 least 7,400 cycles apart (four sample blocks). The testbench uses short
 epochs of four or five blocks to keep runs short.
+
+A sample is read from the FIFO 4 to 6 cycles after the ``clk_samp`` edge that
+wrote it, at the fifth ``clk_core`` edge after it or at the sixth when the
+first edge comes too close to take the write pointer. ``epoch_tick`` is
+registered at its port, and a tick taken at one edge marks the first sample
+read at a later edge. A tick taken at or before the fourth ``clk_core`` edge
+after a ``clk_samp`` edge therefore marks that edge's sample, and one taken at
+the sixth edge or later marks the next sample.
 
 Scan chains 0 to 15 belong to the partitions (chains 4p to 4p+3 to partition
 p), chain 16 and 17 to the top's core domain, chain 18 to the sample domain and
@@ -84,6 +93,7 @@ A reset of one domain alone has these effects:
   valid state: slots must be loaded again. The sample FIFO is emptied. A ring
   access that is pending in the core domain is answered with status
   ``CORE_RESET``, and so is every ring access made while the core domain is in
+  reset. A write answered ``CORE_RESET`` may have been performed before the
   reset. No access raised before or during the core reset is performed after
   it.
 - ``rst_samp_n`` alone: the FIFO's write side stops and is emptied. The core
@@ -117,7 +127,7 @@ Byte   Bits         Field
 =====  ===========  ================================================================
 0      3:0          hop count
 0      5:4          operation: 0 read request, 1 write request, 2 read response, 3 write response
-0      7:6          status (responses): 0 ``OK``, 1 ``REFUSED``, 2 ``CORE_RESET``, 3 ``BUSY``
+0      7:6          status (responses, ignored in requests): 0 ``OK``, 1 ``REFUSED``, 2 ``CORE_RESET``, 3 ``BUSY``
 1, 2   15:0         register address (byte 1 holds bits 15:8)
 3..6   31:0         data (byte 3 holds bits 31:24)
 7      7:0          tag, returned unchanged in the response
@@ -135,8 +145,13 @@ eighth byte has arrived, at least 9 ring cycles after its first byte. A
 forwarded frame has priority over the node's own response, which is sent in
 the first frame slot that is free. The node holds one access at a time, from the
 request until its response frame starts to leave. A request for this node that
-arrives while an access is outstanding is answered at once with status
-``BUSY`` and is not performed. A ``BUSY`` answer to a read carries data 0.
+arrives while an access is outstanding is answered with status ``BUSY`` and is
+not performed. The ``BUSY`` response leaves in the first free frame slot after
+any forwarded frame and the node's own response, so on a free link its first
+byte follows the request's last byte after 3 idle ring cycles.
+
+A read that is not performed (``REFUSED``, ``CORE_RESET`` or ``BUSY``) carries
+data 0. A write response carries the written data whatever its status.
 
 An access to the core domain passes through a request and acknowledge bridge
 with held data. A request made while the core domain is in reset, or pending
@@ -154,7 +169,7 @@ Bits 15:12    Target
 0 to 3        partition 0 to 3, partition address in bits 11:0
 4             top registers, register in bits 11:0
 5             coefficient memory, bits 9:0 (word in 9:1, half in 0)
-6 to 15       none: every access is ``REFUSED``
+6 to 15       none: every access is ``REFUSED``, or ``CORE_RESET`` while the core domain is in reset
 ============  ==========================================================
 
 A 64-bit memory word is accessed as two 32-bit halves: half 0 holds bits
@@ -168,10 +183,10 @@ Address        Access   Contents
 =============  =======  ===================================================================
 0x000-0x1FF    RW       state memory, word = address bits 8:1, half = bit 0
 0x400-0x7FF    R        lag memory, word = address bits 9:1, half = bit 0
-0x800          W        ``SLOT_CMD``: slot in bits 4:0, command in bits 6:5
+0x800          W        ``SLOT_CMD``: slot in bits 4:0, command in bits 6:5, bits 31:7 ignored
 0x801          R        ``ACTIVE``: bit s is 1 while slot s is not IDLE or has a start pending
 0x802          R        ``EPOCH``: partition epoch number, 24 bits
-0x803          R        ``BLOCK``: blocks completed, 32 bits
+0x803          R        ``BLOCK``: sample banks completed, 32 bits, whether or not the lane runs a block for them (a dropped bank is not counted)
 0x804          RW       ``MBIST``: write bit 0 = 1 to start; read: 0 busy, 1 done, 2 state memory failed, 3 lag memory failed
 0x805          R        ``SLOT_CYCLES``: longest start-to-start time of two consecutive slot blocks in one block, since reset
 0x806          R        ``BLOCK_CYCLES``: longest time from a block's head to the end of its tail, since reset
@@ -182,11 +197,19 @@ Address        Access   Contents
 =============  =======  ===================================================================
 
 Gains reset to 0 and read back in bits 15:0 with bits 31:16 at 0. Every other
-partition address is ``REFUSED``.
+partition address is ``REFUSED``, and so are a read of ``SLOT_CMD`` and a
+write of any address marked R.
+
+``ACTIVE``, ``EPOCH``, ``BLOCK``, ``MBIST``, ``SLOT_CYCLES``, ``BLOCK_CYCLES``
+and ``SLOT_STATUS`` read 0 after a core reset. ``SLOT_CYCLES`` stays 0 until a
+block has held two slots, and ``BLOCK_CYCLES`` until the first block ends.
 
 ``SLOT_STATUS``: bits 1:0 mode (0 IDLE, 1 CLOSED, 2 BLEND, 3 OPEN), bit 2 start
 pending, bits 4:3 command pending (0 none, 2 hand over, 3 stop), bits 8:5 lock
-count, bit 9 locked, bits 14:10 history index, bit 15 gap pending.
+count, bit 9 locked, bits 14:10 history index, bit 15 gap pending. At an
+epoch close, ``SLOT_STATUS`` and ``ACTIVE`` may show the new mode, history
+index or IDLE before the close has written words 8s+4 to 8s+6. The order
+within the close's job is free.
 
 Slot commands (``SLOT_CMD`` bits 6:5):
 
@@ -199,10 +222,10 @@ Code     Command          Accepted when, and effect
 3        stop             slot not IDLE: at the slot's next epoch close its record is marked final and the slot moves to IDLE. With a start pending: the start is withdrawn at once.
 =======  ===============  ============================================================================
 
-A command that is not accepted is ``REFUSED`` and has no effect. A later
-accepted command replaces a pending hand over. A stop replaces any pending
-command. A hand over while a stop is pending is accepted and leaves the stop
-in place.
+A command that is not accepted, and every command for slot 24 to 31, is
+``REFUSED`` and has no effect. A later accepted command replaces a pending
+hand over. A stop replaces any pending command. A hand over while a stop is
+pending is accepted and leaves the stop in place.
 
 State memory words. Slot s owns words 8s to 8s+7. Each word has one owner.
 
@@ -221,6 +244,9 @@ Word        Owner      Contents
 216+s       register   handover: 23:0 epoch number, 24 enable, 40:25 blend step
 240-255     --         not used: reads return 0, writes are ``REFUSED``
 ==========  =========  ===============================================================================
+
+For C/A, bits 63:20 of word 8s+2 are not used, and their value after the lane
+writes the word back is free.
 
 A register write to words 8s to 8s+7 is ``REFUSED`` unless slot s is IDLE with
 no start pending. It is also refused while the final close of a stopped slot
@@ -256,22 +282,25 @@ Address  Access   Contents
 =======  =======  ===================================================================
 
 Counters saturate at their maximum, except ``WORDS_SENT``. Every other top
-address is ``REFUSED``, and so is a write to any register but ``MBIST``. A
-write to ``MBIST`` with bit 0 at 0 has no effect.
+address is ``REFUSED``, and so is a write to any register but ``MBIST``.
 
-An MBIST start (partition or top) is ``REFUSED`` unless every slot of that
-level is IDLE with no start pending (the top: every slot of the chip) and no
-other register or model access to that level is pending. The top also refuses
-a start while a history block is waiting or being sent, or while the model
-engine has a pass, a queued access or model rates not yet taken. A partition
-also refuses a start while its lane or loop engine is still busy, which after
-the last slot stops lasts at most until the end of the current block. The
-partition's done bit is set when both of its memories have been tested, and a
-start clears done and both failed bits. While a run
-is busy, accesses to that level's memories are ``REFUSED`` and slot starts are
-``REFUSED``. During a top run this holds for ``SLOT_CMD`` starts (codes 0 and
-1) to every partition. After a run every tested memory holds zeros (the last March
-element reads 0), so slots must be loaded again.
+An MBIST start (partition or top) is ``REFUSED`` while that level's run is
+busy, and unless every slot of that level is IDLE with no start pending (the
+top: every slot of the chip) and no other register or model access to that
+level is pending. The top also refuses a start while a history block is
+waiting or being sent, or while the model engine has a pass, a queued access
+or model rates not yet taken. A partition also refuses a start while its lane
+or loop engine is still busy, which after the last slot stops lasts at most
+until the end of the current block. A write to either ``MBIST`` register with
+bit 0 at 0 is answered ``OK`` and has no effect. A partition's run may overlap
+the top's run.
+
+The partition's done bit is set when both of its memories have been tested,
+and a start clears done and both failed bits. While a run is busy, accesses to
+that level's memories are ``REFUSED`` and slot starts are ``REFUSED``. During
+a top run this holds for ``SLOT_CMD`` starts (codes 0 and 1) to every
+partition. After a run every tested memory holds zeros (the last March element
+reads 0), so slots must be loaded again.
 
 Coefficient memory
 ~~~~~~~~~~~~~~~~~~
@@ -342,7 +371,9 @@ Port                      Dir    Function
 ``mdl_ready`` both 1. The top holds ``mdl_*`` until then. The rates are
 written to word 8s+7 of the state memory. The partition holds one transfer:
 ``mdl_ready`` is 0 in the cycle after a transfer and until its write is
-granted. A transfer with ``mdl_slot`` above 23 is taken and dropped.
+granted. A transfer with ``mdl_slot`` above 23 is taken and dropped. No
+transfer may be sent while the partition's MBIST runs. One that is sent then
+is taken and written after the run.
 
 ``trk_``: a record is four words in four consecutive cycles with ``trk_valid``
 high, in the order header, carrier phase, code phase, prompt. A partition sends
@@ -401,6 +432,7 @@ anything else. A history block must be sent within one epoch of its
 completion: a block that has not started when the slot's next prompt would
 overwrite its oldest entry is dropped whole and counted in ``HISTORY_DROPS``.
 A record that arrives from a partition while that partition's record buffer is
-still full is dropped whole and counted in ``RECORD_DROPS``. While
+still full is dropped whole and counted in ``RECORD_DROPS``. Its prompt is
+still written into the history, so history blocks stay complete. While
 ``obs_ready`` is high no record and no block is dropped at any load up to 96
 active slots.

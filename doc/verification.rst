@@ -59,12 +59,9 @@ Stream   Code                                    Carrier rate (2^-32 cycle/sampl
 I and Q are the chip sign times a 16-entry table of amplitude 4, plus noise of
 -2 to 2 from a 16-bit LFSR per stream.
 
-The FIFO takes its first sample at the fourth ``clk_samp`` edge after the later
-release of ``rst_samp_n`` and ``rst_core_n``: two synchronizer stages and the
-writer-reset flag. The bench counts samples from that edge, so it knows the
-index of every sample in its bank. The specification does not state this
-count. The bench takes it from the FIFO as built, and a change of it shows as
-a mismatch of every record.
+The bench counts samples from the first one that the FIFO takes after a
+reset (interface note, Chip ports), so it knows the index of every sample in
+its bank. A change of that edge shows as a mismatch of every record.
 
 Epoch ticks
 ~~~~~~~~~~~
@@ -789,6 +786,10 @@ Not checked
   specification leaves open.
 - An MBIST start refused because a model access is pending: model accesses
   exist only for active slots, which already refuse the start.
+- A model transfer that reaches a partition during its MBIST run, which the
+  interface note forbids. The top sends one when a stop withdraws a start
+  that a pass has already taken and the partition's run starts before the pass
+  reaches that slot. The partition then writes the rates after the run.
 - The merged order of the four partitions' records on ``obs_``; only the
   order within a partition is fixed.
 - Ticks closer than 7,400 cycles and marks in two consecutive sample blocks,
