@@ -210,6 +210,12 @@ this because an end-of-block job lies between two epoch jobs. A job that
 arrives while another runs waits in that register. Its new applied rates take effect from the slot's next
 block (the first block after the block in which the epoch closed).
 
+A close takes each of these inputs once: the gains, ``LOCK_MIN``, words 8s+5
+to 8s+7 and 216+s, and the gap flag. A register write or a gap that meets the
+close's job is taken by this close or by the next, and the order is free. A
+gap that meets a final close is therefore reported in the final record or in
+the first record of the slot's next run.
+
 With IP, QP the prompt sums, E and L the early and late sums, N the noise
 sum, ``sh`` = ``DISC_SHIFT`` and ``sat16`` saturation to 16 bits signed:
 
@@ -345,26 +351,36 @@ Doppler model engine
 ~~~~~~~~~~~~~~~~~~~~
 
 At each ``epoch_tick`` the model engine updates every slot whose
-``trk_active`` bit is set. It serves the partitions in turn, taking the next
-active slot of partition 0, then of partition 1, 2 and 3, and again, so the
-k-th active slot of every partition is served in round k. This is the order in
-which the lanes process the slots. For global slot g it reads words 5g to
-5g+4 and writes ``carrier_rate += carrier_step``,
-``carrier_step += carrier_step_change`` and ``code_rate += code_step``
-(signed 64-bit, wrapping), using the old values on the right. It then sends
-bits 63:32 of the new carrier and code rates over the partition's ``mdl_``
-port. One slot takes 8 cycles, so the k-th active slot of every partition is
-delivered within 32(k+1) + 8 cycles of the tick. The k-th active slot of a
-block is processed in slot time k, so its epoch can close no earlier than
-about 100 + 68k cycles after the tick, and the new model rates are always in
-the state memory before the loop engine reads them. An idle slot's
-coefficients are never read.
+``trk_active`` bit, as registered at the top, is set when the pass starts, two
+cycles after the tick is registered at the port. It serves the partitions in
+turn, taking the next active slot of partition 0, then of partition 1, 2 and
+3, and again, so the k-th active slot of every partition is served in round k.
+This is the order in which the lanes process the slots. For global slot g it
+reads words 5g to 5g+4 and writes ``carrier_rate += carrier_step``,
+``carrier_step += carrier_step_change`` and ``code_rate += code_step`` (signed
+64-bit, wrapping), using the old values on the right. It then sends bits 63:32
+of the new carrier and code rates over the partition's ``mdl_`` port. One slot
+takes 8 cycles, so the k-th active slot of every partition is delivered within
+32(k+1) + 8 cycles of the tick. The k-th active slot of a block is processed
+in slot time k, so its epoch can close no earlier than about 100 + 68k cycles
+after the tick, and the new model rates are always in the state memory before
+the loop engine reads them. An idle slot's coefficients are never read.
 
 A partition with no slot left in the pass costs one cycle. A queued ring
 access takes the memory at the next slot boundary, ahead of the next slot, for
 4 cycles. A slot is not started while its partition's ``mdl_`` register still
 holds rates that the partition has not taken. A tick that comes during a pass
 starts another pass after it.
+
+A start or stop that changes a ``trk_active`` bit after the pass has started
+acts from the next pass, so a slot that turns IDLE during the pass is still
+sent its rates. A start whose response frame has left the chip before the tick
+arrives is in the pass. A start accepted after the pass has started but before
+the lane starts the block of the bank that holds the tick's mark is served at
+that mark without a pass, so its first epoch uses word 8s+7 as it stood. That
+bank completes at most 64 samples (15.7 us) after the tick. To avoid this
+case, software starts a slot only after the first 16 us of an epoch and early
+enough for the response to arrive before the next tick.
 
 History and framer
 ~~~~~~~~~~~~~~~~~~
@@ -625,7 +641,7 @@ Signal                    Dir    Function
 ``serve_starts``          out    one-cycle pulse from a flop in the start cycle of a bank with a mark; the slots with a start pending in this cycle start in the block that follows
 ``bank_dropped``          out    one-cycle pulse when a bank is dropped after ``smp_gap``
 ``epoch_number[23:0]``    out    current partition epoch number
-``block_count[31:0]``     out    blocks completed
+``block_count[31:0]``     out    ``BLOCK`` register value
 ``slot_cycles[15:0]``      out    ``SLOT_CYCLES`` register value
 ``block_cycles[15:0]``    out    ``BLOCK_CYCLES`` register value
 ``lane_busy``             out    a block, a dump job or a write-back is in progress
