@@ -73,13 +73,13 @@ Resets
 Every reset is asserted asynchronously and released through a synchronizer of
 its own domain. In test mode the synchronizers are bypassed.
 
-=============  ==========  ===================================================================
-Reset          Min length  What it clears
-=============  ==========  ===================================================================
-``rst_core_n``  1 us       every core-domain flop (partitions, model engine, framer, bridge core side), and both sides of the sample FIFO
-``rst_samp_n``  1 us       both sides of the sample FIFO
-``rst_ring_n``  1 us       the ring node and the ring side of the register bridge
-=============  ==========  ===================================================================
+==============  ==========  ===================================================================
+Reset           Min length  What it clears
+==============  ==========  ===================================================================
+``rst_core_n``  1 us        every core-domain flop (partitions, model engine, framer, bridge core side), and both sides of the sample FIFO
+``rst_samp_n``  1 us        both sides of the sample FIFO
+``rst_ring_n``  1 us        the ring node and the ring side of the register bridge
+==============  ==========  ===================================================================
 
 The minimum length of 1 us covers four periods of the slowest clock
 (``clk_samp``), so the sample FIFO's write side and every synchronizer that
@@ -334,35 +334,35 @@ Partition ports
 Every partition port is registered inside the partition, and every top output
 to a partition comes from a top register.
 
-========================  =====  ==========================================================
-Port                      Dir    Function
-========================  =====  ==========================================================
-``clk_core``              in     core clock
-``rst_core_n``            in     reset, already synchronized by the top
-``smp_valid``             in     one sample in ``smp_data``
-``smp_data[7:0]``         in     I in 7:4, Q in 3:0
-``smp_epoch``             in     with ``smp_valid``: this sample is the first of an epoch
-``smp_gap``               in     one-cycle pulse: the sample stream broke, drop the bank being filled
-``cfg_req``               in     one-cycle request pulse with ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
-``cfg_write``             in     1 write, 0 read
-``cfg_addr[11:0]``        in     partition address
-``cfg_wdata[31:0]``       in     write data
-``cfg_ack``               out    one-cycle answer pulse with ``cfg_err`` and ``cfg_rdata``
-``cfg_err``               out    the access was refused
-``cfg_rdata[31:0]``       out    read data (0 for writes and refused accesses)
-``mdl_valid``             in     model rates for one slot
-``mdl_slot[4:0]``         in     slot 0 to 23
-``mdl_carrier_rate[31:0]`` in    model carrier rate
-``mdl_code_rate[31:0]``   in     model code rate
-``mdl_ready``             out    the partition takes ``mdl_*`` in a cycle with ``mdl_valid``
-``trk_valid``             out    ``trk_data`` holds a record word
-``trk_data[63:0]``        out    record words: header, carrier phase, code phase, prompt
-``trk_active[23:0]``      out    bit s: slot s not IDLE or start pending
-``test_mode``             in     test mode
-``scan_en``               in     scan shift enable
-``scan_in[3:0]``          in     scan chain inputs
-``scan_out[3:0]``         out    scan chain outputs
-========================  =====  ==========================================================
+==========================  ===  ==========================================================
+Port                        Dir  Function
+==========================  ===  ==========================================================
+``clk_core``                in   core clock
+``rst_core_n``              in   reset, already synchronized by the top
+``smp_valid``               in   one sample in ``smp_data``
+``smp_data[7:0]``           in   I in 7:4, Q in 3:0
+``smp_epoch``               in   with ``smp_valid``: this sample is the first of an epoch
+``smp_gap``                 in   one-cycle pulse: the sample stream broke, drop the bank being filled
+``cfg_req``                 in   one-cycle request pulse with ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+``cfg_write``               in   1 write, 0 read
+``cfg_addr[11:0]``          in   partition address
+``cfg_wdata[31:0]``         in   write data
+``cfg_ack``                 out  one-cycle answer pulse with ``cfg_err`` and ``cfg_rdata``
+``cfg_err``                 out  the access was refused
+``cfg_rdata[31:0]``         out  read data (0 for writes and refused accesses)
+``mdl_valid``               in   model rates for one slot
+``mdl_slot[4:0]``           in   slot 0 to 23
+``mdl_carrier_rate[31:0]``  in   model carrier rate
+``mdl_code_rate[31:0]``     in   model code rate
+``mdl_ready``               out  the partition takes ``mdl_*`` in a cycle with ``mdl_valid``
+``trk_valid``               out  ``trk_data`` holds a record word
+``trk_data[63:0]``          out  record words: header, carrier phase, code phase, prompt
+``trk_active[23:0]``        out  bit s: slot s not IDLE or start pending
+``test_mode``               in   test mode
+``scan_en``                 in   scan shift enable
+``scan_in[3:0]``            in   scan chain inputs
+``scan_out[3:0]``           out  scan chain outputs
+==========================  ===  ==========================================================
 
 ``cfg_``: the top sends at most one request to a partition until its
 ``cfg_ack``. The answer comes at most 80 cycles after the request.

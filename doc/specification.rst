@@ -606,60 +606,65 @@ Partition structure
 The partition RTL is split into these modules. Signals between them are named
 here so that each unit can be built and tested on its own.
 
-==================  ===============================================================
-Module              Contents
-==================  ===============================================================
-``harar_part``      port registers, clocking, state memory and its arbiter, both SRAM instances
-``lane``            sample buffer, block schedule, prefetch and write-back, NCOs, correlator
-``sample_buffer``   fill side, banks, epoch counter, gap handling
-``carrier_nco``     carrier phase accumulator and table
-``code_nco``        code fraction, chip and period counts, C/A and L2C generators
-``ca_code``         C/A G1 and G2
-``l2c_code``        L2C CM and CL registers
-``correlator``      replica shift register, LAGS accumulators, two dump sets
-``lag_update``      lag memory client, dump jobs, closing sums
-``loop_engine``     discriminators, loops, lock monitor, blend, record output
-``loop_multiplier`` pipelined 18 x 18 signed multiplier
-``slot_control``    commands, start-pending flops, slot status, active mask
-``register_port``   ``cfg_`` decode, state and lag memory access, registers
-``model_port``      ``mdl_`` buffer and state memory writes
-``mbist_engine``    March C- engine, shared with the top
-==================  ===============================================================
+===================  ===============================================================
+Module               Contents
+===================  ===============================================================
+``harar_part``       port registers, clocking, state memory and its arbiter, both SRAM instances
+``lane``             sample buffer, block schedule, prefetch and write-back, NCOs, correlator
+``sample_buffer``    fill side, banks, epoch counter, gap handling
+``carrier_nco``      carrier phase accumulator and table
+``code_nco``         code fraction, chip and period counts, C/A and L2C generators
+``ca_code``          C/A G1 and G2
+``l2c_code``         L2C CM and CL registers
+``correlator``       replica shift register, LAGS accumulators, two dump sets
+``lag_update``       lag memory client, dump jobs, closing sums
+``loop_engine``      discriminators, loops, lock monitor, blend, record output
+``loop_multiplier``  pipelined 18 x 18 signed multiplier
+``slot_control``     commands, start-pending flops, slot status, active mask
+``register_port``    ``cfg_`` decode, state and lag memory access, registers
+``model_port``       ``mdl_`` buffer and state memory writes
+``mbist_engine``     March C- engine, shared with the top
+===================  ===============================================================
 
 The lane (with ``lag_update``) connects to the rest of the partition through:
 
-========================  =====  ===================================================================
-Signal                    Dir    Function
-========================  =====  ===================================================================
-``clk_core``              in     ungated clock (sample port registers, fill gate)
-``clk_root``              in     clock after the partition root gate
-``rst_n``                 in     partition reset
-``test_mode``             in     forces the lane's own clock gates on
-``smp_*``                 in     the sample port, registered inside ``sample_buffer``
-``slot_active[23:0]``     in     slot mode is not IDLE
-``start_pending[23:0]``   in     slot has a start pending
-``serve_starts``          out    one-cycle pulse from a flop in the start cycle of a bank with a mark; the slots with a start pending in this cycle start in the block that follows
-``bank_dropped``          out    one-cycle pulse when a bank is dropped after ``smp_gap``
-``epoch_number[23:0]``    out    current partition epoch number
-``block_count[31:0]``     out    ``BLOCK`` register value
-``slot_cycles[15:0]``      out    ``SLOT_CYCLES`` register value
-``block_cycles[15:0]``    out    ``BLOCK_CYCLES`` register value
-``lane_busy``             out    a block, a dump job or a write-back is in progress
-``sm_req``                out    state memory request, always granted in the same cycle
-``sm_write``              out    write (all 64 bits) or read
-``sm_addr[7:0]``          out    word address
-``sm_wdata[63:0]``        out    write data
-``sm_rvalid``             in     read data of the lane's request three cycles earlier is on ``sm_rdata``
-``sm_rdata[63:0]``        in     state memory read data (a flop at the SRAM output)
-``lag_men``, ``lag_wen``, ``lag_ren``, ``lag_addr[8:0]``, ``lag_din[63:0]``  out  lag memory functional pins, from flops
-``lag_dout[63:0]``        in     lag memory output
-``lag_read_req``          in     register read of lag word ``lag_read_addr[8:0]``
-``lag_read_done``         out    one-cycle pulse, data on ``lag_read_data[63:0]``
-``job_valid``             out    one-cycle pulse: closing sums of one slot's epoch
+======================================  ===  ===================================================================
+Signal                                  Dir  Function
+======================================  ===  ===================================================================
+``clk_core``                            in   ungated clock (sample port registers, fill gate)
+``clk_root``                            in   clock after the partition root gate
+``rst_n``                               in   partition reset
+``test_mode``                           in   forces the lane's own clock gates on
+``smp_*``                               in   the sample port, registered inside ``sample_buffer``
+``slot_active[23:0]``                   in   slot mode is not IDLE
+``start_pending[23:0]``                 in   slot has a start pending
+``serve_starts``                        out  one-cycle pulse from a flop in the start cycle of a bank with a mark; the slots with a start pending in this cycle start in the block that follows
+``bank_dropped``                        out  one-cycle pulse when a bank is dropped after ``smp_gap``
+``epoch_number[23:0]``                  out  current partition epoch number
+``block_count[31:0]``                   out  ``BLOCK`` register value
+``slot_cycles[15:0]``                   out  ``SLOT_CYCLES`` register value
+``block_cycles[15:0]``                  out  ``BLOCK_CYCLES`` register value
+``lane_busy``                           out  a block, a dump job or a write-back is in progress
+``sm_req``                              out  state memory request, always granted in the same cycle
+``sm_write``                            out  write (all 64 bits) or read
+``sm_addr[7:0]``                        out  word address
+``sm_wdata[63:0]``                      out  write data
+``sm_rvalid``                           in   read data of the lane's request three cycles earlier is on ``sm_rdata``
+``sm_rdata[63:0]``                      in   state memory read data (a flop at the SRAM output)
+``lag_men``, ``lag_wen``, ``lag_ren``   out  lag memory enables, from flops
+``lag_addr[8:0]``, ``lag_din[63:0]``    out  lag memory address and write data, from flops
+``lag_dout[63:0]``                      in   lag memory output
+``lag_read_req``                        in   register read of lag word ``lag_read_addr[8:0]``
+``lag_read_done``                       out  one-cycle pulse, data on ``lag_read_data[63:0]``
+``job_valid``                           out  one-cycle pulse: closing sums of one slot's epoch
 ``job_slot[4:0]``, ``job_epoch[23:0]``  out  slot and epoch number of the close
-``job_early_i``, ``job_early_q``, ``job_prompt_i``, ``job_prompt_q``, ``job_late_i``, ``job_late_q``, ``job_noise_i``, ``job_noise_q`` (32 bits each)  out  closing sums
-``job_carrier_phase[63:0]``, ``job_code_phase[63:0]``  out  phases at the mark
-========================  =====  ===================================================================
+``job_early_i``, ``job_early_q``        out  closing sums, 32 bits each
+``job_prompt_i``, ``job_prompt_q``      out  closing sums, 32 bits each
+``job_late_i``, ``job_late_q``          out  closing sums, 32 bits each
+``job_noise_i``, ``job_noise_q``        out  closing sums, 32 bits each
+``job_carrier_phase[63:0]``             out  carrier phase at the mark
+``job_code_phase[63:0]``                out  code phase at the mark
+======================================  ===  ===================================================================
 
 The state memory read latency is three cycles: the arbiter registers the SRAM
 inputs in the request cycle, the SRAM is clocked at the next edge, and its
