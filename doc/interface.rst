@@ -59,9 +59,9 @@ A sample is read from the FIFO 4 to 6 cycles after the ``clk_samp`` edge that
 wrote it, at the fifth ``clk_core`` edge after it or at the sixth when the
 first edge comes too close to take the write pointer. ``epoch_tick`` is
 registered at its port, and a tick taken at one edge marks the first sample
-read at a later edge. A tick taken at or before the fourth ``clk_core`` edge
-after a ``clk_samp`` edge therefore marks that edge's sample, and one taken at
-the sixth edge or later marks the next sample.
+read at a later edge. A tick taken from the sixth ``clk_core`` edge after one
+``clk_samp`` edge up to the fourth after the next therefore marks the sample of
+the next edge. A tick taken at the fifth edge may mark either sample.
 
 Scan chains 0 to 15 belong to the partitions (chains 4p to 4p+3 to partition
 p), chain 16 and 17 to the top's core domain, chain 18 to the sample domain and

@@ -210,7 +210,7 @@ this because an end-of-block job lies between two epoch jobs. A job that
 arrives while another runs waits in that register. Its new applied rates take effect from the slot's next
 block (the first block after the block in which the epoch closed).
 
-A close takes each of these inputs once: the gains, ``LOCK_MIN``, words 8s+5
+A close takes each of its inputs once: the gains, ``LOCK_MIN``, words 8s+5
 to 8s+7 and 216+s, and the gap flag. A register write or a gap that meets the
 close's job is taken by this close or by the next, and the order is free. A
 gap that meets a final close is therefore reported in the final record or in
