@@ -210,6 +210,12 @@ this because an end-of-block job lies between two epoch jobs. A job that
 arrives while another runs waits in that register. Its new applied rates take effect from the slot's next
 block (the first block after the block in which the epoch closed).
 
+A close takes each of its inputs once: the gains, ``LOCK_MIN``, words 8s+5
+to 8s+7 and 216+s, and the gap flag. A register write or a gap that meets the
+close's job is taken by this close or by the next, and the order is free. A
+gap that meets a final close is therefore reported in the final record or in
+the first record of the slot's next run.
+
 With IP, QP the prompt sums, E and L the early and late sums, N the noise
 sum, ``sh`` = ``DISC_SHIFT`` and ``sat16`` saturation to 16 bits signed:
 
@@ -345,26 +351,36 @@ Doppler model engine
 ~~~~~~~~~~~~~~~~~~~~
 
 At each ``epoch_tick`` the model engine updates every slot whose
-``trk_active`` bit is set. It serves the partitions in turn, taking the next
-active slot of partition 0, then of partition 1, 2 and 3, and again, so the
-k-th active slot of every partition is served in round k. This is the order in
-which the lanes process the slots. For global slot g it reads words 5g to
-5g+4 and writes ``carrier_rate += carrier_step``,
-``carrier_step += carrier_step_change`` and ``code_rate += code_step``
-(signed 64-bit, wrapping), using the old values on the right. It then sends
-bits 63:32 of the new carrier and code rates over the partition's ``mdl_``
-port. One slot takes 8 cycles, so the k-th active slot of every partition is
-delivered within 32(k+1) + 8 cycles of the tick. The k-th active slot of a
-block is processed in slot time k, so its epoch can close no earlier than
-about 100 + 68k cycles after the tick, and the new model rates are always in
-the state memory before the loop engine reads them. An idle slot's
-coefficients are never read.
+``trk_active`` bit, as registered at the top, is set when the pass starts, two
+cycles after the tick is registered at the port. It serves the partitions in
+turn, taking the next active slot of partition 0, then of partition 1, 2 and
+3, and again, so the k-th active slot of every partition is served in round k.
+This is the order in which the lanes process the slots. For global slot g it
+reads words 5g to 5g+4 and writes ``carrier_rate += carrier_step``,
+``carrier_step += carrier_step_change`` and ``code_rate += code_step`` (signed
+64-bit, wrapping), using the old values on the right. It then sends bits 63:32
+of the new carrier and code rates over the partition's ``mdl_`` port. One slot
+takes 8 cycles, so the k-th active slot of every partition is delivered within
+32(k+1) + 8 cycles of the tick. The k-th active slot of a block is processed
+in slot time k, so its epoch can close no earlier than about 100 + 68k cycles
+after the tick, and the new model rates are always in the state memory before
+the loop engine reads them. An idle slot's coefficients are never read.
 
 A partition with no slot left in the pass costs one cycle. A queued ring
 access takes the memory at the next slot boundary, ahead of the next slot, for
 4 cycles. A slot is not started while its partition's ``mdl_`` register still
 holds rates that the partition has not taken. A tick that comes during a pass
 starts another pass after it.
+
+A start or stop that changes a ``trk_active`` bit after the pass has started
+acts from the next pass, so a slot that turns IDLE during the pass is still
+sent its rates. A start whose response frame has left the chip before the tick
+arrives is in the pass. A start accepted after the pass has started but before
+the lane starts the block of the bank that holds the tick's mark is served at
+that mark without a pass, so its first epoch uses word 8s+7 as it stood. That
+bank completes at most 64 samples (15.7 us) after the tick. To avoid this
+case, software starts a slot only after the first 16 us of an epoch and early
+enough for the response to arrive before the next tick.
 
 History and framer
 ~~~~~~~~~~~~~~~~~~
@@ -590,60 +606,65 @@ Partition structure
 The partition RTL is split into these modules. Signals between them are named
 here so that each unit can be built and tested on its own.
 
-==================  ===============================================================
-Module              Contents
-==================  ===============================================================
-``harar_part``      port registers, clocking, state memory and its arbiter, both SRAM instances
-``lane``            sample buffer, block schedule, prefetch and write-back, NCOs, correlator
-``sample_buffer``   fill side, banks, epoch counter, gap handling
-``carrier_nco``     carrier phase accumulator and table
-``code_nco``        code fraction, chip and period counts, C/A and L2C generators
-``ca_code``         C/A G1 and G2
-``l2c_code``        L2C CM and CL registers
-``correlator``      replica shift register, LAGS accumulators, two dump sets
-``lag_update``      lag memory client, dump jobs, closing sums
-``loop_engine``     discriminators, loops, lock monitor, blend, record output
-``loop_multiplier`` pipelined 18 x 18 signed multiplier
-``slot_control``    commands, start-pending flops, slot status, active mask
-``register_port``   ``cfg_`` decode, state and lag memory access, registers
-``model_port``      ``mdl_`` buffer and state memory writes
-``mbist_engine``    March C- engine, shared with the top
-==================  ===============================================================
+===================  ===============================================================
+Module               Contents
+===================  ===============================================================
+``harar_part``       port registers, clocking, state memory and its arbiter, both SRAM instances
+``lane``             sample buffer, block schedule, prefetch and write-back, NCOs, correlator
+``sample_buffer``    fill side, banks, epoch counter, gap handling
+``carrier_nco``      carrier phase accumulator and table
+``code_nco``         code fraction, chip and period counts, C/A and L2C generators
+``ca_code``          C/A G1 and G2
+``l2c_code``         L2C CM and CL registers
+``correlator``       replica shift register, LAGS accumulators, two dump sets
+``lag_update``       lag memory client, dump jobs, closing sums
+``loop_engine``      discriminators, loops, lock monitor, blend, record output
+``loop_multiplier``  pipelined 18 x 18 signed multiplier
+``slot_control``     commands, start-pending flops, slot status, active mask
+``register_port``    ``cfg_`` decode, state and lag memory access, registers
+``model_port``       ``mdl_`` buffer and state memory writes
+``mbist_engine``     March C- engine, shared with the top
+===================  ===============================================================
 
 The lane (with ``lag_update``) connects to the rest of the partition through:
 
-========================  =====  ===================================================================
-Signal                    Dir    Function
-========================  =====  ===================================================================
-``clk_core``              in     ungated clock (sample port registers, fill gate)
-``clk_root``              in     clock after the partition root gate
-``rst_n``                 in     partition reset
-``test_mode``             in     forces the lane's own clock gates on
-``smp_*``                 in     the sample port, registered inside ``sample_buffer``
-``slot_active[23:0]``     in     slot mode is not IDLE
-``start_pending[23:0]``   in     slot has a start pending
-``serve_starts``          out    one-cycle pulse from a flop in the start cycle of a bank with a mark; the slots with a start pending in this cycle start in the block that follows
-``bank_dropped``          out    one-cycle pulse when a bank is dropped after ``smp_gap``
-``epoch_number[23:0]``    out    current partition epoch number
-``block_count[31:0]``     out    blocks completed
-``slot_cycles[15:0]``      out    ``SLOT_CYCLES`` register value
-``block_cycles[15:0]``    out    ``BLOCK_CYCLES`` register value
-``lane_busy``             out    a block, a dump job or a write-back is in progress
-``sm_req``                out    state memory request, always granted in the same cycle
-``sm_write``              out    write (all 64 bits) or read
-``sm_addr[7:0]``          out    word address
-``sm_wdata[63:0]``        out    write data
-``sm_rvalid``             in     read data of the lane's request three cycles earlier is on ``sm_rdata``
-``sm_rdata[63:0]``        in     state memory read data (a flop at the SRAM output)
-``lag_men``, ``lag_wen``, ``lag_ren``, ``lag_addr[8:0]``, ``lag_din[63:0]``  out  lag memory functional pins, from flops
-``lag_dout[63:0]``        in     lag memory output
-``lag_read_req``          in     register read of lag word ``lag_read_addr[8:0]``
-``lag_read_done``         out    one-cycle pulse, data on ``lag_read_data[63:0]``
-``job_valid``             out    one-cycle pulse: closing sums of one slot's epoch
+======================================  ===  ===================================================================
+Signal                                  Dir  Function
+======================================  ===  ===================================================================
+``clk_core``                            in   ungated clock (sample port registers, fill gate)
+``clk_root``                            in   clock after the partition root gate
+``rst_n``                               in   partition reset
+``test_mode``                           in   forces the lane's own clock gates on
+``smp_*``                               in   the sample port, registered inside ``sample_buffer``
+``slot_active[23:0]``                   in   slot mode is not IDLE
+``start_pending[23:0]``                 in   slot has a start pending
+``serve_starts``                        out  one-cycle pulse from a flop in the start cycle of a bank with a mark; the slots with a start pending in this cycle start in the block that follows
+``bank_dropped``                        out  one-cycle pulse when a bank is dropped after ``smp_gap``
+``epoch_number[23:0]``                  out  current partition epoch number
+``block_count[31:0]``                   out  ``BLOCK`` register value
+``slot_cycles[15:0]``                   out  ``SLOT_CYCLES`` register value
+``block_cycles[15:0]``                  out  ``BLOCK_CYCLES`` register value
+``lane_busy``                           out  a block, a dump job or a write-back is in progress
+``sm_req``                              out  state memory request, always granted in the same cycle
+``sm_write``                            out  write (all 64 bits) or read
+``sm_addr[7:0]``                        out  word address
+``sm_wdata[63:0]``                      out  write data
+``sm_rvalid``                           in   read data of the lane's request three cycles earlier is on ``sm_rdata``
+``sm_rdata[63:0]``                      in   state memory read data (a flop at the SRAM output)
+``lag_men``, ``lag_wen``, ``lag_ren``   out  lag memory enables, from flops
+``lag_addr[8:0]``, ``lag_din[63:0]``    out  lag memory address and write data, from flops
+``lag_dout[63:0]``                      in   lag memory output
+``lag_read_req``                        in   register read of lag word ``lag_read_addr[8:0]``
+``lag_read_done``                       out  one-cycle pulse, data on ``lag_read_data[63:0]``
+``job_valid``                           out  one-cycle pulse: closing sums of one slot's epoch
 ``job_slot[4:0]``, ``job_epoch[23:0]``  out  slot and epoch number of the close
-``job_early_i``, ``job_early_q``, ``job_prompt_i``, ``job_prompt_q``, ``job_late_i``, ``job_late_q``, ``job_noise_i``, ``job_noise_q`` (32 bits each)  out  closing sums
-``job_carrier_phase[63:0]``, ``job_code_phase[63:0]``  out  phases at the mark
-========================  =====  ===================================================================
+``job_early_i``, ``job_early_q``        out  closing sums, 32 bits each
+``job_prompt_i``, ``job_prompt_q``      out  closing sums, 32 bits each
+``job_late_i``, ``job_late_q``          out  closing sums, 32 bits each
+``job_noise_i``, ``job_noise_q``        out  closing sums, 32 bits each
+``job_carrier_phase[63:0]``             out  carrier phase at the mark
+``job_code_phase[63:0]``                out  code phase at the mark
+======================================  ===  ===================================================================
 
 The state memory read latency is three cycles: the arbiter registers the SRAM
 inputs in the request cycle, the SRAM is clocked at the next edge, and its
