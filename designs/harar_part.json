@@ -51,6 +51,7 @@
    "rtl/top_registers.sv",
    "rtl/top_mbist.sv",
    "rtl/harar_rot.sv",
+   "tb/memory_fault_pkg.sv",
    "tb/harar_ref_pkg.sv",
    "tb/harar_rot_tb.sv"
   ],
@@ -69,7 +70,8 @@
    "+test=resets",
    "+test=epochs",
    "+test=wake",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=mbist_faults"
   ],
   "timescale": "1ns/1ps"
  },

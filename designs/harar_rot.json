@@ -73,6 +73,7 @@
  "bench": {
   "top": "harar_rot_tb",
   "files": [
+   "tb/memory_fault_pkg.sv",
    "tb/harar_ref_pkg.sv",
    "tb/harar_rot_tb.sv"
   ],
@@ -90,7 +91,8 @@
    "+test=resets",
    "+test=epochs",
    "+test=wake",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=mbist_faults"
   ],
   "timescale": "1ns/1ps"
  },

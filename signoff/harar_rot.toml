@@ -9,9 +9,11 @@ gds = "build/harar_rot/results/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/memory_models.sv"]
 
 [[macro]]
 name = "harar_part"

@@ -1532,7 +1532,7 @@ module harar_rot_tb;
       end
     endtask
 
-    task automatic mbist_finish();
+    task automatic mbist_finish(logic [31:0] result = 32'd2);
       realtime earliest;
       realtime latest;
       realtime limit;
@@ -1556,23 +1556,30 @@ module harar_rot_tb;
         for (int level = 0; level < mbist_levels.size(); level++) begin
           realtime busy_until = mbist_early[level] + real'(MBIST_CYCLES - MBIST_MARGIN) * core_period;
           realtime done_after = mbist_late[level] + real'(MBIST_CYCLES + MBIST_MARGIN) * core_period;
+          bit      busy_read;
           if (finished[level]) continue;
           timed_access(1'b0, mbist_levels[level], 32'd0, status, value, earliest, latest);
           check(status == OK, $sformatf("MBIST status read at %h status %0d", mbist_levels[level], status));
+
+          // A failed bit may show while the run is still busy.
+          busy_read = value[1:0] == 2'b01 && (value & ~result & ~32'd3) == 32'd0;
           if (latest < busy_until) begin
-            check(value == 32'd1, $sformatf("MBIST at %h reads %h at %0.0f cycles, before the run can end",
-                                            mbist_levels[level], value, (latest - mbist_early[level]) / core_period));
+            check(busy_read, $sformatf("MBIST at %h reads %h at %0.0f cycles, before the run can end",
+                                       mbist_levels[level], value, (latest - mbist_early[level]) / core_period));
           end else if (earliest > done_after) begin
-            check(value == 32'd2, $sformatf("MBIST at %h reads %h at %0.0f cycles, after the run must end",
-                                            mbist_levels[level], value, (earliest - mbist_late[level]) / core_period));
+            check(value == result, $sformatf("MBIST at %h reads %h at %0.0f cycles, after the run must end with %h",
+                                             mbist_levels[level], value, (earliest - mbist_late[level]) / core_period,
+                                             result));
           end else begin
-            check(value == 32'd1 || value == 32'd2, $sformatf("MBIST at %h reads %h", mbist_levels[level], value));
+            check(busy_read || value == result, $sformatf("MBIST at %h reads %h, expected busy or %h",
+                                                          mbist_levels[level], value, result));
           end
           if (value[0] == 1'b1) begin
             busy_seen[level] = earliest;
           end else begin
-            $display("MBIST at %h: done between %0.0f and %0.0f cycles after the start", mbist_levels[level],
-                     (busy_seen[level] - mbist_late[level]) / core_period, (latest - mbist_early[level]) / core_period);
+            $display("MBIST at %h: done between %0.0f and %0.0f cycles after the start, reads %h", mbist_levels[level],
+                     (busy_seen[level] - mbist_late[level]) / core_period, (latest - mbist_early[level]) / core_period,
+                     value);
             finished[level] = 1'b1;
             left--;
           end
@@ -2560,6 +2567,72 @@ module harar_rot_tb;
       drain_and_finish();
     endtask
 
+    // MEMORY FAULTS
+    // Each memory in turn holds one stuck bit at one word through an MBIST run of its level, which must
+    // name that memory alone, and the next run of the level, with the fault removed, must pass. The
+    // words and bits reach both ends of the address range and of the word.
+    task automatic run_mbist_faults();
+      int     fault_word[13] = '{0, 511, 256, 170, 341, 255, 0, 0, 511, 128, 287, 85, 170};
+      int     fault_bit[13] = '{0, 63, 31, 32, 1, 62, 7, 56, 15, 48, 23, 40, 9};
+      string  memory[13];
+      int     model[13];
+      logic [15:0] level[13];
+      int     flag[13];
+      logic [31:0] result;
+      start_run(270);
+      memory_fault_pkg::remove();
+
+      // Memories by instance name, with the top MBIST bit or the partition MBIST bit that names each
+      memory[0] = "u_coef.u_macro";
+      for (int index = 0; index < 5; index++) begin
+        if (index > 0) memory[index] = $sformatf("u_hist%0d.u_macro", index - 1);
+        level[index] = TOP_MBIST;
+        flag[index] = 2 + index;
+      end
+      for (int part = 0; part < PARTS; part++) begin
+        for (int lag = 0; lag < 2; lag++) begin
+          int    index = 5 + 2 * part + lag;
+          string kind = lag ? "lag" : "state";
+          memory[index] = $sformatf("u_part%0d.u_%s_mem.u_macro", part, kind);
+          level[index] = part_address(part, PART_MBIST);
+          flag[index] = 2 + lag;
+        end
+      end
+
+      // A memory whose model the bench cannot find is never faulted, and the run fails.
+      for (int index = 0; index < 13; index++) begin
+        model[index] = memory_fault_pkg::find(memory[index]);
+        check(model[index] >= 0, $sformatf("%s cannot be faulted: %0s memory model named so", memory[index],
+                                           model[index] == -1 ? "no" : "more than one"));
+      end
+      $display("memory models: %0d", memory_fault_pkg::names.size());
+
+      for (int index = 0; index < 13; index++) begin
+        bit stuck = index[0];
+        if (model[index] < 0) continue;
+        for (int part = 0; part < PARTS; part++) reg_expect(part_address(part, ACTIVE), 32'd0, "ACTIVE before MBIST");
+
+        // Faulty run
+        memory_fault_pkg::place(model[index], fault_word[index], fault_bit[index], stuck);
+        $display("fault in %s: word %0d bit %0d stuck at %0d", memory_fault_pkg::names[model[index]],
+                 fault_word[index], fault_bit[index], stuck);
+        result = 32'd2 | (32'd1 << flag[index]);
+        mbist_start('{level[index]});
+        mbist_finish(result);
+        check(memory_fault_pkg::hits == 5, $sformatf("%s: the faulty word was read %0d times, the March reads it 5",
+                                                     memory[index], memory_fault_pkg::hits));
+
+        // Clean run
+        memory_fault_pkg::remove();
+        mbist_start('{level[index]});
+        mbist_finish();
+      end
+
+      mbist_clear_top();
+      for (int part = 0; part < PARTS; part++) mbist_clear_partition(part);
+      drain_and_finish();
+    endtask
+
     // RING NODE
     // Frames that the node forwards, drops or answers with an error.
     task automatic ring_node_checks();
@@ -3132,6 +3205,7 @@ module harar_rot_tb;
         "epochs": run_epochs();
         "wake": run_wake();
         "mbist": run_mbist();
+        "mbist_faults": run_mbist_faults();
         default: begin
           fail($sformatf("unknown run %s", test_name));
           $display("BENCH FAIL");

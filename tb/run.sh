@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${TB_BUILD:-$root/build/tb}
 period=${PERIOD_NS:-8.51}
-runs=(workload partial idle handover slots stall stop resets epochs wake mbist)
+runs=(workload partial idle handover slots stall stop resets epochs wake mbist mbist_faults)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
@@ -17,8 +17,7 @@ verilator --binary --timing -j ${TB_JOBS:-4} -Wno-fatal -Wno-lint -Wno-style --t
   --top-module harar_rot_tb -Mdir "$out/obj" \
   "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v" "$cells" \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$root/tb/memory_fault_pkg.sv" "$root/tb/memory_models.sv" \
   "$root"/rtl/*.sv \
   "$root/tb/harar_ref_pkg.sv" \
   "$root/tb/harar_rot_tb.sv" > "$out/build.log" 2>&1
@@ -40,10 +39,10 @@ for run in "${runs[@]}"; do
   last=$(grep -v -e '^- ' -e '^FIGURE ' "$log" | grep -v '^\s*$' | tail -n 1)
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e '%Fatal' "$log"; then
     passed=$((passed + 1))
-    printf '%-10s pass %6.1f s\n' "$run" "$seconds"
+    printf '%-12s pass %6.1f s\n' "$run" "$seconds"
   else
     failed=$((failed + 1))
-    printf '%-10s FAIL %6.1f s  %s\n' "$run" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log")"
+    printf '%-12s FAIL %6.1f s  %s\n' "$run" "$seconds" "$(grep -m 1 'BENCH FAIL' "$log")"
   fi
   grep '^FIGURE' "$log"
 done

@@ -71,7 +71,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOP
   -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir "$out/obj" --cc --main --exe \
   --prefix Vbench --top-module harar_rot_tb -o bench --x-initial unique --x-assign unique \
   --output-groups "$threads" "$activity/count.cpp" -I"$root/rtl" -I"$root/tb" -I"$root" \
-  "$activity/flat.sv" "$activity/models.sv" "${rtl[@]}" \
+  "$root/tb/memory_fault_pkg.sv" "$activity/flat.sv" "$activity/models.sv" "${rtl[@]}" \
   "$root/tb/harar_ref_pkg.sv" "$root/tb/harar_rot_tb.sv" "$here/memory_access.sv" >"$out/build.log" 2>&1 \
   || { grep -m 20 '%Error' "$out/build.log"; fail "Verilator build failed, see $out/build.log"; }
 make -s -C "$out/obj" -f Vbench.mk -j "$threads" OPT_FAST=-O1 OPT_GLOBAL=-O1 >>"$out/build.log" 2>&1 \

@@ -17,7 +17,7 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 if [[ ${#runs[@]} -eq 0 ]]; then
-  runs=(idle partial wake slots stop epochs handover stall resets mbist workload)
+  runs=(idle partial wake slots stop epochs handover stall resets mbist mbist_faults workload)
 fi
 
 fail() {
@@ -49,8 +49,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style --timescale 1ns
   --top-module harar_rot_tb -Mdir "$out/obj" \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
   "$srams/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
-  "$srams/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
-  "$srams/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
+  "$root/tb/memory_fault_pkg.sv" "$root/tb/memory_models.sv" \
   "$out"/rtl/*.sv \
   "$here/sram_enable_monitor.sv" "$here/sram_enable_partition.sv" "$here/sram_enable_top.sv" \
   "$here/sram_enable_bind.sv" \
