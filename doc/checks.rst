@@ -411,8 +411,9 @@ share of the power tables therefore comes from ``make memory-power``.
 
 ``tests/power/memory_counts.sh LEVEL`` rebuilds the power check's own
 simulation of a level (its ``flat.sv``, ``models.sv`` and ``count.cpp`` in the
-power run's folder) with ``tests/power/memory_access.sv`` bound into both SRAM
-cells, which counts reads, writes and MBIST accesses at every rising clock
+power run's folder, with the bench's fault package that its SRAM models
+import) with ``tests/power/memory_access.sv`` bound into both SRAM cells,
+which counts reads, writes and MBIST accesses at every rising clock
 edge, and writes one table per workload. ``tests/power/memory_power.py``
 multiplies the counts by the energies that it reads from the kit's typical
 Liberty at run time (68.90 pJ per read and 80.02 pJ per write for the 512x64

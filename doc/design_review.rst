@@ -192,7 +192,7 @@ ungated clock. One fault was found.
        last write.
      - not by a bench run: the case was run once on a scratch partition
        bench with the SRAM enable observer, which failed before the fix and
-       passed after it; ``make sram-enable`` passes on the eleven runs
+       passed after it; ``make sram-enable`` passes on the twelve runs
 
 Review of the port-register gates
 ---------------------------------

@@ -372,6 +372,8 @@ pending. We run the levels in this order:
 The constraints of mode ``mbist`` time these runs, with the BIST enables of
 the memories held at 1. The bench runs MBIST on all 13 memories through the
 ring, and sign-off repeats that run on the final netlist of each level.
+Another run places a stuck bit in each memory in turn and expects exactly the
+failed bit that names it.
 
 Known limits
 ------------

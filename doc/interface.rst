@@ -267,7 +267,9 @@ engine has a pass, a queued access or model rates not yet taken. A partition
 also refuses a start while its lane or loop engine is still busy, which after
 the last slot stops lasts at most until the end of the current block. The
 partition's done bit is set when both of its memories have been tested, and a
-start clears done and both failed bits. While a run
+start clears done and both failed bits. At either level a failed bit is set at
+the first read that differs, so it can read 1 while the run is still busy.
+While a run
 is busy, accesses to that level's memories are ``REFUSED`` and slot starts are
 ``REFUSED``. During a top run this holds for ``SLOT_CMD`` starts (codes 0 and
 1) to every partition. After a run every tested memory holds zeros (the last March

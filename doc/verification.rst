@@ -5,7 +5,7 @@ The top-level testbench ``harar_rot_tb`` checks the chip through its ports
 against a reference written from the specification and the interface note.
 It instantiates ``harar_rot`` once as ``dut`` and never looks inside it, so
 partition 0 (``dut.u_part0``) is tested where it stands, by the same runs.
-The bench is two files:
+The bench is four files:
 
 - ``tb/harar_ref_pkg.sv`` holds the arithmetic of a partition: the C/A and
   L2C generators, the carrier table, saturation and the loop engine with its
@@ -13,6 +13,14 @@ The bench is two files:
 - ``tb/harar_rot_tb.sv`` holds the clocks, the sample generator, the epoch
   ticks, the ring host, the observation monitor, the reference state of every
   memory and slot, and the runs.
+- ``tb/memory_models.sv`` holds the models of both SRAM macros. Each wraps the
+  kit's behavioural core and can hold one output bit of one word at 0 or 1.
+- ``tb/memory_fault_pkg.sv`` holds that fault, which the bench sets, and the
+  instance name of every memory model.
+
+The memory models stand in for the kit's in ``tb/run.sh`` and, as the
+``model`` of both macros in the sign-off configurations, in every simulation
+that sign-off makes of the bench, on RTL and on netlists.
 
 The bench's tasks are methods of a class declared inside the module. Verilator
 expands a module task at every call, which made a 58 MB C++ file, while a
@@ -178,6 +186,8 @@ Checks
      - busy and done status of every level against the run length (below)
    * - Memories after MBIST
      - probe words of every tested memory read zero (below)
+   * - MBIST fault detection
+     - a stuck bit in each memory in turn gives done with that memory's failed bit and no other, and a clean run follows (below)
 
 The ``workload`` run prints the largest ``SLOT_CYCLES`` and ``BLOCK_CYCLES``
 of the four partitions as ``FIGURE slot_cycles`` and ``FIGURE block_cycles``.
@@ -229,6 +239,84 @@ and the lag memory holds whatever earlier slots left there. Those words must rea
 zero afterwards, so an address bit of the engine that sticks leaves data
 behind.
 
+MBIST fault detection
+~~~~~~~~~~~~~~~~~~~~~
+
+The ``mbist_faults`` run places a stuck bit in one memory at a time. At every
+read edge the memory model compares the word read with the faulty one, and
+while they match it holds that bit of its output at the stuck level. The
+fault thus acts on every read of that word, functional or BIST, and on
+nothing else. For each memory in the table below the run:
+
+1. reads ``ACTIVE`` of every partition, which must be 0,
+2. places the fault and starts the MBIST of the memory's level alone,
+3. polls the level as for any run and expects done with the memory's failed
+   bit and no other,
+4. checks that the faulty word was read 5 times, as March C- reads every word,
+5. removes the fault and expects a clean run of the same level.
+
+A poll that finds the level busy accepts any of the expected failed bits
+beside the busy bit.
+
+===============================  ========  ==========  ====  ===  =====
+Memory instance                  Register  Failed bit  Word  Bit  Stuck
+===============================  ========  ==========  ====  ===  =====
+``u_coef.u_macro``               0x4002    2           0     0    0
+``u_hist0.u_macro``              0x4002    3           511   63   1
+``u_hist1.u_macro``              0x4002    4           256   31   0
+``u_hist2.u_macro``              0x4002    5           170   32   1
+``u_hist3.u_macro``              0x4002    6           341   1    0
+``u_part0.u_state_mem.u_macro``  0x0804    2           255   62   1
+``u_part0.u_lag_mem.u_macro``    0x0804    3           0     7    0
+``u_part1.u_state_mem.u_macro``  0x1804    2           0     56   1
+``u_part1.u_lag_mem.u_macro``    0x1804    3           511   15   0
+``u_part2.u_state_mem.u_macro``  0x2804    2           128   48   1
+``u_part2.u_lag_mem.u_macro``    0x2804    3           287   23   0
+``u_part3.u_state_mem.u_macro``  0x3804    2           85    40   1
+``u_part3.u_lag_mem.u_macro``    0x3804    3           170   9    0
+===============================  ========  ==========  ====  ===  =====
+
+The memories are found by instance name, since the bench never looks inside
+``dut``. Every memory model enrols its own path (``%m``) in the fault package
+at time zero, and the run looks up each memory by the end of its path.
+Synthesis flattens the SRAM wrappers, and the flow's netlists keep each macro
+as one instance named after its RTL path (``\u_state_mem.u_macro`` in the
+routed partition, ``\u_coef.u_macro`` and ``\u_hist0.u_macro`` to
+``\u_hist3.u_macro`` in the routed top, as the timing reports of the runs
+and the netlist copies of the reset simulation show). The sign-off gate
+simulation writes its own flat copy of a netlist, in which every macro
+instance is named ``\u_`` and its netlist name, so the partition's state
+memory appears as ``u_u_state_mem.u_macro`` and, at the top, partition 0 as
+``u_u_part0``. The package takes a level that begins with ``u_u_`` as one that
+begins with ``u_``, so the same 13 names hold on RTL, on the partition's
+netlist in all four partitions and on the top's netlist. A memory whose name
+is not found, or is found twice, is never faulted, and the run fails on it:
+
+.. code-block:: text
+
+   BENCH FAIL 3873.9 ns: u_part0.u_lag_mem.u_macro cannot be faulted: no memory model named so
+
+We ran it as follows:
+
+- RTL: passes, 1.24 ms simulated.
+- A scratch copy of ``rtl/mbist_engine.sv`` with ``bist_ren`` held at 0 in
+  every engine: fails at the first memory, and at each of the 13 faulty runs,
+  with 26 errors in all. The first line is
+  ``BENCH FAIL 53833.9 ns: MBIST at 4002 reads 00000002 at 5189 cycles, after the run must end with 00000006``.
+  With ``bist_ren`` held at 0 only in ``u_part3.u_lag_mbist`` it fails at
+  the last memory with
+  ``BENCH FAIL 1186753.9 ns: MBIST at 3804 reads 00000002, expected busy or 0000000a``.
+  The ``mbist`` run passes on both copies.
+- The partition's RTL read with slang and flattened by Yosys (``proc`` and
+  ``flatten``, no mapping), in place of ``harar_part`` in all four
+  partitions: passes with the macro instances named
+  ``\u_state_mem.u_macro`` and ``\u_lag_mem.u_macro``, and again with the
+  ``\u_u_`` names of the gate simulation. With the lag memory renamed
+  ``\u_lag_mem.u_sram`` it fails with the line above for each of the four
+  lag memories.
+
+The run has not been made on the synthesized or final netlists.
+
 Runs
 ----
 
@@ -250,74 +338,79 @@ one core.
      - every record and all 96 history blocks at the twentieth close, no drop, ``SLOT_CYCLES``, ``BLOCK_CYCLES``, settings words while busy, spare coefficients, MBIST run length
      - R4, second review 1
      - 3.1 ms
-     - 10.3 s
+     - 4.5 s
    * - partial
      - 8 CLOSED slots per partition with loop gains, 6 closes
      - every record, a lag word, ``SLOT_STATUS``
      -
      - 1.2 ms
-     - 3.0 s
+     - 1.3 s
    * - idle
      - ring frames that are refused, forwarded, broken or sent back to back and two chains of twelve requests to all four partitions (below), then no slot, samples flowing, 6 epochs
      - ``EPOCH``, ``BLOCK``, ``TICKS``, ``ACTIVE``, nothing on ``obs_``, the forwarded frames, a BUSY or a performed second request, every chained request taken and read back
      -
      - 0.44 ms
-     - 0.8 s
+     - 0.4 s
    * - handover
      - one slot per partition that follows its stream; lock over 15 closes, then lock loss and a scheduled handover at one close; hand over now; a second scheduled handover; an OPEN start
      - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
      - R3, second review 2
      - 2.3 ms
-     - 4.8 s
+     - 2.4 s
    * - slots
      - one, then two active slots per partition and three in partition 3 (C/A and L2C, spacing 1 to 4, CM and CL reloads, C/A period wraps and period counts that step within the run, an L2C chip count loaded at 10,232, five slots with carrier rates below zero), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
      - every record; lag sums, lane, loop and model words, coefficients; the lane words of each slot and every lag of one slot per partition after the stop, the chip count that passed 10,237 without a reload
      - R1, second review 2
      - 1.3 ms
-     - 3.1 s
+     - 1.5 s
    * - stall
      - 24 OPEN slots in partition 0 and 2 in each other, marks late in their block so that the closes of partition 0 fall inside the model pass, settings reads and spare coefficient writes, ``obs_ready`` low from before the twentieth close to after the twenty-second
      - no mixed or partial block, the records received are expected ones in order, drop counters equal what was lost, exact records after
      - R2
      - 2.4 ms
-     - 6.4 s
+     - 3.1 s
    * - stop
      - stops from CLOSED, BLEND and OPEN, a start withdrawn at once, a hand over, a stop and a hand over again to one slot each of partitions 2 and 3, refused commands and writes
      - final records, ``ACTIVE`` and ``SLOT_STATUS``, no record after the final one, the lane, loop and blend words after the stop, a restart from new words
      - R3
      - 1.1 ms
-     - 2.1 s
+     - 1.1 s
    * - resets
      - each reset alone and all together at 1 us, in the cycles listed below, with slots running; the accesses around each reset go to every partition in turn
      - records after every reset (gap flag, first samples), ``obs_valid`` low from the assertion, the ring write's outcome, register reset values
      - R5, R6, second review 3 and 5
      - 2.3 ms
-     - 4.7 s
+     - 2.3 s
    * - epochs
      - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three or four active slots per partition (one L2C slot loaded at chip count 16,379, which wraps to 0), ``obs_ready`` low in 20% of cycles at random; one slot per partition stopped at a mark on sample 63 and one at a mark on sample 62, each with a later slot still running
      - every record, lag sums after the split blocks, every lag of the eight slots stopped at those marks
      - R9
      - 1.9 ms
-     - 4.2 s
+     - 2.1 s
    * - wake
      - 4 idle epochs, then a slot that follows its stream starts with a handover scheduled three epochs on, beside two slots of partition 2
      - ``EPOCH`` and ``BLOCK`` while idle, the opening lag sums of the first block, the handover at its epoch
      - R11
      - 1.0 ms
-     - 2.1 s
+     - 1.1 s
    * - mbist
      - a top MBIST start with a start pending in each partition in turn; MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; every other level alone; MBIST on all 13 memories; five slots loaded again, three of them in partition 1; then every slot of the chip started and stopped once
      - refusals, busy status, run length, results, zeros after the run, records of slots loaded again, a final record from each of the 96 slots
      - R12, second review 4
      - 1.6 ms
-     - 4.6 s
+     - 2.0 s
+   * - mbist_faults
+     - a stuck bit in each of the 13 memories in turn, each through an MBIST run of its level alone and then a clean run with the fault removed (above)
+     - ``ACTIVE`` before each run, run length, done with exactly the memory's failed bit, 5 reads of the faulty word, the clean result after
+     -
+     - 1.24 ms
+     - 1.4 s
 
 The wall times are from one pass of ``tb/run.sh`` (without the build) on
-the shared build machine, 46 s for the eleven runs, where the same runs took
-44 s before the port traffic, chip counts and slot commands of this note were
-added. On a quiet machine the runs took about 25 s together. The sign-off
-bench check, build included, took 46 s for the top and 57 s for the
-partition.
+the shared build machine, 23 s for the twelve runs. The sign-off bench check
+(``signoff run signoff/NAME.toml --only lock,design,bench -j 2``), build
+included, took 27 s at either level, of which the runs took 14.2 s at the top
+and 15.0 s at the partition.
 
 The stops in ``epochs`` are placed for the end-of-block job of the stopping
 slot. At a mark on sample 63 or 62 the job waits for the slot's epoch job, 7 or
@@ -486,7 +579,7 @@ history p          partition p quiet as above and history unit p idle, so a pend
 Every other edge is an idle-slot enable, and a word of no slot may be
 enabled only by a register access or MBIST. A run passes when the bench
 passes, all 13 memories report and no idle-slot enable was counted.
-``make sram-enable`` runs the eleven runs, and ``tests/sram_enable/run.sh
+``make sram-enable`` runs the twelve runs, and ``tests/sram_enable/run.sh
 [--patch FILE] [RUN]...`` runs a patched copy of ``rtl/`` or chosen runs.
 ``make sram-enable-cases`` runs ``idle`` and ``partial`` on the RTL and the
 bad input below.
@@ -494,21 +587,22 @@ bad input below.
 Results of ``make sram-enable`` on the RTL (Verilator 5.046), summed over
 the 13 memories:
 
-==========  ======  =======  =====  ========  =======  ======
-Run         Idle    Active   Drain  Register  MBIST    Result
-==========  ======  =======  =====  ========  =======  ======
-idle        0       0        0      14        0        pass
-partial     0       35,139   0      578       0        pass
-wake        0       3,180    42     110       0        pass
-slots       0       10,497   172    504       0        pass
-stop        0       5,134    80     300       0        pass
-epochs      0       30,226   133    606       0        pass
-handover    0       21,754   90     173       0        pass
-stall       0       126,029  540    1,558     56,320   pass
-resets      0       6,551    18     305       0        pass
-mbist       0       72,343   1,084  365       112,640  pass
-workload    0       320,350  0      2,398     56,320   pass
-==========  ======  =======  =====  ========  =======  ======
+============  ======  =======  =====  ========  =======  ======
+Run           Idle    Active   Drain  Register  MBIST    Result
+============  ======  =======  =====  ========  =======  ======
+idle          0       0        0      14        0        pass
+partial       0       35,139   0      578       0        pass
+wake          0       3,180    42     110       0        pass
+slots         0       10,497   172    504       0        pass
+stop          0       5,134    80     300       0        pass
+epochs        0       30,226   133    606       0        pass
+handover      0       21,754   90     173       0        pass
+stall         0       126,029  540    1,558     56,320   pass
+resets        0       6,551    18     305       0        pass
+mbist         0       72,343   1,084  365       112,640  pass
+mbist_faults  0       0        0      0         378,880  pass
+workload      0       320,350  0      2,398     56,320   pass
+============  ======  =======  =====  ========  =======  ======
 
 In ``idle`` only the 14 state words of the ring chain are accessed, and the
 partition memories see only 50 to 63 clock edges in the whole run, because
@@ -710,6 +804,10 @@ These survivors of earlier draws are now caught:
   loaded chip count of 10,230 or more does, and ``slots`` loads 10,232, so the
   CM register of the faulty RTL is reloaded five steps later and the first
   record of the slot differs.
+- ``mbist_engine`` of partition 3's lag memory with ``bist_ren`` stuck at 0,
+  so that the engine compares nothing (``mbist_faults``). We showed this on
+  a scratch copy of the RTL, not by a new draw. The counts above come from
+  the draw before the run was added, in which this mutant survived.
 
 These survivors of the last runs remain. None of them can be caught at the
 ports within the specification:
@@ -729,8 +827,6 @@ Place                               Mutant
 ``rtl/lane.sv:268``                 top (partition 1), ``swap_load`` without reset
 ``rtl/top_record_port.sv:27``       top (record port 0), the active-set compare stuck at 1 in the
                                     port's clock enable
-``rtl/mbist_engine.sv:104``         top (partition 3), ``bist_ren`` of the lag memory engine stuck
-                                    at 0
 ==================================  ==================================================================
 
 - ``blend_weight``: its inputs (the claimed status, the old blend fraction and
@@ -756,12 +852,10 @@ Place                               Mutant
   before the gate, and takes the same values. Only the clock gate's enable
   changes, which the bench cannot see. The clock gate check fails on exactly
   this change (case ``record_port_compare_stuck``).
-- ``bist_ren``: the reads feed only the compare, which can fail only on a
-  faulty memory, and no port can inject one.
 
 The port-register gates add faults of the same kind, which the clock gate
 check finds and the bench cannot. Without the wait term the register-path
-gate lets ``cfg_req`` stay high until ``cfg_ack``, and all eleven runs still
+gate lets ``cfg_req`` stay high until ``cfg_ack``, and all twelve runs still
 pass (case ``register_gate_closed_while_waiting``). The ``cfg_ack`` and
 ``answer_valid`` terms of the same enable are covered by the wait term in
 every cycle that the bus protocol allows, so leaving either out changes
@@ -775,9 +869,14 @@ Not checked
   It asserts the test protocol of the specification on its stimulus, and its
   ``late_scan_enable`` case, with ``scan_en`` raised one core period before a
   shift edge, must fail.
-- MBIST fault detection: no port can inject a memory fault, so only the
-  passing result, the run length and the zeros after a run are checked. The
-  ``A_MEN`` rule around ``A_BIST_EN`` is inside the design.
+- The ``A_MEN`` rule around ``A_BIST_EN``, which is inside the design.
+- Memory faults other than one stuck output bit at one word. Coupling,
+  transition and address decoder faults are not placed, and a fault in a
+  memory's write path is stood for only by the stuck bit that it leaves at
+  reads. One faulty memory at a time is tested, never two in one run.
+- ``mbist_faults`` on the synthesized and final netlists, which were not
+  built for it. It depends on the macro instance names described under MBIST
+  fault detection, and fails by name on any memory that it cannot find.
 - Back-pressure on the ``mdl_`` port of partitions 1 to 3. Every partition
   meets the model engine's return after 11 cycles, but only partition 0
   holds enough OPEN slots (``stall``) for its model port to meet a write

@@ -85,7 +85,7 @@ both first judged by the top's sign-off in run 028, and in the ECO stage's port-
 | flops behind clock gates | at least 90% | 99.48% over the chip (99.75% in the partition, 98.49% in the top's own) | run 025, `make clock-gating` |
 | idle standard-cell power | at most 15% of full load | 7.90% (4.746 of 60.059 mW) | run 025, `make power-budget` |
 | partial load power | at most 45% of full load | 38.20% (24.404 of 63.893 mW, SRAMs as the power check counts them); 38.81% with the SRAMs from their counted accesses (29.146 of 75.107 mW) | run 025, `make power-budget`, `make memory-power` |
-| no SRAM enabled for an idle slot | rule | RTL: no idle-slot enable in eleven bench runs; final netlists: no memory enable in the idle workload | run 025, `make sram-enable`, `make sram-enable-final` |
+| no SRAM enabled for an idle slot | rule | RTL: no idle-slot enable in twelve bench runs; final netlists: no memory enable in the idle workload | run 025, `make sram-enable`, `make sram-enable-final` |
 | static IR drop at 1.25 x full load | at most 2% per rail | 0.171% on VDD, 0.155% on VSS over both levels (top alone 0.107% / 0.093% at full load, partition alone 0.030% / 0.031%) | run 025, `make ir-budget` |
 | scan shift through every chain | all 20 chains | 20 chains, final netlists | run 025, `make scan-shift-final` |
 | control outputs known after reset | all | 66 of 66, final netlists | run 025, `make reset-x-final` |
