@@ -296,7 +296,9 @@ bit 0 at 0 is answered ``OK`` and has no effect. A partition's run may overlap
 the top's run.
 
 The partition's done bit is set when both of its memories have been tested,
-and a start clears done and both failed bits. While a run is busy, accesses to
+and a start clears done and both failed bits. At either level a failed bit is
+set at the first read that differs, so it can read 1 while the run is still
+busy. While a run is busy, accesses to
 that level's memories are ``REFUSED`` and slot starts are ``REFUSED``. During
 a top run this holds for ``SLOT_CMD`` starts (codes 0 and 1) to every
 partition. After a run every tested memory holds zeros (the last March element
