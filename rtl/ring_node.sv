@@ -27,6 +27,7 @@ module ring_node (
   logic [63:0] frame;                      // byte 0 in 63:56
   logic [2:0]  byte_count;
   logic        frame_done;
+  logic        idle_seen;                  // framing may start
 
   always_ff @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
@@ -38,12 +39,23 @@ module ring_node (
     end
   end
 
+  // The link has no start marker, so after a reset the count starts only at
+  // a byte that follows an idle cycle. The idle is taken from the port, because
+  // in_valid is low from its reset and not from the link.
+  always_ff @(posedge clk_ring or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_seen <= 1'b0;
+    end else if (!ring_in_valid) begin
+      idle_seen <= 1'b1;
+    end
+  end
+
   // A byte with valid low between the first and the eighth drops the frame
   always_ff @(posedge clk_ring or negedge rst_n) begin
     if (!rst_n) begin
       byte_count <= '0;
       frame_done <= 1'b0;
-    end else if (in_valid) begin
+    end else if (in_valid && idle_seen) begin
       byte_count <= byte_count + 3'd1;
       frame_done <= byte_count == 3'd7;
     end else begin
