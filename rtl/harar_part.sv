@@ -75,6 +75,8 @@ module harar_part #(
   logic loop_enable;
   logic lane_busy;
   logic bank_complete;
+  logic lane_holding;
+  logic [4:0] lane_slot;
   logic bank_dropped;
   logic state_men;
   logic loop_busy;
@@ -326,6 +328,8 @@ module harar_part #(
     .block_cycles     (block_cycles),
     .lane_busy        (lane_busy),
     .bank_complete    (bank_complete),
+    .lane_holding     (lane_holding),
+    .lane_slot        (lane_slot),
     .sm_req           (sm_lane_req),
     .sm_write         (sm_lane_write),
     .sm_addr          (sm_lane_addr),
@@ -455,6 +459,8 @@ module harar_part #(
     .loop_busy       (loop_busy),
     .loop_closing    (loop_closing),
     .loop_slot       (loop_slot),
+    .lane_holding    (lane_holding),
+    .lane_slot       (lane_slot),
     .model_pending   (model_pending),
     .mbist_start     (mbist_start),
     .state_mbist_busy(state_mbist_busy),

@@ -24,6 +24,8 @@ module lane #(
   output logic [15:0] block_cycles,
   output logic        lane_busy,
   output logic        bank_complete,
+  output logic        lane_holding,      // lane_slot's words 8s to 8s+3 not yet written back
+  output logic [4:0]  lane_slot,
 
   // STATE MEMORY
   output logic        sm_req,
@@ -286,6 +288,21 @@ module lane #(
       sm_addr = {3'b110, next_slot};
     end else begin
       sm_addr = {next_slot, read_word};
+    end
+  end
+
+  // SLOT IN THE LANE
+  // A slot is held from its swap until its write-back has ended, in the
+  // fourth cycle of the next swap or of the tail. The register port refuses
+  // the slot's lane words meanwhile, because a final close can turn the slot
+  // IDLE before the write-back.
+  always_ff @(posedge clk_lane or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_holding <= 1'b0;
+      lane_slot    <= '0;
+    end else begin
+      lane_holding <= (phase == PHASE_SLOT && (step >= 7'd3 || has_out)) || (phase == PHASE_TAIL && step != 7'd3);
+      lane_slot    <= (phase == PHASE_TAIL || (phase == PHASE_SLOT && step < 7'd3)) ? out_slot : current_slot;
     end
   end
 

@@ -51,6 +51,8 @@ module register_port (
   input  logic        loop_busy,
   input  logic        loop_closing,      // loop engine still writing words of loop_slot
   input  logic [4:0]  loop_slot,
+  input  logic        lane_holding,      // lane still to write back words of lane_slot
+  input  logic [4:0]  lane_slot,
   input  logic        model_pending,
 
   // MBIST
@@ -112,9 +114,10 @@ module register_port (
   assign word = addr[8:1];
   assign half = addr[0];
   // The final close of a stopped slot writes its loop words after the slot
-  // has turned IDLE, so those words stay refused until it is done.
+  // has turned IDLE, and the lane can write its lane words back later still,
+  // so those words stay refused until each is done.
   assign slot_word_busy = {8'd0, slot_busy};
-  assign slot_word_free = (word >= 8'd192) || (!slot_word_busy[word[7:3]] && !(loop_closing && loop_slot == word[7:3]));
+  assign slot_word_free = (word >= 8'd192) || (!slot_word_busy[word[7:3]] && !(loop_closing && loop_slot == word[7:3]) && !(lane_holding && lane_slot == word[7:3] && !word[2]));
   assign at_state = addr[11:9] == 3'b000;
   assign at_lag = addr[11:10] == 2'b01;
   assign at_register = addr[11:4] == 8'h80;
