@@ -870,6 +870,26 @@ module loop_engine (
   assign write_mode = record_mode;
   assign write_locked = record_locked;
 
+  // RECORD SPACING
+  // A record may start 68 cycles after the previous header at the earliest,
+  // because the job length varies with the mode and the memory grants. The
+  // engine stays busy while it counts, so its clock keeps running.
+  logic [6:0] record_wait;
+  logic       record_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_wait <= 7'd0;
+      record_due <= 1'b1;
+    end else if (state == RECORD && step == 5'd0) begin
+      record_wait <= 7'd66;
+      record_due <= 1'b0;
+    end else if (!record_due) begin
+      record_wait <= record_wait - 7'd1;
+      record_due <= record_wait == 7'd1;
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -928,7 +948,7 @@ module loop_engine (
           if (mem_req && mem_grant) begin
             writes_issued <= writes_issued + 2'd1;
           end
-          if (writes_issued == writes_needed || (writes_issued + 2'd1 == writes_needed && mem_grant)) begin
+          if (record_due && (writes_issued == writes_needed || (writes_issued + 2'd1 == writes_needed && mem_grant))) begin
             state <= RECORD;
           end
         end
@@ -989,6 +1009,6 @@ module loop_engine (
     endcase
   end
 
-  assign busy = state != WAIT || held;
+  assign busy = state != WAIT || held || !record_due;
 
 endmodule
