@@ -131,6 +131,7 @@ module loop_engine (
   logic [63:0] carrier_phase;
   logic [63:0] code_phase;
   logic [63:0] prompt;
+  logic [4:0]  job_shift;                // DISC_SHIFT of the whole job
 
   always_ff @(posedge clk) begin
     if (state == WAIT && held) begin
@@ -139,6 +140,7 @@ module loop_engine (
       carrier_phase <= held_carrier_phase;
       code_phase <= held_code_phase;
       prompt <= {held_prompt_q, held_prompt_i};
+      job_shift <= disc_shift;
     end
   end
 
@@ -553,7 +555,7 @@ module loop_engine (
 
   always_ff @(posedge clk) begin
     if (shift_prompt_i || shift_prompt_q || shift_envelope) begin
-      shifted <= shift_in >>> disc_shift;
+      shifted <= shift_in >>> job_shift;
     end
   end
 
