@@ -150,9 +150,11 @@ module slot_control (
         end
 
         // Gap flag, set by a dropped bank and cleared by the record
+        // A bank dropped in the cycle of a final close leaves the flag set
+        // on the IDLE slot, so a start keeps it for the first record.
         if (bank_dropped && mode[s] != IDLE) begin
           gap[s] <= 1'b1;
-        end else if (status_here || serve_here) begin
+        end else if (status_here) begin
           gap[s] <= 1'b0;
         end
       end

@@ -295,6 +295,25 @@ def test_gap_flag_and_moved_mark():
         partition.block(blocks[4], 2)
 
 
+def test_gap_pending_on_an_idle_slot_is_kept_over_a_start():
+    # A bank dropped in the cycle of a final close leaves the flag on the IDLE slot.
+    partition = Partition()
+    load_slot(partition, 2)
+    _samples, blocks = signal_blocks(6)
+    assert command(partition, 2, 0)
+    partition.block(blocks[0], 0)
+    assert command(partition, 2, 3)
+    assert partition.block(blocks[1], 0)[0].final
+    partition.status[2].gap = True
+    assert SLOT_STATUS.unpack(partition.read(0x840 + 2).data)["gap"] == 1
+    assert command(partition, 2, 0)
+    assert partition.block(blocks[2], 0) == []
+    assert SLOT_STATUS.unpack(partition.read(0x840 + 2).data)["gap"] == 1
+    records = partition.block(blocks[3], 0)
+    assert (records[0].first, records[0].gap) == (True, True)
+    assert not partition.block(blocks[4], 0)[0].gap
+
+
 # FRAMER
 
 def test_history_block_after_twenty_records():
