@@ -131,6 +131,7 @@ module loop_engine (
   logic [63:0] carrier_phase;
   logic [63:0] code_phase;
   logic [63:0] prompt;
+  logic [4:0]  job_shift;                // DISC_SHIFT of the whole job
 
   always_ff @(posedge clk) begin
     if (state == WAIT && held) begin
@@ -139,6 +140,7 @@ module loop_engine (
       carrier_phase <= held_carrier_phase;
       code_phase <= held_code_phase;
       prompt <= {held_prompt_q, held_prompt_i};
+      job_shift <= disc_shift;
     end
   end
 
@@ -553,7 +555,7 @@ module loop_engine (
 
   always_ff @(posedge clk) begin
     if (shift_prompt_i || shift_prompt_q || shift_envelope) begin
-      shifted <= shift_in >>> disc_shift;
+      shifted <= shift_in >>> job_shift;
     end
   end
 
@@ -870,6 +872,26 @@ module loop_engine (
   assign write_mode = record_mode;
   assign write_locked = record_locked;
 
+  // RECORD SPACING
+  // A record may start 68 cycles after the previous header at the earliest,
+  // because the job length varies with the mode and the memory grants. The
+  // engine stays busy while it counts, so its clock keeps running.
+  logic [6:0] record_wait;
+  logic       record_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_wait <= 7'd0;
+      record_due <= 1'b1;
+    end else if (state == RECORD && step == 5'd0) begin
+      record_wait <= 7'd66;
+      record_due <= 1'b0;
+    end else if (!record_due) begin
+      record_wait <= record_wait - 7'd1;
+      record_due <= record_wait == 7'd1;
+    end
+  end
+
   // SEQUENCE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -928,7 +950,7 @@ module loop_engine (
           if (mem_req && mem_grant) begin
             writes_issued <= writes_issued + 2'd1;
           end
-          if (writes_issued == writes_needed || (writes_issued + 2'd1 == writes_needed && mem_grant)) begin
+          if (record_due && (writes_issued == writes_needed || (writes_issued + 2'd1 == writes_needed && mem_grant))) begin
             state <= RECORD;
           end
         end
@@ -989,6 +1011,6 @@ module loop_engine (
     endcase
   end
 
-  assign busy = state != WAIT || held;
+  assign busy = state != WAIT || held || !record_due;
 
 endmodule
