@@ -104,7 +104,10 @@ A reset of one domain alone has these effects:
   that it was filling, and every active slot sets the gap flag in its next
   record. Slots keep their state and continue at the next complete bank.
 - ``rst_ring_n`` alone: the ring node drops any frame in progress and any
-  response it owed. An access already passed to the core domain completes
+  response it owed. After the release the node starts a frame only at a valid
+  byte that follows a ``clk_ring`` cycle in which it sampled ``ring_in_valid``
+  low, so the rest of a frame cut by the reset, and every frame that follows
+  it without an idle cycle, are dropped and not forwarded. An access already passed to the core domain completes
   there, but its response is lost. After the ring side's release it takes the
   synchronized acknowledge level as already served, so the old acknowledge is
   never taken as the answer to a new request.
@@ -121,6 +124,9 @@ The chip is one node of a ring of 8-bit links. Frames are 8 bytes long, sent
 first byte first, with ``ring_*_valid`` high on each byte. A frame is 8
 consecutive valid bytes: a cycle with valid low between the first and eighth
 byte drops the partial frame. Frames may follow each other with no gap.
+The link has no start marker, so after a ring reset or at power-up the
+upstream node must leave ``ring_in_valid`` low for one cycle after the node's
+reset has ended, before the first frame that the node is to take.
 
 =====  ===========  ================================================================
 Byte   Bits         Field
@@ -196,7 +202,9 @@ Address        Access   Contents
 0x840-0x857    R        ``SLOT_STATUS`` of slot 0 to 23 (below)
 =============  =======  ===================================================================
 
-Gains reset to 0 and read back in bits 15:0 with bits 31:16 at 0. Every other
+Gains reset to 0 and read back in bits 15:0 with bits 31:16 at 0. A write to
+a gain, ``DISC_SHIFT`` or ``LOCK_MIN`` that meets an epoch close is taken whole
+by that close or by the next one, and the order is free. Every other
 partition address is ``REFUSED``, and so are a read of ``SLOT_CMD`` and a
 write of any address marked R.
 
@@ -206,7 +214,8 @@ block has held two slots, and ``BLOCK_CYCLES`` until the first block ends.
 
 ``SLOT_STATUS``: bits 1:0 mode (0 IDLE, 1 CLOSED, 2 BLEND, 3 OPEN), bit 2 start
 pending, bits 4:3 command pending (0 none, 2 hand over, 3 stop), bits 8:5 lock
-count, bit 9 locked, bits 14:10 history index, bit 15 gap pending. At an
+count, bit 9 locked, bits 14:10 history index, bit 15 gap pending (it can be
+1 on an IDLE slot, see the specification, Sample blocks). At an
 epoch close, ``SLOT_STATUS`` and ``ACTIVE`` may show the new mode, history
 index or IDLE before the close has written words 8s+4 to 8s+6. The order
 within the close's job is free.
@@ -249,8 +258,21 @@ For C/A, bits 63:20 of word 8s+2 are not used, and their value after the lane
 writes the word back is free.
 
 A register write to words 8s to 8s+7 is ``REFUSED`` unless slot s is IDLE with
-no start pending. It is also refused while the final close of a stopped slot
-still writes words 8s+4 to 8s+6, which ends before the final record is sent.
+no start pending. After a stop the words of slot s stay refused until the
+final close and the lane are done with them:
+
+- Every word 8s to 8s+7 is refused until the final record is sent. A request
+  that reaches ``cfg_req`` two cycles before the final record's header is on
+  ``trk_``, or later, is accepted.
+- Words 8s to 8s+3 are also refused until the lane has written them back
+  after the block that holds the final close. The write-back ends 80 + 68k
+  cycles after the block's start cycle, where k is the number of slots
+  processed before s in that block, and the start cycle is the third cycle
+  after the one in which ``smp_valid`` carries the bank's 64th sample. A
+  request that reaches ``cfg_req`` in the last write-back cycle or later is
+  accepted. The write-back ends at most 14 cycles after the final record's
+  header, and can end before it.
+
 Words 192 to 239 may be written at any time. A write to a
 lane word takes effect at the slot's next block, a write to a handover word at
 the slot's next epoch close. Register reads of any word are always accepted
@@ -290,8 +312,10 @@ top: every slot of the chip) and no other register or model access to that
 level is pending. The top also refuses a start while a history block is
 waiting or being sent, or while the model engine has a pass, a queued access
 or model rates not yet taken. A partition also refuses a start while its lane
-or loop engine is still busy, which after the last slot stops lasts at most
-until the end of the current block. A write to either ``MBIST`` register with
+or loop engine is still busy. The loop engine counts as busy for 68 cycles
+after each record header, so after the last slot stops this lasts until the
+end of the current block or 68 cycles after the final record's header,
+whichever is later. A write to either ``MBIST`` register with
 bit 0 at 0 is answered ``OK`` and has no effect. A partition's run may overlap
 the top's run.
 

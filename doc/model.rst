@@ -67,7 +67,7 @@ File                       Checks
 ``test_model_loop``        saturation of every discriminator, lock count, 32-bit wrapping of the loops, blend rate and its saturated difference, blend reaching 0xFFFF, mode priority
 ``test_model_engine``      coefficient update against the closed-form polynomial, delivery order, wrapping
 ``test_model_words``       round trips and bit positions of every word format
-``test_model_partition``   starts, closes and lag sums over several epochs against direct sums, rate timing, commands and refusals, gaps, history blocks, vector files
+``test_model_partition``   starts, closes and lag sums over several epochs against direct sums, rate timing, commands and refusals, gaps (also a flag pending on an IDLE slot kept over a start), history blocks, vector files
 =========================  =========================================================================
 
 Each comparison also has a test with a wrong input that must not match: a
@@ -127,7 +127,9 @@ Where the specification leaves a choice, the model takes these readings:
 - In BLEND the code rates are taken as unsigned and the carrier rates as
   signed before the difference is saturated to 32 bits signed.
 - ``SLOT_STATUS`` shows the history index of the slot's next record.
-- The gap flag is set for slots that are not IDLE. A start does not clear it.
+- The gap flag is set for slots that are not IDLE. A start does not clear it,
+  so a flag left pending on an IDLE slot (a bank dropped in the cycle of its
+  final close) is reported by the first record after its next start.
 - For C/A the half bit stays 0.
 
 What it leaves out
@@ -135,7 +137,8 @@ What it leaves out
 
 The model has no cycle timing. It does not give the slot schedule, the state
 and lag memory arbitration, ``SLOT_CYCLES`` or ``BLOCK_CYCLES``, MBIST, the
-sample FIFO and resets, the register ring and bridge, or the framer's FIFO,
+sample FIFO and resets, the register ring and bridge, the cycles after a
+stop in which the slot's words are still refused, or the framer's FIFO,
 round robin and drop counters. A read of a register that it does not model
 raises ``NotModeled`` instead of returning a value. The framer functions give
 the words per partition and kind, since the merged order on ``obs_`` depends

@@ -54,7 +54,11 @@ with the bank as the block's epoch mark. A bank holds at most one mark. On
 ``smp_gap`` the bank being filled is dropped and its samples discarded. If the
 dropped bank held a mark, the mark moves to the first sample of the next bank
 that completes, without counting the epoch again. Every active slot then sets
-its gap flag, which is reported in its next record.
+its gap flag, which is reported in its next record. A bank dropped in the
+cycle in which a stopping slot's final close writes its status sets the flag
+after the final record has taken it. The flag then stays pending on the IDLE
+slot, a start does not clear it, and the first record after the slot's next
+start reports it.
 
 The fill side and the epoch counter run on a clock gate of their own, enabled
 by ``smp_valid`` and ``smp_gap``, ahead of the partition's root gate, so an
@@ -80,7 +84,9 @@ memory straight from the NCO and replica registers, one word in each of the
 four swap cycles, and its accumulators move to the end-of-block dump set and
 clear. The incoming slot's prefetched state is loaded at the end of the last
 swap cycle, and the prefetch of the next slot is issued in the six cycles
-after the swap, so no write-back buffer is needed. Every block ends with the write-back of its last slot
+after the swap, so no write-back buffer is needed. Until this write-back has
+ended, register writes to those words are refused, also for a slot that
+stopped in this block. Every block ends with the write-back of its last slot
 and begins with the prefetch of its first, so a slot's words are always
 written back before they are read again, with any number of active slots. No
 forwarding path is needed.
@@ -202,22 +208,26 @@ Loop engine
 The loop engine runs once per active slot and epoch, when the lag update hands
 it the closing sums. It reads the slot's words 8s+5, 8s+6, 8s+7 and 216+s,
 computes, writes words 8s+4, 8s+5 and 8s+6, updates the slot's status flops
-and sends the record. One job takes at most 60 cycles, so jobs never queue
-beyond one slot time. The engine takes the ``job_`` outputs into a register
+and sends the record. A job reaches its record in at most 60 cycles. The
+record is held until 68 cycles after the previous record's header, so records
+leave at least 68 cycles apart whatever the length of each job, and the engine
+counts as busy until then. Jobs do not queue beyond one slot time, because the
+hold takes up only the variation in job length. The engine takes the ``job_`` outputs into a register
 in the cycle of ``job_valid`` and needs them there for 9 cycles, so two
 ``job_valid`` pulses must be at least 9 cycles apart. The lag update meets
 this because an end-of-block job lies between two epoch jobs. A job that
 arrives while another runs waits in that register. Its new applied rates take effect from the slot's next
 block (the first block after the block in which the epoch closed).
 
-A close takes each of its inputs once: the gains, ``LOCK_MIN``, words 8s+5
+A close takes each of its inputs once: the gains, ``DISC_SHIFT``, ``LOCK_MIN``, words 8s+5
 to 8s+7 and 216+s, and the gap flag. A register write or a gap that meets the
 close's job is taken by this close or by the next, and the order is free. A
 gap that meets a final close is therefore reported in the final record or in
 the first record of the slot's next run.
 
 With IP, QP the prompt sums, E and L the early and late sums, N the noise
-sum, ``sh`` = ``DISC_SHIFT`` and ``sat16`` saturation to 16 bits signed:
+sum, ``sh`` = ``DISC_SHIFT`` as it stands when the job starts (one value for
+the whole close) and ``sat16`` saturation to 16 bits signed:
 
 - ``ips = sat16(IP >>> sh)``, ``qps = sat16(QP >>> sh)``.
 - Envelopes ``env(X) = |XI| + |XQ|`` (33 bits).
@@ -434,7 +444,9 @@ next 3,000 cycles, far inside one epoch.
 Register ring and bridge
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The ring node runs in ``clk_ring``. A request for the core domain raises a
+The ring node runs in ``clk_ring``. The link has no start marker, so after
+its reset the node counts a frame only from a valid byte that follows a cycle
+with ``ring_in_valid`` low. A request for the core domain raises a
 request level that crosses to ``clk_core`` through a two-stage synchronizer,
 with address, data and direction held stable until the acknowledge. The core
 side performs the access (partition ``cfg_`` port, top register, or the model
@@ -511,7 +523,8 @@ Power
 -----
 
 - A root clock gate per partition is on while a start is pending, a lane,
-  lag, loop or port job is in flight, or a register or MBIST access is
+  lag, loop or port job is in flight (including the 68 cycles after each
+  record header in which the loop engine spaces its records), or a register or MBIST access is
   pending, and for one edge after a state memory access, which the memory
   takes on the following edge. With slots active it also opens on the last
   sample of a bank and on a dropped bank, which start the next block or set
@@ -645,6 +658,8 @@ Signal                                  Dir  Function
 ``slot_cycles[15:0]``                   out  ``SLOT_CYCLES`` register value
 ``block_cycles[15:0]``                  out  ``BLOCK_CYCLES`` register value
 ``lane_busy``                           out  a block, a dump job or a write-back is in progress
+``lane_holding``                        out  from a flop: the lane holds words 8s to 8s+3 of ``lane_slot``, from the slot's swap to the last cycle of its write-back
+``lane_slot[4:0]``                      out  the slot that ``lane_holding`` refers to
 ``sm_req``                              out  state memory request, always granted in the same cycle
 ``sm_write``                            out  write (all 64 bits) or read
 ``sm_addr[7:0]``                        out  word address
