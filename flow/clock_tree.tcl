@@ -47,6 +47,12 @@ estimate_parasitics -placement
 swap_padding_for_delay_cells sg13g2_dlygate4sd3_1 0.62 slow
 detailed_placement
 estimate_parasitics -placement
+
+# LEVEL STEP
+# A level can act on the final tree ahead of timing repair.
+if {[info exists ::env(CLOCK_FINAL_TREE_TCL)]} {
+  source $::env(CLOCK_FINAL_TREE_TCL)
+}
 report_stage_timing clock_tree
 report_corner_timing clock_tree
 report_clock_tree clock_tree

@@ -9,6 +9,8 @@ source $::env(FLOW_DIR)/clock_report.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The ungated tree below a net: its buffers and, once the padding holds them,
+# delay cells.
 proc tree_nets {net} {
   set nets [list $net]
   set found {}
@@ -16,7 +18,8 @@ proc tree_nets {net} {
     set nets [lassign $nets net]
     lappend found $net
     foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
         continue
       }
       set output [[$iterm getInst] findITerm X]
@@ -45,26 +48,27 @@ set block [ord::get_db_block]
 set lead 1.0                                                      ;# ns at the slow corner
 set tap_delay 0.15                                                ;# ns through the memory's own buffer
 set target [expr {[mean_clock_arrival clk_core slow] - $lead - $tap_delay}]
-set taps {}
-foreach net [tree_nets [[$block findBTerm clk_core] getNet]] {
-  set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
-  if {$loads < 8 && [$net getFirstOutput] ne "NULL"} {
-    lappend taps [list $net [slow_arrival $net] $loads]
+# Ungated tree nets with room for another load, as {net arrival loads}.
+proc tree_taps {} {
+  set taps {}
+  foreach net [tree_nets [[[ord::get_db_block] findBTerm clk_core] getNet]] {
+    if {[string match memory_clock_net_* [$net getName]]} continue
+    set loads [llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? 1 : [continue]} }]]
+    if {$loads < 8 && [$net getFirstOutput] ne "NULL"} {
+      lappend taps [list $net [slow_arrival $net] $loads]
+    }
   }
+  return $taps
 }
 
-set memories {}
-foreach iterm $::memory_clock_pins {
-  dict lappend memories [[$iterm getInst] getName] $iterm
-}
-set index 0
-dict for {name iterms} $memories {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  set box [[[lindex $iterms 0] getInst] getBBox]
-  set side [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
+# The tap whose arrival comes closest to the target, as {miss net arrival
+# distance}, within 300 um of (x, y), or further out while none is found or the
+# best misses by more than the tolerance (up to 600 um then).
+proc nearest_tap {taps x y target tolerance} {
   set best {}
   set radius 300000
-  while {![llength $best]} {
+  while {1} {
+    set best {}
     foreach tap $taps {
       lassign $tap net arrival loads
       set distance inf
@@ -76,9 +80,25 @@ dict for {name iterms} $memories {
         lappend best [list [expr {abs($arrival - $target)}] $net $arrival $distance]
       }
     }
+    set best [lsort -real -index 0 $best]
+    if {[llength $best] && ([lindex $best 0 0] <= $tolerance || $radius >= 600000)} break
     set radius [expr {2 * $radius}]
   }
-  lassign [lindex [lsort -real -index 0 $best] 0] miss net arrival distance
+  return [lindex $best 0]
+}
+
+set taps [tree_taps]
+
+set memories {}
+foreach iterm $::memory_clock_pins {
+  dict lappend memories [[$iterm getInst] getName] $iterm
+}
+set index 0
+dict for {name iterms} $memories {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set box [[[lindex $iterms 0] getInst] getBBox]
+  set side [expr {$y < ([$box yMin] + [$box yMax]) / 2 ? -1 : 1}]
+  lassign [nearest_tap $taps $x $y $target inf] miss net arrival distance
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] memory_clock_$index]
   set output [odb::dbNet_create $block memory_clock_net_$index]
   $output setSigType CLOCK

@@ -52,6 +52,7 @@ export CLOCK_SIZED_PORTS = clk_core
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_roots.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_tree.tcl
+export CLOCK_FINAL_TREE_TCL = $(LEVEL_DIR)/memory_taps.tcl
 
 # Sign-off extracts the slow corner at maximum RC and the flow estimates at nominal,
 # so setup and hold are repaired with the partition's margins.
@@ -91,7 +92,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/route_eco.tcl
 
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(LEVEL_DIR)/port_gates.tcl
-$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
+$(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CLOCK_FINAL_TREE_TCL) $(FLOW_DIR)/clock_tree.tcl $(FLOW_DIR)/clock_report.tcl \
   $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_sizing.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
