@@ -90,7 +90,8 @@
    "+test=resets",
    "+test=epochs",
    "+test=wake",
-   "+test=mbist"
+   "+test=mbist",
+   "+test=closes"
   ],
   "timescale": "1ns/1ps"
  },

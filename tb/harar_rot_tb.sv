@@ -105,6 +105,7 @@ module harar_rot_tb;
   // RESULTS
   string test_name = "workload";
   int    errors = 0;
+  int    quiet_errors = 0;                  // errors counted but not printed
   int    checks = 0;
   bit    judging = 1'b0;                    // outputs are judged once the first reset has acted
 
@@ -184,6 +185,7 @@ module harar_rot_tb;
     logic [63:0] word[21];
     int          slot;
     realtime     made;
+    bit          gap_free;                    // a sample gap met the close, so either gap bit is taken
   } record_t;
 
   record_t expected_epoch[PARTS][$];
@@ -197,6 +199,14 @@ module harar_rot_tb;
   longint  words_received = 0;
   longint  records_received = 0;               // over the whole run, across core resets
   realtime last_word_time = 0.0;
+
+  // SHIFT VARIANTS
+  // A DISC_SHIFT write that meets a close may be taken by it or not, so the reference computes the close
+  // both ways and the run keeps the one that the partition shows.
+  bit          shift_open[PARTS];
+  gains_t      shift_gains[PARTS];
+  loop_state_t shift_variant[PARTS][SLOTS];
+  bit          shift_variant_made[PARTS][SLOTS];
 
   // FILL SIDE
   // Bench mirror of the FIFO write side's reset synchronizer and of the partitions' banks.
@@ -215,6 +225,7 @@ module harar_rot_tb;
   longint      last_mark_index = -100000;
   realtime     last_block_time = 0.0;
   realtime     last_marked_block_time = 0.0;
+  int          last_mark_position = 0;           // sample of the last marked bank that carried the mark
   realtime     last_start_block_time = 0.0;   // bank that served the latest slot start
   realtime     last_edge_time = 0.0;
   int          last_block_load = 0;              // most slots one partition processed in the last block
@@ -288,6 +299,133 @@ module harar_rot_tb;
     end
   end
 
+  // PARTITION PORTS
+  // The ports of the partition instances keep their names in both netlists, so the bench watches them to
+  // time its accesses and to check the record spacing at trk_.
+  logic        part_trk_valid[PARTS];
+  logic [63:0] part_trk_data[PARTS];
+  logic        part_smp_valid[PARTS];
+  logic        part_smp_gap[PARTS];
+  logic        part_cfg_req[PARTS];
+  logic        part_cfg_write[PARTS];
+  logic [11:0] part_cfg_addr[PARTS];
+
+  assign part_trk_valid[0] = dut.u_part0.trk_valid;
+  assign part_trk_valid[1] = dut.u_part1.trk_valid;
+  assign part_trk_valid[2] = dut.u_part2.trk_valid;
+  assign part_trk_valid[3] = dut.u_part3.trk_valid;
+  assign part_trk_data[0] = dut.u_part0.trk_data;
+  assign part_trk_data[1] = dut.u_part1.trk_data;
+  assign part_trk_data[2] = dut.u_part2.trk_data;
+  assign part_trk_data[3] = dut.u_part3.trk_data;
+  assign part_smp_valid[0] = dut.u_part0.smp_valid;
+  assign part_smp_valid[1] = dut.u_part1.smp_valid;
+  assign part_smp_valid[2] = dut.u_part2.smp_valid;
+  assign part_smp_valid[3] = dut.u_part3.smp_valid;
+  assign part_smp_gap[0] = dut.u_part0.smp_gap;
+  assign part_smp_gap[1] = dut.u_part1.smp_gap;
+  assign part_smp_gap[2] = dut.u_part2.smp_gap;
+  assign part_smp_gap[3] = dut.u_part3.smp_gap;
+  assign part_cfg_req[0] = dut.u_part0.cfg_req;
+  assign part_cfg_req[1] = dut.u_part1.cfg_req;
+  assign part_cfg_req[2] = dut.u_part2.cfg_req;
+  assign part_cfg_req[3] = dut.u_part3.cfg_req;
+  assign part_cfg_write[0] = dut.u_part0.cfg_write;
+  assign part_cfg_write[1] = dut.u_part1.cfg_write;
+  assign part_cfg_write[2] = dut.u_part2.cfg_write;
+  assign part_cfg_write[3] = dut.u_part3.cfg_write;
+  assign part_cfg_addr[0] = dut.u_part0.cfg_addr;
+  assign part_cfg_addr[1] = dut.u_part1.cfg_addr;
+  assign part_cfg_addr[2] = dut.u_part2.cfg_addr;
+  assign part_cfg_addr[3] = dut.u_part3.cfg_addr;
+
+  localparam int RECORD_SPACING = 68;
+  localparam int MARK_DELAY = 17;                 // last sample of a bank at smp_valid to sample 0 of its first slot
+  localparam int SHIFT_FIRST = 28;                // DISC_SHIFT sweep, core cycles from the mark sample at sample 0
+  localparam int SHIFT_LAST = 40;
+  localparam int LANE_FIRST = -6;                 // lane word writes, core cycles from the final header
+  localparam int LANE_LAST = 14;
+  localparam int GAP_FIRST = 38;                  // sample gaps, core cycles from the last sample
+  localparam int GAP_LAST = 42;
+
+  int          trk_word[PARTS];               // word of the record in progress at trk_
+  longint      header_cycle[PARTS];           // core cycle of the last record header
+  logic [63:0] header_word[PARTS];
+  longint      slot_header_cycle[PARTS][SLOTS];
+  logic [63:0] slot_header_word[PARTS][SLOTS];
+  longint      smp_cycle[PARTS];              // core cycle of the last smp_valid
+  longint      gap_cycle[PARTS];              // core cycle of the last smp_gap
+  longint      request_cycle[PARTS];          // core cycle of the last cfg_req
+  realtime     request_time[PARTS];
+  logic [11:0] request_address[PARTS];
+  bit          request_write[PARTS];
+  int          spacing_least = 1000000;       // least header spacing seen in the run
+  int          spacing_misses[PARTS];
+  bit          arrival_due = 1'b0;            // a marked bank completed and its last sample is on its way
+  longint      arrival_cycle = 0;             // when the last sample of the last marked bank reached the partitions
+  realtime     arrival_time = 0.0;
+
+  initial begin
+    for (int part = 0; part < PARTS; part++) begin
+      trk_word[part] = 0;
+      header_cycle[part] = -100000;
+      smp_cycle[part] = -100000;
+      gap_cycle[part] = -100000;
+      request_cycle[part] = -100000;
+      for (int slot = 0; slot < SLOTS; slot++) slot_header_cycle[part][slot] = -100000;
+    end
+  end
+
+  // Records at trk_ are four words in consecutive cycles, headers at least 68 cycles apart.
+  always @(negedge clk_core) begin
+    for (int part = 0; part < PARTS; part++) begin
+      if (!rst_core_n) begin
+        trk_word[part] = 0;
+        header_cycle[part] = -100000;
+      end else if (judging) begin
+        if (part_trk_valid[part] === 1'b1) begin
+          if (trk_word[part] == 0) begin
+            // Only the first miss of each partition is printed, so that the run's other failures show.
+            if (core_cycles - header_cycle[part] < RECORD_SPACING) begin
+              spacing_misses[part]++;
+              if (spacing_misses[part] == 1) begin
+                bench.fail($sformatf("partition %0d trk_ header %h %0d cycles after header %h", part,
+                                     part_trk_data[part], core_cycles - header_cycle[part], header_word[part]));
+              end else begin
+                errors++;
+                quiet_errors++;
+              end
+            end
+            if (core_cycles - header_cycle[part] < spacing_least) spacing_least = int'(core_cycles - header_cycle[part]);
+            header_cycle[part] = core_cycles;
+            header_word[part] = part_trk_data[part];
+            slot_header_cycle[part][part_trk_data[part][4:0]] = core_cycles;
+            slot_header_word[part][part_trk_data[part][4:0]] = part_trk_data[part];
+          end
+          trk_word[part] = (trk_word[part] + 1) % 4;
+        end else if (trk_word[part] != 0) begin
+          bench.fail($sformatf("partition %0d trk_ record broken after %0d words", part, trk_word[part]));
+          trk_word[part] = 0;
+        end
+      end
+      if (part_smp_valid[part] === 1'b1) begin
+        smp_cycle[part] = core_cycles;
+        if (part == 0 && arrival_due) begin
+          arrival_due = 1'b0;
+          arrival_cycle = core_cycles;
+          arrival_time = $realtime;
+        end
+      end
+      if (part_smp_gap[part] === 1'b1) gap_cycle[part] = core_cycles;
+      if (part_cfg_req[part] === 1'b1) begin
+        request_cycle[part] = core_cycles;
+        request_time[part] = $realtime;
+        request_address[part] = part_cfg_addr[part];
+        request_write[part] = part_cfg_write[part];
+      end
+    end
+  end
+
   // RING HOST
   typedef logic [0:7][7:0] frame_t;          // byte 0 first
 
@@ -323,6 +461,13 @@ module harar_rot_tb;
     end else begin
       ring_partial.delete();
     end
+  end
+
+  realtime     ring_fall_time = 0.0;          // time of the last falling edge of clk_ring
+  realtime     ring_request_delay = 500.0;    // first byte of a request to its cfg_req at the partition
+
+  always @(negedge clk_ring) begin
+    ring_fall_time = $realtime;
   end
 
   // One request of a chain sent back to back
@@ -471,7 +616,7 @@ module harar_rot_tb;
     // RESULTS
     task automatic fail(string message);
       errors++;
-      if (errors <= 40) begin
+      if (errors - quiet_errors <= 40) begin
         $display("BENCH FAIL %t: %s", $realtime, message);
       end
       if (errors == 200) begin
@@ -693,6 +838,16 @@ module harar_rot_tb;
         result = loop_step(state, closing, gains[part], state_memory[part][base + 7],
                            state_memory[part][216 + slot], mark_epoch);
 
+        if (shift_open[part]) begin
+          loop_result_t other = loop_step(state, closing, shift_gains[part], state_memory[part][base + 7],
+                                          state_memory[part][216 + slot], mark_epoch);
+          shift_variant[part][slot] = other.next;
+          shift_variant_made[part][slot] = 1'b1;
+          if (other.next.mode != result.next.mode || other.next.locked != result.next.locked
+              || other.final_record != result.final_record || other.blend != result.blend) begin
+            fail($sformatf("bench: partition %0d slot %0d, the two shifts give different records", part, slot));
+          end
+        end
         if (!state_known[part][base + 7] && result.model_used) begin
           fail($sformatf("bench: partition %0d slot %0d uses unknown model rates", part, slot));
         end
@@ -731,6 +886,7 @@ module harar_rot_tb;
 
       epoch_record.words = 3;
       epoch_record.slot = slot;
+      epoch_record.gap_free = 1'b0;
       epoch_record.made = $realtime;
       epoch_record.word[0] = record.word[0] | {4'd1, 2'(part), 58'd0};
       epoch_record.word[1] = record.word[1];
@@ -742,6 +898,7 @@ module harar_rot_tb;
       if (index == HISTORY - 1) begin
         block.words = 21;
         block.slot = slot;
+        block.gap_free = 1'b0;
         block.made = $realtime;
         block.word[0] = record.word[0] | {4'd2, 2'(part), 58'd0};
         for (int entry = 0; entry < HISTORY; entry++) begin
@@ -829,6 +986,8 @@ module harar_rot_tb;
       last_block_time = $realtime;
       if (mark >= 0) begin
         last_marked_block_time = $realtime;
+        last_mark_position = mark;
+        arrival_due = 1'b1;
       end
       bank_fill = 0;
       bank_mark = -1;
@@ -997,7 +1156,8 @@ module harar_rot_tb;
     function automatic bit same_record(record_t want, record_t got);
       if (want.words != got.words) return 1'b0;
       for (int index = 0; index < got.words; index++) begin
-        if (want.word[index] !== got.word[index]) return 1'b0;
+        logic [63:0] mask = (index == 0 && want.gap_free) ? ~64'h100 : ~64'd0;
+        if ((want.word[index] & mask) !== (got.word[index] & mask)) return 1'b0;
       end
       return 1'b1;
     endfunction
@@ -1747,6 +1907,12 @@ module harar_rot_tb;
         $display("FIGURE block_cycles %0d", block_most);
       end
 
+      for (int part = 0; part < PARTS; part++) begin
+        if (spacing_misses[part] != 0) begin
+          $display("partition %0d: %0d trk_ headers closer than %0d cycles", part, spacing_misses[part], RECORD_SPACING);
+        end
+      end
+      $display("least trk_ header spacing %0d cycles", spacing_least);
       $display("run %s: %0d checks, %0d errors, %0d records received, %t", test_name, checks, errors,
                records_received, $realtime);
       if (errors == 0) begin
@@ -2990,6 +3156,89 @@ module harar_rot_tb;
                            offset % 5));
     endtask
 
+    // A train of eight frames for later nodes, sent with no idle cycle, runs through a ring reset whose
+    // release falls at a given ring cycle of the train. Frame A is the hop-5 write 15 10 10 08 10 77 77 77
+    // and frame B the hop-7 read 07 4F 00 ... with tag 99, so bytes 2 to 7 of A and 0 and 1 of B would
+    // make a hop-0 write of K1 in partition 0. Every frame that leaves the node must be a sent frame with
+    // its hop count decreased, nothing may be performed, and after an idle cycle the node frames again.
+    task automatic ring_reset_train(int release_cycle);
+      frame_t train[8];
+      frame_t response;
+      frame_t forwarded;
+      int next_sent = 0;
+      int unsent = 0;
+      int passed = 0;
+      bit got;
+      logic [31:0] value;
+      train[0] = '{8'h15, 8'h10, 8'h10, 8'h08, 8'h10, 8'h77, 8'h77, 8'h77};
+      train[1] = '{8'h07, 8'h4F, 8'h00, 8'h12, 8'h34, 8'h56, 8'h78, 8'h99};
+      for (int index = 2; index < 8; index++) begin
+        train[index] = make_frame($urandom_range(1, 15), $urandom_range(0, 1), 0, 16'($urandom()), $urandom(),
+                                  8'($urandom()));
+      end
+      ring_lock();
+      ring_frames.delete();
+      @(negedge clk_ring);
+      set_rst_ring_n(1'b0);
+      #(RESET_MIN);
+      fork
+        begin
+          for (int index = 0; index < 64; index++) begin
+            @(negedge clk_ring);
+            set_ring_in_valid(1'b1);
+            set_ring_in_data(train[index / 8][index % 8]);
+          end
+          @(negedge clk_ring);
+          set_ring_in_valid(1'b0);
+          set_ring_in_data(8'd0);
+        end
+        begin
+          repeat (release_cycle + 1) @(negedge clk_ring);
+          #5.0;
+          set_rst_ring_n(1'b1);
+        end
+      join
+      repeat (40) @(negedge clk_ring);
+
+      // Forwarded frames are sent ones, in order
+      while (ring_frames.size() != 0) begin
+        bit found = 1'b0;
+        response = ring_frames.pop_front();
+        for (int index = next_sent; index < 8 && !found; index++) begin
+          forwarded = train[index];
+          forwarded[0][3:0] = forwarded[0][3:0] - 4'd1;
+          if (response == forwarded) begin
+            found = 1'b1;
+            next_sent = index + 1;
+          end
+        end
+        if (found) begin
+          passed++;
+        end else begin
+          unsent++;
+          fail($sformatf("ring reset released at byte %0d of a train: frame %h left the node but was not sent",
+                         release_cycle, response));
+        end
+      end
+      ring_locked = 1'b0;
+      $display("ring reset released at byte %0d of a train: %0d sent frames forwarded, %0d frames not sent",
+               release_cycle, passed, unsent);
+      reg_read(part_address(0, GAINS), value);
+      check(value == gain_value(0, 0), $sformatf("K1 after a ring reset released at byte %0d of a train: read %h, expected %h",
+                                                 release_cycle, value, gain_value(0, 0)));
+      gains[0].k1 = signed'(value[15:0]);
+
+      // Framing again after an idle cycle
+      ring_lock();
+      forwarded = make_frame(2, 0, 0, 16'h2345, 32'h0C0F_FEE0, 8'hB7);
+      ring_send(forwarded);
+      ring_wait_response(8'hB7, 2000.0, got, response, 1'b0);
+      forwarded[0][3:0] = 4'd1;
+      check(got && response == forwarded, $sformatf("frame after a ring reset inside a train: %h", response));
+      ring_frames.delete();
+      ring_locked = 1'b0;
+    endtask
+
     // Waits for a clk_samp edge that wrote a sample which neither completes its bank nor carries a mark.
     task automatic wait_plain_edge();
       forever begin
@@ -3055,6 +3304,7 @@ module harar_rot_tb;
       // rst_ring_n alone over a ring write, and requests right after its release
       ring_reset_sweep();
       for (int offset = 0; offset < 20; offset++) ring_release_access(offset);
+      for (int cycle = 0; cycle < 12; cycle++) ring_reset_train(cycle);
 
       // rst_core_n alone in mid-traffic: slots, a record that obs_ready holds and a ring write in flight.
       // The reset falls just after a clock edge, so obs_valid must be low before the next edge.
@@ -3119,6 +3369,379 @@ module harar_rot_tb;
       drain_and_finish();
     endtask
 
+    // CLOSES
+    // Requests and sample gaps placed at chosen core cycles around an epoch close. They are timed from the
+    // partitions' own ports: the last sample of a marked bank at smp_valid, and the record headers at trk_.
+    // The target slot of partition p is its last active slot, in slot time 2p.
+
+    // The last sample of the next marked bank at partition 0, as a core cycle and the time of its falling
+    // edge.
+    task automatic marked_bank_arrival(output longint cycle, output realtime at);
+      longint previous = arrival_cycle;
+      while (arrival_cycle == previous) begin
+        @(negedge clk_core);
+        #0.1;
+      end
+      cycle = arrival_cycle;
+      at = arrival_time;
+    endtask
+
+    // Ring writes whose first bytes go at the falling edge of clk_ring nearest to each launch time, answered
+    // by tag. The launches must leave each request's last byte after the response before it has started.
+    task automatic timed_writes(logic [15:0] address[$], logic [31:0] data[$], realtime launch[$],
+                                output int status[$], output realtime sent[$]);
+      logic [7:0] tags[$];
+      frame_t response;
+      realtime start;
+      int left = address.size();
+      ring_lock();
+      ring_frames.delete();
+      for (int index = 0; index < address.size(); index++) begin
+        realtime first = ring_fall_time + RING_PERIOD * $floor((launch[index] - ring_fall_time) / RING_PERIOD + 0.5);
+        if (first - 10.0 > $realtime) #(first - 10.0 - $realtime);
+        ring_tag = ring_tag + 8'd1;
+        tags.push_back(ring_tag);
+        status.push_back(LOST);
+        sent.push_back(first);
+        ring_send(make_frame(0, 1, 0, address[index], data[index], ring_tag));
+      end
+      start = $realtime;
+      while (left > 0 && $realtime - start < 20000.0) begin
+        @(posedge clk_ring);
+        while (ring_frames.size() != 0) begin
+          int found = -1;
+          response = ring_frames.pop_front();
+          for (int index = 0; index < address.size(); index++) begin
+            if (tags[index] == response[7] && status[index] == LOST) found = index;
+          end
+          if (found < 0) begin
+            fail($sformatf("timed write: response %h to no request", response));
+            continue;
+          end
+          status[found] = int'(response[0][7:6]);
+          check(response[0][3:0] == 4'd0 && response[0][5:4] == 2'd3 && {response[1], response[2]} == address[found]
+                && {response[3], response[4], response[5], response[6]} == data[found],
+                $sformatf("timed write: response %h to the write of %h", response, address[found]));
+          left--;
+        end
+      end
+      ring_locked = 1'b0;
+      for (int index = 0; index < address.size(); index++) begin
+        check(status[index] == OK || status[index] == REFUSED,
+              $sformatf("timed write of %h: status %0d", address[index], status[index]));
+      end
+    endtask
+
+    // Offsets in core cycles from the arrival of a marked bank's last sample, in the target slot's own
+    // slot time.
+    function automatic int slot_offset(int part, longint cycle, longint arrival);
+      return int'(cycle - arrival) - RECORD_SPACING * 2 * part;
+    endfunction
+
+    // The first uncovered offset of a sweep that no partition has chosen yet in this epoch.
+    function automatic int next_target(bit covered[int], int first, int last, int chosen[$]);
+      for (int offset = first; offset <= last; offset++) begin
+        bit taken = covered.exists(offset);
+        foreach (chosen[index]) taken |= chosen[index] == offset;
+        if (!taken) return offset;
+      end
+      return first + $urandom_range(0, last - first);
+    endfunction
+
+    function automatic string covered_text(bit covered[int], int first, int last);
+      string text = "";
+      for (int offset = first; offset <= last; offset++) text = {text, covered.exists(offset) ? "x" : "."};
+      return text;
+    endfunction
+
+    // A DISC_SHIFT write to every partition, each timed to meet the close of its target slot at a chosen
+    // offset from the mark sample. Each close must show one shift in every word that it writes, the old
+    // or the new.
+    task automatic shift_sweep(int first, int last, int epochs);
+      bit          covered[int];
+      logic [63:0] shift_words[PARTS][3];
+      int          shift_offset[PARTS];
+      int          split = 0;
+      int          taken_old = 0;
+      int          taken_new = 0;
+      for (int epoch = 0; epoch < epochs && covered.size() < last - first + 1; epoch++) begin
+        longint      arrival;
+        realtime     arrival_time;
+        logic [15:0] address[$];
+        logic [31:0] data[$];
+        realtime     launch[$];
+        int          status[$];
+        realtime     sent[$];
+        int          chosen[$];
+        int          mark;
+
+        // A sample reset at a varying sample moves the bank boundaries against clk_ring, so that the writes
+        // reach every cycle of the sweep.
+        repeat ($urandom_range(1, 8)) wait_plain_edge();
+        #1.1;
+        assert_samp_reset();
+        #(RESET_MIN);
+        set_rst_samp_n(1'b1);
+
+        wait_command_window();
+        for (int part = 1; part < PARTS; part++) begin
+          shift_gains[part] = gains[part];
+          shift_gains[part].disc_shift = (gains[part].disc_shift == 5'd2) ? 5'd9 : 5'd2;
+          shift_open[part] = 1'b1;
+          shift_variant_made[part][2 * part] = 1'b0;
+        end
+        marked_bank_arrival(arrival, arrival_time);
+        mark = last_mark_position;
+        for (int part = 1; part < PARTS; part++) begin
+          int target = next_target(covered, first, last, chosen);
+          chosen.push_back(target);
+          address.push_back(part_address(part, DISC_SHIFT));
+          data.push_back(32'(shift_gains[part].disc_shift));
+          launch.push_back(arrival_time + real'(RECORD_SPACING * 2 * part + MARK_DELAY + mark + target) * core_period
+                           - ring_request_delay);
+        end
+        timed_writes(address, data, launch, status, sent);
+        for (int part = 1; part < PARTS; part++) shift_open[part] = 1'b0;
+
+        // The applied rates show which shift each close took. They are read as soon as its record has left,
+        // so that the reference follows them before the slot's next block.
+        for (int part = 1; part < PARTS; part++) begin
+          int slot = 2 * part;
+          int base = 8 * slot;
+          int offset = slot_offset(part, request_cycle[part], arrival) - MARK_DELAY - mark;
+          logic [63:0] applied;
+          logic [63:0] old_words[3];
+          bit old_shift;
+          bit new_shift;
+          if (request_address[part] != 12'(DISC_SHIFT) || !request_write[part] || request_cycle[part] < arrival) begin
+            fail($sformatf("bench: partition %0d saw no DISC_SHIFT write", part));
+            continue;
+          end
+          ring_request_delay = request_time[part] - sent[part - 1];
+          if (offset >= first && offset <= last) covered[offset] = 1'b1;
+          check(shift_variant_made[part][slot], $sformatf("bench: partition %0d slot %0d did not close", part, slot));
+          while (slot_header_cycle[part][slot] < arrival) @(negedge clk_core);
+          read_state(part, base + 4, applied);
+          old_shift = applied == state_memory[part][base + 4];
+          new_shift = applied == shift_variant[part][slot].applied_word;
+          for (int word = 0; word < 3; word++) old_words[word] = state_memory[part][base + 4 + word];
+          shift_words[part][0] = shift_variant[part][slot].applied_word;
+          shift_words[part][1] = shift_variant[part][slot].loop_word;
+          shift_words[part][2] = shift_variant[part][slot].delay_word;
+          taken_old += old_shift;
+          if (new_shift && !old_shift) begin
+            taken_new++;
+            slot_lock_count[part][slot] = shift_variant[part][slot].lock_count;
+            slot_locked[part][slot] = shift_variant[part][slot].locked;
+            for (int word = 0; word < 3; word++) state_memory[part][base + 4 + word] = shift_words[part][word];
+          end else if (!old_shift) begin
+            state_memory[part][base + 4] = applied;
+          end
+          check(old_shift || new_shift,
+                $sformatf("partition %0d slot %0d: DISC_SHIFT %0d to %0d written %0d cycles after the mark sample splits the close: applied rates %h, %h with shift %0d, %h with shift %0d",
+                          part, slot, gains[part].disc_shift, shift_gains[part].disc_shift, offset, applied,
+                          old_words[0], gains[part].disc_shift, shift_words[part][0], shift_gains[part].disc_shift));
+          split += !(old_shift || new_shift);
+          shift_offset[part] = offset;
+          $display("DISC_SHIFT to partition %0d: aimed at %0d, reached %0d, shift %0s", part, chosen[part - 1], offset,
+                   new_shift && !old_shift ? "new" : "old");
+          if (status[part - 1] == OK) gains[part] = shift_gains[part];
+        end
+        check(last_block_time == last_marked_block_time, "bench: a block completed before the shifts were read");
+
+        // Every word of the close with the same shift
+        wait_command_window();
+        for (int part = 1; part < PARTS; part++) begin
+          int base = 16 * part;
+          for (int word = 1; word < 3; word++) begin
+            logic [63:0] value;
+            read_state(part, base + 4 + word, value);
+            check(value == state_memory[part][base + 4 + word],
+                  $sformatf("partition %0d slot %0d: DISC_SHIFT written %0d cycles after the mark sample splits the close: word 8s+%0d is %h, expected %h with the shift of the applied rates",
+                            part, 2 * part, shift_offset[part], 4 + word, value, state_memory[part][base + 4 + word]));
+            state_memory[part][base + 4 + word] = value;
+          end
+        end
+      end
+      $display("DISC_SHIFT sweep: offsets %0d to %0d from the mark sample %s, %0d closes took the old shift, %0d the new, %0d split",
+               first, last, covered_text(covered, first, last), taken_old, taken_new, split);
+      check(covered.size() == last - first + 1, "bench: the DISC_SHIFT sweep left offsets unreached");
+    endtask
+
+    // Writes of a lane word of each target slot timed around its final record at trk_, then read back
+    // once the lane is done. A write answered OK must stand, so the lane's write-back of the last block may
+    // not overwrite it.
+    task automatic lane_word_sweep(int first, int last, int rounds);
+      longint  arrival;
+      realtime arrival_time;
+      int      header_offset[PARTS];
+      int      point = 0;
+      string   text = "";
+
+      // Header of each target slot's close from the arrival of the marked bank
+      marked_bank_arrival(arrival, arrival_time);
+      wait_command_window();
+      for (int part = 0; part < PARTS; part++) header_offset[part] = int'(slot_header_cycle[part][2 * part] - arrival);
+
+      for (int round = 0; round < rounds; round++) begin
+        logic [15:0] address[$];
+        logic [31:0] data[$];
+        realtime     launch[$];
+        int          status[$];
+        realtime     sent[$];
+        int          word[PARTS];
+        int          half[PARTS];
+
+        wait_command_window();
+        for (int part = 0; part < PARTS; part++) send_command(part, 2 * part, CMD_STOP);
+        marked_bank_arrival(arrival, arrival_time);
+        for (int part = 0; part < PARTS; part++) begin
+          int target = (part == 0) ? 1 : first + ((last - first) * (round * (PARTS - 1) + part - 1)) / (rounds * (PARTS - 1) - 1);
+          word[part] = 8 * 2 * part + point % 4;
+          half[part] = (point / 4) % 2;
+          point++;
+          address.push_back(state_address(part, word[part], half[part]));
+          data.push_back($urandom());
+          launch.push_back(arrival_time + real'(header_offset[part] + target) * core_period - ring_request_delay);
+        end
+        timed_writes(address, data, launch, status, sent);
+
+        // The reference takes an accepted write over the write-back of the final block
+        wait_command_window();
+        for (int part = 0; part < PARTS; part++) begin
+          int slot = 2 * part;
+          int offset = int'(request_cycle[part] - slot_header_cycle[part][slot]);
+          check(slot_header_word[part][slot][7] && slot_header_cycle[part][slot] > arrival,
+                $sformatf("bench: no final record of partition %0d slot %0d", part, slot));
+          header_offset[part] = int'(slot_header_cycle[part][slot] - arrival);
+          ring_request_delay = request_time[part] - sent[part];
+          if (status[part] == OK) state_memory[part][word[part]][32 * half[part] +: 32] = data[part];
+          text = {text, $sformatf(" %0d%0s", offset, status[part] == OK ? "" : "(refused)")};
+        end
+        for (int part = 0; part < PARTS; part++) begin
+          check_state_word(part, word[part], $sformatf("lane word written %0d cycles after the final record",
+                                                      int'(request_cycle[part] - slot_header_cycle[part][2 * part])));
+        end
+
+        // The slots start again from new words
+        for (int part = 0; part < PARTS; part++) begin
+          load_slot(part, 2 * part, free_setup(part, 2 * part, 40 + round, 1 + round, part[0]), 1'b0);
+          wait_command_window();
+          send_command(part, 2 * part, CMD_START_CLOSED);
+        end
+        wait_marks(1);
+      end
+      $display("lane word writes, cycles from the final header:%0s", text);
+    endtask
+
+    // A sample gap at a chosen cycle of partition 0 slot 0's final close, through a sample reset. A flag
+    // that the slot still holds when it goes IDLE stays pending (SLOT_STATUS bit 15) and must be reported
+    // by the first record after the next start.
+    task automatic gap_sweep(int first, int last, int epochs);
+      bit      covered[int];
+      int      gap_delay = 3;
+      bit      pending = 1'b0;
+      int      kept = 0;
+      for (int epoch = 0; epoch < epochs && covered.size() < last - first + 1; epoch += 2) begin
+        longint  arrival;
+        realtime arrival_time;
+        int      target = first;
+        int      offset;
+        int      mark;
+        logic [31:0] status;
+        while (covered.exists(target)) target++;
+
+        wait_command_window();
+        send_command(0, 0, CMD_STOP);
+        marked_bank_arrival(arrival, arrival_time);
+        mark = last_mark_position;
+        repeat (target + mark - gap_delay) @(negedge clk_core);
+        #1.0;
+        assert_samp_reset();
+        for (int index = expected_epoch[0].size() - 1; index >= 0; index--) begin
+          if (expected_epoch[0][index].slot == 0) begin
+            expected_epoch[0][index].gap_free = 1'b1;
+            break;
+          end
+        end
+        #(RESET_MIN);
+        set_rst_samp_n(1'b1);
+        offset = int'(gap_cycle[0] - arrival) - mark;
+        gap_delay += offset - target;
+        if (offset >= first && offset <= last) covered[offset] = 1'b1;
+
+        // The first record of this run reports a flag left pending by the last one
+        check(!pending || slot_header_word[0][0][8],
+              $sformatf("partition 0 slot 0: first record %h after a start with the gap flag pending", slot_header_word[0][0]));
+        wait_command_window();
+        reg_read(part_address(0, SLOT_STATUS), status);
+        pending = status[15];
+        kept += pending;
+        slot_gap[0][0] = pending;
+        $display("sample gap %0d cycles after the last sample of the bank (mark at %0d): final record %h, SLOT_STATUS %h",
+                 offset, mark, slot_header_word[0][0], status);
+
+        // A start keeps the flag
+        send_command(0, 0, CMD_START_CLOSED);
+        wait_marks(1);
+        slot_status_check(0, 0);
+      end
+      $display("sample gap sweep: offsets %0d to %0d %s, flag kept pending %0d times", first, last,
+               covered_text(covered, first, last), kept);
+      check(covered.size() == last - first + 1, "bench: the sample gap sweep left offsets unreached");
+    endtask
+
+    task automatic run_closes();
+      gains_t value;
+      longint arrival;
+      realtime arrival_time;
+      int parts[$];
+      int slots[$];
+      int commands[$];
+      start_run(320);
+      for (int part = 0; part < PARTS; part++) begin
+        value = loop_gains(part);
+        value.disc_shift = 5'd2;
+        value.lock_min = 16'hFFFF;
+        set_gains(part, value);
+        for (int slot = 0; slot <= 2 * part; slot++) begin
+          bit open = (slot != 2 * part) && ((slot + part) % 2 == 1);
+          load_slot(part, slot, free_setup(part, slot, 30 + slot, 1 + slot % 4, part[0]), open);
+          parts.push_back(part);
+          slots.push_back(slot);
+          commands.push_back(open ? CMD_START_OPEN : CMD_START_CLOSED);
+        end
+      end
+
+      // Marks late in the block, where an OPEN close follows a CLOSED one in partition 1
+      mark_targets = '{60, 60, 60};
+      start_slots(parts, slots, commands);
+      wait_marks(3);
+
+      // DISC_SHIFT at the closes
+      mark_targets.delete();
+      repeat (17) mark_targets.push_back(0);
+      shift_sweep(SHIFT_FIRST, SHIFT_LAST, 16);
+
+      // Lane words after the final records, marks at sample 0
+      mark_targets = '{0, 0, 0, 0, 0, 0, 0, 0};
+      lane_word_sweep(LANE_FIRST, LANE_LAST, 3);
+
+      // Sample gaps at the final close of partition 0 slot 0, the only active slot
+      mark_targets.delete();
+      wait_command_window();
+      for (int part = 0; part < PARTS; part++) begin
+        for (int slot = 0; slot < SLOTS; slot++) begin
+          if (slot_active(part, slot) && !(part == 0 && slot == 0)) send_command(part, slot, CMD_STOP);
+        end
+      end
+      mark_gap = 260;
+      wait_marks(1);
+      gap_sweep(GAP_FIRST, GAP_LAST, 16);
+      stop_all();
+      drain_and_finish();
+    endtask
+
     task automatic run_selected();
       case (test_name)
         "workload": run_workload();
@@ -3132,6 +3755,7 @@ module harar_rot_tb;
         "epochs": run_epochs();
         "wake": run_wake();
         "mbist": run_mbist();
+        "closes": run_closes();
         default: begin
           fail($sformatf("unknown run %s", test_name));
           $display("BENCH FAIL");
