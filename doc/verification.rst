@@ -3,8 +3,12 @@ Verification
 
 The top-level testbench ``harar_rot_tb`` checks the chip through its ports
 against a reference written from the specification and the interface note.
-It instantiates ``harar_rot`` once as ``dut`` and never looks inside it, so
-partition 0 (``dut.u_part0``) is tested where it stands, by the same runs.
+It instantiates ``harar_rot`` once as ``dut``, so partition 0
+(``dut.u_part0``) is tested where it stands, by the same runs. Besides the
+chip's ports it watches the ports of the four partition instances
+(``dut.u_part0`` to ``dut.u_part3``: ``trk_``, ``smp_valid``, ``smp_gap``
+and the ``cfg_`` request), whose names are kept in both netlists, and it
+never looks inside a partition or at the top's own logic.
 The bench is two files:
 
 - ``tb/harar_ref_pkg.sv`` holds the arithmetic of a partition: the C/A and
@@ -174,6 +178,16 @@ Checks
      - 8 + 68 x 24 + 4 = 1,644 (``workload``)
    * - Ring responses
      - status, operation, address, tag and data of every response
+   * - Record spacing at ``trk_``
+     - in every run, each partition's record headers at least 68 cycles apart and each record four words in consecutive cycles (only the first miss of a partition is printed, the rest are counted)
+   * - Ring framing after a ring reset
+     - every frame that leaves the node was sent, with its hop count decreased, and nothing is performed (``resets``)
+   * - Lane words after a final record
+     - a write answered OK holds when read back after the lane's last write-back (``closes``)
+   * - ``DISC_SHIFT`` at a close
+     - words 8s+4 to 8s+6 of the close all fit one shift, the old or the new (``closes``)
+   * - Gap flag over a start
+     - a flag pending on an IDLE slot (``SLOT_STATUS`` bit 15) is still pending after the start is served and is reported by the first record (``closes``)
    * - MBIST run length
      - busy and done status of every level against the run length (below)
    * - Memories after MBIST
@@ -289,9 +303,9 @@ one core.
      - 2.1 s
    * - resets
      - each reset alone and all together at 1 us, in the cycles listed below, with slots running; the accesses around each reset go to every partition in turn
-     - records after every reset (gap flag, first samples), ``obs_valid`` low from the assertion, the ring write's outcome, register reset values
+     - records after every reset (gap flag, first samples), ``obs_valid`` low from the assertion, the ring write's outcome, register reset values, ring framing after a ring reset inside a train of frames
      - R5, R6, second review 3 and 5
-     - 2.3 ms
+     - 2.4 ms
      - 4.7 s
    * - epochs
      - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three or four active slots per partition (one L2C slot loaded at chip count 16,379, which wraps to 0), ``obs_ready`` low in 20% of cycles at random; one slot per partition stopped at a mark on sample 63 and one at a mark on sample 62, each with a later slot still running
@@ -311,9 +325,18 @@ one core.
      - R12, second review 4
      - 1.6 ms
      - 4.6 s
+   * - closes
+     - 1, 3, 5 and 7 slots in partitions 0 to 3 (CLOSED and OPEN mixed), marks at sample 60, then ``DISC_SHIFT`` writes, lane word writes after final records and sample gaps, each placed at a chosen core cycle of a close (below)
+     - every record, record spacing, one shift per close, accepted lane word writes kept, the gap flag kept over a start
+     -
+     - 3.2 ms
+     - 4.6 s
 
-The wall times are from one pass of ``tb/run.sh`` (without the build) on
-the shared build machine, 46 s for the eleven runs, where the same runs took
+The wall time of ``closes`` is from one pass of ``tb/run.sh`` on the RTL of
+commit 5caeefc with TB_JOBS=2, in which the twelve runs took 31 s without
+the build (``resets`` 4.3 s). The other wall times are from one pass of
+``tb/run.sh`` (without the build) on the shared build machine, 46 s for the
+eleven runs, where the same runs took
 44 s before the port traffic, chip counts and slot commands of this note were
 added. On a quiet machine the runs took about 25 s together. The sign-off
 bench check, build included, took 46 s for the top and 57 s for the
@@ -324,6 +347,83 @@ slot. At a mark on sample 63 or 62 the job waits for the slot's epoch job, 7 or
 6 cycles, and its opening sums of every lag stay in the lag memory after the
 stop. A fault in the end-of-block dump set that depends on how long the dump
 waits shows in one of the two.
+
+Accesses timed at an epoch close
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``closes`` run places requests and sample gaps at chosen core cycles of
+an epoch close. The time is taken from the partitions' ports: the cycle in
+which the last sample of a marked bank reaches ``smp_valid`` (the arrival),
+the record headers at ``trk_``, and the cycle of each ``cfg_req`` and
+``smp_gap``, which gives the offset that a request actually reached. The
+target slot of partition p is its last active slot, in slot time 2p, so
+that the four targets close 136 cycles apart and one ring write can reach
+each. Sample 0 of the first slot time is processed 17 cycles after the
+arrival on the RTL. The specification fixes the schedule after that point
+but not the port and bank registers before it, so the bench takes the 17
+from the RTL, as it takes the FIFO's first sample.
+
+A ring write reaches ``cfg_req`` at a ``clk_ring`` edge, so it can be placed
+only to within a ring period (4.7 core cycles). The bench aims each write,
+measures where it arrived and aims the next one at an offset not reached
+yet. Between the ``DISC_SHIFT`` epochs a sample reset at a varying sample
+moves the bank boundaries against ``clk_ring``, so every offset of the sweep
+is reached. A sweep that leaves an offset unreached fails.
+
+=====================  ========================================  ===================================================
+Test                   Placement                                 Rule
+=====================  ========================================  ===================================================
+``DISC_SHIFT`` write   28 to 40 cycles after the mark sample     words 8s+4 to 8s+6 of the close fit one shift, 2 or
+                       (marks at sample 0) of the targets of     9. The reference computes the close with both and
+                       partitions 1 to 3, every offset reached   follows the applied rates, read as soon as the
+                                                                 record has left and before the slot's next block.
+lane word write        about 1 cycle after the final header      a write answered OK holds when read back after the
+                       (partition 0), -6 to 14 cycles            lane's write-back. ``REFUSED`` is accepted.
+                       (partitions 1 to 3), three rounds
+sample gap             38 to 42 cycles after the arrival of      a flag left pending (``SLOT_STATUS`` bit 15) on the
+                       the bank of partition 0 slot 0's final    IDLE slot is still pending after the next start is
+                       close, through a 1 us sample reset, one   served, and the first record of that run has gap 1.
+                       close per offset                          The final record may carry the gap or not.
+=====================  ========================================  ===================================================
+
+Partition 0 takes no ``DISC_SHIFT`` write, because its target closes in
+slot time 0, where the close reads the shift before any ring write that
+starts after the arrival can reach it. Closes in later slot times wait for
+the end-of-block job of the slot before, so their shift is read about 35
+cycles after the mark sample. The record spacing is exercised by the marks
+at sample 60 in partitions 2 and 3, where an OPEN close follows a CLOSED one.
+
+Known misses on the current RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The five tests of this section fail on the RTL of commit 5caeefc, and stand
+as misses until the RTL is mended. The record spacing is a standing check,
+so it also fails nine of the eleven earlier runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Test
+     - Runs that fail
+     - First failing line
+   * - record spacing at ``trk_``
+     - workload, partial, slots, stall, stop, epochs, wake, mbist, closes
+     - ``partition 2 trk_ header 0000000000070461 66 cycles after header 0000000000070420`` (``closes``). The least spacing is 60 cycles (``mbist``) and 62 (``workload``, ``slots``, ``stall``, ``stop``). ``idle`` and ``handover`` pass.
+   * - ring framing after a ring reset
+     - resets
+     - ``ring reset released at byte 0 of a train: frame 300810777777074f left the node but was not sent``, and K1 of partition 0 reads 7707. 11 of the 12 release points fail.
+   * - ``DISC_SHIFT`` at a close
+     - closes
+     - ``partition 3 slot 6: DISC_SHIFT 2 to 9 written 35 cycles after the mark sample splits the close``. Offsets 34 to 36 split.
+   * - lane words after a final record
+     - closes
+     - ``partition 0 state word 0 (lane word written 2 cycles after the final record) is 72edb269db7bb3b5, expected 72edb269a1f057af``. Writes 2 to 4 cycles after the header are lost.
+   * - gap flag over a start
+     - closes
+     - ``partition 0 slot 0 status 00000001: mode 1 start 0 command 0 gap 1 index 0 lock 0/0``, after a gap 40 cycles after the arrival
+
+Apart from the record spacing, the earlier runs pass on this RTL.
 
 Accesses and transfers at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -414,6 +514,14 @@ Resets in detail
   state word, in partition 0, 1, 2 and 3 in turn: either a whole OK response came before the reset and the word
   holds the new value, or no response came and the word holds the old or the
   new value. The next access must get its own answer.
+- A train of eight frames for later nodes with no idle cycle between them
+  runs through a ring reset of 1 us released at each of 12 ring cycles of
+  the train. Frame A is the hop-5 write 15 10 10 08 10 77 77 77 and frame B
+  the hop-7 read 07 4F 00 12 34 56 78 99, so bytes 2 to 7 of A and 0 and 1
+  of B would form a hop-0 write of K1 in partition 0. Every frame that
+  leaves the node must be one that was sent, with its hop count decreased,
+  K1 must keep its value, and after an idle cycle a frame for a later node
+  must be forwarded again.
 - A request started 0 to 4 ring cycles after the ring reset's release is
   answered whole or ignored whole, and answered from 3 cycles on. Twenty
   resets give every start in every partition. The request writes the
@@ -769,6 +877,20 @@ nothing that a port or the clock gate check shows.
 
 Not checked
 -----------
+
+- A ``DISC_SHIFT`` write that meets a close in slot time 0. A ring write
+  that starts after the arrival of the marked bank reaches the partition
+  too late there, so ``closes`` sweeps the closes of slot times 2, 4 and 6
+  only. The other inputs of a close (the gains, ``LOCK_MIN``, words 8s+5 to
+  8s+7 and 216+s, and the gap flag) are not swept. ``LOCK_MIN`` is 0xFFFF in
+  that run, so the lock count does not tell the two shifts apart, and a
+  split between the lock monitor and the loops is not seen.
+- When the words of a stopped slot can be written again. The bench accepts
+  ``REFUSED`` for every timed lane word write and requires the reload after
+  the read-back to be answered OK.
+- A sample gap that reaches the slot between the close taking its flag for
+  the record and the status write. Only the flag left pending on the IDLE
+  slot is judged, and the final record may carry the gap or not.
 
 - Scan: ``test_mode``, ``scan_en`` and ``scan_in`` are held at 0 and
   ``scan_out`` is not read. The scan shift simulation is a separate script.
