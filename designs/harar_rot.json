@@ -92,7 +92,6 @@
    "+test=epochs",
    "+test=wake",
    "+test=mbist",
-   "+test=mbist_faults",
    "+test=closes"
   ],
   "timescale": "1ns/1ps"

@@ -2696,6 +2696,9 @@ module harar_rot_tb;
       reg_expect(lag_address(3, 100, 0), 32'd0, "lag word after MBIST");
       reg_expect(coef_address(77, 1), 32'd0, "coefficient after MBIST");
 
+      // A stuck bit in each memory in turn
+      mbist_faults();
+
       // Slots run again from new words. Partition 1 holds three, so the model engine returns to it after
       // 11 cycles.
       load_slot(0, 2, free_setup(0, 2, 5, 2, 1'b1));
@@ -2737,7 +2740,7 @@ module harar_rot_tb;
     // Each memory in turn holds one stuck bit at one word through an MBIST run of its level, which must
     // name that memory alone, and the next run of the level, with the fault removed, must pass. The
     // words and bits reach both ends of the address range and of the word.
-    task automatic run_mbist_faults();
+    task automatic mbist_faults();
       int     fault_word[13] = '{0, 511, 256, 170, 341, 255, 0, 0, 511, 128, 287, 85, 170};
       int     fault_bit[13] = '{0, 63, 31, 32, 1, 62, 7, 56, 15, 48, 23, 40, 9};
       string  memory[13];
@@ -2745,7 +2748,6 @@ module harar_rot_tb;
       logic [15:0] level[13];
       int     flag[13];
       logic [31:0] result;
-      start_run(270);
       memory_fault_pkg::remove();
 
       // Memories by instance name, with the top MBIST bit or the partition MBIST bit that names each
@@ -2796,7 +2798,6 @@ module harar_rot_tb;
 
       mbist_clear_top();
       for (int part = 0; part < PARTS; part++) mbist_clear_partition(part);
-      drain_and_finish();
     endtask
 
     // RING NODE
@@ -3828,7 +3829,6 @@ module harar_rot_tb;
         "epochs": run_epochs();
         "wake": run_wake();
         "mbist": run_mbist();
-        "mbist_faults": run_mbist_faults();
         "closes": run_closes();
         default: begin
           fail($sformatf("unknown run %s", test_name));

@@ -4,7 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${TB_BUILD:-$root/build/tb}
 period=${PERIOD_NS:-8.51}
-runs=(workload partial idle handover slots stall stop resets epochs wake mbist mbist_faults closes)
+runs=(workload partial idle handover slots stall stop resets epochs wake mbist closes)
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi

@@ -17,7 +17,7 @@ while [[ $# -gt 0 ]]; do
   esac
 done
 if [[ ${#runs[@]} -eq 0 ]]; then
-  runs=(idle partial wake slots stop epochs handover stall resets mbist mbist_faults workload)
+  runs=(idle partial wake slots stop epochs handover stall resets mbist closes workload)
 fi
 
 fail() {
