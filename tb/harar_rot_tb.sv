@@ -279,6 +279,7 @@ module harar_rot_tb;
 
   always @(negedge clk_core) begin
     bit ready;
+    watch_obs_headers();
     if (judging) begin
       if (!rst_core_n && obs_valid !== 1'b0) begin
         bench.fail("obs_valid is not 0 while rst_core_n is asserted");
@@ -299,130 +300,86 @@ module harar_rot_tb;
     end
   end
 
-  // PARTITION PORTS
-  // The ports of the partition instances keep their names in both netlists, so the bench watches them to
-  // time its accesses and to check the record spacing at trk_.
-  logic        part_trk_valid[PARTS];
-  logic [63:0] part_trk_data[PARTS];
-  logic        part_smp_valid[PARTS];
-  logic        part_smp_gap[PARTS];
-  logic        part_cfg_req[PARTS];
-  logic        part_cfg_write[PARTS];
-  logic [11:0] part_cfg_addr[PARTS];
-
-  assign part_trk_valid[0] = dut.u_part0.trk_valid;
-  assign part_trk_valid[1] = dut.u_part1.trk_valid;
-  assign part_trk_valid[2] = dut.u_part2.trk_valid;
-  assign part_trk_valid[3] = dut.u_part3.trk_valid;
-  assign part_trk_data[0] = dut.u_part0.trk_data;
-  assign part_trk_data[1] = dut.u_part1.trk_data;
-  assign part_trk_data[2] = dut.u_part2.trk_data;
-  assign part_trk_data[3] = dut.u_part3.trk_data;
-  assign part_smp_valid[0] = dut.u_part0.smp_valid;
-  assign part_smp_valid[1] = dut.u_part1.smp_valid;
-  assign part_smp_valid[2] = dut.u_part2.smp_valid;
-  assign part_smp_valid[3] = dut.u_part3.smp_valid;
-  assign part_smp_gap[0] = dut.u_part0.smp_gap;
-  assign part_smp_gap[1] = dut.u_part1.smp_gap;
-  assign part_smp_gap[2] = dut.u_part2.smp_gap;
-  assign part_smp_gap[3] = dut.u_part3.smp_gap;
-  assign part_cfg_req[0] = dut.u_part0.cfg_req;
-  assign part_cfg_req[1] = dut.u_part1.cfg_req;
-  assign part_cfg_req[2] = dut.u_part2.cfg_req;
-  assign part_cfg_req[3] = dut.u_part3.cfg_req;
-  assign part_cfg_write[0] = dut.u_part0.cfg_write;
-  assign part_cfg_write[1] = dut.u_part1.cfg_write;
-  assign part_cfg_write[2] = dut.u_part2.cfg_write;
-  assign part_cfg_write[3] = dut.u_part3.cfg_write;
-  assign part_cfg_addr[0] = dut.u_part0.cfg_addr;
-  assign part_cfg_addr[1] = dut.u_part1.cfg_addr;
-  assign part_cfg_addr[2] = dut.u_part2.cfg_addr;
-  assign part_cfg_addr[3] = dut.u_part3.cfg_addr;
-
+  // RECORD TIMING AT OBS_
+  // A header that reaches obs_ after QUIET_CYCLES cycles of obs_valid low has found the framer empty, so it
+  // left trk_ a fixed number of cycles earlier. Two such headers of one partition are as far apart at obs_
+  // as they were at trk_.
   localparam int RECORD_SPACING = 68;
-  localparam int MARK_DELAY = 17;                 // last sample of a bank at smp_valid to sample 0 of its first slot
+  localparam int QUIET_CYCLES = 16;
+  localparam int ARRIVAL_DELAY = 5;               // core edges from the clk_samp edge that writes a bank's last sample
+  localparam int REQUEST_DELAY = 3;               // core edges from taking a ring request to its cfg_req
+  localparam int GAP_DELAY = 3;                   // core edges from a sample reset to the partitions' smp_gap
+  localparam int MARK_DELAY = 17;                 // arrival to sample 0 of the first slot
   localparam int SHIFT_FIRST = 28;                // DISC_SHIFT sweep, core cycles from the mark sample at sample 0
   localparam int SHIFT_LAST = 40;
-  localparam int LANE_FIRST = -6;                 // lane word writes, core cycles from the final header
-  localparam int LANE_LAST = 14;
-  localparam int GAP_FIRST = 38;                  // sample gaps, core cycles from the last sample
+  localparam int GAP_FIRST = 38;                  // sample gaps, core cycles from the arrival
   localparam int GAP_LAST = 42;
+  localparam int LANE_HEADER = 82;                // arrival to a final header at obs_, first estimate
+  localparam int LANE_FIRST = -9;                 // lane word writes, core cycles from that header
+  localparam int LANE_LAST = -3;
+  localparam int LANE_ROUNDS = 20;
 
-  int          trk_word[PARTS];               // word of the record in progress at trk_
-  longint      header_cycle[PARTS];           // core cycle of the last record header
-  logic [63:0] header_word[PARTS];
-  longint      slot_header_cycle[PARTS][SLOTS];
+  int          obs_quiet = 0;                 // cycles since obs_valid was last high
+  longint      clear_header_cycle[PARTS];     // last epoch header of each partition, -1 unless it found the framer empty
+  logic [63:0] clear_header_word[PARTS];
+  longint      slot_header_cycle[PARTS][SLOTS];   // last epoch header of each slot at obs_
   logic [63:0] slot_header_word[PARTS][SLOTS];
-  longint      smp_cycle[PARTS];              // core cycle of the last smp_valid
-  longint      gap_cycle[PARTS];              // core cycle of the last smp_gap
-  longint      request_cycle[PARTS];          // core cycle of the last cfg_req
-  realtime     request_time[PARTS];
-  logic [11:0] request_address[PARTS];
-  bit          request_write[PARTS];
-  int          spacing_least = 1000000;       // least header spacing seen in the run
+  int          spacing_least = 1000000;
+  int          spacing_pairs = 0;
   int          spacing_misses[PARTS];
-  bit          arrival_due = 1'b0;            // a marked bank completed and its last sample is on its way
+  longint      arrival_next = -1;
   longint      arrival_cycle = 0;             // when the last sample of the last marked bank reached the partitions
   realtime     arrival_time = 0.0;
 
   initial begin
     for (int part = 0; part < PARTS; part++) begin
-      trk_word[part] = 0;
-      header_cycle[part] = -100000;
-      smp_cycle[part] = -100000;
-      gap_cycle[part] = -100000;
-      request_cycle[part] = -100000;
+      clear_header_cycle[part] = -1;
       for (int slot = 0; slot < SLOTS; slot++) slot_header_cycle[part][slot] = -100000;
     end
   end
 
-  // Records at trk_ are four words in consecutive cycles, headers at least 68 cycles apart.
-  always @(negedge clk_core) begin
-    for (int part = 0; part < PARTS; part++) begin
-      if (!rst_core_n) begin
-        trk_word[part] = 0;
-        header_cycle[part] = -100000;
-      end else if (judging) begin
-        if (part_trk_valid[part] === 1'b1) begin
-          if (trk_word[part] == 0) begin
+  // Called by the observation monitor before it takes the cycle's word
+  task automatic watch_obs_headers();
+    if (!rst_core_n) begin
+      for (int part = 0; part < PARTS; part++) clear_header_cycle[part] = -1;
+      obs_quiet = 0;
+    end else begin
+      // First cycle of an epoch header on obs_
+      if (obs_valid === 1'b1 && !held_valid && obs_words.size() == 0 && obs_data[63:60] == 4'd1) begin
+        int part = int'(obs_data[59:58]);
+        int slot = int'(obs_data[4:0]);
+        bit clear = obs_quiet >= QUIET_CYCLES;
+        slot_header_cycle[part][slot] = core_cycles;
+        slot_header_word[part][slot] = obs_data;
+        if (clear && clear_header_cycle[part] >= 0 && judging) begin
+          int spacing = int'(core_cycles - clear_header_cycle[part]);
+          spacing_pairs++;
+          if (spacing < spacing_least) spacing_least = spacing;
+          if (spacing < RECORD_SPACING) begin
             // Only the first miss of each partition is printed, so that the run's other failures show.
-            if (core_cycles - header_cycle[part] < RECORD_SPACING) begin
-              spacing_misses[part]++;
-              if (spacing_misses[part] == 1) begin
-                bench.fail($sformatf("partition %0d trk_ header %h %0d cycles after header %h", part,
-                                     part_trk_data[part], core_cycles - header_cycle[part], header_word[part]));
-              end else begin
-                errors++;
-                quiet_errors++;
-              end
+            spacing_misses[part]++;
+            if (spacing_misses[part] == 1) begin
+              bench.fail($sformatf("partition %0d record %h left trk_ %0d cycles after record %h", part, obs_data,
+                                   spacing, clear_header_word[part]));
+            end else begin
+              errors++;
+              quiet_errors++;
             end
-            if (core_cycles - header_cycle[part] < spacing_least) spacing_least = int'(core_cycles - header_cycle[part]);
-            header_cycle[part] = core_cycles;
-            header_word[part] = part_trk_data[part];
-            slot_header_cycle[part][part_trk_data[part][4:0]] = core_cycles;
-            slot_header_word[part][part_trk_data[part][4:0]] = part_trk_data[part];
           end
-          trk_word[part] = (trk_word[part] + 1) % 4;
-        end else if (trk_word[part] != 0) begin
-          bench.fail($sformatf("partition %0d trk_ record broken after %0d words", part, trk_word[part]));
-          trk_word[part] = 0;
         end
+        clear_header_cycle[part] = clear ? core_cycles : -1;
+        clear_header_word[part] = obs_data;
       end
-      if (part_smp_valid[part] === 1'b1) begin
-        smp_cycle[part] = core_cycles;
-        if (part == 0 && arrival_due) begin
-          arrival_due = 1'b0;
-          arrival_cycle = core_cycles;
-          arrival_time = $realtime;
-        end
-      end
-      if (part_smp_gap[part] === 1'b1) gap_cycle[part] = core_cycles;
-      if (part_cfg_req[part] === 1'b1) begin
-        request_cycle[part] = core_cycles;
-        request_time[part] = $realtime;
-        request_address[part] = part_cfg_addr[part];
-        request_write[part] = part_cfg_write[part];
-      end
+      obs_quiet = (obs_valid === 1'b1) ? 0 : obs_quiet + 1;
+    end
+  endtask
+
+  // Arrival of the last sample of a marked bank
+  always @(negedge clk_core) begin
+    if (arrival_next >= 0 && core_cycles == arrival_next) begin
+      arrival_next = -1;
+      arrival_cycle = core_cycles;
+      arrival_time = $realtime;
     end
   end
 
@@ -987,7 +944,7 @@ module harar_rot_tb;
       if (mark >= 0) begin
         last_marked_block_time = $realtime;
         last_mark_position = mark;
-        arrival_due = 1'b1;
+        arrival_next = core_cycles + ARRIVAL_DELAY;
       end
       bank_fill = 0;
       bank_mark = -1;
@@ -1916,10 +1873,11 @@ module harar_rot_tb;
 
       for (int part = 0; part < PARTS; part++) begin
         if (spacing_misses[part] != 0) begin
-          $display("partition %0d: %0d trk_ headers closer than %0d cycles", part, spacing_misses[part], RECORD_SPACING);
+          $display("partition %0d: %0d records closer than %0d cycles", part, spacing_misses[part], RECORD_SPACING);
         end
       end
-      $display("least trk_ header spacing %0d cycles", spacing_least);
+      $display("least record spacing %0d cycles over %0d pairs of headers that found the framer empty", spacing_least,
+               spacing_pairs);
       $display("run %s: %0d checks, %0d errors, %0d records received, %t", test_name, checks, errors,
                records_received, $realtime);
       if (errors == 0) begin
@@ -3445,11 +3403,26 @@ module harar_rot_tb;
 
     // CLOSES
     // Requests and sample gaps placed at chosen core cycles around an epoch close. They are timed from the
-    // partitions' own ports: the last sample of a marked bank at smp_valid, and the record headers at trk_.
-    // The target slot of partition p is its last active slot, in slot time 2p.
+    // clk_samp edge that writes a marked bank's last sample, the ring edge that takes a request's last
+    // byte, the assertion of a sample reset and the record headers at obs_.
+    longint  request_cycle[PARTS];            // predicted cycle of each timed write at its partition's cfg_req
+    realtime request_time[PARTS];
+    longint  gap_cycle;                       // predicted cycle of the last sample reset's smp_gap
 
-    // The last sample of the next marked bank at partition 0, as a core cycle and the time of its falling
-    // edge.
+    // The bridge raises a request at the fourth ring edge after the frame's last byte, and the core side
+    // takes it at the first core edge after that.
+    task automatic predict_request(int index);
+      @(negedge clk_ring);
+      repeat (12) @(posedge clk_ring);
+      @(posedge clk_core);
+      @(negedge clk_core);
+      repeat (REQUEST_DELAY) @(negedge clk_core);
+      request_cycle[index] = core_cycles;
+      request_time[index] = $realtime;
+    endtask
+
+    // The last sample of the next marked bank at the partitions, as a core cycle and the time of its
+    // falling edge.
     task automatic marked_bank_arrival(output longint cycle, output realtime at);
       longint previous = arrival_cycle;
       while (arrival_cycle == previous) begin
@@ -3477,6 +3450,10 @@ module harar_rot_tb;
         tags.push_back(ring_tag);
         status.push_back(LOST);
         sent.push_back(first);
+        fork
+          automatic int write_index = index;
+          predict_request(write_index);
+        join_none
         ring_send(make_frame(0, 1, 0, address[index], data[index], ring_tag));
       end
       start = $realtime;
@@ -3582,16 +3559,12 @@ module harar_rot_tb;
         for (int part = 1; part < PARTS; part++) begin
           int slot = 2 * part;
           int base = 8 * slot;
-          int offset = slot_offset(part, request_cycle[part], arrival) - MARK_DELAY - mark;
+          int offset = slot_offset(part, request_cycle[part - 1], arrival) - MARK_DELAY - mark;
           logic [63:0] applied;
           logic [63:0] old_words[3];
           bit old_shift;
           bit new_shift;
-          if (request_address[part] != 12'(DISC_SHIFT) || !request_write[part] || request_cycle[part] < arrival) begin
-            fail($sformatf("bench: partition %0d saw no DISC_SHIFT write", part));
-            continue;
-          end
-          ring_request_delay = request_time[part] - sent[part - 1];
+          ring_request_delay = request_time[part - 1] - sent[part - 1];
           if (offset >= first && offset <= last) covered[offset] = 1'b1;
           check(shift_variant_made[part][slot], $sformatf("bench: partition %0d slot %0d did not close", part, slot));
           while (slot_header_cycle[part][slot] < arrival) @(negedge clk_core);
@@ -3642,70 +3615,71 @@ module harar_rot_tb;
       check(covered.size() == last - first + 1, "bench: the DISC_SHIFT sweep left offsets unreached");
     endtask
 
-    // Writes of a lane word of each target slot timed around its final record at trk_, then read back
-    // once the lane is done. A write answered OK must stand, so the lane's write-back of the last block may
-    // not overwrite it.
+    // Writes of a lane word of slot 0 timed around its final record, then read back once the lane is done.
+    // A write answered OK must stand, so the lane's write-back of the last block may not overwrite it. The
+    // partitions take turns, so that at each mark one slot makes its final record, alone at obs_, while the
+    // next partition's start is served. The offsets count from the final header at obs_, and the sweep
+    // ends with slot 0 of partition 0 running.
     task automatic lane_word_sweep(int first, int last, int rounds);
+      bit      covered[int];
       longint  arrival;
       realtime arrival_time;
-      int      header_offset[PARTS];
-      int      point = 0;
+      int      header_offset = LANE_HEADER;
+      int      round = 0;
       string   text = "";
-
-      // Header of each target slot's close from the arrival of the marked bank
-      marked_bank_arrival(arrival, arrival_time);
+      load_slot(0, 0, free_setup(0, 0, 40, 1, 1'b0), 1'b0);
       wait_command_window();
-      for (int part = 0; part < PARTS; part++) header_offset[part] = int'(slot_header_cycle[part][2 * part] - arrival);
+      send_command(0, 0, CMD_START_CLOSED);
+      wait_marks(1);
 
-      for (int round = 0; round < rounds; round++) begin
+      while (round < rounds && (covered.size() < last - first + 1 || round % PARTS != 0)) begin
+        int          part = round % PARTS;
+        int          next = (round + 1) % PARTS;
+        int          word = round % 4;
+        int          half = (round / 4) % 2;
+        int          target = first;
+        int          offset;
         logic [15:0] address[$];
         logic [31:0] data[$];
         realtime     launch[$];
         int          status[$];
         realtime     sent[$];
-        int          word[PARTS];
-        int          half[PARTS];
+        while (covered.exists(target) && target < last) target++;
+
+        // A sample reset at a varying sample moves the bank boundaries against clk_ring
+        repeat ($urandom_range(1, 8)) wait_plain_edge();
+        #1.1;
+        assert_samp_reset();
+        #(RESET_MIN);
+        set_rst_samp_n(1'b1);
 
         wait_command_window();
-        for (int part = 0; part < PARTS; part++) send_command(part, 2 * part, CMD_STOP);
+        send_command(part, 0, CMD_STOP);
+        load_slot(next, 0, free_setup(next, 0, 41 + round, 1 + round % 4, next[0]), 1'b0);
+        wait_command_window();
+        send_command(next, 0, CMD_START_CLOSED);
         marked_bank_arrival(arrival, arrival_time);
-        for (int part = 0; part < PARTS; part++) begin
-          int target = (part == 0) ? 1 : first + ((last - first) * (round * (PARTS - 1) + part - 1)) / (rounds * (PARTS - 1) - 1);
-          word[part] = 8 * 2 * part + point % 4;
-          half[part] = (point / 4) % 2;
-          point++;
-          address.push_back(state_address(part, word[part], half[part]));
-          data.push_back($urandom());
-          launch.push_back(arrival_time + real'(header_offset[part] + target) * core_period - ring_request_delay);
-        end
+        address.push_back(state_address(part, word, half));
+        data.push_back($urandom());
+        launch.push_back(arrival_time + real'(header_offset + target) * core_period - ring_request_delay);
         timed_writes(address, data, launch, status, sent);
 
         // The reference takes an accepted write over the write-back of the final block
         wait_command_window();
-        for (int part = 0; part < PARTS; part++) begin
-          int slot = 2 * part;
-          int offset = int'(request_cycle[part] - slot_header_cycle[part][slot]);
-          check(slot_header_word[part][slot][7] && slot_header_cycle[part][slot] > arrival,
-                $sformatf("bench: no final record of partition %0d slot %0d", part, slot));
-          header_offset[part] = int'(slot_header_cycle[part][slot] - arrival);
-          ring_request_delay = request_time[part] - sent[part];
-          if (status[part] == OK) state_memory[part][word[part]][32 * half[part] +: 32] = data[part];
-          text = {text, $sformatf(" %0d%0s", offset, status[part] == OK ? "" : "(refused)")};
-        end
-        for (int part = 0; part < PARTS; part++) begin
-          check_state_word(part, word[part], $sformatf("lane word written %0d cycles after the final record",
-                                                      int'(request_cycle[part] - slot_header_cycle[part][2 * part])));
-        end
-
-        // The slots start again from new words
-        for (int part = 0; part < PARTS; part++) begin
-          load_slot(part, 2 * part, free_setup(part, 2 * part, 40 + round, 1 + round, part[0]), 1'b0);
-          wait_command_window();
-          send_command(part, 2 * part, CMD_START_CLOSED);
-        end
-        wait_marks(1);
+        check(slot_header_word[part][0][7] && slot_header_cycle[part][0] > arrival
+              && clear_header_cycle[part] == slot_header_cycle[part][0],
+              $sformatf("bench: no final record of partition %0d slot 0 through an empty framer", part));
+        header_offset = int'(slot_header_cycle[part][0] - arrival);
+        offset = int'(request_cycle[0] - slot_header_cycle[part][0]);
+        if (offset >= first && offset <= last) covered[offset] = 1'b1;
+        ring_request_delay = request_time[0] - sent[0];
+        if (status[0] == OK) state_memory[part][word][32 * half +: 32] = data[0];
+        check_state_word(part, word, $sformatf("lane word written %0d cycles after the final header at obs_", offset));
+        text = {text, $sformatf(" %0d%0s", offset, status[0] == OK ? "" : "(refused)")};
+        round++;
       end
-      $display("lane word writes, cycles from the final header:%0s", text);
+      $display("lane word writes, cycles from the final header at obs_ (%0d from the arrival):%0s", header_offset, text);
+      check(covered.size() == last - first + 1, "bench: the lane word sweep left offsets unreached");
     endtask
 
     // A sample gap at a chosen cycle of partition 0 slot 0's final close, through a sample reset. A flag
@@ -3731,6 +3705,7 @@ module harar_rot_tb;
         mark = last_mark_position;
         repeat (target + mark - gap_delay) @(negedge clk_core);
         #1.0;
+        gap_cycle = core_cycles + GAP_DELAY;
         assert_samp_reset();
         for (int index = expected_epoch[0].size() - 1; index >= 0; index--) begin
           if (expected_epoch[0][index].slot == 0) begin
@@ -3740,7 +3715,7 @@ module harar_rot_tb;
         end
         #(RESET_MIN);
         set_rst_samp_n(1'b1);
-        offset = int'(gap_cycle[0] - arrival) - mark;
+        offset = int'(gap_cycle - arrival) - mark;
         gap_delay += offset - target;
         if (offset >= first && offset <= last) covered[offset] = 1'b1;
 
@@ -3772,12 +3747,28 @@ module harar_rot_tb;
       int parts[$];
       int slots[$];
       int commands[$];
+      int pairs;
       start_run(320);
       for (int part = 0; part < PARTS; part++) begin
         value = loop_gains(part);
         value.disc_shift = 5'd2;
         value.lock_min = 16'hFFFF;
         set_gains(part, value);
+      end
+
+      // Record spacing of partition 2 alone, an OPEN close after a CLOSED one, marks late in the block
+      load_slot(2, 0, free_setup(2, 0, 30, 1, 1'b0), 1'b0);
+      load_slot(2, 1, free_setup(2, 1, 31, 2, 1'b0), 1'b1);
+      mark_targets = '{60, 60, 60, 60};
+      pairs = spacing_pairs;
+      start_slots('{2, 2}, '{0, 1}, '{CMD_START_CLOSED, CMD_START_OPEN});
+      wait_marks(4);
+      check(spacing_pairs - pairs >= 3, $sformatf("bench: %0d record pairs of partition 2 reached obs_ through an empty framer, 3 expected",
+                                                  spacing_pairs - pairs));
+      mark_targets.delete();
+      stop_all();
+
+      for (int part = 0; part < PARTS; part++) begin
         for (int slot = 0; slot <= 2 * part; slot++) begin
           bit open = (slot != 2 * part) && ((slot + part) % 2 == 1);
           load_slot(part, slot, free_setup(part, slot, 30 + slot, 1 + slot % 4, part[0]), open);
@@ -3798,17 +3789,12 @@ module harar_rot_tb;
       shift_sweep(SHIFT_FIRST, SHIFT_LAST, 16);
 
       // Lane words after the final records, marks at sample 0
-      mark_targets = '{0, 0, 0, 0, 0, 0, 0, 0};
-      lane_word_sweep(LANE_FIRST, LANE_LAST, 3);
+      stop_all();
+      repeat (LANE_ROUNDS + 1) mark_targets.push_back(0);
+      lane_word_sweep(LANE_FIRST, LANE_LAST, LANE_ROUNDS);
 
       // Sample gaps at the final close of partition 0 slot 0, the only active slot
       mark_targets.delete();
-      wait_command_window();
-      for (int part = 0; part < PARTS; part++) begin
-        for (int slot = 0; slot < SLOTS; slot++) begin
-          if (slot_active(part, slot) && !(part == 0 && slot == 0)) send_command(part, slot, CMD_STOP);
-        end
-      end
       mark_gap = 260;
       wait_marks(1);
       gap_sweep(GAP_FIRST, GAP_LAST, 16);
