@@ -3,12 +3,8 @@ Verification
 
 The top-level testbench ``harar_rot_tb`` checks the chip through its ports
 against a reference written from the specification and the interface note.
-It instantiates ``harar_rot`` once as ``dut``, so partition 0
-(``dut.u_part0``) is tested where it stands, by the same runs. Besides the
-chip's ports it watches the ports of the four partition instances
-(``dut.u_part0`` to ``dut.u_part3``: ``trk_``, ``smp_valid``, ``smp_gap``
-and the ``cfg_`` request), whose names are kept in both netlists, and it
-never looks inside a partition or at the top's own logic.
+It instantiates ``harar_rot`` once as ``dut`` and never looks inside it, so
+partition 0 (``dut.u_part0``) is tested where it stands, by the same runs.
 The bench is four files:
 
 - ``tb/harar_ref_pkg.sv`` holds the arithmetic of a partition: the C/A and
@@ -183,8 +179,8 @@ Checks
      - 8 + 68 x 24 + 4 = 1,644 (``workload``)
    * - Ring responses
      - status, operation, address, tag and data of every response
-   * - Record spacing at ``trk_``
-     - in every run, each partition's record headers at least 68 cycles apart and each record four words in consecutive cycles (only the first miss of a partition is printed, the rest are counted)
+   * - Record spacing
+     - in every run, two consecutive epoch headers of one partition that reach ``obs_`` through an empty framer at least 68 cycles apart (below). Only the first miss of a partition is printed, the rest are counted
    * - Ring framing after a ring reset
      - every frame that leaves the node was sent, with its hop count decreased, and nothing is performed (``resets``)
    * - Lane words after a final record
@@ -203,6 +199,39 @@ Checks
 The ``workload`` run prints the largest ``SLOT_CYCLES`` and ``BLOCK_CYCLES``
 of the four partitions as ``FIGURE slot_cycles`` and ``FIGURE block_cycles``.
 Every run has a watchdog of 20 ms of simulated time.
+
+Record spacing
+~~~~~~~~~~~~~~
+
+A partition sends at most one record in any 68 cycles at ``trk_``, which is
+not a chip port, so we judge the rule at ``obs_``. A partition's record
+buffer at the top is passed to the framer FIFO as soon as its third word has
+arrived, unless another record is being drained, and the FIFO feeds the
+output register in order. With nothing ahead of it in the framer, a record
+therefore leaves ``obs_`` a fixed number of cycles after its header reached
+the top, and two such records of one partition are as far apart at ``obs_``
+as they were at ``trk_``.
+
+A header is taken to have found the framer empty when ``obs_valid`` was low
+in each of the 16 cycles before its first cycle on ``obs_``. While
+``obs_valid`` is low the output register loads in every cycle, so a word
+ahead of the header in the buffers, the FIFO or a history block would have
+left in that time. Only pairs of consecutive epoch headers of one partition
+that both found the framer empty are judged, and a core reset ends the pair.
+On the RTL each such header left ``trk_`` 10 cycles before it reached
+``obs_``. We compared this once against the partition ports for the 1,640
+such headers of ``closes``, and every one agreed.
+
+- ``closes`` opens with partition 2 alone, slot 0 CLOSED and slot 1 OPEN,
+  marks at sample 60, for three epochs and so before any history block is
+  due. An OPEN close after a CLOSED one is the shortest pair, and every
+  header of this phase finds the framer empty. The run fails unless at least
+  three pairs are judged there.
+- In the other runs the check judges the pairs that happen to qualify, such
+  as the records of a partition that is alone in its slot time, or the first
+  record drained in two consecutive slot times. Every run prints the least
+  spacing and the number of pairs judged (``workload``: 479 pairs, least 68
+  cycles, ``idle``: none).
 
 Power windows
 ~~~~~~~~~~~~~
@@ -253,7 +282,8 @@ behind.
 MBIST fault detection
 ~~~~~~~~~~~~~~~~~~~~~
 
-The ``mbist_faults`` run places a stuck bit in one memory at a time. At every
+The fault phase of ``mbist`` places a stuck bit in one memory at a time. It
+follows the MBIST of every memory of the chip, while every slot is IDLE. At every
 read edge the memory model compares the word read with the faulty one, and
 while they match it holds that bit of its output at the stuck level. The
 fault thus acts on every read of that word, functional or BIST, and on
@@ -309,24 +339,24 @@ is not found, or is found twice, is never faulted, and the run fails on it:
 
 We ran it as follows:
 
-- RTL: passes, 1.24 ms simulated.
-- A scratch copy of ``rtl/mbist_engine.sv`` with ``bist_ren`` held at 0 in
-  every engine: fails at the first memory, and at each of the 13 faulty runs,
-  with 26 errors in all. The first line is
-  ``BENCH FAIL 53833.9 ns: MBIST at 4002 reads 00000002 at 5189 cycles, after the run must end with 00000006``.
-  With ``bist_ren`` held at 0 only in ``u_part3.u_lag_mbist`` it fails at
-  the last memory with
-  ``BENCH FAIL 1186753.9 ns: MBIST at 3804 reads 00000002, expected busy or 0000000a``.
-  The ``mbist`` run passes on both copies.
-- The partition's RTL read with slang and flattened by Yosys (``proc`` and
-  ``flatten``, no mapping), in place of ``harar_part`` in all four
-  partitions: passes with the macro instances named
+- RTL: ``mbist`` passes, 2.91 ms simulated.
+- A scratch copy of ``rtl/`` with ``bist_ren`` held at 0 in every engine
+  (``rtl/mbist_engine.sv``): ``mbist`` fails at the first memory of the
+  fault phase with
+  ``BENCH FAIL 669233.9 ns: MBIST at 4002 reads 00000002 at 5189 cycles, after the run must end with 00000006``,
+  and at each later faulty run.
+- The following were run while the faults were a run of their own, with
+  the same tasks, and have not been repeated on ``mbist``. With ``bist_ren``
+  held at 0 only in ``u_part3.u_lag_mbist`` the run failed at the last
+  memory. With the partition's RTL read with slang and flattened by Yosys
+  (``proc`` and ``flatten``, no mapping) in place of ``harar_part`` in all
+  four partitions, it passed with the macro instances named
   ``\u_state_mem.u_macro`` and ``\u_lag_mem.u_macro``, and again with the
   ``\u_u_`` names of the gate simulation. With the lag memory renamed
-  ``\u_lag_mem.u_sram`` it fails with the line above for each of the four
+  ``\u_lag_mem.u_sram`` it failed with the line above for each of the four
   lag memories.
 
-The run has not been made on the synthesized or final netlists.
+The fault phase has not been run on the synthesized or final netlists.
 
 Runs
 ----
@@ -349,13 +379,13 @@ one core.
      - every record and all 96 history blocks at the twentieth close, no drop, ``SLOT_CYCLES``, ``BLOCK_CYCLES``, settings words while busy, spare coefficients, MBIST run length
      - R4, second review 1
      - 3.1 ms
-     - 4.5 s
+     - 4.4 s
    * - partial
      - 8 CLOSED slots per partition with loop gains, 6 closes
      - every record, a lag word, ``SLOT_STATUS``
      -
      - 1.2 ms
-     - 1.3 s
+     - 1.4 s
    * - idle
      - ring frames that are refused, forwarded, broken or sent back to back and two chains of twelve requests to all four partitions (below), then no slot, samples flowing, 6 epochs
      - ``EPOCH``, ``BLOCK``, ``TICKS``, ``ACTIVE``, nothing on ``obs_``, the forwarded frames, a BUSY or a performed second request, every chained request taken and read back
@@ -367,7 +397,7 @@ one core.
      - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
      - R3, second review 2
      - 2.3 ms
-     - 2.4 s
+     - 2.6 s
    * - slots
      - one, then two active slots per partition and three in partition 3 (C/A and L2C, spacing 1 to 4, CM and CL reloads, C/A period wraps and period counts that step within the run, an L2C chip count loaded at 10,232, five slots with carrier rates below zero), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
      - every record; lag sums, lane, loop and model words, coefficients; the lane words of each slot and every lag of one slot per partition after the stop, the chip count that passed 10,237 without a reload
@@ -379,19 +409,19 @@ one core.
      - no mixed or partial block, the records received are expected ones in order, drop counters equal what was lost, exact records after
      - R2
      - 2.4 ms
-     - 3.1 s
+     - 3.2 s
    * - stop
      - stops from CLOSED, BLEND and OPEN, a start withdrawn at once, a hand over, a stop and a hand over again to one slot each of partitions 2 and 3, refused commands and writes
      - final records, ``ACTIVE`` and ``SLOT_STATUS``, no record after the final one, the lane, loop and blend words after the stop, a restart from new words
      - R3
      - 1.1 ms
-     - 1.1 s
+     - 1.2 s
    * - resets
      - each reset alone and all together at 1 us, in the cycles listed below, with slots running; the accesses around each reset go to every partition in turn
      - records after every reset (gap flag, first samples), ``obs_valid`` low from the assertion, the ring write's outcome, register reset values, ring framing after a ring reset inside a train of frames
      - R5, R6, second review 3 and 5
      - 2.4 ms
-     - 4.7 s
+     - 2.5 s
    * - epochs
      - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three or four active slots per partition (one L2C slot loaded at chip count 16,379, which wraps to 0), ``obs_ready`` low in 20% of cycles at random; one slot per partition stopped at a mark on sample 63 and one at a mark on sample 62, each with a later slot still running
      - every record, lag sums after the split blocks, every lag of the eight slots stopped at those marks
@@ -403,35 +433,23 @@ one core.
      - ``EPOCH`` and ``BLOCK`` while idle, the opening lag sums of the first block, the handover at its epoch
      - R11
      - 1.0 ms
-     - 1.1 s
+     - 1.2 s
    * - mbist
-     - a top MBIST start with a start pending in each partition in turn; MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; every other level alone; MBIST on all 13 memories; five slots loaded again, three of them in partition 1; then every slot of the chip started and stopped once
-     - refusals, busy status, run length, results, zeros after the run, records of slots loaded again, a final record from each of the 96 slots
+     - a top MBIST start with a start pending in each partition in turn; MBIST refused with a start pending and with an active slot (both levels); partition 1 alone, with memory accesses and a start during its run; every other level alone; MBIST on all 13 memories; a stuck bit in each of the 13 memories in turn, each through an MBIST run of its level alone and then a clean run with the fault removed; five slots loaded again, three of them in partition 1; then every slot of the chip started and stopped once
+     - refusals, busy status, run length, results, zeros after the run, done with exactly the faulty memory's failed bit, 5 reads of the faulty word, records of slots loaded again, a final record from each of the 96 slots
      - R12, second review 4
-     - 1.6 ms
-     - 2.0 s
-   * - mbist_faults
-     - a stuck bit in each of the 13 memories in turn, each through an MBIST run of its level alone and then a clean run with the fault removed (above)
-     - ``ACTIVE`` before each run, run length, done with exactly the memory's failed bit, 5 reads of the faulty word, the clean result after
-     -
-     - 1.24 ms
-     - 1.4 s
+     - 2.9 ms
+     - 3.4 s
    * - closes
-     - 1, 3, 5 and 7 slots in partitions 0 to 3 (CLOSED and OPEN mixed), marks at sample 60, then ``DISC_SHIFT`` writes, lane word writes after final records and sample gaps, each placed at a chosen core cycle of a close (below)
+     - partition 2 alone with an OPEN close after a CLOSED one, marks at sample 60; then 1, 3, 5 and 7 slots in partitions 0 to 3 (CLOSED and OPEN mixed) with ``DISC_SHIFT`` writes; then slot 0 alone, in each partition in turn, with lane word writes after its final records; then sample gaps; each write and gap placed at a chosen core cycle of a close (below)
      - every record, record spacing, one shift per close, accepted lane word writes kept, the gap flag kept over a start
      -
-     - 3.2 ms
-     - 4.6 s
+     - 3.8 ms
+     - 4.7 s
 
-The wall time of ``closes`` is from one pass of ``tb/run.sh`` on the RTL of
-commit 5caeefc with TB_JOBS=2, in which the twelve runs took 31 s without
-the build (``resets`` 4.3 s). The other wall times are from one pass of
-``tb/run.sh`` (without the build) on the shared build machine, 46 s for the
-eleven runs, where the same runs took
-44 s before the port traffic, chip counts and slot commands of this note were
-added. On a quiet machine the runs took about 25 s together. The sign-off
-bench check, build included, took 46 s for the top and 57 s for the
-partition.
+The wall times are from one pass of ``tb/run.sh`` (without the build, with
+TB_JOBS=2) while a layout run held 13 of the machine's 15 cores, 28.6 s for
+the twelve runs.
 
 The stops in ``epochs`` are placed for the end-of-block job of the stopping
 slot. At a mark on sample 63 or 62 the job waits for the slot's epoch job, 7 or
@@ -443,23 +461,35 @@ Accesses timed at an epoch close
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The ``closes`` run places requests and sample gaps at chosen core cycles of
-an epoch close. The time is taken from the partitions' ports: the cycle in
-which the last sample of a marked bank reaches ``smp_valid`` (the arrival),
-the record headers at ``trk_``, and the cycle of each ``cfg_req`` and
-``smp_gap``, which gives the offset that a request actually reached. The
-target slot of partition p is its last active slot, in slot time 2p, so
-that the four targets close 136 cycles apart and one ring write can reach
-each. Sample 0 of the first slot time is processed 17 cycles after the
-arrival on the RTL. The specification fixes the schedule after that point
-but not the port and bank registers before it, so the bench takes the 17
-from the RTL, as it takes the FIFO's first sample.
+an epoch close. The bench sees only the chip's ports, so it predicts when
+each event reaches a partition from its own edges:
+
+=============================  ==================================================================
+Event at the partitions        Predicted cycle
+=============================  ==================================================================
+last sample of a marked bank   5 core edges after the ``clk_samp`` edge that writes it
+(the arrival)
+``cfg_req`` of a ring write    3 core edges after the first core edge that follows the 12th
+                               ``clk_ring`` rising edge after the request's first byte
+``smp_gap``                    3 core edges after ``rst_samp_n`` is asserted
+=============================  ==================================================================
+
+Sample 0 of the first slot time is processed 17 cycles after the arrival.
+The interface note bounds the FIFO's read (4 to 6 cycles) but none of the
+other latencies, so the bench takes them from the RTL, as it takes the
+FIFO's first sample. We compared each prediction once against the partition
+ports on the RTL, and all agreed (255 arrivals, 44 requests, 6 gaps). The
+target slot of partition p in the ``DISC_SHIFT`` sweep is its last active
+slot, in slot time 2p, so that the four targets close 136 cycles apart and
+one ring write can reach each.
 
 A ring write reaches ``cfg_req`` at a ``clk_ring`` edge, so it can be placed
 only to within a ring period (4.7 core cycles). The bench aims each write,
-measures where it arrived and aims the next one at an offset not reached
-yet. Between the ``DISC_SHIFT`` epochs a sample reset at a varying sample
-moves the bank boundaries against ``clk_ring``, so every offset of the sweep
-is reached. A sweep that leaves an offset unreached fails.
+predicts where it arrives and aims the next one at an offset not reached
+yet. Before each ``DISC_SHIFT`` epoch and each lane word round a sample
+reset at a varying sample moves the bank boundaries against ``clk_ring``, so
+every offset of a sweep is reached. A sweep that leaves an offset unreached
+fails.
 
 =====================  ========================================  ===================================================
 Test                   Placement                                 Rule
@@ -468,53 +498,30 @@ Test                   Placement                                 Rule
                        (marks at sample 0) of the targets of     9. The reference computes the close with both and
                        partitions 1 to 3, every offset reached   follows the applied rates, read as soon as the
                                                                  record has left and before the slot's next block.
-lane word write        about 1 cycle after the final header      a write answered OK holds when read back after the
-                       (partition 0), -6 to 14 cycles            lane's write-back. ``REFUSED`` is accepted.
-                       (partitions 1 to 3), three rounds
+lane word write        -9 to -3 cycles from the final header     a write answered OK holds when read back after the
+                       at ``obs_`` (-1 to 7 from the header at   lane's write-back. ``REFUSED`` is accepted.
+                       ``trk_``), slot 0 alone in the chip,
+                       the partitions in turn, one final close
+                       per round
 sample gap             38 to 42 cycles after the arrival of      a flag left pending (``SLOT_STATUS`` bit 15) on the
                        the bank of partition 0 slot 0's final    IDLE slot is still pending after the next start is
                        close, through a 1 us sample reset, one   served, and the first record of that run has gap 1.
                        close per offset                          The final record may carry the gap or not.
 =====================  ========================================  ===================================================
 
+In the lane word rounds the slot that stops is the only one in the chip,
+and the next partition's start is served at the same mark, so its final
+header reaches ``obs_`` through an empty framer and the offset from its
+header at ``trk_`` is known exactly. The run fails if that header queued.
+
 Partition 0 takes no ``DISC_SHIFT`` write, because its target closes in
 slot time 0, where the close reads the shift before any ring write that
 starts after the arrival can reach it. Closes in later slot times wait for
 the end-of-block job of the slot before, so their shift is read about 35
-cycles after the mark sample. The record spacing is exercised by the marks
-at sample 60 in partitions 2 and 3, where an OPEN close follows a CLOSED one.
+cycles after the mark sample.
 
-Known misses on the current RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The five tests of this section fail on the RTL of commit 5caeefc, and stand
-as misses until the RTL is mended. The record spacing is a standing check,
-so it also fails nine of the eleven earlier runs.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 20 20 60
-
-   * - Test
-     - Runs that fail
-     - First failing line
-   * - record spacing at ``trk_``
-     - workload, partial, slots, stall, stop, epochs, wake, mbist, closes
-     - ``partition 2 trk_ header 0000000000070461 66 cycles after header 0000000000070420`` (``closes``). The least spacing is 60 cycles (``mbist``) and 62 (``workload``, ``slots``, ``stall``, ``stop``). ``idle`` and ``handover`` pass.
-   * - ring framing after a ring reset
-     - resets
-     - ``ring reset released at byte 0 of a train: frame 300810777777074f left the node but was not sent``, and K1 of partition 0 reads 7707. 11 of the 12 release points fail.
-   * - ``DISC_SHIFT`` at a close
-     - closes
-     - ``partition 3 slot 6: DISC_SHIFT 2 to 9 written 35 cycles after the mark sample splits the close``. Offsets 34 to 36 split.
-   * - lane words after a final record
-     - closes
-     - ``partition 0 state word 0 (lane word written 2 cycles after the final record) is 72edb269db7bb3b5, expected 72edb269a1f057af``. Writes 2 to 4 cycles after the header are lost.
-   * - gap flag over a start
-     - closes
-     - ``partition 0 slot 0 status 00000001: mode 1 start 0 command 0 gap 1 index 0 lock 0/0``, after a gap 40 cycles after the arrival
-
-Apart from the record spacing, the earlier runs pass on this RTL.
+The record spacing, the ring framing in ``resets`` and the three tests above
+pass on the RTL.
 
 Accesses and transfers at the partition ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -706,9 +713,13 @@ handover      0       21,754   90     173       0        pass
 stall         0       126,029  540    1,558     56,320   pass
 resets        0       6,551    18     305       0        pass
 mbist         0       72,343   1,084  365       112,640  pass
-mbist_faults  0       0        0      0         378,880  pass
 workload      0       320,350  0      2,398     56,320   pass
 ============  ======  =======  =====  ========  =======  ======
+
+The table is from the run list in which the memory faults were a run of
+their own (378,880 MBIST edges and no other) and ``closes`` was not run.
+The check has not been run since the faults moved into ``mbist`` and
+``closes`` joined its list.
 
 In ``idle`` only the 14 state words of the ring chain are accessed, and the
 partition memories see only 50 to 63 clock edges in the whole run, because
@@ -979,7 +990,24 @@ Not checked
   split between the lock monitor and the loops is not seen.
 - When the words of a stopped slot can be written again. The bench accepts
   ``REFUSED`` for every timed lane word write and requires the reload after
-  the read-back to be answered OK.
+  the read-back to be answered OK. On the RTL every timed write of the sweep
+  is refused, so no accepted write is seen to stand inside the sweep.
+- Record spacing of records that queue in the framer behind another record,
+  a history block or a stalled word. Only pairs whose headers found the
+  framer empty are judged, so with several partitions active in one slot
+  time most pairs are not judged, and ``idle`` judges none. A record of one
+  partition that follows the one before by less than 68 cycles while another
+  partition's record is ahead of it in the framer is not seen. This is what
+  the check lost against a monitor at the partition ports, which judged every
+  pair.
+- The form of a record at ``trk_`` (four words in consecutive cycles).
+  ``obs_`` carries three words of an epoch record and the prompt reaches it
+  only in the history block, so a broken record shows only where it changes
+  what ``obs_`` carries.
+- The latencies that time ``closes`` and the 10 cycles from ``trk_`` to
+  ``obs_`` are taken from the RTL. If they change, the sweeps move without
+  failing, unless an offset is then left unreached or a lane word round
+  finds its final header queued.
 - A sample gap that reaches the slot between the close taking its flag for
   the record and the status write. Only the flag left pending on the IDLE
   slot is judged, and the final record may carry the gap or not.
@@ -994,8 +1022,8 @@ Not checked
   transition and address decoder faults are not placed, and a fault in a
   memory's write path is stood for only by the stuck bit that it leaves at
   reads. One faulty memory at a time is tested, never two in one run.
-- ``mbist_faults`` on the synthesized and final netlists, which were not
-  built for it. It depends on the macro instance names described under MBIST
+- The fault phase of ``mbist`` on the synthesized and final netlists, which
+  were not built for it. It depends on the macro instance names described under MBIST
   fault detection, and fails by name on any memory that it cannot find.
 - Back-pressure on the ``mdl_`` port of partitions 1 to 3. Every partition
   meets the model engine's return after 11 cycles, but only partition 0

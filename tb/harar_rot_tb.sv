@@ -264,8 +264,11 @@ module harar_rot_tb;
   longint last_tick_cycle = -100000;
   realtime last_tick_time = -1.0e9;
 
+  realtime core_edge_time = 0.0;              // time of the last rising edge of clk_core
+
   always @(posedge clk_core) begin
     core_cycles++;
+    core_edge_time = $realtime;
   end
 
   // OBSERVATION MONITOR
@@ -317,7 +320,7 @@ module harar_rot_tb;
   localparam int LANE_HEADER = 82;                // arrival to a final header at obs_, first estimate
   localparam int LANE_FIRST = -9;                 // lane word writes, core cycles from that header
   localparam int LANE_LAST = -3;
-  localparam int LANE_ROUNDS = 20;
+  localparam int LANE_ROUNDS = 28;
 
   int          obs_quiet = 0;                 // cycles since obs_valid was last high
   longint      clear_header_cycle[PARTS];     // last epoch header of each partition, -1 unless it found the framer empty
@@ -3411,6 +3414,34 @@ module harar_rot_tb;
 
     // The bridge raises a request at the fourth ring edge after the frame's last byte, and the core side
     // takes it at the first core edge after that.
+    // The same rule ahead of time, for a first byte at a falling edge of clk_ring
+    function automatic longint request_cycle_for(realtime first);
+      realtime taken = first + RING_PERIOD / 2.0 + 11.0 * RING_PERIOD;
+      return core_cycles + longint'($floor((taken - core_edge_time) / core_period)) + 1 + REQUEST_DELAY;
+    endfunction
+
+    // The falling edge of clk_ring within three ring periods of the aim whose request lands on an offset of
+    // first to last from base that is neither reached nor chosen, else the one nearest the target.
+    function automatic realtime launch_for(realtime aim, longint base, int target, int first, int last,
+                                           bit covered[int], int chosen[$]);
+      realtime nearest = ring_fall_time + RING_PERIOD * $floor((aim - ring_fall_time) / RING_PERIOD + 0.5);
+      realtime best = nearest;
+      int      best_miss = 1000;
+      for (int step = -3; step <= 3; step++) begin
+        realtime candidate = nearest + real'(step) * RING_PERIOD;
+        int      reach = int'(request_cycle_for(candidate) - base);
+        bit      free = reach >= first && reach <= last && !covered.exists(reach);
+        int      miss;
+        foreach (chosen[index]) free &= chosen[index] != reach;
+        miss = free ? 0 : (reach > target ? reach - target : target - reach) + 1;
+        if (candidate - 20.0 > $realtime && miss < best_miss) begin
+          best_miss = miss;
+          best = candidate;
+        end
+      end
+      return best;
+    endfunction
+
     task automatic predict_request(int index);
       @(negedge clk_ring);
       repeat (12) @(posedge clk_ring);
@@ -3544,12 +3575,15 @@ module harar_rot_tb;
         marked_bank_arrival(arrival, arrival_time);
         mark = last_mark_position;
         for (int part = 1; part < PARTS; part++) begin
-          int target = next_target(covered, first, last, chosen);
-          chosen.push_back(target);
+          int      target = next_target(covered, first, last, chosen);
+          longint  base = arrival + RECORD_SPACING * 2 * part + MARK_DELAY + mark;
+          realtime aim = arrival_time + real'(RECORD_SPACING * 2 * part + MARK_DELAY + mark + target) * core_period
+                         - ring_request_delay;
+          realtime edge_time = launch_for(aim, base, target, first, last, covered, chosen);
+          chosen.push_back(int'(request_cycle_for(edge_time) - base));
           address.push_back(part_address(part, DISC_SHIFT));
           data.push_back(32'(shift_gains[part].disc_shift));
-          launch.push_back(arrival_time + real'(RECORD_SPACING * 2 * part + MARK_DELAY + mark + target) * core_period
-                           - ring_request_delay);
+          launch.push_back(edge_time);
         end
         timed_writes(address, data, launch, status, sent);
         for (int part = 1; part < PARTS; part++) shift_open[part] = 1'b0;
@@ -3644,6 +3678,7 @@ module harar_rot_tb;
         realtime     launch[$];
         int          status[$];
         realtime     sent[$];
+        int          none[$];
         while (covered.exists(target) && target < last) target++;
 
         // A sample reset at a varying sample moves the bank boundaries against clk_ring
@@ -3659,9 +3694,11 @@ module harar_rot_tb;
         wait_command_window();
         send_command(next, 0, CMD_START_CLOSED);
         marked_bank_arrival(arrival, arrival_time);
+
+        launch.push_back(launch_for(arrival_time + real'(header_offset + target) * core_period - ring_request_delay,
+                                    arrival + header_offset, target, first, last, covered, none));
         address.push_back(state_address(part, word, half));
         data.push_back($urandom());
-        launch.push_back(arrival_time + real'(header_offset + target) * core_period - ring_request_delay);
         timed_writes(address, data, launch, status, sent);
 
         // The reference takes an accepted write over the write-back of the final block
