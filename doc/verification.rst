@@ -379,7 +379,7 @@ one core.
      - every record and all 96 history blocks at the twentieth close, no drop, ``SLOT_CYCLES``, ``BLOCK_CYCLES``, settings words while busy, spare coefficients, MBIST run length
      - R4, second review 1
      - 3.1 ms
-     - 4.4 s
+     - 5.1 s
    * - partial
      - 8 CLOSED slots per partition with loop gains, 6 closes
      - every record, a lag word, ``SLOT_STATUS``
@@ -397,19 +397,19 @@ one core.
      - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
      - R3, second review 2
      - 2.3 ms
-     - 2.6 s
+     - 2.5 s
    * - slots
      - one, then two active slots per partition and three in partition 3 (C/A and L2C, spacing 1 to 4, CM and CL reloads, C/A period wraps and period counts that step within the run, an L2C chip count loaded at 10,232, five slots with carrier rates below zero), gains that move the rates at every close, one slot that follows its stream, ``obs_ready`` low in 20% of cycles at random
      - every record; lag sums, lane, loop and model words, coefficients; the lane words of each slot and every lag of one slot per partition after the stop, the chip count that passed 10,237 without a reload
      - R1, second review 2
      - 1.3 ms
-     - 1.5 s
+     - 1.6 s
    * - stall
      - 24 OPEN slots in partition 0 and 2 in each other, marks late in their block so that the closes of partition 0 fall inside the model pass, settings reads and spare coefficient writes, ``obs_ready`` low from before the twentieth close to after the twenty-second
      - no mixed or partial block, the records received are expected ones in order, drop counters equal what was lost, exact records after
      - R2
      - 2.4 ms
-     - 3.2 s
+     - 3.3 s
    * - stop
      - stops from CLOSED, BLEND and OPEN, a start withdrawn at once, a hand over, a stop and a hand over again to one slot each of partitions 2 and 3, refused commands and writes
      - final records, ``ACTIVE`` and ``SLOT_STATUS``, no record after the final one, the lane, loop and blend words after the stop, a restart from new words
@@ -421,13 +421,13 @@ one core.
      - records after every reset (gap flag, first samples), ``obs_valid`` low from the assertion, the ring write's outcome, register reset values, ring framing after a ring reset inside a train of frames
      - R5, R6, second review 3 and 5
      - 2.4 ms
-     - 2.5 s
+     - 2.7 s
    * - epochs
      - marks at samples 5, 0, 1, 15, 16, 63, 62, 31, 0, 63, 1 and 16 of their blocks, three or four active slots per partition (one L2C slot loaded at chip count 16,379, which wraps to 0), ``obs_ready`` low in 20% of cycles at random; one slot per partition stopped at a mark on sample 63 and one at a mark on sample 62, each with a later slot still running
      - every record, lag sums after the split blocks, every lag of the eight slots stopped at those marks
      - R9
      - 1.9 ms
-     - 2.1 s
+     - 2.2 s
    * - wake
      - 4 idle epochs, then a slot that follows its stream starts with a handover scheduled three epochs on, beside two slots of partition 2
      - ``EPOCH`` and ``BLOCK`` while idle, the opening lag sums of the first block, the handover at its epoch
@@ -439,17 +439,18 @@ one core.
      - refusals, busy status, run length, results, zeros after the run, done with exactly the faulty memory's failed bit, 5 reads of the faulty word, records of slots loaded again, a final record from each of the 96 slots
      - R12, second review 4
      - 2.9 ms
-     - 3.4 s
+     - 4.0 s
    * - closes
      - partition 2 alone with an OPEN close after a CLOSED one, marks at sample 60; then 1, 3, 5 and 7 slots in partitions 0 to 3 (CLOSED and OPEN mixed) with ``DISC_SHIFT`` writes; then slot 0 alone, in each partition in turn, with lane word writes after its final records; then sample gaps; each write and gap placed at a chosen core cycle of a close (below)
      - every record, record spacing, one shift per close, accepted lane word writes kept, the gap flag kept over a start
      -
-     - 3.8 ms
-     - 4.7 s
+     - 3.9 ms
+     - 5.3 s
 
 The wall times are from one pass of ``tb/run.sh`` (without the build, with
-TB_JOBS=2) while a layout run held 13 of the machine's 15 cores, 28.6 s for
-the twelve runs.
+TB_JOBS=2) while a layout run held 13 of the machine's 15 cores, 30.9 s for
+the twelve runs. In the sign-off bench check of the partition the same runs
+took 21.0 s together.
 
 The stops in ``epochs`` are placed for the end-of-block job of the stopping
 slot. At a mark on sample 63 or 62 the job waits for the slot's epoch job, 7 or
@@ -483,13 +484,16 @@ target slot of partition p in the ``DISC_SHIFT`` sweep is its last active
 slot, in slot time 2p, so that the four targets close 136 cycles apart and
 one ring write can reach each.
 
-A ring write reaches ``cfg_req`` at a ``clk_ring`` edge, so it can be placed
-only to within a ring period (4.7 core cycles). The bench aims each write,
-predicts where it arrives and aims the next one at an offset not reached
-yet. Before each ``DISC_SHIFT`` epoch and each lane word round a sample
-reset at a varying sample moves the bank boundaries against ``clk_ring``, so
-every offset of a sweep is reached. A sweep that leaves an offset unreached
-fails.
+A ring write reaches ``cfg_req`` at a ``clk_ring`` edge, so in one epoch it
+can land only on offsets about a ring period (4.7 core cycles) apart. For
+each falling ring edge within three ring periods of the aim the bench
+predicts where the request lands, and it sends the write at an edge that
+lands on an offset not reached yet. Before each ``DISC_SHIFT`` epoch and
+each lane word round a sample reset at a varying sample moves the bank
+boundaries against ``clk_ring``, so that the other offsets come within
+reach. A sweep that leaves an offset unreached fails. With seeds 1 to 5 both
+sweeps filled their ranges, the lane word sweep in 12 to 24 of its 28
+rounds.
 
 =====================  ========================================  ===================================================
 Test                   Placement                                 Rule
@@ -881,21 +885,18 @@ Level       Draw     First (caught)  Before the port  Now (caught)
 harar_part  all      26 of 30        29 of 30         30 of 30
 harar_part  control  18 of 20        18 of 20         18 of 20
 harar_rot   all      26 of 30        28 of 30         28 of 30
-harar_rot   control  16 of 20        16 of 20         16 of 20
+harar_rot   control  16 of 20        16 of 20         17 of 20
 ==========  =======  ==============  ===============  ==============
 
-"Now" is the run of ``signoff run signoff/NAME.toml --only bench,mutants
--j 4`` on the bench at commit 454c947 plus the work tree, with the RTL of
-commit f993c5b (the port-register gates). The top's draw holds one mutant in
-the new port logic of the register bus (``cfg_req`` inverted), caught by
-``idle``. Two runs of the top with this RTL and an earlier state of the
-bench had one more survivor, which the bench of this note catches:
-
-- ``slot_control`` of partition 3, a stop command to slot 2 writing 1
-  instead of 3 as the pending command. No run stopped that slot. On the RTL
-  before commit f993c5b the same change was caught in ``epochs``. ``mbist``
-  now starts and stops every slot of the chip once, so the slot sends no
-  final record.
+"Now" is the run of ``signoff run signoff/NAME.toml -j 2 --only
+lock,design,bench,mutants,coverage`` at commit 9b0781e, with the twelve runs
+of this note. Both levels end ``SIGNOFF PARTIAL`` with lock, design, bench,
+coverage and mutants passed. At the partition 26 mutants of the general draw
+and 95 of the control draw were set aside by rule and redrawn, and at the
+top 3 were replaced as proved equivalent. Most mutants are caught by
+``stop`` at the partition (24 of 48) and by ``slots`` at the top (14 of 45).
+The top's draw holds ``bist_ren`` of ``u_part3.u_lag_mbist`` stuck at 0,
+which ``mbist`` catches in its fault phase.
 
 These survivors of earlier draws are now caught:
 
@@ -922,26 +923,24 @@ These survivors of earlier draws are now caught:
   CM register of the faulty RTL is reloaded five steps later and the first
   record of the slot differs.
 - ``mbist_engine`` of partition 3's lag memory with ``bist_ren`` stuck at 0,
-  so that the engine compares nothing (``mbist_faults``). We showed this on
-  a scratch copy of the RTL, not by a new draw. The counts above come from
-  the draw before the run was added, in which this mutant survived.
+  so that the engine compares nothing (the fault phase of ``mbist``).
 
-These survivors of the last runs remain. None of them can be caught at the
-ports within the specification:
+These survivors remain, the same seven as in the draw before. None of them
+can be caught at the ports within the specification:
 
 ==================================  ==================================================================
 Place                               Mutant
 ==================================  ==================================================================
-``rtl/loop_engine.sv:850``          partition, ``blend_weight`` loaded in every cycle instead of in
+``rtl/loop_engine.sv:852``          partition, ``blend_weight`` loaded in every cycle instead of in
                                     DECIDE
-``rtl/lane.sv:265``                 partition, ``phase == PHASE_SLOT`` stuck at 1 in the read of the
+``rtl/lane.sv:267``                 partition, ``phase == PHASE_SLOT`` stuck at 1 in the read of the
                                     next slot's first word
 ``rtl/sample_buffer.sv:90``         top (partition 3), the mark index of bank 0 cleared at the first
                                     sample of bank 1
 ``rtl/history_unit.sv:259``         top (history unit 2), ``sram_men`` left out of the clock enable
 ``rtl/bridge_core_side.sv:99``      top, ``bus_address`` loaded in every cycle except the request
                                     cycle
-``rtl/lane.sv:268``                 top (partition 1), ``swap_load`` without reset
+``rtl/lane.sv:270``                 top (partition 1), ``swap_load`` without reset
 ``rtl/top_record_port.sv:27``       top (record port 0), the active-set compare stuck at 1 in the
                                     port's clock enable
 ==================================  ==================================================================
