@@ -91,6 +91,7 @@ clock tree     ``clock_tree.tcl``                      tree reshaped, setup and 
 global route   ``global_route.tcl``                    antenna repair, setup and hold repair
                ``harar_rot/global_route_setup.tcl``    layer adjustments, setup repair only (top)
                ``harar_rot/route_hold.tcl``            hold repair again on the final global routes
+detailed route ORFS ``detail_route``                   no antenna passes at the top
 ECO            ``harar_part/slew_eco.tcl``             slew buffers at sign-off parasitics
                ``harar_rot/route_eco.tcl``             slew, setup and hold at sign-off parasitics
 final          ``final_report.tcl``                    timing, tree and utilization reports
@@ -362,6 +363,14 @@ leaves. ``clock_tree.tcl`` reshapes the tree before any repair:
   about 0.1 ns at the slow corner and a delay cell about 0.6 ns, and both
   scale by 2.3 from the slow to the fast corner, so the balance holds at every
   corner. The trim must come first, since it walks chains of buffers only.
+- At the top, each memory's buffer is then fed again from the ungated tree
+  net nearby (buffers and delay cells, up to 600 um away while the nearest
+  miss by more than 0.25 ns) whose final arrival comes closest to 1.15 ns
+  before the mean (``memory_taps.tcl``, ``CLOCK_FINAL_TREE_TCL``). The taps
+  chosen before the shared steps had left hist0 1.28 ns after its target in
+  the build at 78d7be1 (call 029), and its read data 0.595 ns short after the
+  tree step. Where only the trunk runs nearby (hist2 and hist3 in that
+  build), the memory keeps an earlier tap, which the paths into it allow.
 
 The constraints are then read again, so that the port budgets stand on the
 built tree, and setup and hold are repaired with margins of 0.35 ns and
@@ -389,6 +398,13 @@ repair move the late clock branches, so hold is repaired on the saved global
 routes at the start of detailed routing (``route_hold.tcl``). That repair
 cannot run in the global-route session itself, where the resizer stopped on
 an inconsistent parasitics state after antenna repair (EST-0104).
+
+At the top, detailed routing runs once, without its antenna passes
+(``SKIP_ANTENNA_REPAIR_POST_DRT``). In run 028 each of its four antenna passes
+ran the router's whole iteration schedule again, and they took 2 h 25 min of
+the stage's 4 h. The ECO stage's first round inserts the diodes before its own
+edits, so their nets lose their wires and are routed again with the round's
+changed nets.
 
 The flow's own timing uses the platform's extraction, while sign-off extracts
 with the kit's via resistances and scales capacitance by 1.12 at the slow
@@ -479,7 +495,11 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
 
 The new cells' nets are judged with their pin loads only, which is why the
 cells stand at the pins that they serve. A round ends with routing, antenna
-repair and a new extraction. On run 018's routed top the stage took the slow
+repair and a new extraction. The stage ends after a round that leaves setup
+and hold met at both corners, no register clock pin over 0.15 ns of slew at
+the slow corner and no antenna violation, or after five rounds. A scratch
+run of the stage on run 028's routed top had ended on timing alone and left
+one clock pin at 150.54 ps at the typical corner. On run 018's routed top the stage took the slow
 corner from setup -1.468 ns and hold -0.359 ns (the flow's constraints, which
 also time the test mode's paths) to +0.174 ns and -0.025 ns in one round and
 -0.006 ns in two, with no slew or capacitance pin over its limit (run 020,
