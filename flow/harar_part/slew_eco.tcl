@@ -22,14 +22,38 @@ proc slew_pins {margin} {
   return $pins
 }
 
-# SLEW CHECK
+# Endpoints whose hold slack is under the margin at either corner.
+proc short_endpoints {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    set name [get_full_name [$path pin]]
+    if {[llength [get_ports -quiet $name]]} {
+      utl::warn FLW 857 "Output $name is short of hold; it gets no delay cell."
+      continue
+    }
+    lappend pins $name
+  }
+  return [lsort -unique $pins]
+}
+
+# SLEW AND HOLD CHECK
 # The margin leaves the memory inputs next to the flow's 90% target (A_DIN[56] of
 # the state memory at 89.5%) clear of it as well.
+# The flow repairs hold with a margin of 0.1 ns on its own estimate, and in the
+# build at 78d7be1 one scan input (job_code_phase[9]_reg/SCD) still missed hold
+# by 0.004 ns at the fast corner at sign-off. Hold is judged here on sign-off's
+# extraction at both corners.
 set margin 15
-extract_signoff $block
+set hold_margin 0.05                                              ;# ns at every corner
+set setup_margin 0.05                                             ;# ns at the slow corner
+set corners {slow 1.12 fast 0.88}
+extract_signoff $block $corners
 set pins [slew_pins $margin]
-if {![llength $pins]} {
-  utl::info FLW 851 "No pin is within $margin% of its slew limit."
+set short [short_endpoints $hold_margin]
+utl::info FLW 858 [format "Before: hold %.3f ns slow, %.3f ns fast; %d endpoints under %.2f ns." \
+  [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min] [llength $short] $hold_margin]
+if {![llength $pins] && ![llength $short]} {
+  utl::info FLW 851 "No pin is within $margin% of its slew limit and no endpoint is short of hold."
   return
 }
 
@@ -79,6 +103,28 @@ dict for {net loads} $plan {
   lappend buffers [sta::sta_to_db_inst $buffer]
   utl::info FLW 852 "Inserted [get_full_name $buffer] on $net."
 }
+
+# DELAY CELLS
+# Each short endpoint gets a delay cell at its pin, the smallest that clears the
+# margin at both corners while setup keeps its own.
+set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+foreach name $short {
+  set pin [get_pins $name]
+  if {[get_property $pin slack_min] >= $hold_margin} continue
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_hold -net_name eco_hold_net \
+    -location [list [ord::dbu_to_microns [$box xCenter]] [ord::dbu_to_microns [$box yCenter]]]]
+  foreach master [lrange $delays 1 end] {
+    if {[get_property $pin slack_min] >= $hold_margin} break
+    replace_cell $cell $master
+    if {[get_property $pin slack_max] < $setup_margin} {
+      replace_cell $cell [lindex $delays [expr {[lsearch $delays $master] - 1}]]
+      break
+    }
+  }
+  lappend buffers [sta::sta_to_db_inst $cell]
+  utl::info FLW 859 [format "Inserted %s at %s: hold %.3f ns." [get_full_name $cell] $name [get_property $pin slack_min]]
+}
 detailed_placement
 check_placement
 
@@ -110,8 +156,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $fillers
 check_placement
 
-# SLEW RECHECK
-extract_signoff $block
+# SLEW AND HOLD RECHECK
+extract_signoff $block $corners
+utl::info FLW 858 [format "After: setup %.3f ns slow; hold %.3f ns slow, %.3f ns fast." \
+  [sta::worst_slack -corner slow -max] [sta::worst_slack -corner slow -min] [sta::worst_slack -corner fast -min]]
 set pins [slew_pins $margin]
 if {[llength $pins]} {
   utl::error FLW 855 "[llength $pins] pins are still within $margin% of their slew limit."
