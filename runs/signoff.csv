@@ -9,7 +9,7 @@ harar_part,excepted_endpoints,0
 harar_part,exceptions,7
 harar_part,hold_slack_ns,0.027598
 harar_part,period_ns,8.51
-harar_part,power_mw,14.8046
+harar_part,power_mw,15.4219
 harar_part,setup_slack_ns,0.374501
 harar_part,synth_cells,25090
 harar_part,timed_endpoints,45573
