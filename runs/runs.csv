@@ -80,3 +80,8 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 028-one-call,harar_rot,final,0.493,0.000,-0.036,n/a,0,703945
 028-one-call,harar_rot,signoff,0.091,n/a,0.044,n/a,0,703945
 028-flat-timing,flat,signoff,0.091,0.000,0.013,n/a,n/a,n/a
+029-mended-rtl-call,harar_part,signoff,0.329,n/a,-0.004,n/a,0,666460
+029-mended-rtl-call,harar_rot,cts,-0.595,-10.851,0.097,n/a,n/a,689790
+029-mended-rtl-call,harar_rot,global_route,-0.486,-7.534,-0.252,0,n/a,697871
+029-mended-rtl-call,harar_rot,route_hold,-0.480,-7.391,-0.053,0,n/a,709400
+029-mended-rtl-call,harar_rot,detail_route,-0.425,n/a,-0.455,n/a,0,n/a
