@@ -29,6 +29,14 @@ export POST_PDN_TCL = $(LEVEL_DIR)/taps.tcl
 # had no track to spare.
 export PLACE_DENSITY = 0.45
 
+# The placer's timing-driven iterations are virtual: they weight nets but keep no
+# resizer change, and the resize step after placement repairs the design. In the
+# build at dbd5624 the second iteration kept its changes (4,383 buffers removed and
+# 4,010 inserted at an overflow of 0.195), and the placement then diverged, with
+# the overflow back at 0.97 after 23,000 iterations. With virtual iterations the
+# same floorplan placed in 706 iterations.
+export GPL_KEEP_OVERFLOW = 0
+
 # The history memories' mask pins are tied, and tie cells shared by the macro's
 # corner drove pins up to 300 um apart at 2.7 ns of slew. They are grouped by pin.
 export TIE_BY_PIN = 1
