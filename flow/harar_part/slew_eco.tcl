@@ -149,8 +149,17 @@ utl::info FLW 853 "[llength $moved] cells placed or moved, [dict size $rerouted]
 global_route -end_incremental
 
 # ROUTING
+# Rerouted nets can break the antenna rule: in the build at dbd5624 two did
+# (ratios 293.6 and 242.5 against 200).
 route_eco $block
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
+for {set repair 0} {$repair < 3} {incr repair} {
+  if {![check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]} break
+  repair_antennas -iterations 1 -ratio_margin 30
+  route_eco $block
+}
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]} {
+  utl::error FLW 860 "Antenna violations remain after the ECO's reroutes."
+}
 
 # FILLERS BACK
 filler_placement $fillers
