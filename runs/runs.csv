@@ -85,3 +85,10 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 029-mended-rtl-call,harar_rot,global_route,-0.486,-7.534,-0.252,0,n/a,697871
 029-mended-rtl-call,harar_rot,route_hold,-0.480,-7.391,-0.053,0,n/a,709400
 029-mended-rtl-call,harar_rot,detail_route,-0.425,n/a,-0.455,n/a,0,n/a
+030-mended-rtl-calls,harar_part,signoff,0.335,n/a,0.052,n/a,0,n/a
+030-mended-rtl-calls,harar_rot,cts,-0.145,-0.289,0.100,n/a,n/a,n/a
+030-mended-rtl-calls,harar_rot,global_route,-0.001,-0.001,-0.344,0,n/a,717069
+030-mended-rtl-calls,harar_rot,route_hold,-0.005,-0.005,-0.028,0,n/a,729920
+030-mended-rtl-calls,harar_rot,detail_route,-1.610,n/a,-0.570,n/a,0,n/a
+030-mended-rtl-calls,harar_rot,final,0.295,0.000,0.002,n/a,0,746767
+030-mended-rtl-calls,harar_rot,signoff,-0.093,n/a,n/a,n/a,n/a,746767

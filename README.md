@@ -18,58 +18,32 @@ coefficient memory and hist2 north, hist1 and hist3 south), and the keep-out
 east of centre. `runs/harar_part_route.png` shows a routed partition, with the
 memories along its north edge and the ports on its west end.
 
-## Release 1.1
+## Status
 
-This is release 1.1 of Harar-ROT. Both levels are signed off: **SIGNOFF
-PASS** at `harar_part` and at `harar_rot`, in every mode at the slow, typical
-and fast corners, and as releases (`signoff run --release`, lock
-compared), and every own check passes on the final layouts. The figures
-come from run 025 (`runs/025-eco-port-registers.rst`). The top's sign-off
-ran within `make signoff` at commit 0280177. The partition passed within
-`make signoff` in run 024 at 014a5a6 and its layout has not changed since;
-its sign-off was run once more, directly, at 5ae3cd3. No flow input changed
-between these commits.
+The RTL at HEAD is not signed off. Release 1.1 (run 025, commits 0280177
+and 5ae3cd3) was signed off at both levels, but since then five port defects
+have been mended in the RTL (ring framing after a ring reset, a stopped slot's
+lane words, records 68 cycles apart, `DISC_SHIFT` once per close, the gap flag
+kept over a start; commits 4d52734, 801312c, 66fb9b6, 91f1774, abf0222), so
+both levels must be laid out and signed off again. The bench has a test for
+each defect and a memory fault-injection phase in `mbist`, and both pass on
+the RTL and, within sign-off, on the final netlists of run 030.
 
-Release 1.0 (run 024) missed on the top by one port register, clocked 0.503
-ns after the mean against 0.5 ns, and in the flat timing by 0.004 ns of hold
-at one output. The top's ECO stage now finds the registers on port paths as
-sign-off does, feeds a late one from higher up its clock branch, and keeps
-0.20 ns of hold at the outputs for the flat timing (commit a7ab0f3).
+Three calls of `make signoff` from an empty folder ran on the mended RTL in
+this machine's faster builds (runs 029 and 030). None passed:
 
-The build folder of both runs began empty in a fresh clone (run 024) and was
-resumed at each fix from the last stage whose inputs had not changed: after
-the top's tree step was fixed (d219d74), after three fixes of the top's ECO
-stage (9b10af3, 5424a14, a7ab0f3), and after the final netlist checks stopped
-merging the GDS again (014a5a6). No input of the partition's flow changed
-in that time; the top's stages from the tree step, and later from the ECO
-stage, were redone. A single uninterrupted call from an empty folder at one
-commit has not yet passed. Runs 026 (0f0a3da), 027 (2aacf96) and 028
-(3f73ba9) each started one; in all three the partition passed its whole
-sign-off beside the top's build (run 028 with the locked limits compared),
-and the top's detailed routing ran for hours, with single iterations of up to
-112 minutes on one thread at the keep-out's edges (see Rebuilding). Runs 026
-and 027 did not reach the top's sign-off within their sessions. Run 028 ended,
-after 7 h 2 min with 4 hours of detailed routing: SIGNOFF PASS at
-`harar_part` (30 checks), and at `harar_rot` 29 checks passed (timing in
-every mode and corner, grid, IR, LVS, DRC, equivalence, mutants and the
-rest) but `clocks` and `record` failed, so it signs nothing off. In `clocks`
-one register at the end of a scan chain was clocked 0.779 ns before the mean
-against 0.5 ns, since the ECO stage did not count the registers that drive
-the scan outputs among the port-path registers; the ECO stage now counts
-them (5e9e4c6), and a scratch run of it on run 028's routed top gave that
-register a delay cell; its third round ended at +0.061 ns setup and +0.022
-ns hold, and sign-off's `clocks,slack` on it passed slack and the port skew
-but failed clock-pin slew by 0.54 ps (150.54 ps at typical) on one MBIST
-register, so the change is not yet shown to close the top's sign-off. In `record` the four-cut rail vias had moved the top's wire
-(-14%) and cell area (-2.6%) beyond 2% of the recorded figures, which were
-renewed from run 028 (9d5826b). Every own check passed on run 028's final
-databases (flat timing +0.091 ns setup and +0.013 ns hold, chip idle 7.46%,
-partial 37.93%, IR 0.176% at 1.25 times). Run 028's figures will replace run
-025's only once such a call has passed. The top's flow at HEAD differs from run
-025's at global routing (a724d52), which repairs setup only, and in the grid,
-whose rail vias under the TopMetal2 straps are now four cuts wide (33703ac),
-both first judged by the top's sign-off in run 028, and in the ECO stage's port-path registers
-(5e9e4c6), which no whole call has yet run.
+| Call | Commit | Partition | Top | What followed |
+|---|---|---|---|---|
+| run 029 | 78d7be1 | FAIL: hold -0.004 ns (fast), record (power +4%) | stopped in the ECO stage at -0.458 ns setup: hist0 clocked 1.28 ns late | memory taps on the final tree (17fafc0), hold in the partition's ECO stage (c901444), power record renewed (dbd5624) |
+| run 030 | dbd5624 | as run 029 up to views | global placement diverged | virtual timing-driven placement (0d150b7) |
+| run 030 | 0d150b7 | FAIL: antenna (2 nets after the ECO reroute), 29 passed | FAIL: slack -0.093 ns, clocks (shift-mode port skew 1.348 ns, at most 1.2), lvs (1 short); see `runs/030-mended-rtl-calls.rst` | partition antennas repaired in its ECO stage (c051291) |
+
+Each open miss stands in `signoff/pending` with its figure. The top's
+detailed routing no longer runs antenna passes (the ECO stage repairs the
+router's antennas), and in run 030 it took 50 minutes in one pass, 22 of them
+on one worker at the keep-out's north-west corner. The figures below are
+release 1.1's, at the RTL before the mends; they are not yet repeated on the
+mended RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -106,6 +80,10 @@ VSS at 1.25 times full load, an estimate.
 
 ## Sign-off and own checks
 
+This section describes release 1.1 (run 025). In run 030 the project's own
+checks after the top's sign-off did not run, since the call was stopped once
+the partition's sign-off had failed.
+
 Both levels were run whole by the installed `signoff` command in every mode
 (`func`, `shift`, `mbist`) at the slow, typical and fast corners with
 extracted parasitics. The top is checked with the partitions and the kit's
@@ -140,6 +118,10 @@ Each check fails on the bad inputs in `tests/cases/` (`doc/checks.rst`,
   figure where their counted accesses give 15.048 mW at full load over the
   same window. `make memory-power` gives the memories' power from the
   counts and the kit's energies.
+- The misses of run 030 at 0d150b7 (`harar_part:antenna`, mended at
+  c051291 and shown only in a scratch run; `harar_rot:slack`,
+  `harar_rot:clocks`, `harar_rot:lvs`), each with its figure. These rows must
+  come out before the next call.
 
 The hand-off views (`make handoff`: GDS, abstract LEF with antenna areas,
 Liberty at three corners, netlists with and without supplies, SPEF at three
@@ -164,62 +146,16 @@ A level's sign-off writes a stamp when it passes, and the flow's stages are
 files, so a second call after a stop goes on from the last saved stage.
 `build/` may be a link to a folder elsewhere.
 
-Runs 026 and 027 (`runs/026-one-call.rst`, `runs/027-one-call.rst`) are calls
-from an empty folder at one commit. Neither was resumed; run 026 ended with
-its session and run 027 was stopped in detailed routing once it could no
-longer end within its session. In both the partition reached its views (40 and
-57 minutes at 14 threads) and passed its whole sign-off beside the top's build
-(SIGNOFF PASS, 29 checks, 44 and 68 minutes at 4 threads); the machine ran 1.2
-to 2 times slower in run 027 for the same work. Run 026's global routing took
-60 minutes, 41 of them in a hold repair that cycles on one scan input, so the
-top's global routing now repairs setup only and leaves hold to the
-detailed-route stage (a724d52): 29 minutes in run 027, with the same timing
-figures at the start of detailed routing.
-
-Detailed routing is now the long pole. In run 025 its slowest iteration took
-17 minutes. In runs 026 and 027 single guide-tile iterations ran on one thread
-for 112 and 37 minutes (run 026 in its second pass after antenna repair, run
-027 in its first), and the router's reports from those passes put 26 of 38 and
-138 of 237 violations at the keep-out's north-west corner and west edge. The
-global route fills the gcells just above the keep-out to nearly their last
-Metal3 and Metal5 tracks with the detours of the middle row's buses and the
-west inputs of the framer's history multiplexer, which sits on the keep-out's
-north edge and is reached from the west only through the 46 um gap between the
-coefficient memory and the keep-out. Scratch trials on run 027's databases did
-not remove the stall, and the flow is unchanged by them: halving the capacity
-of the gcells along the keep-out's edges in the global route left an overflow
-of 26 in that gap; a wider gap (the coefficient memory 100 um from the
-keep-out) stopped on congestion in the incremental route after the design
-repair; and a halo of three rows round the keep-out cleared the north-west
-corner but moved the hot spot to its south-west corner, where one iteration
-took 24 minutes. Both hot spots lie beside TopMetal2 straps, whose rail vias
-were stacks the strap's full width that closed about 20 Metal2 and Metal4
-tracks at every rail under a quarter of the band. The grid now joins each rail
-with four cuts (1.4 um wide). In a trial rebuild of the top from run 027's
-floorplan this gave Metal2 and Metal4 19% more tracks in the global route,
-which ended with no overflow at +0.170 ns of setup slack in 8 minutes at 14
-threads (run 027: -0.317 ns in 29 minutes at 10); the ECO stage and sign-off
-have not run on it (`runs/027-one-call.rst`).
-
-Run 028 (`runs/028-one-call.rst`) is the first call on that grid, at
-3f73ba9, from an empty folder, and the first to end: 7 h 2 min, at run 027's
-machine speed (the partition's views took 62 minutes). Its top repeated the
-trial's figures (+0.170 ns after global routing, 8 minutes at 10 threads) and
-was routed with no violation and no antenna violation, but the detailed-route
-stage took 4 hours at 11 threads: five passes, since each antenna repair
-(298, 33, 6 and 5 diodes) reroutes, and in the first three passes iterations
-of 12 to 19 minutes ran on one thread. The router's last surviving report
-puts 14 of its 26 violations along the keep-out's north edge, and the global
-route fills the three gcell rows north and south of the keep-out to 80 to 90%
-of their Metal3 and Metal5 tracks with the buses that pass it, as the plan
-routes them. The ECO stage took 23.5 minutes, the top's sign-off 45 and the
-checks after it 16. A global route with Metal3 at 70% and Metal5 at 85% of
-their tracks (in place of 95% and 100%) needed 29 extra iterations to remove
-its overflow at the east end of the band, and 9% more wire; its design repair
-had not ended after 25 minutes at 2 threads, and it was stopped. So the
-whole call needs about 7 hours at this machine's speed with detailed routing
-as in run 028, against the 5 hours aimed at; detailed routing is the part to
-cut.
+Runs 026 to 028 were calls at the RTL of release 1.1 on a slower machine;
+run 028 was the first to end (7 h 2 min), with 4 hours of detailed routing in
+five antenna passes and single-thread iterations at the keep-out's edges. On
+the machine of runs 029 and 030 the partition reaches its views in 16 to 20
+minutes and the top its detailed routing about 35 minutes later. Detailed
+routing at the top now runs once (50 minutes in run 030), and the ECO stage
+repairs its antennas. Its slowest iterations still fall on one worker at a
+corner of the keep-out, where the middle row's buses turn past the TopMetal2
+straps' rail vias; this is not yet mended (`runs/027-one-call.rst`,
+`runs/030-mended-rtl-calls.rst`).
 
 CI (`.ci/run`) runs the front end of sign-off with coverage and mutants, the
 partition's placement, early sign-off of both levels, the floorplan check, the
