@@ -30,6 +30,24 @@ $(MEMORY_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 	grep -q "max_capacitance : 0.064" $@.tmp
 	mv $@.tmp $@
 
+# CUT SPACING AT THE TOP
+# Sign-off's extraction reads the kit's Via1 to Via4 with a closing of 0.105 um
+# (grow and shrink), which joins two cuts that stand at exactly the minimum
+# spacing of 0.22 um. In run 030 the router gave pins B and C of one nor3_1 at the
+# top a Via1 each, 0.41 um apart on their off-track access points; both cuts are
+# legal, and the extraction read the two inputs as one net (a short between
+# net22114 and _06533_). The top routes with a copy of the technology LEF whose
+# spacing between those cuts is 0.23 um; the vias themselves are the kit's.
+TECH_VIEW = $(MEMORY_VIEWS)/sg13g2_tech_cut_spacing.lef
+memory_libs += $(TECH_VIEW)
+
+$(TECH_VIEW): $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+	mkdir -p $(@D)
+	awk '/^LAYER Via[1-4]$$/ { cut = 1 } /^END Via[1-4]$$/ { cut = 0 } \
+	  cut && /^ *SPACING[ \t]+0\.22 ;/ { sub(/0\.22/, "0.23"); changed++ } { print } \
+	  END { if (changed != 4) { print "expected 4 cut spacings, changed " changed > "/dev/stderr"; exit 1 } }' $< > $@.tmp
+	mv $@.tmp $@
+
 # PARTITION
 .PHONY: part-synth part-floorplan part-place part-views part-clean
 part-synth: $(memory_libs)

@@ -75,6 +75,9 @@ export SLEW_MARGIN = 20
 
 # ROUTING
 export MAX_ROUTING_LAYER = TopMetal1
+
+# Cuts of Via1 to Via4 stand at least 0.23 um apart (flow.mk, CUT SPACING AT THE TOP).
+export TECH_LEF = $(MEMORY_VIEWS)/sg13g2_tech_cut_spacing.lef
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
 
 # With the adjustments of global_route_setup.tcl, 30 iterations left an overflow
@@ -104,5 +107,6 @@ $(RESULTS_DIR)/4_1_cts.odb: $(PRE_CTS_TCL) $(POST_CTS_TCL) $(CLOCK_FINAL_TREE_TC
   $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_sizing.tcl
 $(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(LEVEL_DIR)/partition_diodes.tcl $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
 $(RESULTS_DIR)/5_2_route.odb: $(PRE_DETAIL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
-$(RESULTS_DIR)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/signoff_parasitics.tcl $(FLOW_DIR)/eco_route.tcl
+$(RESULTS_DIR)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/signoff_parasitics.tcl $(FLOW_DIR)/eco_route.tcl \
+  $(LEVEL_DIR)/padding_eco.tcl $(FLOW_DIR)/clock_trim.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)

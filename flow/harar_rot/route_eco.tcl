@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/signoff_parasitics.tcl
 source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
+source $::env(LEVEL_DIR)/padding_eco.tcl
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -14,6 +15,13 @@ set hold_margin 0.05                                              ;# ns at every
 # flat timing of both levels on the first ECO build, so those inputs get more.
 set partition_hold_margin 0.10                                    ;# ns at every corner
 set setup_margin 0.05                                             ;# ns at the slow corner
+
+# A padding chain whose registers arrive on average more than the threshold after
+# the mean at the slow corner loses padding down to about the target
+# (padding_eco.tcl); shift-mode port registers are mended outside the window.
+set padding_threshold 0.3                                         ;# ns
+set padding_target 0.15                                           ;# ns
+set shift_window 0.9                                              ;# ns, sign-off's limit is 1.2
 
 # The flat timing of both levels counts the port budgets from the register nearest
 # the mean over both levels, which arrived 0.149 ns after the top's own mean at the
@@ -268,6 +276,13 @@ utl::info FLW 880 "[llength $reset_registers] registers on the reset port's path
 set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set rounds 5
 for {set round 1} {$round <= $rounds} {incr round} {
+  # LATE BRANCHES
+  # Branches whose registers arrive on average more than padding_threshold after
+  # the mean lose padding ahead of them (padding_eco.tcl). This comes ahead of the
+  # round's record of its cells: a cell that a later repair creates can take the
+  # address of a removed one, and would then count as held in place.
+  trim_late_padding $round $padding_threshold $padding_target
+
   set cells {}
   foreach inst [$block getInsts] {
     dict set cells $inst [list [$inst getLocation] [[$inst getMaster] getName]]
@@ -311,18 +326,25 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Sign-off wants the registers on port paths within 0.5 ns of the mean arrival
   # at every corner. One that the tree clocks earlier than 0.4 ns before the mean
   # at the slow corner gets a delay cell at its clock pin, and one later than
-  # 0.4 ns after it a feed from higher up the tree.
+  # 0.4 ns after it a feed from higher up the tree. In shift mode test_mode takes
+  # the reset port past its synchronizers to every register with a driven reset,
+  # and sign-off holds those to 1.2 ns of the mean (run 030: 19 of 1,320 over, the
+  # latest 1.348 ns after it); they get the same mends outside shift_window.
   set mean [mean_clock_arrival clk_core slow]
   set port_registers [lsort -unique [concat [port_path_registers] $reset_registers]]
-  utl::info FLW 883 "Round $round: [llength $port_registers] registers on port paths."
-  foreach name $port_registers {
+  set shift_registers [lmap name [lsort [dict keys [reset_flops]]] {
+    expr {$name in $port_registers ? [continue] : $name}
+  }]
+  utl::info FLW 883 "Round $round: [llength $port_registers] registers on port paths, [llength $shift_registers] more on the reset port's paths in shift mode."
+  foreach name [concat $port_registers $shift_registers] {
+    set window [expr {$name in $port_registers ? 0.4 : $shift_window}]
     set pin [get_pins $name/CLK]
     set arrival [slow_clock_arrival $pin]
-    if {$arrival ne "" && $arrival > $mean + 0.4} {
+    if {$arrival ne "" && $arrival > $mean + $window} {
       advance_clock $pin $mean $round
       continue
     }
-    if {$arrival eq "" || $arrival >= $mean - 0.4} continue
+    if {$arrival eq "" || $arrival >= $mean - $window} continue
     set cell [insert_buffer -load_pins $pin -buffer_cell [lindex $delays 0] -buffer_name eco_port_clock \
       -net_name eco_port_clock_net -location [pin_location $pin]]
     [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
