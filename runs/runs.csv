@@ -92,3 +92,5 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 030-mended-rtl-calls,harar_rot,detail_route,-1.610,n/a,-0.570,n/a,0,n/a
 030-mended-rtl-calls,harar_rot,final,0.295,0.000,0.002,n/a,0,746767
 030-mended-rtl-calls,harar_rot,signoff,-0.093,n/a,n/a,n/a,n/a,746767
+031-top-misses-traced,harar_rot,trim_probe_before,-0.093,n/a,n/a,n/a,n/a,n/a
+031-top-misses-traced,harar_rot,trim_probe_after,n/a,n/a,-0.146,n/a,n/a,n/a
