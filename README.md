@@ -38,6 +38,18 @@ this machine's faster builds (runs 029 and 030). None passed:
 | run 030 | dbd5624 | as run 029 up to views | global placement diverged | virtual timing-driven placement (0d150b7) |
 | run 030 | 0d150b7 | FAIL: antenna (2 nets after the ECO reroute), 29 passed | FAIL: slack -0.093 ns, clocks (shift-mode port skew 1.348 ns, at most 1.2), lvs (1 short); see `runs/030-mended-rtl-calls.rst` | partition antennas repaired in its ECO stage (c051291) |
 
+Run 031 (no call) traced the top's three misses on run 030's final databases
+(`runs/031-top-misses-traced.rst`): a framer branch 1.15 ns late on sign-off's
+extraction behind padding sized on placement wires (setup and shift-mode port
+skew), the shift-mode reset registers left out of the ECO stage's clock mends,
+and sign-off's extraction joining two Via1 cuts at the kit's minimum spacing
+(the short). The flow now trims late padding in the ECO stage, mends the
+shift-mode registers and routes the top with those cuts 0.23 um apart
+(fdd7a4f). No call has run at that commit. The top's record (runs/signoff.csv)
+still holds run 024's figures and must be renewed from the layout of the call
+that is to pass, since the top's own power (4.485 mW on run 030's top, the
+partitions not counted by signoff 1.6d) moves by more than 2% with its padding.
+
 Each open miss stands in `signoff/pending` with its figure. The top's
 detailed routing no longer runs antenna passes (the ECO stage repairs the
 router's antennas), and in run 030 it took 50 minutes in one pass, 22 of them
