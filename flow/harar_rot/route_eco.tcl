@@ -280,8 +280,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # Branches whose registers arrive on average more than padding_threshold after
   # the mean lose padding ahead of them (padding_eco.tcl). This comes ahead of the
   # round's record of its cells: a cell that a later repair creates can take the
-  # address of a removed one, and would then count as held in place.
-  trim_late_padding $round $padding_threshold $padding_target
+  # address of a removed one, and would then count as held in place. Only the
+  # first round trims, before the stage's first detailed route: the router keeps
+  # its own copy of the design from one route to the next, and in a scratch run
+  # of this stage on run 030's routed top it stopped with a segmentation fault in
+  # pin access after round 2 had removed eleven padding cells.
+  if {$round == 1} {
+    trim_late_padding $round $padding_threshold $padding_target
+  }
 
   set cells {}
   foreach inst [$block getInsts] {
