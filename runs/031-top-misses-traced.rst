@@ -6,7 +6,7 @@ build at 0d150b7 (``/var/cache`` folder of that call), in OpenROAD sessions with
 sign-off's slow-corner extraction (``parasitics/slow_1p08V_125C.spef`` of the
 top's sign-off run) and sign-off's effective SDC of the named mode, in KLayout,
 and in magic with the kit's ``ihp-sg13g2.magicrc``. The flow changes that
-followed are fdd7a4f; pending rows 1ef7162.
+followed are fdd7a4f and fc5a966; pending rows 1ef7162.
 
 Setup -0.093 ns and shift-mode port skew 1.348 ns: one late branch
 --------------------------------------------------------------------
@@ -56,7 +56,19 @@ endpoints are left to the stage's hold repair. A scratch ECO stage on run 030's
 routed top (``5_route.odb``, 4 threads) with fdd7a4f was started; its first
 round took 7 elements out of 7 chains (0.127 to 0.344 ns), counted 1,312
 shift-mode registers beside the 359 port registers, and inserted 424 hold
-cells. Its result is not in this record.
+cells::
+
+    [INFO FLW-0870] before slow: setup -1.610 ns, hold -0.570 ns.
+    [INFO FLW-0870] round 1 slow: setup -0.528 ns, hold -0.250 ns.
+    [INFO FLW-0886] Round 1 leaves 4 groups of clock pins over 0.15 ns and 1 antenna violations.
+
+(run 030's round 1 on the same database: -0.356 ns and -0.269 ns). Round 2
+took eleven more elements, and its detailed route stopped with a segmentation
+fault in the router's pin access (``FlexGCWorker::Impl::initDesign`` under
+``FlexPA::genInstRowPattern``): the router keeps its own copy of the design
+between the stage's routes, and round 2 had destroyed cells in it. Only
+round 1, before the stage's first route, trims now (fc5a966). A second scratch
+run of the stage with fc5a966 was started; its result is not in this record.
 
 The LVS short: two legal Via1 cuts read as one
 -----------------------------------------------
@@ -98,3 +110,12 @@ by more than the record check's 2%. The top's record must therefore be
 renewed from the layout of the call that is to pass; it was not changed here.
 A partition ``--only power`` on run 030's partition gave 15.428 mW (recorded
 15.422).
+
+CI and the call at 07e737d
+--------------------------
+
+``.ci/run`` on 07e737d in a fresh clone with an empty HOME passed, 12 of 12
+steps, in 9 min 58 s (the call below ran beside it). ``make signoff`` from an
+empty build at 07e737d started at 15:09 UTC in a fresh clone; its top ECO stage
+still trims in every round, so it will stop as the scratch run did if its
+round 2 trims. Its result is not in this record.

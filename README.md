@@ -45,7 +45,9 @@ skew), the shift-mode reset registers left out of the ECO stage's clock mends,
 and sign-off's extraction joining two Via1 cuts at the kit's minimum spacing
 (the short). The flow now trims late padding in the ECO stage, mends the
 shift-mode registers and routes the top with those cuts 0.23 um apart
-(fdd7a4f). No call has run at that commit. The top's record (runs/signoff.csv)
+(fdd7a4f; only the ECO stage's first round trims, fc5a966, since a trim in a
+later round crashed the router in a scratch run). No call has run on these
+mends to its end. The top's record (runs/signoff.csv)
 still holds run 024's figures and must be renewed from the layout of the call
 that is to pass, since the top's own power (4.485 mW on run 030's top, the
 partitions not counted by signoff 1.6d) moves by more than 2% with its padding.
