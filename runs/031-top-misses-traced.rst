@@ -116,6 +116,34 @@ CI and the call at 07e737d
 
 ``.ci/run`` on 07e737d in a fresh clone with an empty HOME passed, 12 of 12
 steps, in 9 min 58 s (the call below ran beside it). ``make signoff`` from an
-empty build at 07e737d started at 15:09 UTC in a fresh clone; its top ECO stage
-still trims in every round, so it will stop as the scratch run did if its
-round 2 trims. Its result is not in this record.
+empty build at 07e737d started at 15:09 UTC in a fresh clone at the Makefile's
+default thread counts. Its top ECO stage still trims in every round, so it was
+stopped by hand at 16:31, in the top's ECO round 1, after the scratch run above
+had shown the router crash after a round-2 trim.
+
+Partition (its sign-off lane ended before the stop)::
+
+    [INFO FLW-0858] Before: hold 0.124 ns slow, -0.118 ns fast; 37 endpoints under 0.05 ns.
+    [INFO FLW-0858] After: setup 0.335 ns slow; hold 0.175 ns slow, 0.052 ns fast.
+    FAIL  antenna      1 of 2 items passed, 196 s
+            fail pending/*: nothing fails under the pending row harar_part:antenna: remove the row
+    PASS  lvs          11 of 11 items passed, 483 s
+    PASS  slack        63 of 63 items passed, 551 s
+    PASS  drc          3 of 3 items passed, 1186 s
+    PASS  gatesim      24 of 24 items passed, 1424 s
+    PASS  mutants      2 of 2 items passed, 1548 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF FAIL harar_part (not signed off): 29 passed; failed: antenna; not applicable: frozen, rebuilt, levels, faults
+    figures: ... cell_area_um2=6.6701e+05 wire_length_um=2.2238e+06 power_mw=15.427 period_ns=8.51 setup_slack_ns=0.32921 hold_slack_ns=0.056723
+
+So the partition's antenna mend (c051291) held in a call; the only miss is the
+stale pending row, removed at 1571205.
+
+Top, with Via1 to Via4 at 0.23 um: tree step +0.247 ns setup, +0.102 ns hold
+(slow); global route -0.088 ns setup, no overflow, 5.22 m, cell area
+721,044 um2; the detailed route took 28 min 54 s (run 030: about 50 min) and
+ended with 0 violations. The ECO stage began at setup -1.296 ns and hold
+-0.397 ns (slow; run 030: -1.610 and -0.570), took 28 padding elements out of
+16 chains in round 1 and inserted 315 hold cells, and was stopped there. A
+scratch ECO stage at fc5a966 on this call's routed top (12 threads) was
+started at 16:32; its result is not in this record.
