@@ -143,7 +143,7 @@ Top, with Via1 to Via4 at 0.23 um: tree step +0.247 ns setup, +0.102 ns hold
 (slow); global route -0.088 ns setup, no overflow, 5.22 m, cell area
 721,044 um2; the detailed route took 28 min 54 s (run 030: about 50 min) and
 ended with 0 violations. The ECO stage began at setup -1.296 ns and hold
--0.397 ns (slow; run 030: -1.610 and -0.570), took 28 padding elements out of
+-0.397 ns (slow; run 030: -1.610 and -0.570), took 26 padding elements out of
 16 chains in round 1 and inserted 315 hold cells, and was stopped there. A
 scratch ECO stage at fc5a966 on this call's routed top (12 threads) was
 started at 16:32; its result is not in this record.

@@ -37,6 +37,7 @@ this machine's faster builds (runs 029 and 030). None passed:
 | run 029 | 78d7be1 | FAIL: hold -0.004 ns (fast), record (power +4%) | stopped in the ECO stage at -0.458 ns setup: hist0 clocked 1.28 ns late | memory taps on the final tree (17fafc0), hold in the partition's ECO stage (c901444), power record renewed (dbd5624) |
 | run 030 | dbd5624 | as run 029 up to views | global placement diverged | virtual timing-driven placement (0d150b7) |
 | run 030 | 0d150b7 | FAIL: antenna (2 nets after the ECO reroute), 29 passed | FAIL: slack -0.093 ns, clocks (shift-mode port skew 1.348 ns, at most 1.2), lvs (1 short); see `runs/030-mended-rtl-calls.rst` | partition antennas repaired in its ECO stage (c051291) |
+| run 031 | 07e737d | FAIL only on the stale pending row (nothing under `harar_part:antenna`), 29 passed, record too | detailed route 29 min, 0 violations; stopped by hand in the ECO stage, whose trims after round 1 crash the router | row removed (1571205); trims in round 1 only (fc5a966); see `runs/031-top-misses-traced.rst` |
 
 Run 031 (no call) traced the top's three misses on run 030's final databases
 (`runs/031-top-misses-traced.rst`): a framer branch 1.15 ns late on sign-off's
