@@ -145,5 +145,20 @@ Top, with Via1 to Via4 at 0.23 um: tree step +0.247 ns setup, +0.102 ns hold
 ended with 0 violations. The ECO stage began at setup -1.296 ns and hold
 -0.397 ns (slow; run 030: -1.610 and -0.570), took 26 padding elements out of
 16 chains in round 1 and inserted 315 hold cells, and was stopped there. A
-scratch ECO stage at fc5a966 on this call's routed top (12 threads) was
-started at 16:32; its result is not in this record.
+scratch ECO stage at fc5a966 on this call's routed top (12 threads), started
+at 16:32, gave::
+
+    [INFO FLW-0870] before slow: setup -1.296 ns, hold -0.397 ns.
+    [INFO FLW-0883] Round 1: 360 registers on port paths, 1312 more on the reset port's paths in shift mode.
+    [INFO FLW-0872] Round 1 inserted 315 delay cells for hold.
+    [INFO FLW-0873] Round 1 routes 1158 nets again.
+    [INFO FLW-0870] round 1 slow: setup -0.521 ns, hold -0.629 ns.
+    [INFO FLW-0870] round 1 fast: setup 2.987 ns, hold -0.145 ns.
+    [INFO FLW-0886] Round 1 leaves 2 groups of clock pins over 0.15 ns and 0 antenna violations.
+    [INFO FLW-0872] Round 2 inserted 202 delay cells for hold.
+
+Round 1 took 36 minutes at 12 threads, most of it in the reroute; round 2
+passed the point where the earlier scratch run crashed and was routing when
+this record was written. Slow-corner hold after round 1 (-0.629 ns) is worse
+than before it: the trim moved branches early against their neighbours. The
+stage's end, and sign-off on it, are not in this record.
