@@ -157,8 +157,18 @@ at 16:32, gave::
     [INFO FLW-0886] Round 1 leaves 2 groups of clock pins over 0.15 ns and 0 antenna violations.
     [INFO FLW-0872] Round 2 inserted 202 delay cells for hold.
 
+    [INFO FLW-0870] round 2 slow: setup -0.477 ns, hold -1.188 ns.
+    [INFO FLW-0870] round 2 fast: setup 3.009 ns, hold -0.323 ns.
+    [INFO FLW-0886] Round 2 leaves 1 groups of clock pins over 0.15 ns and 0 antenna violations.
+    [INFO FLW-0872] Round 3 inserted 57 delay cells for hold.
+
 Round 1 took 36 minutes at 12 threads, most of it in the reroute; round 2
-passed the point where the earlier scratch run crashed and was routing when
-this record was written. Slow-corner hold after round 1 (-0.629 ns) is worse
-than before it: the trim moved branches early against their neighbours. The
-stage's end, and sign-off on it, are not in this record.
+passed the point where the earlier scratch run crashed. Slow-corner hold gets
+worse from round to round (-0.397, -0.629, -1.188 ns), so the stage as it
+stands at fc5a966 does not converge on this top; the paths behind it were not
+read. Candidates, none tried: the trim moving branches early against
+neighbours that it left, and the shift-mode clock mends (buffers fed from
+higher up the tree for up to 1,312 registers) moving registers early against
+the data that they capture. Run 030's stage without either reached -0.016 ns
+setup and -0.067 ns hold in round 2. The stage's end and sign-off on it are
+not in this record.

@@ -98,3 +98,4 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 031-call-07e737d,harar_rot,global_route,-0.088,-0.088,-0.295,0,n/a,721044
 031-call-07e737d,harar_rot,detail_route,-1.296,n/a,-0.397,n/a,0,n/a
 031-eco-fc5a966-scratch,harar_rot,eco_round1,-0.521,n/a,-0.629,n/a,n/a,n/a
+031-eco-fc5a966-scratch,harar_rot,eco_round2,-0.477,n/a,-1.188,n/a,n/a,n/a

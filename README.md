@@ -48,7 +48,9 @@ and sign-off's extraction joining two Via1 cuts at the kit's minimum spacing
 shift-mode registers and routes the top with those cuts 0.23 um apart
 (fdd7a4f; only the ECO stage's first round trims, fc5a966, since a trim in a
 later round crashed the router in a scratch run). No call has run on these
-mends to its end. The top's record (runs/signoff.csv)
+mends to its end, and a scratch ECO stage at fc5a966 on the routed top of the
+call at 07e737d got worse in hold from round to round (-0.397, -0.629,
+-1.188 ns slow): the ECO stage at HEAD does not yet converge. The top's record (runs/signoff.csv)
 still holds run 024's figures and must be renewed from the layout of the call
 that is to pass, since the top's own power (4.485 mW on run 030's top, the
 partitions not counted by signoff 1.6d) moves by more than 2% with its padding.
