@@ -112,6 +112,15 @@ A reset of one domain alone has these effects:
   synchronized acknowledge level as already served, so the old acknowledge is
   never taken as the answer to a new request.
 
+  The node leaves reset at the second ``clk_ring`` edge after ``rst_ring_n``
+  rises at its two-stage synchronizer, so ``ring_in_valid`` low at the third
+  edge meets the upstream rule under Register ring. A rise that falls within
+  the first stage's recovery or removal window of an edge can be taken one edge
+  later; the node then leaves reset at the third edge and needs the idle cycle
+  at the fourth. ``ring_in_valid`` low at the third and fourth edges after the
+  rise meets the rule in both cases. An idle cycle at an earlier edge is not
+  counted, since the node's idle flop is held in reset until then.
+
 A port never accepts a transfer while the logic behind it is in reset: ring
 bytes are ignored while ``rst_ring_n`` or its synchronizer holds the node in
 reset, samples are not written while the FIFO's write side is in reset, and
@@ -126,7 +135,8 @@ consecutive valid bytes: a cycle with valid low between the first and eighth
 byte drops the partial frame. Frames may follow each other with no gap.
 The link has no start marker, so after a ring reset or at power-up the
 upstream node must leave ``ring_in_valid`` low for one cycle after the node's
-reset has ended, before the first frame that the node is to take.
+reset has ended, before the first frame that the node is to take. Resets gives
+the edge at which that reset ends.
 
 =====  ===========  ================================================================
 Byte   Bits         Field
