@@ -424,9 +424,15 @@ read back its own routed clock wires as spacing violations against those
 rules.
 
 The top's ECO stage (``route_eco.tcl``, also ``POST_DENSITY_FILL_TCL``) works
-on the same extraction at both corners and repairs in rounds of routing, five
+on the same extraction at both corners and repairs in rounds of routing, six
 at most. It stops after the first round that ends without a setup or hold
-miss. Rerouting a round's changed nets moved setup by up to 0.03 ns against
+miss. Each round runs in an OpenROAD session of its own, which the stage's
+session starts on the database that the round before wrote. In scratch runs
+of the stage on the routed top of the call at 07e737d (run 032), one session
+shared by all rounds read the mean clock arrival at 2.788 ns and hold at
+-1.361 ns at the slow corner after a round that had fed registers from higher
+up the tree, where a new session on the database of that round read 5.241 ns;
+the next round then inserted 3,388 hold cells. Rerouting a round's changed nets moved setup by up to 0.03 ns against
 the round's estimate, and on the clean build of d219d74 (run 024) three rounds
 ended at -0.001 ns on a 64-bit rate sum into the model engine:
 
@@ -479,7 +485,27 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   beside the load in each of three rounds still left 2.711 ns at that load
   against its 2.507 ns limit (run 024). Other clock nets are left alone, since a
   buffer there moves every register behind it.
-- Setup is repaired by resizing and pin swaps only, so no new net appears.
+- In the first round only, a chain of padding elements (``delaybuf_*``,
+  ``delaycell_*``) whose registers arrive on average more than 0.3 ns after
+  the mean at the slow corner loses its largest elements down to about
+  0.15 ns (``padding_eco.tcl``), chains planned from the largest register
+  count down. The tree step sized that padding on placement wires; in run
+  030 the framer's register branch arrived 1.15 ns after the mean on
+  sign-off's extraction. The last element of a chain, which drives the
+  branch, is kept: a version that took it left an ``sg13g2_buf_2`` driving
+  the branch of the ``sg13g2_buf_8`` after it, and that branch came out
+  0.52 ns later instead of 0.19 ns earlier (run 032).
+- In shift mode ``test_mode`` takes ``rst_core_n`` to every register with a
+  driven reset, and sign-off holds those registers to 1.2 ns of the mean; the
+  stage gives them the port registers' clock mends outside 0.9 ns.
+- A register off the port paths that misses setup at its data pin gets a
+  delay cell at its clock pin where the paths that it launches have room for
+  0.22 ns and its clock may move up to 0.4 ns after the mean. A logic gate on
+  a failing path whose output slews over 0.5 ns gets an ``sg13g2_buf_8``
+  beside it. In run 032 resizing alone left 24 endpoints short after two
+  rounds (-0.547 ns), mostly ``mdl_code_rate`` registers behind an adder
+  whose last gate, an ``sg13g2_and2_2``, drove a long wire (0.915 ns).
+- Setup is then repaired by resizing and pin swaps.
 - Every endpoint short of 0.05 ns of hold gets a delay cell at its own pin,
   the smallest of ``sg13g2_dlygate4sd1_1`` to ``sd3_1`` that clears the margin
   at both corners without taking setup below 0.05 ns. A partition input needs
@@ -497,7 +523,7 @@ The new cells' nets are judged with their pin loads only, which is why the
 cells stand at the pins that they serve. A round ends with routing, antenna
 repair and a new extraction. The stage ends after a round that leaves setup
 and hold met at both corners, no register clock pin over 0.15 ns of slew at
-the slow corner and no antenna violation, or after five rounds. A scratch
+the slow corner and no antenna violation, or after six rounds. A scratch
 run of the stage on run 028's routed top had ended on timing alone and left
 one clock pin at 150.54 ps at the typical corner. On run 018's routed top the stage took the slow
 corner from setup -1.468 ns and hold -0.359 ns (the flow's constraints, which

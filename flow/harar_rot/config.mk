@@ -99,7 +99,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 
 # The routed top is judged on sign-off's extraction and mended there: buffers for
 # slew and capacitance, resized cells for setup and delay cells for hold, in at
-# most five rounds of routing.
+# most six rounds of routing, each in an OpenROAD session of its own.
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/route_eco.tcl
 
 $(RESULTS_DIR)/2_4_floorplan_pdn.odb: $(POST_PDN_TCL) $(LEVEL_DIR)/port_gates.tcl

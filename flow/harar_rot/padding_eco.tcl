@@ -11,7 +11,13 @@
 # 0.6 ns each), each feeding the next alone. A chain whose registers arrive on
 # average more than the threshold after the mean loses the largest of its elements
 # that fit in the excess less the target, so that the branch moves early as a
-# whole and no other branch moves.
+# whole and no other branch moves. The last element, which drives the branch, is
+# kept: each element that goes leaves its driver one input pin to drive, as
+# before. In a scratch run of this stage on the routed top of the call at
+# 07e737d, which also took last elements, an sg13g2_buf_2 was left driving the
+# branch of the sg13g2_buf_8 taken after it, and the branch's registers arrived
+# 0.52 ns later than before the trim (0.10 ns of it shared by every branch
+# through the trunk), where the trim had counted on 0.19 ns earlier.
 source $::env(FLOW_DIR)/clock_trim.tcl
 
 proc padding_element {inst} {
@@ -82,7 +88,7 @@ proc trim_late_padding {round threshold target} {
     if {$excess <= $threshold} continue
 
     set delays {}
-    foreach element $chain {
+    foreach element [lrange $chain 1 end] {
       if {[catch {expr {[pin_arrival [$element getName]/X slow] - [pin_arrival [$element getName]/A slow]}} delay]} {
         utl::warn FLW 891 "Padding element [$element getName] has no clock arrival; its chain is left as it is."
         set delays {}

@@ -3,8 +3,6 @@ source $::env(FLOW_DIR)/clock_report.tcl
 source $::env(FLOW_DIR)/eco_route.tcl
 source $::env(LEVEL_DIR)/padding_eco.tcl
 
-set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 set corners {slow 1.12 fast 0.88}
 
 # A new cell's nets are judged with pin loads only until routed. On run 018's top
@@ -22,6 +20,11 @@ set setup_margin 0.05                                             ;# ns at the s
 set padding_threshold 0.3                                         ;# ns
 set padding_target 0.15                                           ;# ns
 set shift_window 0.9                                              ;# ns, sign-off's limit is 1.2
+
+# A register off the port paths that misses setup may be clocked up to this much
+# after the mean (SETUP SKEW below). Sign-off holds the shift-mode reset
+# registers, the widest set, to 1.2 ns of the mean.
+set setup_skew_window 0.4                                         ;# ns
 
 # The flat timing of both levels counts the port budgets from the register nearest
 # the mean over both levels, which arrived 0.149 ns after the top's own mean at the
@@ -249,42 +252,100 @@ proc changed_nets {block cells} {
   return [dict keys $nets]
 }
 
-# SIGN-OFF PARASITICS
-# Timing, slew and capacitance are judged as sign-off judges them, on its
-# extraction at both corners. The cells added below get no wire until routed, and
-# each sits at the pin that it serves.
-set fillers [lsort -unique [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
-  [$inst getMaster] getName
-}]]
-remove_fillers
-extract_signoff $block $corners
-report_eco before
-
-set stage_sdc [open $::env(RESULTS_DIR)/5_route.sdc]
-set port_delays [lsearch -all -inline -regexp [split [read $stage_sdc] \n] {^set_(input|output)_delay .*-reference_pin}]
-close $stage_sdc
-if {![llength $port_delays]} {
-  utl::error FLW 879 "No port delay with a reference pin in 5_route.sdc."
+# ROUNDS
+# Each round runs in an OpenROAD session of its own, started from this one, on the
+# database that the round before wrote. In scratch runs of this stage on the
+# routed top of the call at 07e737d, the timing of one session went wrong after a
+# round in which registers had been fed from higher up the tree: at the end of the
+# next round it read the mean clock arrival at 2.788 ns (slow) and hold at
+# -1.361 ns, where a new session on the database that this round wrote read
+# 5.241 ns, and the next round then inserted 3,388 hold cells. After the first
+# round, which judged the stage's input as a new session does (same mean to the
+# last digit), the rounds no longer shared a session.
+set rounds 6
+proc eco_status {round status} {
+  set file [open $::env(RESULTS_DIR)/eco_round_$round.status w]
+  puts $file $status
+  close $file
 }
-set reset_registers [reset_port_registers]
-utl::info FLW 880 "[llength $reset_registers] registers on the reset port's paths: $reset_registers"
 
-# Rerouting a round's changed nets moved setup by up to 0.03 ns against the
-# round's own estimate on the clean build of d219d74, where round 3 ended at
-# -0.001 ns. Later rounds repair what the last reroute moved.
-set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set rounds 5
-for {set round 1} {$round <= $rounds} {incr round} {
+if {![info exists ::env(ECO_ROUND)]} {
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : [info nameofexecutable]}]
+  set input 5_route.odb
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set status_file $::env(RESULTS_DIR)/eco_round_$round.status
+    file delete -force $status_file
+    exec env ECO_ROUND=$round ECO_INPUT=$input $openroad -exit -no_init -no_splash \
+      -threads [ord::thread_count] [info script] >@ stdout 2>@ stderr
+    if {![file exists $status_file]} {
+      utl::error FLW 892 "ECO round $round ended without a status."
+    }
+    set file [open $status_file]
+    set status [string trim [read $file]]
+    close $file
+    if {$status eq "final"} break
+    if {$status ne "next"} {
+      utl::error FLW 893 "ECO round $round ended with status '$status'."
+    }
+    set input eco_round_$round.odb
+  }
+  if {$status ne "final"} {
+    utl::error FLW 894 "The ECO stage wrote no final database."
+  }
+} else {
+  source $::env(SCRIPTS_DIR)/load.tcl
+  load_design $::env(ECO_INPUT) 5_route.sdc
+  set round $::env(ECO_ROUND)
+
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+
+  # SIGN-OFF PARASITICS
+  # Timing, slew and capacitance are judged as sign-off judges them, on its
+  # extraction at both corners. The cells added below get no wire until routed, and
+  # each sits at the pin that it serves.
+  # The filler masters of the routed input are kept for the last round's fill.
+  set fillers_file $::env(RESULTS_DIR)/eco_fillers.txt
+  if {$round == 1} {
+    set file [open $fillers_file w]
+    puts $file [lsort -unique [lmap inst [$block getInsts] {
+      if {[[$inst getMaster] getType] ne "CORE_SPACER"} continue
+      [$inst getMaster] getName
+    }]]
+    close $file
+  }
+  set file [open $fillers_file]
+  set fillers [string trim [read $file]]
+  close $file
+  remove_fillers
+  extract_signoff $block $corners
+  if {$round == 1} {
+    report_eco before
+  }
+
+  set stage_sdc [open $::env(RESULTS_DIR)/5_route.sdc]
+  set port_delays [lsearch -all -inline -regexp [split [read $stage_sdc] \n] {^set_(input|output)_delay .*-reference_pin}]
+  close $stage_sdc
+  if {![llength $port_delays]} {
+    utl::error FLW 879 "No port delay with a reference pin in 5_route.sdc."
+  }
+  set reset_registers [reset_port_registers]
+  utl::info FLW 880 "[llength $reset_registers] registers on the reset port's paths: $reset_registers"
+
+  # Rerouting a round's changed nets moved setup by up to 0.03 ns against the
+  # round's own estimate on the clean build of d219d74, where round 3 ended at
+  # -0.001 ns. Later rounds repair what the last reroute moved.
+  set delays {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+  # ROUND
   # LATE BRANCHES
   # Branches whose registers arrive on average more than padding_threshold after
   # the mean lose padding ahead of them (padding_eco.tcl). This comes ahead of the
   # round's record of its cells: a cell that a later repair creates can take the
   # address of a removed one, and would then count as held in place. Only the
-  # first round trims, before the stage's first detailed route: the router keeps
-  # its own copy of the design from one route to the next, and in a scratch run
-  # of this stage on run 030's routed top it stopped with a segmentation fault in
-  # pin access after round 2 had removed eleven padding cells.
+  # first round trims, so that the later rounds repair what the trim and its
+  # reroute left. (While the rounds shared one session, a second round's trim on
+  # run 030's routed top stopped the router with a segmentation fault in pin
+  # access, since it kept its own copy of the design from one route to the next.)
   if {$round == 1} {
     trim_late_padding $round $padding_threshold $padding_target
   }
@@ -400,6 +461,90 @@ for {set round 1} {$round <= $rounds} {incr round} {
     utl::info FLW 871 "Round $round inserted [get_full_name $buffer] on $net."
   }
 
+  # SETUP SKEW
+  # A register off the port paths that misses setup at its data pin gets a delay
+  # cell at its clock pin where the paths that it launches have room for at
+  # least 0.22 ns (the smallest cell's delay is about 0.2 ns) and its clock as
+  # much before setup_skew_window after the mean: the largest of the three cells
+  # that keeps both. The room is judged before the cell goes in, so that no cell
+  # has to come out again. The hold repair below takes the paths that the
+  # register captures. In a scratch run of this stage on the routed top of the
+  # call at 07e737d, resizing left 24 endpoints short after two rounds
+  # (-0.547 ns), most of them mdl_code_rate registers clocked just before the
+  # mean behind an adder whose last gate drives a long wire (below); with a
+  # window of 0.2 ns, two more rounds left one at -0.068 ns. The paths that the
+  # timer returns are gone after the first change (reading the next one stopped
+  # the session with a segmentation fault), so the endpoints are named first.
+  set skewed 0
+  set endpoints [lmap path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 \
+      -endpoint_path_count 1 -slack_max 0.0] { get_full_name [$path pin] }]
+  foreach endpoint $endpoints {
+    set endpoint_pin [get_pins -quiet $endpoint]
+    if {![llength $endpoint_pin]} continue
+    set iterm [sta::sta_to_db_pin $endpoint_pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [[$iterm getMTerm] getName] ne "D"} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+    set name [string map {\\ ""} [$inst getName]]
+    if {$name in $port_registers} continue
+    set clock_pin [get_pins $name/CLK]
+    set arrival [slow_clock_arrival $clock_pin]
+    if {$arrival eq ""} continue
+    set data_pin [get_pins $name/D]
+    set output_pin [get_pins $name/Q]
+    set room [expr {min([get_property $output_pin slack_max] - $setup_margin, $mean + $setup_skew_window - $arrival)}]
+    if {$room < 0.22} continue
+    set before [get_property $data_pin slack_max]
+    set cell [insert_buffer -load_pins $clock_pin -buffer_cell [lindex $delays 0] -buffer_name eco_setup_clock \
+      -net_name eco_setup_clock_net -location [pin_location $clock_pin]]
+    [[[sta::sta_to_db_inst $cell] findITerm X] getNet] setSigType CLOCK
+    set kept [lindex $delays 0]
+    foreach master [lrange $delays 1 end] {
+      if {[get_property $data_pin slack_max] >= $setup_margin} break
+      replace_cell $cell $master
+      if {[get_property $output_pin slack_max] < $setup_margin || [slow_clock_arrival $clock_pin] > $mean + $setup_skew_window} {
+        replace_cell $cell $kept
+        break
+      }
+      set kept $master
+    }
+    incr skewed
+    utl::info FLW 895 [format "Round %d delayed the clock of %s by %s from %.3f to %.3f ns (mean %.3f ns): setup at D %.3f to %.3f ns." \
+      $round $name $kept $arrival [slow_clock_arrival $clock_pin] $mean $before [get_property $data_pin slack_max]]
+  }
+  utl::info FLW 896 "Round $round delayed the clocks of $skewed registers for setup."
+
+  # SETUP DRIVERS
+  # A logic gate on a failing path whose output slews over 0.5 ns gets an
+  # sg13g2_buf_8 beside it for its whole net, as the slew repair above does. On
+  # that run's worst path an sg13g2_and2_2 took 0.915 ns into a long wire and the
+  # buffer at its far end 0.487 ns more.
+  set path_pins {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin direction] eq "output"} { dict set path_pins [get_full_name $pin] 1 }
+    }
+  }
+  set driven {}
+  foreach name [dict keys $path_pins] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [string match sg13g2_buf_* [$master getName]] || [string match sg13g2_*df* [$master getName]] \
+        || [string match RM_* [$master getName]]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [dict exists $driven $net]} continue
+    if {[get_property $pin slew_max] <= 0.5} continue
+    dict set driven $net 1
+    set buffer [insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 -buffer_name eco_setup_drive \
+      -net_name eco_setup_drive_net -location [pin_location $pin]]
+    utl::info FLW 897 [format "Round %d inserted %s after %s (%s, slew %.3f ns)." $round [get_full_name $buffer] \
+      $name [$master getName] [get_property $pin slew_max]]
+  }
+
   # SETUP
   # Only cells on failing paths are resized, so no net appears that the
   # extraction does not hold.
@@ -496,14 +641,18 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set clock_groups [llength [slow_clock_pins 0.15]]
   set antennas [check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log]
   utl::info FLW 886 "Round $round leaves $clock_groups groups of clock pins over 0.15 ns and $antennas antenna violations."
-  if {$hold >= 0.0 && [sta::worst_slack -corner slow -max] >= 0.0 && !$clock_groups && !$antennas} break
-  if {$round == $rounds} {
+  set clean [expr {$hold >= 0.0 && [sta::worst_slack -corner slow -max] >= 0.0 && !$clock_groups && !$antennas}]
+  if {!$clean && $round == $rounds} {
     utl::warn FLW 875 "Setup, hold, clock slew or antennas still miss after $rounds rounds of the ECO."
   }
+  if {!$clean && $round < $rounds} {
+    write_db $::env(RESULTS_DIR)/eco_round_$round.odb
+    eco_status $round next
+  } else {
+    filler_placement $fillers
+    check_placement
+    report_clock_tree eco
+    orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+    eco_status $round final
+  }
 }
-
-filler_placement $fillers
-check_placement
-report_clock_tree eco
-
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
