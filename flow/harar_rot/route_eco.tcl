@@ -434,7 +434,7 @@ if {![info exists ::env(ECO_ROUND)]} {
   # 1,230 um into the band, and a buffer beside the load in each of three rounds
   # left 2.711 ns at that load against 2.507 ns. A nearer load gets a buffer
   # beside it, so the driver keeps its load. Clock nets are left to the tree,
-  # since a buffer there moves every register behind it.
+  # since a buffer there moves every register behind it, but for one case below.
   set plan {}
   foreach corner {slow fast} {
     foreach name [concat [limit_pins max_capacitance $corner 10] [limit_pins max_slew $corner 10]] {
@@ -459,6 +459,36 @@ if {![info exists ::env(ECO_ROUND)]} {
         -buffer_name eco_drive -net_name eco_drive_net -location [pin_location [get_pins [lindex $loads 0]]]]
     }
     utl::info FLW 871 "Round $round inserted [get_full_name $buffer] on $net."
+  }
+
+  # A clock driver over 98% of its capacitance limit is the exception: it gets
+  # an sg13g2_buf_2 beside it for its whole net (limit 0.6 pF), and the later
+  # rounds repair what the branch behind it moves. In a scratch run of this
+  # stage on the routed top of the call at 07e737d, the clock gate
+  # clock_clone_33_gate (an sg13g2_slgcp_1, limit 0.3 pF) drove 1,190 um of
+  # wire to its one buffer, and sign-off read 312.7 fF at its output. An
+  # sg13g2_buf_8 there, in that run's last round, took the slow corner from
+  # setup +0.067 and hold +0.058 ns to -0.860 and -0.554 ns, so the buffer is
+  # the weakest whose limit the wire meets.
+  set clock_drivers {}
+  foreach corner {slow fast} {
+    foreach name [limit_pins max_capacitance $corner 2] {
+      set pin [get_pins $name]
+      if {[get_property $pin direction] ne "output"} continue
+      set net [get_nets -of_objects $pin]
+      if {[[sta::sta_to_db_net $net] getSigType] ne "CLOCK"} continue
+      dict set clock_drivers [get_full_name $net] $name
+    }
+  }
+  dict for {net name} $clock_drivers {
+    set buffer [insert_buffer -net $net -buffer_cell sg13g2_buf_2 -buffer_name eco_clock_drive \
+      -net_name eco_clock_drive_net -location [pin_location [get_pins $name]]]
+    foreach iterm [[sta::sta_to_db_inst $buffer] getITerms] {
+      if {[$iterm getNet] ne "NULL" && ([$iterm isInputSignal] || [$iterm isOutputSignal])} {
+        [$iterm getNet] setSigType CLOCK
+      }
+    }
+    utl::info FLW 898 "Round $round inserted [get_full_name $buffer] after the clock driver $name."
   }
 
   # SETUP SKEW
