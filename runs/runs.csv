@@ -99,3 +99,9 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 031-call-07e737d,harar_rot,detail_route,-1.296,n/a,-0.397,n/a,0,n/a
 031-eco-fc5a966-scratch,harar_rot,eco_round1,-0.521,n/a,-0.629,n/a,n/a,n/a
 031-eco-fc5a966-scratch,harar_rot,eco_round2,-0.477,n/a,-1.188,n/a,n/a,n/a
+032-eco-scratch-07e737d,harar_rot,eco_round1,-0.555,n/a,-0.047,n/a,n/a,n/a
+032-eco-scratch-07e737d,harar_rot,eco_round2,-0.547,n/a,0.046,n/a,n/a,n/a
+032-eco-scratch-07e737d,harar_rot,eco_round3,-0.160,n/a,0.057,n/a,n/a,n/a
+032-eco-scratch-07e737d,harar_rot,eco_round4,-0.068,n/a,0.058,n/a,n/a,n/a
+032-eco-scratch-07e737d,harar_rot,eco_round5,0.067,n/a,0.058,n/a,n/a,n/a
+032-eco-scratch-07e737d,harar_rot,signoff_partial,0.067,n/a,0.051,n/a,n/a,743200
