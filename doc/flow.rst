@@ -485,6 +485,15 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   beside the load in each of three rounds still left 2.711 ns at that load
   against its 2.507 ns limit (run 024). Other clock nets are left alone, since a
   buffer there moves every register behind it.
+- A clock driver over 98% of its capacitance limit is the exception: it gets
+  an ``sg13g2_buf_2`` beside it for its whole net. In run 032 the clock gate
+  ``clock_clone_33_gate`` (an ``sg13g2_slgcp_1``, limit 0.3 pF) drove 1,190 um
+  of wire to its one buffer and sign-off read 312.7 fF at its output; an
+  ``sg13g2_buf_8`` there took that run's last round from setup +0.067 ns and
+  hold +0.058 ns to -0.860 ns and -0.554 ns (slow), an ``sg13g2_buf_2`` to
+  -0.613 ns and -0.307 ns, which the later rounds repair. In the call at
+  873d379 (run 033) the buffer went in in round 1 and sign-off's electrical
+  check passed.
 - In the first round only, a chain of padding elements (``delaybuf_*``,
   ``delaycell_*``) whose registers arrive on average more than 0.3 ns after
   the mean at the slow corner loses its largest elements down to about
@@ -516,6 +525,12 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   both levels, which arrived 0.149 ns after the top's own mean at the fast
   corner in run 024, and there ``obs_data[8]``, met by 0.145 ns at the top,
   missed hold by 0.004 ns.
+- A buffer or delay cell whose output drives nothing comes out with its
+  output net, and the net at its input is routed again. A register fed from
+  higher up the tree leaves the buffer that clocked it alone without loads, and
+  so can a padding trim: in the call at 873d379 (run 033) three such buffers
+  stayed in the final top, and the flat timing of both levels failed them as
+  drivers that the extraction does not hold.
 - Every cell that the round did not touch is locked during legalization, so
   no clock buffer or register moves and the tree keeps its extracted delays.
 

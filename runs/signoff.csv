@@ -25,7 +25,7 @@ harar_rot,exceptions,37
 harar_rot,hold_slack_ns,0.050524
 harar_rot,max_delays_ns,48.51
 harar_rot,period_ns,8.51
-harar_rot,power_mw,4.67891
+harar_rot,power_mw,66.4109
 harar_rot,setup_slack_ns,0.067089
 harar_rot,synth_cells,21196
 harar_rot,timed_endpoints,49230

@@ -627,6 +627,51 @@ if {![info exists ::env(ECO_ROUND)]} {
   }
   utl::info FLW 872 "Round $round inserted $added delay cells for hold."
 
+  # DANGLING CELLS
+  # A buffer or delay cell whose output drives nothing comes out with its output
+  # net, and the net at its input is routed again; a buffer that then drives
+  # nothing comes out in turn. A register fed from higher up the tree
+  # (advance_clock) leaves the buffer that clocked it alone without loads. In the
+  # call at 873d379, round 2 fed three registers so, and the buffers that had
+  # served them (eco_clock29544, eco_clock29545 and clock_spread_63) stayed in
+  # the final top with outputs that no extraction holds, which the flat timing of
+  # both levels failed as unannotated drivers. The tree's dummy loads have no
+  # output net and stay.
+  set removed 0
+  set gone {}
+  while 1 {
+    set dangling {}
+    foreach inst [$block getInsts] {
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+      set output [$inst findITerm X]
+      if {$output eq "NULL" || $output eq ""} continue
+      set net [$output getNet]
+      if {$net eq "NULL" || [llength [$net getBTerms]]} continue
+      set sinks 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+      }
+      if {!$sinks} { lappend dangling $inst }
+    }
+    if {![llength $dangling]} break
+    foreach inst $dangling {
+      set name [$inst getName]
+      set output_net [[$inst findITerm X] getNet]
+      set input_net [[$inst findITerm A] getNet]
+      dict set gone $output_net 1
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output_net
+      if {$input_net ne "NULL"} { lappend ::reconnected_nets $input_net }
+      incr removed
+      utl::info FLW 899 "Round $round removed $name, whose output drove nothing."
+    }
+  }
+  set ::reconnected_nets [lmap net $::reconnected_nets {
+    expr {[dict exists $gone $net] ? [continue] : $net}
+  }]
+  utl::info FLW 900 "Round $round removed $removed cells that drove nothing."
+
   # PLACEMENT
   # Cells that the repairs left alone stay where they are, so that no clock buffer
   # or register moves and the tree keeps its extracted delays.
