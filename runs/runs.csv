@@ -105,3 +105,11 @@ run,level,stage,setup_wns_ns,setup_tns_ns,hold_wns_ns,overflow,drc,area_um2
 032-eco-scratch-07e737d,harar_rot,eco_round4,-0.068,n/a,0.058,n/a,n/a,n/a
 032-eco-scratch-07e737d,harar_rot,eco_round5,0.067,n/a,0.058,n/a,n/a,n/a
 032-eco-scratch-07e737d,harar_rot,signoff_partial,0.067,n/a,0.051,n/a,n/a,743200
+033-call-873d379,harar_part,signoff,0.329,n/a,0.057,n/a,0,667010
+033-call-873d379,harar_rot,eco_round1,-0.464,n/a,-0.174,n/a,n/a,n/a
+033-call-873d379,harar_rot,eco_round2,0.016,n/a,0.027,n/a,n/a,n/a
+033-call-873d379,harar_rot,signoff,0.015,n/a,0.027,n/a,0,744300
+033-eco-scratch-9e420b8,harar_rot,eco_round1,-0.465,n/a,-0.176,n/a,n/a,n/a
+033-eco-scratch-9e420b8,harar_rot,eco_round2,-0.013,n/a,0.029,n/a,n/a,n/a
+033-eco-scratch-9e420b8,harar_rot,eco_round3,-0.007,n/a,0.068,n/a,n/a,n/a
+033-eco-scratch-9e420b8,harar_rot,eco_round4,0.018,n/a,0.068,n/a,n/a,n/a
