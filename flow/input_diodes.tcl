@@ -21,7 +21,11 @@ foreach bterm [$block getBTerms] {
   $inst setPlacementStatus PLACED
   incr count
 }
-global_connect
+utl::info FLW 834 "Placed $count diodes at the input pins."
+
+# MEMORY DIODES
+source $::env(FLOW_DIR)/diodes.tcl
+set diodes [place_block_diodes $block block_diode]
 detailed_placement
 check_placement
-utl::info FLW 834 "Placed $count diodes at the input pins."
+report_far_diodes $diodes

@@ -71,7 +71,7 @@ export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl
 export POST_DENSITY_FILL_TCL = $(LEVEL_DIR)/slew_eco.tcl
 
 $(RESULTS_DIR)/4_1_cts.odb: $(POST_CTS_TCL) $(FLOW_DIR)/clock_report.tcl $(FLOW_DIR)/clock_fanout.tcl $(FLOW_DIR)/clock_padding.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/clock_sizing.tcl
-$(RESULTS_DIR)/5_1_grt.odb: $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/clock_report.tcl
-$(RESULTS_DIR)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/signoff_parasitics.tcl $(FLOW_DIR)/eco_route.tcl
+$(RESULTS_DIR)/5_1_grt.odb: $(PRE_GLOBAL_ROUTE_TCL) $(POST_GLOBAL_ROUTE_TCL) $(FLOW_DIR)/diodes.tcl $(FLOW_DIR)/clock_report.tcl
+$(RESULTS_DIR)/6_1_fill.odb: $(POST_DENSITY_FILL_TCL) $(FLOW_DIR)/signoff_parasitics.tcl $(FLOW_DIR)/eco_route.tcl $(FLOW_DIR)/diodes.tcl
 $(LOG_DIR)/6_report.log: $(POST_FINAL_REPORT_TCL)
 $(RESULTS_DIR)/2_3_floorplan_tapcell.odb: $(TAPCELL_TCL)

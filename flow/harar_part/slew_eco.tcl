@@ -125,8 +125,15 @@ foreach name $short {
   lappend buffers [sta::sta_to_db_inst $cell]
   utl::info FLW 859 [format "Inserted %s at %s: hold %.3f ns." [get_full_name $cell] $name [get_property $pin slack_min]]
 }
+
+# DIODES
+# The buffers above put cells on the nets of the memory pins.
+source $::env(FLOW_DIR)/diodes.tcl
+set diodes [place_block_diodes $block eco_diode]
+lappend buffers {*}$diodes
 detailed_placement
 check_placement
+report_far_diodes $diodes
 
 # The router keeps a wire that it finds in the database, so every net of a new or
 # moved cell loses its wire here and is routed again.

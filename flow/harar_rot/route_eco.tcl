@@ -295,6 +295,7 @@ if {![info exists ::env(ECO_ROUND)]} {
 } else {
   source $::env(SCRIPTS_DIR)/load.tcl
   load_design $::env(ECO_INPUT) 5_route.sdc
+  source $::env(FLOW_DIR)/diodes.tcl
   set round $::env(ECO_ROUND)
 
   set block [ord::get_db_block]
@@ -672,6 +673,10 @@ if {![info exists ::env(ECO_ROUND)]} {
   }]
   utl::info FLW 900 "Round $round removed $removed cells that drove nothing."
 
+  # DIODES
+  # The repairs above put cells on the nets of the hard blocks' pins.
+  set diodes [place_block_diodes $block eco_diode_$round]
+
   # PLACEMENT
   # Cells that the repairs left alone stay where they are, so that no clock buffer
   # or register moves and the tree keeps its extracted delays.
@@ -685,6 +690,7 @@ if {![info exists ::env(ECO_ROUND)]} {
   detailed_placement
   dict for {inst status} $held { $inst setPlacementStatus $status }
   check_placement
+  report_far_diodes $diodes
 
   # The router keeps a wire that it finds in the database, so every net of a new,
   # moved or resized cell loses its wire here and is routed again.

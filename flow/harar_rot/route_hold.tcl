@@ -11,8 +11,11 @@ source $::env(FLOW_DIR)/clock_report.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 repair_timing_helper -hold
+source $::env(FLOW_DIR)/diodes.tcl
 global_route -start_incremental
+set diodes [place_block_diodes [ord::get_db_block] hold_diode]
 detailed_placement
+report_far_diodes $diodes
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_hold.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
