@@ -393,8 +393,8 @@ one core.
      - 0.44 ms
      - 0.4 s
    * - handover
-     - one slot per partition that follows its stream; lock over 15 closes, then lock loss and a scheduled handover at one close; hand over now; a second scheduled handover; an OPEN start
-     - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop
+     - one slot per partition that follows its stream; lock over 15 closes, then lock loss and a scheduled handover at one close; hand over now; a second scheduled handover; an OPEN start; ``obs_ready`` low for 8 cycles after the third word of each history block
+     - records through lock, the simultaneous loss of lock and scheduled handover, the blend to OPEN without a phase step, the loop and blend words after the stop, history blocks read ahead into a full block buffer
      - R3, second review 2
      - 2.3 ms
      - 2.5 s
@@ -924,6 +924,11 @@ These survivors of earlier draws are now caught:
   record of the slot differs.
 - ``mbist_engine`` of partition 3's lag memory with ``bist_ren`` stuck at 0,
   so that the engine compares nothing (the fault phase of ``mbist``).
+- ``framer``, the read credit given at five words outstanding instead of four,
+  so that a stalled history block overwrites the oldest unread word of the
+  four-word block buffer. ``handover`` holds ``obs_ready`` low for 8 cycles
+  after the third word of each of its five history blocks, and the faulty RTL
+  fails it with a history record mismatch in partitions 0, 1 and 2.
 
 These survivors remain, the same seven as in the draw before. None of them
 can be caught at the ports within the specification:

@@ -275,6 +275,8 @@ module harar_rot_tb;
   logic [63:0] obs_words[$];
   int          obs_expected_words = 0;
   int          stall_percent = 0;
+  int          history_stall = 0;         // cycles of obs_ready low after a history block's third word
+  int          stall_left = 0;
   bit          hold_stall = 1'b0;
   bit          held_valid = 1'b0;
   logic [63:0] held_data;
@@ -290,7 +292,8 @@ module harar_rot_tb;
       if (held_valid && rst_core_n) begin
         bench.check(obs_valid === 1'b1 && obs_data === held_data, "obs_data or obs_valid changed while stalled");
       end
-      ready = !hold_stall && (stall_percent == 0 || $urandom_range(99) >= stall_percent);
+      ready = !hold_stall && stall_left == 0 && (stall_percent == 0 || $urandom_range(99) >= stall_percent);
+      if (stall_left > 0) stall_left--;
       obs_ready <= ready;
       held_valid = (obs_valid === 1'b1) && !ready && rst_core_n;
       held_data = obs_data;
@@ -299,6 +302,12 @@ module harar_rot_tb;
       end
       if (obs_valid === 1'b1 && ready && rst_core_n) begin
         bench.take_obs_word(obs_data);
+
+        // The framer reads a history block ahead into its four-word block buffer, which fills while the
+        // block stalls at obs_
+        if (history_stall > 0 && obs_words.size() == 3 && obs_words[0][63:60] == 4'd2) begin
+          stall_left = history_stall;
+        end
       end
     end
   end
@@ -2287,6 +2296,7 @@ module harar_rot_tb;
       gains_t value;
       logic [23:0] loss_epoch;
       start_run(265);
+      history_stall = 8;
       value = '{default: '0};
       value.disc_shift = 5'd2;
       value.lock_min = 16'd64;
