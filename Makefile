@@ -90,7 +90,7 @@ reset-x-final: $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 # at the partition's placement, so the top reads views of the placed partition.
 # The sign-off front end and the layout steps share nothing, so they run in two
 # lanes side by side, each in its order, and each lane's log is printed whole.
-CI_FRONT_STEPS = model-test part-front top-front reset-x reset-x-cases sram-enable-final-cases
+CI_FRONT_STEPS = model-test part-front top-front reset-x reset-x-cases sram-enable-final-cases antenna-cases
 CI_LAYOUT_STEPS = part-place part-early floorplan-check top-early scan-shift-part scan-shift-cases
 CI_STEPS = $(CI_FRONT_STEPS) $(CI_LAYOUT_STEPS)
 
@@ -216,6 +216,19 @@ flat-timing: $(PART_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb
 flat-timing-cases: $(memory_libs)
 	BUILD_DIR=$(BUILD_DIR) tests/flat_timing/run_cases.sh $(FLAT_TIMING_ARGS)
 
+# STRICT ANTENNA CHECK
+# The kit's antenna deck in a stricter copy, on the top's GDS with the partitions
+# and memories inside (doc/checks.rst).
+ANTENNA_OUT = $(BUILD_DIR)/antenna
+ANTENNA_THREADS ?= 1
+.PHONY: antenna-strict antenna-cases
+antenna-strict: $(TOP_RESULTS)/6_final.odb
+	ANTENNA_THREADS=$(ANTENNA_THREADS) tests/antenna/run.sh $(TOP_RESULTS)/6_final.gds harar_rot $(ANTENNA_OUT) \
+	  $(TOP_RESULTS)/6_final.odb
+
+antenna-cases:
+	BUILD_DIR=$(BUILD_DIR) tests/antenna/run_cases.sh
+
 # SIGN-OFF
 # Rebuilds both levels to GDS from a clean build folder, runs the sign-off command
 # on each level, then the power runs and the project's own checks on the final
@@ -227,7 +240,8 @@ flat-timing-cases: $(memory_libs)
 # - the top is then built (TOP_CORES to global routing, ROUTE_CORES from detailed
 #   routing on) while the partition's sign-off and power runs take CHECK_CORES;
 # - the top's sign-off takes SIGNOFF_CORES, while the final netlist simulations
-#   and the gating check run one at a time on the last core;
+#   and the gating check run one at a time on one core and the strict antenna
+#   check on another;
 # - the flat timing of both levels, which reads the top's sign-off extraction,
 #   then runs on FLAT_TIMING_CORES beside the top's idle and partial power runs
 #   and the memory access counts, which read those runs, and the checks that read
@@ -239,7 +253,7 @@ PART_CORES ?= 14
 TOP_CORES ?= 10
 ROUTE_CORES ?= 11
 CHECK_CORES ?= 4
-SIGNOFF_CORES ?= 14
+SIGNOFF_CORES ?= 13
 POWER_CORES ?= 6
 MEMORY_CORES ?= 12
 FLAT_TIMING_CORES ?= 2
@@ -283,9 +297,12 @@ signoff:
 	wait $$part_lane || { echo "FAILED: partition sign-off lane (build/signoff_part_lane.log)"; status=1; }; \
 	cat $(BUILD_DIR)/signoff_part_lane.log; \
 	$(MAKE) --no-print-directory signoff-final-sims > $(BUILD_DIR)/signoff_final_sims.log 2>&1 & sims=$$!; \
+	$(MAKE) --no-print-directory antenna-strict > $(BUILD_DIR)/signoff_antenna.log 2>&1 & antenna=$$!; \
 	$(MAKE) --no-print-directory $(SIGNOFF_OUT)/harar_rot.pass || status=1; \
 	wait $$sims || { echo "FAILED: final netlist simulations (build/signoff_final_sims.log)"; status=1; }; \
 	cat $(BUILD_DIR)/signoff_final_sims.log; \
+	wait $$antenna || { echo "FAILED: antenna-strict (build/signoff_antenna.log)"; status=1; }; \
+	cat $(BUILD_DIR)/signoff_antenna.log; \
 	$(MAKE) --no-print-directory flat-timing FLAT_TIMING_ARGS="--threads $(FLAT_TIMING_CORES)" > $(BUILD_DIR)/signoff_flat_timing.log 2>&1 & flat=$$!; \
 	$(MAKE) --no-print-directory top-power POWER_WORKLOAD=signoff || status=1; \
 	$(MAKE) --no-print-directory memory-power CHECK_CORES=$(MEMORY_CORES) || { echo "FAILED: memory-power"; status=1; }; \

@@ -603,6 +603,36 @@ Not covered
 - The drop where a partition's pins meet the top's grid. The sum of the two
   worst drops bounds it from above.
 
+Strict antenna check
+--------------------
+
+Sign-off's antenna check reads the routed database, where the memories and the
+partitions are abstracts, and the kit's own antenna deck takes a net with any
+diffusion on it as protected on every layer, even where only a higher metal
+joins that diffusion to the gate. We run a copy of the kit's deck in which a
+diode or a driver counts only from the layer that joins it, on the top's GDS
+with the memories and the four partitions inside. ``tests/antenna/run.sh``
+writes the copy with three ``sed`` edits and fails unless all three took. It
+fails when KLayout stops, when the report lacks any of the rules Ant.b
+(Metal1 to TopMetal2) and Ant.d (Via1 to TopVia2), or when any gate is
+reported. Each gate is listed once, with the first layer at which its
+cumulative ratio reaches the kit's limit (200 for metal, 20 for vias), and
+located in the routed database by ``locate.tcl``.
+
+=============================  ====================================================
+Command                        Result
+=============================  ====================================================
+``make antenna-strict``        the top's GDS, ``build/antenna/``
+``make antenna-cases``         three one-gate layouts, in CI
+=============================  ====================================================
+
+The cases (``tests/antenna/make_cases.py``) are a gate of 0.5 um2 on 160 um2
+of Metal1, a ratio of 320. With no diffusion on the net it fails at Ant.b
+Metal1. With a diffusion joined only through Metal2 it fails there too, which
+the kit's deck passes. With the diffusion joined on Metal1 it passes.
+
+The run on the full top takes over half an hour with one thread.
+
 Flat timing and clock skew
 --------------------------
 

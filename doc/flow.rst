@@ -406,6 +406,24 @@ the stage's 4 h. The ECO stage's first round inserts the diodes before its own
 edits, so their nets lose their wires and are routed again with the round's
 changed nets.
 
+Diodes at hard blocks
+~~~~~~~~~~~~~~~~~~~~~
+
+The router's antenna check reads the memories and the partition as abstracts.
+It sees neither the wire inside them nor where a partition's own driver joins
+a net, and a driver protects a gate only from the layer that joins the two.
+So every input pin of a memory or partition, and every top gate that a
+partition output drives, gets an ``sg13g2_antennanp`` beside it unless a diode
+or a standard-cell driver on its net already stands within 10 um of the pin
+(``flow/diodes.tcl``). A memory's outputs need none, because their drivers
+join on the pin's own Metal2. The diodes are placed before global routing
+(``input_diodes.tcl`` in the partition, ``partition_diodes.tcl`` at the top)
+and placed again wherever a later repair can put new cells on those nets:
+after the global-route repairs (``global_route.tcl``), after the top's hold
+repair (``route_hold.tcl``), in every round of the top's ECO stage and in the
+partition's slew ECO. The strict antenna check of ``doc/checks.rst`` measures
+the result on the top's GDS.
+
 The flow's own timing uses the platform's extraction, while sign-off extracts
 with the kit's via resistances and scales capacitance by 1.12 at the slow
 corner and 0.88 at the fast one. The partition therefore has an ECO stage on

@@ -305,7 +305,10 @@ its pin inside the partition (``flow/input_diodes.tcl``), which raises the
 kit's limit on the cumulative ratio from 200 to over 3,200. The partition's
 antenna repair added a second diode on ``clk_core``. The top also places a
 diode beside every partition input pin and beside every top gate that a
-partition output drives (``flow/harar_rot/partition_diodes.tcl``).
+partition output drives, unless a driver or diode of the top already stands
+within 10 um (``flow/diodes.tcl``). A level that instantiates the partition
+must do the same, because the abstract does not show where the partition's
+own drivers join its output nets.
 
 Each input of the block reaches one gate, its port buffer or the first clock
 buffer (``clk_ring`` and ``clk_samp`` two). 9 of the 71 inputs also have one
