@@ -220,7 +220,7 @@ flat-timing-cases: $(memory_libs)
 # The kit's antenna deck in a stricter copy, on the top's GDS with the partitions
 # and memories inside (doc/checks.rst).
 ANTENNA_OUT = $(BUILD_DIR)/antenna
-ANTENNA_THREADS ?= 1
+ANTENNA_THREADS ?= 2
 .PHONY: antenna-strict antenna-cases
 antenna-strict: $(TOP_RESULTS)/6_final.odb
 	ANTENNA_THREADS=$(ANTENNA_THREADS) tests/antenna/run.sh $(TOP_RESULTS)/6_final.gds harar_rot $(ANTENNA_OUT) \
@@ -241,7 +241,7 @@ antenna-cases:
 #   routing on) while the partition's sign-off and power runs take CHECK_CORES;
 # - the top's sign-off takes SIGNOFF_CORES, while the final netlist simulations
 #   and the gating check run one at a time on one core and the strict antenna
-#   check on another;
+#   check on two more;
 # - the flat timing of both levels, which reads the top's sign-off extraction,
 #   then runs on FLAT_TIMING_CORES beside the top's idle and partial power runs
 #   and the memory access counts, which read those runs, and the checks that read
@@ -253,7 +253,7 @@ PART_CORES ?= 14
 TOP_CORES ?= 10
 ROUTE_CORES ?= 11
 CHECK_CORES ?= 4
-SIGNOFF_CORES ?= 13
+SIGNOFF_CORES ?= 12
 POWER_CORES ?= 6
 MEMORY_CORES ?= 12
 FLAT_TIMING_CORES ?= 2
