@@ -7,6 +7,7 @@
 # Memory outputs need none: their drivers join on the pin's own Metal2.
 # The repairs after each placement of diodes insert cells on these nets, so the
 # stages call this again before each of their routes. Returns the new diodes.
+# After each legalization the diodes that landed out of reach are taken out.
 
 proc pin_point {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -103,23 +104,48 @@ proc place_block_diodes {block prefix {reach_um 10.0}} {
   return $added
 }
 
-# Diodes that legalization put out of reach of every pin that they serve.
-proc report_far_diodes {diodes {reach_um 10.0}} {
+# A diode that legalization put more than twice the reach from every pin that it
+# serves is taken out again: there was no room beside the pin, and each later call
+# would give the pin one more diode that lands as far, crowding the cells around
+# it. Returns the nets of the removed diodes; a net with a wire to a removed diode
+# must be routed again.
+proc remove_far_diodes {diodes {reach_um 10.0}} {
   set reach [ord::microns_to_dbu $reach_um]
-  set far 0
+  set nets {}
+  set removed 0
   foreach inst $diodes {
     set net [[$inst findITerm A] getNet]
-    lassign [pin_point [$inst findITerm A]] x y
     set near 0
-    foreach iterm [$net getITerms] {
-      if {[is_diode [$iterm getInst]] || ![$iterm isInputSignal]} continue
-      lassign [pin_point $iterm] px py
-      if {abs($px - $x) + abs($py - $y) <= 2 * $reach} {
-        set near 1
-        break
+    if {$net ne "NULL"} {
+      lassign [pin_point [$inst findITerm A]] x y
+      foreach iterm [$net getITerms] {
+        if {[is_diode [$iterm getInst]] || ![$iterm isInputSignal]} continue
+        lassign [pin_point $iterm] px py
+        if {abs($px - $x) + abs($py - $y) <= 2 * $reach} {
+          set near 1
+          break
+        }
       }
     }
-    if {!$near} { incr far }
+    if {$near} continue
+    if {$net ne "NULL"} { lappend nets $net }
+    odb::dbInst_destroy $inst
+    incr removed
   }
-  utl::info FLW 902 "$far of [llength $diodes] new diodes stand more than [expr {2 * $reach_um}] um from every input on their net."
+  utl::info FLW 902 "Removed $removed of [llength $diodes] diodes that stood more than [expr {2 * $reach_um}] um from every input on their net."
+  return [lsort -unique $nets]
+}
+
+# The diodes of a list that still exist.
+proc existing_diodes {block diodes} {
+  set names [lmap inst $diodes { $inst getName }]
+  return [lmap name $names {
+    set inst [$block findInst $name]
+    expr {$inst eq "NULL" ? [continue] : $inst}
+  }]
+}
+
+# Every diode of the block.
+proc all_diodes {block} {
+  return [lmap inst [$block getInsts] { expr {[is_diode $inst] ? $inst : [continue]} }]
 }

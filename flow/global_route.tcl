@@ -6,8 +6,8 @@ source $::env(FLOW_DIR)/diodes.tcl
 global_route -start_incremental
 set diodes [place_block_diodes [ord::get_db_block] repair_diode]
 detailed_placement
+remove_far_diodes $diodes
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_diodes.rpt
-report_far_diodes $diodes
 
 # The ratio margin leaves room for the detours that detailed routing adds.
 repair_antennas -iterations 5 -ratio_margin 30

@@ -28,4 +28,4 @@ source $::env(FLOW_DIR)/diodes.tcl
 set diodes [place_block_diodes $block block_diode]
 detailed_placement
 check_placement
-report_far_diodes $diodes
+remove_far_diodes $diodes

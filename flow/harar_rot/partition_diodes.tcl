@@ -4,4 +4,4 @@ set block [ord::get_db_block]
 set diodes [place_block_diodes $block block_diode]
 detailed_placement
 check_placement
-report_far_diodes $diodes
+remove_far_diodes $diodes

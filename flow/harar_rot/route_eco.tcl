@@ -197,9 +197,29 @@ proc upstream_clock_net {net} {
 # are routed again with those of the changed cells.
 set ::reconnected_nets {}
 
+# The distance from a net's driver to an instance, in um.
+proc driver_distance {net inst} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found x y
+  if {!$found} {
+    set box [[$driver getInst] getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+  }
+  set box [$inst getBBox]
+  return [expr {[ord::dbu_to_microns [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]]}]
+}
+
 # A port register that the tree clocks late gets a buffer of its own beside it,
 # fed from higher up the same branch, one buffer level at a time until it arrives
-# within 0.2 ns after the mean, and never earlier than 0.3 ns before it.
+# within 0.2 ns after the mean, and never earlier than 0.3 ns before it. It joins
+# no net whose driver stands farther than the tree's buffer distance
+# (CTS_BUF_DISTANCE): the stage times the joined net on its extraction from before
+# the join, so the new branch's wire, which slows every other sink of that driver
+# once routed, is not seen until the next round.
 proc advance_clock {pin mean round} {
   set arrival [slow_clock_arrival $pin]
   set old_net [[sta::sta_to_db_pin $pin] getNet]
@@ -209,7 +229,9 @@ proc advance_clock {pin mean round} {
   [[$inst findITerm X] getNet] setSigType CLOCK
   set input [$inst findITerm A]
   lappend ::reconnected_nets $old_net
+  set reach [expr {[info exists ::env(CTS_BUF_DISTANCE)] ? $::env(CTS_BUF_DISTANCE) : 400}]
   while {[set up [upstream_clock_net [$input getNet]]] ne ""} {
+    if {[driver_distance $up $inst] > $reach} break
     set net [$input getNet]
     $input disconnect
     $input connect $up
@@ -674,7 +696,12 @@ if {![info exists ::env(ECO_ROUND)]} {
   utl::info FLW 900 "Round $round removed $removed cells that drove nothing."
 
   # DIODES
-  # The repairs above put cells on the nets of the hard blocks' pins.
+  # The repairs above put cells on the nets of the hard blocks' pins. The first
+  # round also takes out any diode of the routed input that stands out of reach of
+  # every pin on its net, and routes those nets again.
+  if {$round == 1} {
+    lappend ::reconnected_nets {*}[remove_far_diodes [all_diodes $block]]
+  }
   set diodes [place_block_diodes $block eco_diode_$round]
 
   # PLACEMENT
@@ -690,7 +717,7 @@ if {![info exists ::env(ECO_ROUND)]} {
   detailed_placement
   dict for {inst status} $held { $inst setPlacementStatus $status }
   check_placement
-  report_far_diodes $diodes
+  remove_far_diodes $diodes
 
   # The router keeps a wire that it finds in the database, so every net of a new,
   # moved or resized cell loses its wire here and is routed again.

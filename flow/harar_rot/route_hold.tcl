@@ -15,7 +15,7 @@ source $::env(FLOW_DIR)/diodes.tcl
 global_route -start_incremental
 set diodes [place_block_diodes [ord::get_db_block] hold_diode]
 detailed_placement
-report_far_diodes $diodes
+remove_far_diodes $diodes
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_hold.rpt
 repair_antennas -iterations 5 -ratio_margin 30
 check_placement
