@@ -13,7 +13,7 @@ proc pin_point {iterm} {
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
-    return [list [$box xCenter] [$box yCenter]]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
   }
   return [list $x $y]
 }

@@ -203,14 +203,11 @@ proc driver_distance {net inst} {
   if {$driver eq "NULL"} {
     return 0
   }
-  lassign [$driver getAvgXY] found x y
-  if {!$found} {
-    set box [[$driver getInst] getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
-  }
+  lassign [pin_point $driver] x y
   set box [$inst getBBox]
-  return [expr {[ord::dbu_to_microns [expr {abs($x - [$box xCenter]) + abs($y - [$box yCenter])}]]}]
+  set dx [expr {abs($x - ([$box xMin] + [$box xMax]) / 2)}]
+  set dy [expr {abs($y - ([$box yMin] + [$box yMax]) / 2)}]
+  return [ord::dbu_to_microns [expr {$dx + $dy}]]
 }
 
 # A port register that the tree clocks late gets a buffer of its own beside it,
