@@ -136,9 +136,8 @@ proc remove_far_diodes {diodes {reach_um 10.0}} {
   return [lsort -unique $nets]
 }
 
-# The diodes of a list that still exist.
-proc existing_diodes {block diodes} {
-  set names [lmap inst $diodes { $inst getName }]
+# The instances of a list of names that still exist.
+proc existing_instances {block names} {
   return [lmap name $names {
     set inst [$block findInst $name]
     expr {$inst eq "NULL" ? [continue] : $inst}

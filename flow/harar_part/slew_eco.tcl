@@ -130,10 +130,11 @@ foreach name $short {
 # The buffers above put cells on the nets of the memory pins.
 source $::env(FLOW_DIR)/diodes.tcl
 set diodes [place_block_diodes $block eco_diode]
+set names [lmap inst $diodes { $inst getName }]
 detailed_placement
 check_placement
 remove_far_diodes $diodes
-lappend buffers {*}[existing_diodes $block $diodes]
+lappend buffers {*}[existing_instances $block $names]
 
 # The router keeps a wire that it finds in the database, so every net of a new or
 # moved cell loses its wire here and is routed again.

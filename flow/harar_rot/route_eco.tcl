@@ -703,10 +703,12 @@ if {![info exists ::env(ECO_ROUND)]} {
 
   # PLACEMENT
   # Cells that the repairs left alone stay where they are, so that no clock buffer
-  # or register moves and the tree keeps its extracted delays.
+  # or register moves and the tree keeps its extracted delays. A cell is matched by
+  # its place as well as its master, since the database gives a new cell the handle
+  # of one removed above.
   set held {}
   foreach inst [$block getInsts] {
-    if {[dict exists $cells $inst] && [lindex [dict get $cells $inst] 1] eq [[$inst getMaster] getName]} {
+    if {[dict exists $cells $inst] && [dict get $cells $inst] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
       dict set held $inst [$inst getPlacementStatus]
       $inst setPlacementStatus LOCKED
     }
