@@ -421,8 +421,14 @@ join on the pin's own Metal2. The diodes are placed before global routing
 and placed again wherever a later repair can put new cells on those nets:
 after the global-route repairs (``global_route.tcl``), after the top's hold
 repair (``route_hold.tcl``), in every round of the top's ECO stage and in the
-partition's slew ECO. The strict antenna check of ``doc/checks.rst`` measures
-the result on the top's GDS.
+partition's slew ECO. After each legalization, a new diode that stands more
+than 20 um from every pin on its net is taken out again: there was no room
+beside its pin, and it would protect none of the gates it was placed for,
+while each later call would add one more for the same pin. The first round of
+the top's ECO stage also takes out every such diode of its routed input and
+routes those nets again. A pin with no room beside it keeps no diode; the
+strict antenna check of ``doc/checks.rst`` measures the result on the top's
+GDS.
 
 The flow's own timing uses the platform's extraction, while sign-off extracts
 with the kit's via resistances and scales capacitance by 1.12 at the slow
@@ -465,7 +471,11 @@ ended at -0.001 ns on a 64-bit rate sum into the model engine:
   0.837 ns early (run 021). One clocked more than 0.4 ns after the mean gets
   an ``sg13g2_buf_4`` of its own beside it, fed from higher up the same
   branch one buffer level at a time, until the estimate puts it within 0.2
-  ns after the mean and never earlier than 0.3 ns before it. The stage finds
+  ns after the mean and never earlier than 0.3 ns before it. It joins no net
+  that a clock gate drives, since the round times the joined net on its
+  extraction from before the join: the new branch's wire, which the gate's weak
+  output must drive besides the branch that it serves, shows only after the
+  reroute. The stage finds
   the port registers as sign-off does: every flop at the end of a timed path
   from a data input, and every flop in the fan-in of an output, through
   logic, with ``test_mode`` and ``scan_en`` held at 0 (360 flops over the

@@ -197,26 +197,12 @@ proc upstream_clock_net {net} {
 # are routed again with those of the changed cells.
 set ::reconnected_nets {}
 
-# The distance from a net's driver to an instance, in um.
-proc driver_distance {net inst} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    return 0
-  }
-  lassign [pin_point $driver] x y
-  set box [$inst getBBox]
-  set dx [expr {abs($x - ([$box xMin] + [$box xMax]) / 2)}]
-  set dy [expr {abs($y - ([$box yMin] + [$box yMax]) / 2)}]
-  return [ord::dbu_to_microns [expr {$dx + $dy}]]
-}
-
 # A port register that the tree clocks late gets a buffer of its own beside it,
 # fed from higher up the same branch, one buffer level at a time until it arrives
 # within 0.2 ns after the mean, and never earlier than 0.3 ns before it. It joins
-# no net whose driver stands farther than the tree's buffer distance
-# (CTS_BUF_DISTANCE): the stage times the joined net on its extraction from before
-# the join, so the new branch's wire, which slows every other sink of that driver
-# once routed, is not seen until the next round.
+# no net that a clock gate drives: the stage times the joined net on its extraction
+# from before the join, so the new branch's wire, which a gate's weak output must
+# drive besides the branch that it serves, is seen only after the reroute.
 proc advance_clock {pin mean round} {
   set arrival [slow_clock_arrival $pin]
   set old_net [[sta::sta_to_db_pin $pin] getNet]
@@ -226,9 +212,9 @@ proc advance_clock {pin mean round} {
   [[$inst findITerm X] getNet] setSigType CLOCK
   set input [$inst findITerm A]
   lappend ::reconnected_nets $old_net
-  set reach [expr {[info exists ::env(CTS_BUF_DISTANCE)] ? $::env(CTS_BUF_DISTANCE) : 400}]
   while {[set up [upstream_clock_net [$input getNet]]] ne ""} {
-    if {[driver_distance $up $inst] > $reach} break
+    set driver [$up getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} break
     set net [$input getNet]
     $input disconnect
     $input connect $up
